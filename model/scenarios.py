@@ -1,0 +1,343 @@
+import math
+import os
+import sys
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import params
+
+FRAME = params.FRAME_SLOTS
+IDLE = (1, 0, 0, 0)
+NOISE = 12.0                       # noise per part, LSB
+SIDELOBE = math.asin(0.375)        # first sidelobe of the uniform eight-element array
+INTERFERER = math.asin(-0.6)
+
+
+# SIGNALS
+def steering(angle):
+    return numpy.exp(1j * math.pi * numpy.arange(8) * math.sin(angle))
+
+
+def snapshots(rng, frames, sources=(), noise=NOISE, gains=None):
+    """Element samples: sources are (angle, amplitude, kind); kind 'gauss' has an rms of
+    amplitude, 'constant' a fixed modulus and random phase."""
+    x = noise * (rng.standard_normal((frames, 8)) + 1j * rng.standard_normal((frames, 8)))
+    for angle, amplitude, kind in sources:
+        if kind == "constant":
+            s = amplitude * numpy.exp(2j * math.pi * rng.random(frames))
+        else:
+            s = amplitude * (rng.standard_normal(frames) + 1j * rng.standard_normal(frames)) / math.sqrt(2)
+        x += numpy.outer(s, steering(angle))
+    if gains is not None:
+        x *= numpy.asarray(gains)
+    return quantize(x)
+
+
+def quantize(x):
+    re = numpy.clip(numpy.round(x.real), -2048, 2047).astype(int)
+    im = numpy.clip(numpy.round(x.imag), -2048, 2047).astype(int)
+    return re + 1j * im
+
+
+def inr_amplitude(inr_db, noise=NOISE):
+    return math.sqrt(10 ** (inr_db / 10) * 2 * noise ** 2)
+
+
+def scene(rng, blocks, inr_db=20.0, snr_db=0.0, interferer=SIDELOBE, gains=None, noise=NOISE):
+    sources = []
+    if snr_db is not None:
+        sources.append((0.0, math.sqrt(10 ** (snr_db / 10) * 2 * noise ** 2), "gauss"))
+    if inr_db is not None:
+        sources.append((interferer, inr_amplitude(inr_db, noise), "constant"))
+    return snapshots(rng, blocks * params.BLOCK_FRAMES, sources, noise, gains)
+
+
+# WORDS
+def sample_data(x, k):
+    data = 0
+    for half, element in enumerate((2 * k, 2 * k + 1)):
+        re = int(x[element].real) & 0xFFF
+        im = int(x[element].imag) & 0xFFF
+        data |= ((re << 12) | im) << (24 * half)
+    return data
+
+
+def config_word(address, value):
+    return (1, 1, params.TYPE_CONFIG, (address << 40) | (value & ((1 << 36) - 1)))
+
+
+def steer_value(weight):
+    re = int(round(weight.real * 65536))
+    im = int(round(weight.imag * 65536))
+    return ((re & 0x3FFFF) << 18) | (im & 0x3FFFF)
+
+
+def steer_words(angle):
+    vector = steering(angle)
+    return [config_word(e, steer_value(vector[e])) for e in range(8)] + [config_word(params.ADDRESS_APPLY, 0)]
+
+
+class Stream:
+    def __init__(self):
+        self.cycles = []
+
+    def __len__(self):
+        return len(self.cycles)
+
+    def reset(self, length=4):
+        self.cycles += [(0, 0, 0, 0)] * length
+
+    def idle(self, length):
+        self.cycles += [IDLE] * length
+
+    def put(self, word):
+        self.cycles.append(word)
+
+    def block(self, x, configs=None, frames=params.BLOCK_FRAMES):
+        """One block of 256 frames from x (256 x 8); configs maps a frame to its idle-slot words."""
+        start = len(self.cycles)
+        for f in range(frames):
+            for k in range(params.SAMPLE_SLOTS):
+                kind = params.TYPE_START if f == 0 and k == 0 else params.TYPE_SAMPLE
+                self.cycles.append((1, 1, kind, sample_data(x[f], k)))
+            words = list((configs or {}).get(f, []))
+            assert len(words) <= 4
+            self.cycles += words + [IDLE] * (4 - len(words))
+        return start
+
+    def blocks(self, x, configs=None):
+        starts = []
+        for b in range(len(x) // params.BLOCK_FRAMES):
+            part = x[b * params.BLOCK_FRAMES:(b + 1) * params.BLOCK_FRAMES]
+            starts.append(self.block(part, (configs or {}).get(b)))
+        return starts
+
+    def at(self, start, frame, slot):
+        return start + frame * FRAME + slot
+
+
+# RUNS
+INR_SWEEP = (10, 20, 30, 40)
+INR_SEED = 200
+WEAK_SEED = 250
+WEAK_ELEMENT = dict(inr_db=20.0, snr_db=-10.0, gains=[0.1] + [1.0] * 7, noise=100.0)
+LOW_NOISE_SEED = 2
+LOW_NOISE = dict(inr_db=None, snr_db=None, noise=6.0)
+
+
+def workload():
+    rng = numpy.random.default_rng(101)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    stream.put(config_word(params.ADDRESS_LOADING, 64))
+    stream.put(config_word(params.ADDRESS_SHIFT, 14))
+    stream.idle(2)
+    x = scene(rng, 8, inr_db=20.0, snr_db=0.0)
+    stream.blocks(x)
+    return stream
+
+
+def reset_mid():
+    rng = numpy.random.default_rng(102)
+    stream = Stream()
+
+    # block start one cycle before the first accepted cycle (ignored) and in it
+    stream.reset(4)
+    x = scene(rng, 2, inr_db=20.0)
+    stream.idle(1)
+    stream.put((1, 1, params.TYPE_START, sample_data(x[0], 0)))
+    stream.blocks(x)
+
+    # reset while the solve runs, so no status pulse
+    stream.idle(150)
+    stream.reset(3)
+    x = scene(rng, 3, inr_db=30.0, interferer=INTERFERER)
+    stream.idle(1)
+    stream.put((1, 1, params.TYPE_START, sample_data(x[0], 0)))
+    starts = stream.blocks(x)
+
+    # reset in mid-traffic with beams in flight
+    del stream.cycles[stream.at(starts[2], 201, 2):]
+    stream.reset(6)
+    stream.idle(1)
+    stream.put(config_word(params.ADDRESS_SHIFT, 9))
+    stream.blocks(scene(rng, 1, inr_db=None))
+    return stream
+
+
+def frame_err():
+    rng = numpy.random.default_rng(103)
+    stream = Stream()
+    stream.reset()
+    stream.idle(3)
+    x = scene(rng, 7, inr_db=20.0)
+    stream.blocks(x[:2 * 256])
+
+    # (a) missing word in the second half, beams before it still leave
+    start = stream.block(x[512:768])
+    del stream.cycles[stream.at(start, 148, 2):]
+    stream.idle(6)
+
+    # nothing while unsynced except configuration
+    stream.put((1, 1, params.TYPE_SAMPLE, 0x123456789ABC))
+    stream.put((1, 1, params.TYPE_RESERVED, 0xFFFFFFFFFFFF))
+    stream.put(config_word(params.ADDRESS_SHIFT, 12))
+    stream.idle(9)
+
+    # (b) sample word in an idle slot
+    start = stream.block(x[768:1024])
+    del stream.cycles[stream.at(start, 5, 5):]
+    stream.put((1, 1, params.TYPE_SAMPLE, sample_data(x[768 + 5], 0)))
+    stream.idle(7)
+
+    # (a) configuration word in a sample slot is not applied; reserved word in an idle slot is nothing
+    start = stream.block(x[1024:1280])
+    stream.cycles[stream.at(start, 3, 6)] = (1, 1, params.TYPE_RESERVED, 0xABCDEF012345)
+    del stream.cycles[stream.at(start, 130, 1):]
+    stream.put(config_word(params.ADDRESS_SHIFT, 3))
+    stream.idle(6)
+
+    # (c) block start in an idle slot starts a new block at once
+    start = stream.block(x[1280:1536])
+    del stream.cycles[stream.at(start, 140, 6):]
+
+    # that block runs in full, then (d) the next block start is missing
+    start = stream.block(x[1536:1792])
+    stream.block(x[1536:1792], frames=2)
+    stream.cycles[stream.at(start, 256, 0)] = (1, 1, params.TYPE_SAMPLE, sample_data(x[1536], 0))
+
+    # (c) in a sample slot after a fresh start, then (a) reserved word in a sample slot
+    stream.idle(11)
+    start = stream.block(x[256:512], frames=10)
+    del stream.cycles[stream.at(start, 3, 2):]
+    start = stream.block(x[256:512], frames=10)
+    stream.cycles[stream.at(start, 6, 1)] = (1, 1, params.TYPE_RESERVED, 0)
+    return stream
+
+
+def inr_sweep():
+    rng = numpy.random.default_rng(104)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    for inr in INR_SWEEP:
+        stream.blocks(scene(numpy.random.default_rng(INR_SEED + inr), 2, inr_db=float(inr)))
+    start = stream.block(scene(rng, 1, inr_db=40.0))
+    del stream.cycles[stream.at(start, 160, 0):]
+    return stream
+
+
+def weak_element():
+    rng = numpy.random.default_rng(105)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    stream.blocks(scene(numpy.random.default_rng(WEAK_SEED), 2, **WEAK_ELEMENT))
+    start = stream.block(scene(rng, 1, **WEAK_ELEMENT))
+    del stream.cycles[stream.at(start, 160, 0):]
+    return stream
+
+
+def freeze():
+    rng = numpy.random.default_rng(106)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    stream.blocks(scene(rng, 2, inr_db=20.0))
+    stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER),
+                  {0: {10: [config_word(params.ADDRESS_FREEZE, 1)]}})
+    stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER),
+                  {0: {10: [config_word(params.ADDRESS_FREEZE, 0)]}})
+    start = stream.block(scene(rng, 1, inr_db=30.0, interferer=INTERFERER))
+    del stream.cycles[stream.at(start, 160, 0):]
+    return stream
+
+
+def full_scale():
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    stream.put(config_word(params.ADDRESS_LOADING, (1 << params.LOADING_BITS) - 1))
+    stream.put(config_word(params.ADDRESS_SHIFT, 0))
+    stream.idle(2)
+    high = numpy.full((128, 8), 2047 + 2047j)
+    low = numpy.full((128, 8), -2048 - 2048j)
+    block = numpy.concatenate([high, low])
+    stream.blocks(numpy.concatenate([block, block]))
+    block = numpy.concatenate([low, high])
+    start = stream.block(block)
+    del stream.cycles[stream.at(start, 136, 0):]
+    return stream
+
+
+def low_noise():
+    rng = numpy.random.default_rng(LOW_NOISE_SEED)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    stream.put(config_word(params.ADDRESS_SHIFT, 6))
+    stream.idle(3)
+    stream.blocks(scene(rng, 2, **LOW_NOISE))
+    start = stream.block(scene(rng, 1, **LOW_NOISE))
+    del stream.cycles[stream.at(start, 160, 0):]
+    return stream
+
+
+def shift_change():
+    rng = numpy.random.default_rng(108)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    stream.put(config_word(params.ADDRESS_SHIFT, 10))
+    stream.idle(3)
+    x = scene(rng, 4, inr_db=20.0)
+    stream.blocks(x, {2: {250: [config_word(params.ADDRESS_SHIFT, 13)],
+                          253: [config_word(params.ADDRESS_SHIFT, 16)]}})
+    return stream
+
+
+def steer_tear():
+    rng = numpy.random.default_rng(109)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    new = math.radians(30.0)
+    words = steer_words(new)
+    # staging words 0-3 before the close at frame 252 of block 1, 4-7 and the apply after it
+    configs = {1: {250: words[0:2], 251: words[2:4], 253: words[4:6], 254: words[6:8], 255: words[8:9]}}
+    x = scene(rng, 2, inr_db=20.0)
+    stream.blocks(x, configs)
+    sources = [(new, inr_amplitude(0.0), "gauss"), (INTERFERER, inr_amplitude(20.0), "constant")]
+    stream.blocks(snapshots(rng, 512, sources))
+    start = stream.block(snapshots(rng, 256, sources))
+    del stream.cycles[stream.at(start, 160, 0):]
+    return stream
+
+
+def singular():
+    rng = numpy.random.default_rng(110)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    stream.blocks(scene(rng, 2, inr_db=20.0))
+    stream.blocks(numpy.zeros((512, 8), dtype=complex))
+    start = stream.block(scene(rng, 1, inr_db=20.0))
+    del stream.cycles[stream.at(start, 160, 0):]
+    return stream
+
+
+RUNS = {
+    "workload": workload,
+    "reset_mid": reset_mid,
+    "frame_err": frame_err,
+    "inr_sweep": inr_sweep,
+    "weak_element": weak_element,
+    "freeze": freeze,
+    "full_scale": full_scale,
+    "low_noise": low_noise,
+    "shift_change": shift_change,
+    "steer_tear": steer_tear,
+    "singular": singular,
+}

@@ -1,0 +1,141 @@
+import math
+import os
+import sys
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import params
+import scenarios
+from engine import covariance_update
+from schedule import entry
+from solver import solve
+
+LOADING_MAX = (1 << params.LOADING_BITS) - 1
+BROADSIDE = [params.STEER_RESET] * 8
+
+
+def window_entries(x, lanes=params.L, product_shift=params.PRODUCT_SHIFT):
+    """Covariance sums of one window from element samples of 4/L blocks."""
+    entries = [[0, 0] for _ in range(params.ENTRIES)]
+    for block in range(len(x) // params.BLOCK_FRAMES):
+        base = block * params.BLOCK_FRAMES
+        for n in range(0, params.HALF_FRAMES, 8 // lanes):
+            first = x[base + n]
+            second = x[base + params.HALF_FRAMES + n]
+            snapshot = [(int(a.real - b.real), int(a.imag - b.imag)) for a, b in zip(first, second)]
+            covariance_update(entries, snapshot, product_shift)
+    return [tuple(value) for value in entries]
+
+
+def dmax_of(entries):
+    return max(entries[entry(i, i)][0] for i in range(8))
+
+
+def model_weights(entries, loading=0, steer=BROADSIDE, **options):
+    weights, rejected, _ = solve(entries, dmax_of(entries), loading, steer, **options)
+    return numpy.array([complex(re, im) for re, im in weights]) * 2.0 ** params.WEIGHT_EXPONENT, rejected
+
+
+def hermitian(entries):
+    matrix = numpy.zeros((8, 8), dtype=complex)
+    for i in range(8):
+        for j in range(i, 8):
+            matrix[i, j] = complex(*entries[entry(i, j)])
+            matrix[j, i] = numpy.conj(matrix[i, j])
+    return matrix
+
+
+def double_weights(entries, loading=0, steer=BROADSIDE):
+    matrix = hermitian(entries) + loading * numpy.eye(8)
+    a = numpy.array([complex(re, im) for re, im in steer]) / 65536.0
+    z = numpy.linalg.solve(matrix, a)
+    return z / numpy.vdot(a, z)
+
+
+def sinr(weights, signal, interference):
+    power = abs(numpy.vdot(weights, signal)) ** 2
+    return power / numpy.real(numpy.vdot(weights, interference @ weights))
+
+
+def db(value):
+    return 10.0 * math.log10(value)
+
+
+class Case:
+    """One window of a scene with its true signal and interference-plus-noise covariance."""
+
+    def __init__(self, seed, inr_db=20.0, snr_db=0.0, gains=None, noise=scenarios.NOISE,
+                 interferer=scenarios.SIDELOBE):
+        rng = numpy.random.default_rng(seed)
+        self.x = scenarios.scene(rng, 4 // params.L, inr_db=inr_db, snr_db=snr_db,
+                                 interferer=interferer, gains=gains, noise=noise)
+        gain = numpy.diag(gains if gains is not None else numpy.ones(8))
+        desired_power = 10 ** ((snr_db or 0.0) / 10) * 2 * noise ** 2
+        self.signal = math.sqrt(desired_power) * gain @ scenarios.steering(0.0)
+        interference = 2 * noise ** 2 * numpy.eye(8)
+        if inr_db is not None:
+            a = scenarios.steering(interferer)
+            interference = interference + scenarios.inr_amplitude(inr_db, noise) ** 2 * numpy.outer(a, a.conj())
+        self.interference = gain @ interference @ gain
+
+    def entries(self, **options):
+        return window_entries(self.x, **options)
+
+    def optimum(self):
+        return sinr(numpy.linalg.solve(self.interference, self.signal), self.signal, self.interference)
+
+
+def loss_row(label, case, loading=0, entry_options=None, solve_options=None):
+    """Returns the label, the loss of double-precision weights against the optimum, the loss of
+    the model's weights against double precision (None when rejected) and a note."""
+    entries = case.entries(**(entry_options or {}))
+    smallest = min(entries[entry(i, i)][0] for i in range(8))
+    note = f"smallest diagonal {smallest}"
+    weights, rejected = model_weights(entries, loading, **(solve_options or {}))
+    try:
+        double_sinr = sinr(double_weights(entries, loading), case.signal, case.interference)
+    except numpy.linalg.LinAlgError:
+        return (label, None, None, "rejected, " + note + ", singular")
+    sample_loss = db(case.optimum() / double_sinr)
+    if rejected:
+        return (label, sample_loss, None, "rejected, " + note)
+    return (label, sample_loss, db(double_sinr / sinr(weights, case.signal, case.interference)), note)
+
+
+def cases():
+    inr = {value: Case(scenarios.INR_SEED + value, inr_db=float(value)) for value in scenarios.INR_SWEEP}
+    weak = Case(scenarios.WEAK_SEED, **scenarios.WEAK_ELEMENT)
+    low = Case(scenarios.LOW_NOISE_SEED, **scenarios.LOW_NOISE)
+    return inr, weak, low
+
+
+def table():
+    inr, weak, low = cases()
+    rows = []
+    for value, case in inr.items():
+        rows.append(loss_row(f"sidelobe interferer {value} dB INR, no loading", case))
+    rows.append(loss_row("sidelobe interferer 20 dB INR, largest loading", inr[20], LOADING_MAX))
+    rows.append(loss_row("weak element 20 dB down, no loading", weak))
+    rows.append(loss_row("weak element 20 dB down, largest loading", weak, LOADING_MAX))
+    rows.append(loss_row("R1 cut: RHS in matrix format, 10 dB INR", inr[10], solve_options={"rhs_fixed": True}))
+    rows.append(loss_row("R1 cut: RHS in matrix format, 30 dB INR", inr[30], solve_options={"rhs_fixed": True}))
+    rows.append(loss_row("R2 cut: 18-bit multiplier, weak element", weak, solve_options={"multiplier_fixed": True}))
+    rows.append(loss_row("R6 cut: products drop 10 bits, 6 LSB noise", low,
+                         entry_options={"product_shift": 10}))
+    rows.append(loss_row("6 LSB noise, products drop 9 bits", low))
+    return rows
+
+
+def main():
+    rows = table()
+    width = max(len(row[0]) for row in rows)
+    print(f"{'case'.ljust(width)}  double dB  model dB  note")
+    for label, sample_loss, model_loss, note in rows:
+        sample = "-" if sample_loss is None else f"{sample_loss:.2f}"
+        model = "-" if model_loss is None else f"{model_loss:.2f}"
+        print(f"{label.ljust(width)}  {sample:>9s}  {model:>8s}  {note}")
+
+
+if __name__ == "__main__":
+    main()

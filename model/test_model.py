@@ -1,0 +1,227 @@
+import os
+import sys
+import tempfile
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_cases
+import params
+import scenarios
+import schedule
+import study
+from engine import Engine, covariance_update
+from fixed import ExponentOverflow, normalize, rsr, sat
+from solver import load, solve
+
+
+def expect_failure(function, error=AssertionError):
+    try:
+        function()
+    except error:
+        return
+    raise AssertionError(f"{function} did not fail")
+
+
+# ROUNDING
+def test_rounding_ties_away_from_zero():
+    assert [rsr(x, 1) for x in (-3, -1, 1, 3)] == [-2, -1, 1, 2]
+    assert [rsr(x, 2) for x in (-7, -6, -5, 5, 6, 7)] == [-2, -2, -1, 1, 2, 2]
+    assert rsr(-4, 2) == -1 and rsr(4, 2) == 1
+    assert rsr(5, 0) == 5 and rsr(-5, -3) == -40
+    assert sat(131072, 18) == 131071 and sat(-131073, 18) == -131072
+
+
+def test_normalize():
+    assert normalize(0, 0, 5, 18) == (0, 0, -128)
+    assert normalize(1, -1, 0, 18) == (65536, -65536, -16)
+    assert normalize((1 << 19) - 1, 0, 0, 18) == (131071, 0, 2)
+    assert normalize(1, 0, -150, 18) == (0, 0, -128)
+    assert normalize(1, 0, 200, 18) == (65536, 0, 127)
+    expect_failure(lambda: normalize(1, 0, 200, 18, check=True), ExponentOverflow)
+
+
+# COVARIANCE
+def test_full_scale_covariance():
+    entries = [[0, 0] for _ in range(params.ENTRIES)]
+    high = (4095, 4095)
+    snapshot = [high, (-4095, -4095), (4095, -4095)] + [high] * 5
+    for _ in range(params.WINDOW_SNAPSHOTS):
+        covariance_update(entries, snapshot)
+    assert entries[schedule.entry(0, 0)] == [4192256, 0]
+    assert entries[schedule.entry(0, 1)] == [-4192256, 0]
+    assert entries[schedule.entry(0, 2)] == [0, 4192256]
+    single = [[0, 0] for _ in range(params.ENTRIES)]
+    covariance_update(single, snapshot)
+    assert single[0] == [65504, 0] and 2 * 4095 ** 2 == 33538050
+
+
+def test_full_scale_run():
+    engine, _, _ = gen_cases.simulate(scenarios.full_scale())
+    record = engine.events.solves[0]
+    assert record.dmax == 4192256
+    assert all(value == (4192256, 0) for value in record.entries)
+    assert record.weights == [(2048, 0)] * 8
+
+
+# SCHEDULE
+def test_schedule_dependencies():
+    for lane_depth, recip_latency in ((6, 12), (8, 12), (8, 14), (3, 5), (1, 1)):
+        ops, issue, end = schedule.schedule(lane_depth, recip_latency)
+        schedule.check(ops, issue, lane_depth, recip_latency)
+        assert len(ops) == 209
+    _, _, end = schedule.schedule(params.P, params.R)
+    assert end <= params.WEIGHT_BUDGET - params.LOAD - params.OUT - params.COV_TAIL - params.PIN
+
+
+def test_schedule_check_fails_on_bad_schedule():
+    ops, issue, _ = schedule.schedule(6, 12)
+    names = [op.name for op in ops]
+    early = list(issue)
+    early[names.index("MULT 1,2")] = issue[names.index("RECIP 1")] + 11
+    expect_failure(lambda: schedule.check(ops, early, 6, 12))
+    late = list(issue)
+    late[names.index("UPD 0,1,1")] = issue[names.index("RECIP 1")] + 1
+    expect_failure(lambda: schedule.check(ops, late, 6, 12))
+
+
+def test_rom_matches_schedule():
+    ops, issue, end = schedule.schedule(params.P, params.R)
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "rom.sv")
+        schedule.write_rom(path, ops, issue, end, params.P, params.R)
+        generated = open(path).read()
+    committed = open(schedule.ROM_PATH).read()
+    assert generated == committed, "rtl/mvdr_solver_program.sv is stale"
+    assert generated.count("// ") - 1 == end + 1
+
+
+# SOLVER
+def random_window(rng, scale=400.0):
+    y = numpy.round(scale * (rng.standard_normal((64, 8)) + 1j * rng.standard_normal((64, 8))))
+    entries = [[0, 0] for _ in range(params.ENTRIES)]
+    for row in y:
+        covariance_update(entries, [(int(v.real), int(v.imag)) for v in row])
+    return [tuple(value) for value in entries]
+
+
+def test_solve_against_numpy():
+    rng = numpy.random.default_rng(7)
+    for trial in range(12):
+        entries = random_window(rng, scale=50.0 * (trial + 1))
+        angle = rng.uniform(-1.0, 1.0)
+        steer = [(int(round(65536 * numpy.cos(angle * e))), int(round(65536 * numpy.sin(angle * e))))
+                 for e in range(8)]
+        weights, rejected = study.model_weights(entries, 0, steer, check=True)
+        reference = study.double_weights(entries, 0, steer)
+        assert not rejected
+        assert numpy.max(numpy.abs(weights - reference)) < 4.0 * 2.0 ** params.WEIGHT_EXPONENT, trial
+
+
+def test_schedule_order_equals_program_order():
+    rng = numpy.random.default_rng(8)
+    for lane_depth, recip_latency in ((6, 12), (8, 14)):
+        entries = random_window(rng)
+        dmax = study.dmax_of(entries)
+        steer = [params.STEER_RESET] * 8
+        by_cycle = solve(entries, dmax, 5, steer, lane_depth=lane_depth, recip_latency=recip_latency)
+        in_order = solve(entries, dmax, 5, steer, program_order=True)
+        assert by_cycle[:2] == in_order[:2]
+        assert [t[2] for t in sorted(by_cycle[2])] == [t[2] for t in sorted(in_order[2])]
+
+
+def test_singular_rejected():
+    weights, rejected, _ = solve([(0, 0)] * params.ENTRIES, 0, 0, [params.STEER_RESET] * 8, check=True)
+    assert rejected and weights == [(0, 0)] * 8
+
+
+def test_load_normalisation():
+    entries = [(0, 0)] * params.ENTRIES
+    entries[0] = (4192256, 0)
+    file = load(entries, 4192256, (1 << 23) - 1, [params.STEER_RESET] * 8)
+    assert file[0] == (98288, 0, 0) and file[8] == (65536, 0, 0)
+    assert file[36] == (65536, 0, -16)
+
+
+# FORMAT CUTS
+def test_r6_product_rounding_cut():
+    case = study.cases()[2]
+    cut = case.entries(product_shift=10)
+    assert min(cut[schedule.entry(i, i)][0] for i in range(8)) == 0
+    assert study.model_weights(cut)[1]
+    kept = case.entries()
+    assert min(kept[schedule.entry(i, i)][0] for i in range(8)) > 0
+    assert not study.model_weights(kept)[1]
+
+
+def test_r1_rhs_format_cut():
+    case = study.cases()[0][30]
+    _, _, model_loss, _ = study.loss_row("", case)
+    _, _, cut_loss, _ = study.loss_row("", case, solve_options={"rhs_fixed": True})
+    assert abs(model_loss) < 0.5 and cut_loss > 10.0
+
+
+def test_r2_multiplier_format_cut():
+    case = study.cases()[1]
+    _, _, model_loss, _ = study.loss_row("", case)
+    _, _, cut_loss, note = study.loss_row("", case, solve_options={"multiplier_fixed": True})
+    assert abs(model_loss) < 0.5
+    assert note.startswith("rejected") or cut_loss > 3.0
+
+
+# ENGINE
+def test_reset_acceptance():
+    stream = scenarios.Stream()
+    stream.reset(5)
+    x = numpy.zeros((256, 8), dtype=complex)
+    stream.idle(1)
+    stream.put((1, 1, params.TYPE_START, 0))
+    stream.block(x, frames=130)
+    engine = Engine()
+    rows = engine.run(stream.cycles, len(stream) + 40)
+    start = 5 + 2
+    assert engine.events.frame_errors[-1][0] == start + 130 * 8
+    first = start + 128 * 8 + 3 + params.BEAM_LATENCY
+    assert rows[first][:2] == (1, 1)
+    assert not any(row[4] for row in rows[:start + 130 * 8 + params.FERR_LATENCY])
+
+
+def test_frame_error_latency():
+    stream = scenarios.Stream()
+    stream.reset(3)
+    stream.idle(4)
+    start = stream.block(numpy.zeros((256, 8), dtype=complex), frames=3)
+    stream.cycles[stream.at(start, 1, 5)] = (1, 1, params.TYPE_SAMPLE, 0)
+    rows = Engine().run(stream.cycles, len(stream) + 10)
+    pulses = [c for c, row in enumerate(rows) if row[4]]
+    assert pulses == [stream.at(start, 1, 5) + params.FERR_LATENCY]
+
+
+def test_cases_reproducible():
+    with tempfile.TemporaryDirectory() as folder:
+        for name, build in scenarios.RUNS.items():
+            first, _, _ = gen_cases.case_files(build())
+            second, _, _ = gen_cases.case_files(build())
+            assert first == second, name
+            for file_name, lines in first.items():
+                path = os.path.join(gen_cases.CASES, name, file_name)
+                committed = open(path).read()
+                assert committed == "".join(line + "\n" for line in lines), f"{path} is stale"
+
+
+def main():
+    tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"PASS {name}")
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
