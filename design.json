@@ -45,7 +45,8 @@
       "+test=low_noise",
       "+test=shift_change",
       "+test=steer_tear",
-      "+test=singular"
+      "+test=singular",
+      "+test=near_look"
     ]
   },
   "spec": "doc/spec.rst",

@@ -44,6 +44,16 @@ def inr_amplitude(inr_db, noise=NOISE):
     return math.sqrt(10 ** (inr_db / 10) * 2 * noise ** 2)
 
 
+def noise_floor(noise=NOISE):
+    """Mean diagonal sum from element noise alone, in covariance-sum units."""
+    # y is the difference of two samples, so |y|^2 averages 4 noise^2 before the product shift.
+    return params.WINDOW_SNAPSHOTS * 4 * noise ** 2 / 2 ** params.PRODUCT_SHIFT
+
+
+def floor_loading(noise=NOISE):
+    return int(round(2 * noise_floor(noise)))
+
+
 def scene(rng, blocks, inr_db=20.0, snr_db=0.0, interferer=SIDELOBE, gains=None, noise=NOISE):
     sources = []
     if snr_db is not None:
@@ -124,6 +134,8 @@ WEAK_SEED = 250
 WEAK_ELEMENT = dict(inr_db=20.0, snr_db=-10.0, gains=[0.1] + [1.0] * 7, noise=100.0)
 LOW_NOISE_SEED = 2
 LOW_NOISE = dict(inr_db=None, snr_db=None, noise=6.0)
+NEAR_LOOK = math.radians(1.5)
+NEAR_LOOK_SEED = 310
 
 
 def workload():
@@ -224,6 +236,10 @@ def inr_sweep():
     stream.idle(4)
     for inr in INR_SWEEP:
         stream.blocks(scene(numpy.random.default_rng(INR_SEED + inr), 2, inr_db=float(inr)))
+
+    # the 40 dB window again, loaded at twice the noise floor
+    loading = config_word(params.ADDRESS_LOADING, floor_loading())
+    stream.blocks(scene(numpy.random.default_rng(INR_SEED + 40), 2, inr_db=40.0), {0: {10: [loading]}})
     start = stream.block(scene(rng, 1, inr_db=40.0))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
@@ -316,6 +332,17 @@ def steer_tear():
     return stream
 
 
+def near_look():
+    rng = numpy.random.default_rng(111)
+    stream = Stream()
+    stream.reset()
+    stream.idle(4)
+    stream.blocks(scene(numpy.random.default_rng(NEAR_LOOK_SEED), 2, inr_db=30.0, interferer=NEAR_LOOK))
+    start = stream.block(scene(rng, 1, inr_db=30.0, interferer=NEAR_LOOK))
+    del stream.cycles[stream.at(start, 160, 0):]
+    return stream
+
+
 def singular():
     rng = numpy.random.default_rng(110)
     stream = Stream()
@@ -340,4 +367,5 @@ RUNS = {
     "shift_change": shift_change,
     "steer_tear": steer_tear,
     "singular": singular,
+    "near_look": near_look,
 }

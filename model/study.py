@@ -13,6 +13,8 @@ from solver import solve
 
 LOADING_MAX = (1 << params.LOADING_BITS) - 1
 BROADSIDE = [params.STEER_RESET] * 8
+WEIGHT_RAIL = 2 ** (params.WEIGHT_BITS - 1)
+WINDOW_SEEDS = range(300, 400)
 
 
 def window_entries(x, lanes=params.L, product_shift=params.PRODUCT_SHIFT):
@@ -35,6 +37,11 @@ def dmax_of(entries):
 def model_weights(entries, loading=0, steer=BROADSIDE, **options):
     weights, rejected, _ = solve(entries, dmax_of(entries), loading, steer, **options)
     return numpy.array([complex(re, im) for re, im in weights]) * 2.0 ** params.WEIGHT_EXPONENT, rejected
+
+
+def saturated(weights):
+    parts = numpy.concatenate([weights.real, weights.imag]) * 2.0 ** -params.WEIGHT_EXPONENT
+    return bool(numpy.any(parts >= WEIGHT_RAIL - 1) or numpy.any(parts <= -WEIGHT_RAIL))
 
 
 def hermitian(entries):
@@ -103,6 +110,51 @@ def loss_row(label, case, loading=0, entry_options=None, solve_options=None):
     return (label, sample_loss, db(double_sinr / sinr(weights, case.signal, case.interference)), note)
 
 
+def spread_row(label, loading=0, seeds=WINDOW_SEEDS, **scene):
+    """Runs one window per seed. Returns the label, the window count, the median loss of
+    double-precision weights against the optimum, the median and worst loss of the model's
+    weights against double precision, the rejected and saturated window counts and the
+    largest weight part in double precision."""
+    double_losses = []
+    model_losses = []
+    rejected = 0
+    clipped = 0
+    largest = 0.0
+    for seed in seeds:
+        case = Case(seed, **scene)
+        entries = case.entries()
+        reference = double_weights(entries, loading)
+        largest = max(largest, numpy.max(numpy.abs(reference.real)), numpy.max(numpy.abs(reference.imag)))
+        weights, failed = model_weights(entries, loading)
+        if failed:
+            rejected += 1
+            continue
+        clipped += saturated(weights)
+        double_sinr = sinr(reference, case.signal, case.interference)
+        double_losses.append(db(case.optimum() / double_sinr))
+        model_losses.append(db(double_sinr / sinr(weights, case.signal, case.interference)))
+    return (label, len(seeds), float(numpy.median(double_losses)), float(numpy.median(model_losses)),
+            max(model_losses), rejected, clipped, largest)
+
+
+def spread_table():
+    rows = [spread_row("R10: sidelobe 30 dB INR, 8 LSB noise, no loading", inr_db=30.0, noise=8.0)]
+    for noise in (8.0, 12.0):
+        loading = scenarios.floor_loading(noise)
+        rows.append(spread_row(f"R10: sidelobe 40 dB INR, {noise:.0f} LSB noise, no loading",
+                               inr_db=40.0, noise=noise))
+        rows.append(spread_row(f"R10: sidelobe 40 dB INR, {noise:.0f} LSB noise, loading {loading}",
+                               loading, inr_db=40.0, noise=noise))
+
+    loading = scenarios.floor_loading()
+    for degrees, inr, loaded in ((1.5, 30.0, False), (1.5, 40.0, False), (1.5, 40.0, True),
+                                 (1.0, 30.0, False), (1.0, 40.0, False)):
+        setting = f"loading {loading}" if loaded else "no loading"
+        rows.append(spread_row(f"R11: {degrees} deg off look, {inr:.0f} dB INR, 12 LSB noise, {setting}",
+                               loading if loaded else 0, inr_db=inr, interferer=math.radians(degrees)))
+    return rows
+
+
 def cases():
     inr = {value: Case(scenarios.INR_SEED + value, inr_db=float(value)) for value in scenarios.INR_SWEEP}
     weak = Case(scenarios.WEAK_SEED, **scenarios.WEAK_ELEMENT)
@@ -115,6 +167,8 @@ def table():
     rows = []
     for value, case in inr.items():
         rows.append(loss_row(f"sidelobe interferer {value} dB INR, no loading", case))
+    rows.append(loss_row(f"sidelobe interferer 40 dB INR, loading {scenarios.floor_loading()}", inr[40],
+                         scenarios.floor_loading()))
     rows.append(loss_row("sidelobe interferer 20 dB INR, largest loading", inr[20], LOADING_MAX))
     rows.append(loss_row("weak element 20 dB down, no loading", weak))
     rows.append(loss_row("weak element 20 dB down, largest loading", weak, LOADING_MAX))
@@ -135,6 +189,14 @@ def main():
         sample = "-" if sample_loss is None else f"{sample_loss:.2f}"
         model = "-" if model_loss is None else f"{model_loss:.2f}"
         print(f"{label.ljust(width)}  {sample:>9s}  {model:>8s}  {note}")
+
+    rows = spread_table()
+    width = max(len(row[0]) for row in rows)
+    print()
+    print(f"{'case'.ljust(width)}  windows  double dB  model dB  worst dB  rejected  saturated  largest part")
+    for label, windows, double, model, worst, rejected, clipped, largest in rows:
+        print(f"{label.ljust(width)}  {windows:7d}  {double:9.2f}  {model:8.2f}  {worst:8.2f}  {rejected:8d}"
+              f"  {clipped:9d}  {largest:12.2f}")
 
 
 if __name__ == "__main__":

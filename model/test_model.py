@@ -1,3 +1,4 @@
+import json
 import os
 import sys
 import tempfile
@@ -13,6 +14,8 @@ import study
 from engine import Engine, covariance_update
 from fixed import ExponentOverflow, normalize, rsr, sat
 from solver import load, solve
+
+DESIGN = os.path.join(gen_cases.ROOT, "design.json")
 
 
 def expect_failure(function, error=AssertionError):
@@ -169,6 +172,30 @@ def test_r2_multiplier_format_cut():
     assert note.startswith("rejected") or cut_loss > 3.0
 
 
+# OPERATING LIMITS
+def test_r10_floor_loading():
+    scene = dict(inr_db=40.0, noise=8.0)
+    unloaded = study.spread_row("", **scene)
+    loaded = study.spread_row("", scenarios.floor_loading(8.0), **scene)
+    assert unloaded[4] > 3.0
+    assert loaded[4] < 0.5 and loaded[5] == 0
+    engine, _, _ = gen_cases.simulate(scenarios.inr_sweep())
+    assert [s.loading for s in engine.events.solves] == [0] * 4 + [scenarios.floor_loading()]
+
+
+def test_r11_near_look_weights():
+    row = study.spread_row("", inr_db=30.0, interferer=scenarios.NEAR_LOOK)
+    assert row[4] < 0.5 and row[5] == 0 and row[6] == 0 and row[7] > 1.0
+    engine, _, _ = gen_cases.simulate(scenarios.near_look())
+    record = engine.events.solves[0]
+    largest = max(abs(part) for weight in record.weights for part in weight)
+    assert 2 ** 14 < largest < study.WEIGHT_RAIL - 1, largest
+    case = study.Case(scenarios.NEAR_LOOK_SEED, inr_db=30.0, interferer=scenarios.NEAR_LOOK)
+    assert record.entries == case.entries()
+    _, _, model_loss, _ = study.loss_row("", case)
+    assert model_loss < 0.1
+
+
 # ENGINE
 def test_reset_acceptance():
     stream = scenarios.Stream()
@@ -207,6 +234,15 @@ def test_cases_reproducible():
                 path = os.path.join(gen_cases.CASES, name, file_name)
                 committed = open(path).read()
                 assert committed == "".join(line + "\n" for line in lines), f"{path} is stale"
+
+
+def test_runs_listed():
+    folders = {name for name in os.listdir(gen_cases.CASES) if os.path.isdir(os.path.join(gen_cases.CASES, name))}
+    assert folders == set(scenarios.RUNS), folders ^ set(scenarios.RUNS)
+    with open(DESIGN) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
+    assert sorted(plusargs) == sorted(f"+test={name}" for name in scenarios.RUNS), plusargs
+    assert len(plusargs) <= 12
 
 
 def main():
