@@ -1,0 +1,157 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and worked from the requirements and the plan alone. They read it for
+ordinary operation, for limits, errors and mode changes, and for budgets, and
+reported only faults they could show with a worked failing case. The plan was
+then changed as each row states. Findings R10 and R11 came up later, when the
+specification's formats were worked through the model's solver.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Look direction 0 degrees, one interferer on the first sidelobe at
+       30 dB INR, no loading. With the matrix normalised to its largest
+       diagonal, z = C\ :sup:`-1` a reaches about 1,200 \|a\| and clips at 2 in
+       the matrix's 18-bit format. All later back-substitution rows are
+       polluted, and the interferer passes at -16 dB instead of about -90 dB
+       (21 dB SINR loss, 3.8 dB already at 10 dB INR).
+     - The right-hand side and z carry an exponent per entry, apart from the
+       matrix's block exponent. w = z / d does not depend on the scale of z.
+     - Bench run ``inr_sweep`` (10, 20, 30 and 40 dB INR, no loading, bit
+       exact against the model) and the loss table in the specification,
+       Section "Accuracy".
+   * - R2
+     - serious
+     - One element 20 dB weaker than the others gives elimination multipliers
+       with parts up to 9.9, which an 18-bit fraction cannot hold.
+     - Each multiplier is formed once per row and kept in a 24-bit lane
+       register with its own exponent, never in the file.
+     - Bench run ``weak_element``.
+   * - R3
+     - serious
+     - Freeze was copied only at a swap, and the swap was skipped while
+       frozen. After freeze = 1, one swap and freeze = 0, no later window
+       swaps and ``stat_weights`` stays low until reset.
+     - Freeze is copied at each window close with the steering vector and
+       the loading, and the swap reads that copy.
+     - Bench run ``freeze`` (freeze, unfreeze, then a swap within 512 cycles
+       of the next close).
+   * - R4
+     - serious
+     - At lane depth P = 6 and reciprocal latency R = 12 the late pivot steps
+       are bound by the recurrence (2P + R = 24 cycles a step, with only 15,
+       8 and 3 operations to fill it), back substitution is a serial chain of
+       about 2P a row, and d, 1/d and w follow. That gives about 472 cycles,
+       and 543 with two closure stages added (P = 8, R = 14).
+     - Hermitian elimination on the upper triangle, d formed in the forward
+       pass, results usable P cycles after issue through the one-cycle file
+       reads, and a fixed cycle-level schedule with P and R as parameters. It
+       must give at most 448 at the implemented P and R and is stated at
+       P + 2.
+     - ``weight_latency_cycles``, printed by each bench run (limit 512),
+       and the schedule generator's check of its table.
+   * - R5
+     - moderate
+     - The closed pair is final only 18 + P cycles after the close, the block
+       exponent needs all diagonals, and 72 entries through two write ports
+       take 36 cycles. That is about 70 cycles against the 40 planned, and 28
+       of the 72 entries were conjugate copies.
+     - The file holds the upper triangle and the right-hand side (44
+       entries), and the lane takes a conjugate flag per operand. The largest
+       diagonal is tracked during the last snapshot's update.
+     - ``weight_latency_cycles`` as for R4, and the register-file report
+       (entry count, read-tree depth).
+   * - R6
+     - moderate
+     - A product part reaches 33,538,050 (26 bits). Dropping 10 bits leaves
+       16 bits (largest 32,752) and a 22-bit sum. With 6 LSB of noise two
+       diagonals round to 0, the solve is rejected and a weak input gives no
+       beam.
+     - Drop 9 bits. The largest part is then 65,504, and 64 of them sum to
+       4,192,256, which fits 23 bits.
+     - Bench runs ``full_scale`` (largest values, exact) and ``low_noise``
+       (6 LSB noise, no zero diagonal).
+   * - R7
+     - moderate
+     - The output shift was copied at the block-start word, about 9 cycles
+       into the next block, while beam sample 127 of the previous block was
+       still in the shift stage (its MACs run to slot 10). A change from
+       shift 10 to 6 made that sample 16 times too large.
+     - The shift is copied at slot 0 of frame 128 and travels with the data
+       down the pipeline.
+     - Bench run ``shift_change`` (new shifts written in frames 250 to 255,
+       all samples of both blocks checked).
+   * - R8
+     - moderate
+     - Eight steering words need at least two frames. A close after a0 to a3
+       of a change from 0 to 30 degrees solves with a mixed vector (6 dB loss
+       on the desired source) for a whole window, in all eight engines.
+     - Steering words go to a staging set that a separate apply word commits
+       as a whole.
+     - Bench run ``steer_tear`` (close between steering words, old vector in
+       full for that solve, new vector for the next).
+   * - R9
+     - minor
+     - The plan said both macro models honour a write mask, but the 128x64
+       SRAM has no mask pin.
+     - Wording. Only the bank's ``wmask_in`` is modelled.
+     - The macro models' write mask (the bank model honours ``wmask_in``).
+
+Found while writing the specification
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R10
+     - moderate
+     - Look direction 0 degrees, one interferer on the first sidelobe at
+       40 dB INR, 8 LSB noise per part, no loading, 30 windows of 64
+       snapshots through the model's solver. After the first pivot the 7x7
+       remainder holds entries of a few LSB in the 18-bit matrix format, so
+       rounding in each update moves the late pivots (in one window the last
+       pivot is 1 where double precision gives 5.3). Against double-precision
+       weights from the same sums, the model's study over 100 windows gives
+       0.49 dB in the median and 6.83 dB at worst (3.68 dB at worst with
+       12 LSB noise), and some unloaded windows are rejected. At 30 dB INR
+       the worst is 0.30 dB.
+     - No format change, because the requirements fix 18-bit entries with
+       one block exponent. The specification asks for loading of at least
+       twice the diagonal's noise floor wherever the INR can pass 30 dB. With
+       it the same windows lose at most 0.17 dB (0.22 dB with 12 LSB noise).
+     - ``model/study.py`` (100-window rows with and without loading) and the
+       fifth, loaded 40 dB window of the ``inr_sweep`` bench run.
+   * - R11
+     - moderate
+     - Look direction 0 degrees, one interferer 1.5 degrees off at 30 dB INR,
+       12 LSB noise, unit steering, no loading, 20 windows. The
+       double-precision weights reach 1.31 per part, a Q1.15 weight format
+       saturates them, and the model loses 5.3 dB in the median and 13 dB at
+       worst (24 dB at 40 dB INR). Weights pass 1.0 for interferers within
+       about 2 degrees of the look direction.
+     - The weights are held in Q2.14 (range up to 2.0) and the output
+       shift's reset value is 14.
+     - ``model/study.py`` (1.5 and 1.0 degrees off, 100 windows each) and
+       the ``near_look`` bench run, whose weights reach 1.41. At 1.0 degree
+       and no loading the weights still saturate in some windows, which the
+       loading rule of R10 avoids.

@@ -1,0 +1,710 @@
+.. Figures from the schedule generator (model/schedule.py), the RTL's
+   pipeline depths and the model's loss study (model/study.py), set here once.
+
+.. |lane_depth| replace:: 6
+.. |recip_latency| replace:: 8
+.. |cov_tail| replace:: 24
+.. |load| replace:: 22
+.. |out| replace:: 2
+.. |pin| replace:: 1
+.. |s_end| replace:: 294
+.. |s_end_p2| replace:: 344
+.. |s_end_p2_r2| replace:: 352
+.. |w_value| replace:: 343
+.. |w_p2_r2| replace:: 401
+.. |loss_10| replace:: 0.00
+.. |loss_20| replace:: 0.00
+.. |loss_30| replace:: -0.09
+.. |loss_40| replace:: -0.03
+.. |loss_40_loaded| replace:: -0.06
+.. |loss_weak| replace:: 0.07
+.. |loss_low| replace:: 0.00
+
+=========================
+mvdr_engine specification
+=========================
+
+The engine is an eight-element adaptive MVDR beamformer for one subarray of a
+64-element mmWave receive panel. The panel uses eight copies, one per
+subarray. Each copy takes the eight element streams (12-bit I/Q at
+122.88 MS/s), applies the half-block transform, estimates the 8x8 covariance
+of the transformed snapshots, solves for new weights once per window and
+applies the weights in use to each transformed snapshot. It is one flat
+block on ASAP7, clocked at 983.04 MHz (period 1.01725 ns, eight cycles per
+element sample).
+
+The transform is the reduced mapped real transform at frequency index 1
+(the reference thesis on computationally efficient antenna beamforming,
+Chapter 2, Section 2.2, Eq. 2.8). The weights are
+w = C\ :sup:`-1` a / (a\ :sup:`H` C\ :sup:`-1` a) (Chapter 3, Section 3.1,
+Eq. 3.5), with C solved by Gaussian elimination and back substitution.
+
+The Python model in ``model/`` defines the formats and cycle counts below
+bit for bit. The RTL and the testbench vectors follow it. What the
+engine shows at its pins, with the outcome wherever two requests can
+meet, is given in the interface specification.
+
+Operation
+=========
+
+Input arrives as 8-cycle frames, one frame per element sample. Slots 0 to 3
+of a frame carry the four sample words of one snapshot (word k holds elements
+2k and 2k+1). Slots 4 to 7 are idle and may each carry one configuration
+word. A block is 256 frames and starts with the block-start word, which is
+word 0 of frame 0.
+
+Data flows west to east through these units:
+
+* **Input and configuration.** Port flops beside the west pins, the framer
+  (slot and frame counters), the configuration decoder and the pending
+  configuration registers.
+* **Transform.** During frames 0 to 127 word k of frame n is written to
+  transform SRAM k at address n. During frames 128 to 255 word k of frame
+  128+n is subtracted from the word read back from address n, which gives
+  y\ :sub:`e`\ [n] = x\ :sub:`e`\ [n] - x\ :sub:`e`\ [n+128] for I and Q
+  separately. Each SRAM sees at most one access per frame.
+* **Covariance accumulator.** It accepts transformed snapshots with
+  n mod (8/L) = 0 and adds y\ :sub:`i` conj(y\ :sub:`j`) into the 36
+  upper-triangle entries with L complex MAC lanes. A window is 64 accepted
+  snapshots, so it closes every 8,192/L cycles.
+* **Solver.** At each window close it loads the closed sums and the committed
+  steering vector into the register file, runs Hermitian elimination with
+  real pivots, forms d = a\ :sup:`H` C\ :sup:`-1` a on the way, back
+  substitutes and writes w = z / d into the beamformer's shadow weights.
+* **Beamformer.** One complex MAC per cycle forms conj(w) · y for each
+  transformed snapshot, shifts, rounds and saturates it to 18-bit I/Q. One
+  beam sample leaves every 8 cycles during the second half of each block.
+
+The covariance has L lanes. We plan L = 2 (one snapshot in four accepted, a
+window of two blocks). L = 1 is the fallback if the first synthesis lands far
+above 50,000 cells. Figures below are for L = 2 unless L appears in them.
+
+From the first block start after reset, the first window closes 4,067 cycles
+later (8,131 at L = 1). Its weights are swapped in before the next second
+half, so the beam samples of the first two blocks are zero and those of the
+third block carry solved weights (the fifth block at L = 1).
+
+Formats
+=======
+
+All rounding is to nearest with ties away from zero, followed by saturation
+where a width is given. The model defines them with these functions on integers:
+
+.. code-block:: text
+
+   bitlen(x)  = number of bits of |x|  (bitlen(0) = 0)
+   rsr(x, s)  = (x + 2^(s-1) - (1 if x < 0 else 0)) >> s    for s > 0 (floor shift)
+              = x << -s                                      for s <= 0
+   sat(x, B)  = x clamped to [-2^(B-1), 2^(B-1) - 1]
+
+   float value F = (mr, mi, e) stands for (mr + j mi) * 2^e, and zero is (0, 0, -128)
+   normalize(sr, si, E, B):
+       n  = max(bitlen(sr), bitlen(si))          n = 0 gives zero
+       s  = n - (B - 1)
+       mr = sat(rsr(sr, s), B)
+       mi = sat(rsr(si, s), B)
+       e  = E + s                                 e < -127 gives zero, e > 127 is clamped to 127
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Quantity
+     - Format
+     - Range or rule
+   * - Element sample x
+     - 12-bit two's complement, I and Q
+     - [-2048, 2047]
+   * - Transformed sample y
+     - 13-bit signed, I and Q
+     - [-4095, 4095], no rounding
+   * - Covariance product part
+     - 26-bit signed, then rsr(·, 9) to 17-bit signed
+     - largest 33,538,050, then 65,504
+   * - Covariance sum R\ :sub:`q`
+     - 23-bit signed per part, no rounding
+     - largest 4,192,256
+   * - Bank word
+     - {re[22:0], im[22:0]}, re in bits 45:23
+     - 46 bits
+   * - Diagonal loading
+     - 23-bit unsigned, covariance-sum units
+     - added to the real diagonal before normalisation
+   * - Matrix entry (file entries 0 to 35)
+     - 18-bit signed I and Q, exponent 0 after the block shift
+     - sat(·, 18)
+   * - Right-hand side entry (file entries 36 to 43)
+     - 18-bit signed I and Q with an 8-bit signed exponent per entry
+     - loaded from steering with exponent -16
+   * - Steering element a\ :sub:`e`
+     - Q2.16, 18-bit signed I and Q (65,536 = 1.0)
+     - [-2, 2)
+   * - Multiplier register M[0..7]
+     - 24-bit signed I and Q, 8-bit exponent
+     - normalize(·, 24)
+   * - Reciprocal register r[0..8]
+     - 18-bit unsigned mantissa, 8-bit exponent, real
+     - mantissa in [2\ :sup:`16`, 2\ :sup:`17`]
+   * - D register (holds d)
+     - 18-bit signed mantissa, 8-bit exponent, real
+     - normalize(·, 18)
+   * - Weight
+     - 16-bit Q2.14, I and Q
+     - [-2, 2)
+   * - Output shift
+     - 5-bit unsigned
+     - 0 to 31
+   * - Beam sample
+     - 18-bit signed, I and Q
+     - sat(rsr(·, shift), 18)
+
+Covariance accumulator
+======================
+
+Entry q holds R\ :sub:`ij` for i <= j in row-major order of the upper
+triangle, q(i, j) = sum over r < i of (8 - r), plus (j - i). So q(0,0) = 0,
+q(0,7) = 7, q(1,1) = 8 and q(7,7) = 35. For each accepted snapshot and each q:
+
+.. code-block:: text
+
+   re = yi_I*yj_I + yi_Q*yj_Q          im = yi_Q*yj_I - yi_I*yj_Q      (26-bit, no rounding)
+   R_q.re += rsr(re, 9)                R_q.im += rsr(im, 9)            (23-bit sums)
+
+The diagonal imaginary part is always 0.
+
+The four 32x46 banks form two pairs. Window w accumulates in pair
+p = w mod 2. Entries 0 to 17 live in bank 2p at address q, entries 18 to 35
+in bank 2p+1 at address q - 18. At L = 2 lane 0 owns bank 2p and updates entry
+c in update cycle c (c = 0 to 17), and lane 1 owns bank 2p+1 and updates entry
+18+c. At L = 1 the single lane updates entry c in cycle c (c = 0 to 35) in
+both banks of the pair. The first accepted snapshot of a window writes its
+product without reading, so no clearing pass is needed.
+
+Each entry is read, added to and written back once per accepted snapshot, so
+there is no read-after-write hazard inside a snapshot. Between snapshots the
+next read of entry c comes 32 cycles after the last one (64 at L = 1). A lane
+that writes an entry back at least one and fewer than 32 cycles after reading
+it (64 at L = 1) therefore always writes before the next read of that entry,
+and a read and a write in one cycle always address different words. The lane
+pipeline must stay inside that bound.
+
+The largest real diagonal of the window (Dmax) is tracked while the last
+snapshot is being added, so the block exponent is ready when the sums are.
+
+The window closes at cycle C, the pin cycle of word 3 of the last accepted
+snapshot (frame 252 of the window's second block at L = 2, frame 248 of its
+fourth block at L = 1). All entries of the closed pair are final COV_TAIL
+cycles later, when the covariance unit signals the close to the solver.
+
+Solver
+======
+
+Load and normalisation
+----------------------
+
+From the close the solver takes the 36 sums R\ :sub:`q`, Dmax, the loading
+λ and the committed steering vector a, all copied at C.
+
+.. code-block:: text
+
+   Dl = Dmax + λ  (24-bit unsigned)        sh = bitlen(Dl) - 17    (range -17 to 7)
+   for each q:  v = R_q, plus λ on the real part of diagonal entries
+                entry q = (sat(rsr(v.re, sh), 18), sat(rsr(v.im, sh), 18))   exponent 0
+   entry 36+e = (a_e.I, a_e.Q, -16)        steering as loaded, not normalised
+
+The block exponent sh cancels in w = z / d, so it is not kept. A load
+sequencer writes two entries a cycle, q and 18+q from one read of both banks
+(18 cycles), then the eight right-hand side entries (4 cycles). LOAD counts
+the cycles from the close signal to program word 0.
+
+The right-hand side carries an exponent per entry because z = C\ :sup:`-1` a
+grows about 1 + INR times above a (near 15 bits at 40 dB INR), far past the
+matrix's range. The elimination multipliers live in the 24-bit M registers
+each with an exponent, because one weak element makes them about 10.
+
+Lane operation
+--------------
+
+The update lane is a pipelined complex multiply and add. It issues at most
+one operation a cycle.
+
+.. code-block:: text
+
+   result = X + s * (Y' * Z')     Y' = conj(Y) if y_conj,  Z' = conj(Z) if z_conj,  s = -1 if neg else +1
+   X from: file entry (matrix exponent 0, right-hand side its exponent), D register, zero
+   Y from: file entry, M[i], r[k] as (mantissa, 0, exponent)
+   Z from: file entry
+
+   T  = Y' * Z'  (parts fit 43 bits signed),  et = ey + ez
+   E  = max(ex + 17, et + 42) - 47
+   S  = rsr(X, E - ex) + s * rsr(T, E - et)   per part, no rounding in the sum
+
+   FIX18       (sat(rsr(S.re, -E), 18), sat(rsr(S.im, -E), 18))        matrix entry
+   FIX18_REAL  as FIX18 with im = 0                                     diagonal entry
+   FLT18       normalize(S.re, S.im, E, 18)                             right-hand side entry
+   FLT18_REAL  normalize(S.re, 0, E, 18)                                D register
+   FLT24       normalize(S.re, S.im, E, 24)                             M register
+   W16         (sat(rsr(S.re, -15 - E), 16), sat(rsr(S.im, -15 - E), 16))   shadow weight
+
+Reciprocal unit
+---------------
+
+The reciprocal unit takes a real 18-bit value v with exponent ev (a pivot,
+ev = 0, or the D register) and is fully pipelined with latency R.
+
+.. code-block:: text
+
+   v <= 0   rejects the solve (sticky flag), the result is (0, -128) and the program runs on
+   n = bitlen(v)
+   pm = v << (17 - n)                                  pm in [2^16, 2^17)
+   mantissa = (2^34 // pm + 1) >> 1                    in [2^16, 2^17]
+   exponent = -16 - n - ev                             r = mantissa * 2^exponent, about 1 / (v * 2^ev)
+
+The pivot floor and the d floor are both 0. A pivot or a d at or below 0
+rejects the solve.
+
+Program
+-------
+
+E(i, j) is file entry q(i, j) and B(i) is entry 36+i.
+
+.. code-block:: text
+
+   forward, k = 0 .. 7
+     RECIP k      r[k] = recip(Re E(k,k)), pivot check
+     for i = k+1 .. 7
+       MULT k,i     M[i]   = 0 + r[k] * conj(E(k,i))                 FLT24
+       UPD k,i,j    E(i,j) = E(i,j) - M[i] * E(k,j),  j = i .. 7      FIX18 (FIX18_REAL for j = i)
+       RHS k,i      B(i)   = B(i) - M[i] * B(k)                       FLT18
+     C k          M[k]   = 0 + r[k] * B(k)                           FLT24
+     DACC k       D      = (0 if k = 0 else D) + M[k] * conj(B(k))   FLT18_REAL
+   RECIP d        r[8]   = recip(D), d check
+   back substitution, j = 7 .. 0
+     Z j          B(j)   = 0 + r[j] * B(j)                           FLT18
+     BS j,k       B(k)   = B(k) - E(k,j) * B(j),  k = j-1 .. 0        FLT18
+   weights, e = 0 .. 7
+     W e          weight[e] = 0 + r[8] * B(e)                        W16
+
+The program holds 200 lane operations and 9 reciprocals. d is the sum of
+r\ :sub:`k` \|b'\ :sub:`k`\|\ :sup:`2` over the eliminated right-hand side,
+which equals a\ :sup:`H` C\ :sup:`-1` a. The beam uses conj(w).
+
+At the end of the program the solver swaps the shadow set in and reports
+``stat_weights``, unless the solve was rejected (it reports
+``stat_solve_fail`` and keeps the weights in use) or the freeze copied at the
+close is set (it reports nothing and keeps the weights in use). A rejected or
+frozen solve still writes the shadow set, which the next solve overwrites in
+full before any swap.
+
+Schedule
+--------
+
+The schedule is fixed and does not depend on data. ``model/schedule.py``
+builds it by list scheduling under these rules and writes it as the ROM
+``rtl/mvdr_solver_program.sv``, one microword per cycle from 0 to S_END, with
+a comment on each line naming the operations issued in that cycle. That ROM is
+the cycle-by-cycle table.
+
+* An operation issued in cycle t reads all its sources in cycle t. Its result
+  is written at the end of cycle t + P - 1 (t + R - 1 for a reciprocal) and
+  can be read by an operation issued in cycle t + P (t + R) or later. Each
+  file read reaches its operand register in one cycle, so the file is the
+  forwarding path.
+* An operation issues only after all earlier operations (in program order)
+  that read its destination have issued.
+* Writes to one location land in program order.
+* At most one lane operation and one reciprocal issue per cycle.
+* Among the ready operations the reciprocal goes first, then the lane
+  operations on the pivot chain (MULT k,k+1 and UPD k,k+1,k+1), then the rest
+  in program order.
+* S_END is the cycle in which the last result is written.
+
+The generator checks its result before writing the ROM: one issue per unit
+and cycle, writes in program order, and each read seeing the value of its
+program-order writer. It stops with an error otherwise.
+
+Each pivot step is bound by the recurrence RECIP k, MULT k,k+1,
+UPD k,k+1,k+1, RECIP k+1, which takes 2P + R cycles. Each back-substitution
+column is bound by Z j, BS j,j-1, Z j-1, which takes 2P. So the chain alone
+sets S_END >= 7(2P + R) + R + 14P + 2P - 1 = 30P + 8R - 1 (275 at P = 6 and
+R = 12). The count from the generator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane depth
+     - Reciprocal latency
+     - S_END
+     - W
+   * - P = |lane_depth|
+     - R = |recip_latency|
+     - |s_end|
+     - |w_value|
+   * - P + 2
+     - R
+     - |s_end_p2|
+     -
+   * - P + 2
+     - R + 2
+     - |s_end_p2_r2|
+     - |w_p2_r2|
+
+Beamformer
+==========
+
+The beamformer holds two weight sets, active and shadow, each 8 x (16-bit I,
+16-bit Q). Both reset to zero, so beam samples before the first solve are zero
+but still leave at full rate. The solver writes the shadow set and the swap
+makes it active.
+
+For transformed snapshot n the beam sample is
+
+.. code-block:: text
+
+   re = sum over e of (w_I*y_I + w_Q*y_Q)       im = sum over e of (w_I*y_Q - w_Q*y_I)    (no rounding)
+   beam_i = sat(rsr(re, shift), 18)              beam_q = sat(rsr(im, shift), 18)
+
+Element e is multiplied at slot 3 + e of the frame's fixed schedule, so the
+eight products take eight consecutive cycles and all samples have the same
+latency.
+The shift is copied from the pending output shift at slot 0 of frame 128 and
+travels with the data down the pipeline, so it applies to the 128 samples of
+that second half and to nothing else.
+
+Latencies
+=========
+
+All latencies are counted in pin cycles, from the cycle in which a word is on
+the input pins to the cycle in which the result is on the output pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Latency
+     - Value
+     - Notes
+   * - Beam sample
+     - 14 cycles
+     - from word 3 of frame 128+n, against the limit of 20. The six spare
+       stages are kept for pipelining wires across the die.
+   * - Framing error
+     - 4 cycles
+     - from the offending slot to ``stat_frame_err``
+   * - Weights
+     - W cycles
+     - from the close C to ``stat_weights`` or ``stat_solve_fail``
+
+Weight latency
+--------------
+
+W is a constant, the same for all windows and all engines:
+
+.. code-block:: text
+
+   W = COV_TAIL + LOAD + S_END + OUT + PIN
+
+* COV_TAIL = |cov_tail|, from C to the close signal (all entries final in
+  their banks).
+* LOAD = |load|, from the close signal to program word 0.
+* S_END from the schedule table above.
+* OUT = |out|, from the last program word to the solver's done pulse.
+* PIN = |pin|, from the done pulse to the status pin.
+
+W must stay at or below 448 at the implemented P and R, which leaves 64
+cycles below the specification's 512. The schedule table gives W at P + 2 and
+R + 2 as well, so that two added stages in the lane and in the reciprocal
+unit, should timing closure need them, can be judged against 512.
+
+The swap happens PIN cycles before the status pulse. At L = 2 the last beam
+sample of the closing block leaves at C + 38 (C + 70 at L = 1), and the next
+second half starts at least 1,024 cycles after C, even after an immediate
+resynchronisation. With W - PIN above 38 (70 at L = 1) and W at most 448,
+the swap falls between two second halves, so no beam sample mixes two weight
+sets.
+
+Configuration
+=============
+
+Configuration words write pending registers. Each value is copied where the
+data path needs it, so a change never reaches a computation that has already
+started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - Setting
+     - Written to
+     - Copied
+   * - Steering a\ :sub:`e`
+     - staging set
+     - to the committed set by the apply word, then the committed set at C
+   * - Diagonal loading
+     - pending register
+     - at C, for that window's solve
+   * - Weight freeze
+     - pending register
+     - at C, for that window's swap
+   * - Output shift
+     - pending register
+     - at slot 0 of frame 128, for that second half
+
+Because steering words go to a staging set that only the apply word commits,
+a window close between two steering words solves with the old vector in full.
+Because freeze is copied at each close, clearing it lets the next window's
+solve swap again.
+
+Accuracy
+========
+
+The table gives the SINR loss of the model's weights against double-precision
+weights solved from the same covariance sums, from ``model/study.py``, for
+one window each. The interferer sits on the first sidelobe (sin θ = 0.375)
+with the look direction at broadside, 12 LSB noise per part and no loading
+unless stated. A negative loss means the fixed-point weights happened to do
+better on that window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Loss (dB)
+   * - Interferer at 10 dB INR
+     - |loss_10|
+   * - Interferer at 20 dB INR
+     - |loss_20|
+   * - Interferer at 30 dB INR
+     - |loss_30|
+   * - Interferer at 40 dB INR
+     - |loss_40|
+   * - Interferer at 40 dB INR, loading twice the noise floor
+     - |loss_40_loaded|
+   * - One element 20 dB weaker
+     - |loss_weak|
+   * - Noise alone, 6 LSB per part
+     - |loss_low|
+
+Two limits of the formats matter in use:
+
+* **Loading at high INR.** Above about 30 dB INR the elimination's 18-bit
+  matrix entries hold the noise subspace in a few LSB, and with no loading a
+  single window can lose many dB or be rejected (design review, finding R10).
+  Over 100 windows at 40 dB INR and 8 LSB noise the study gives 0.49 dB in
+  the median and 6.83 dB at worst, and in 300 further windows 3 solves were
+  rejected. The noise floor of a diagonal is σ\ :sup:`2`/2 in covariance-sum
+  units for element noise of σ LSB per part. Loading of at least twice that
+  floor should be configured wherever the INR can pass 30 dB. With it the
+  worst of the same 100 windows is 0.17 dB.
+* **Weight range.** The distortionless weights scale as 1/\|a\|. With unit
+  steering they pass 1.0 when an interferer comes within about 2 degrees of
+  the look direction (design review, finding R11), so the weights are held in
+  Q2.14, which reaches 2.0. At 1 degree off and no loading they still
+  saturate in 4 of 100 windows at 30 dB INR and 10 of 100 at 40 dB. Loading
+  at twice the noise floor kept them below 1.71 there.
+
+Special cases
+=============
+
+Framing errors
+--------------
+
+After reset the framer is unsynchronised. It ignores sample words, accepts
+configuration words in any cycle and synchronises on a block-start word,
+which becomes slot 0 of frame 0. Once synchronised it expects a sample word
+in each sample slot, a block-start word in slot 0 of frame 0 and nothing but
+configuration or empty slots in slots 4 to 7.
+
+Any departure is a framing error. It pulses ``stat_frame_err``, drops the rest
+of the block, discards the window in progress and returns the framer to the
+unsynchronised state. A misplaced block-start word starts a new block at once.
+A window that has already closed, and its solve, are not affected. The cases
+and their outcomes at the pins are listed in the interface specification,
+Section "Framing".
+
+Rejected solves
+---------------
+
+A solve is rejected when a pivot or d is at or below 0. The weights in use are
+kept and ``stat_solve_fail`` pulses at C + W. This happens for an all-zero
+steering vector (d = 0), for an all-zero window (Dl = 0), and for very weak
+inputs without loading, where the 17-bit products leave an indefinite matrix.
+
+Reset
+-----
+
+``rst_n`` is captured by a flop beside its pin and passes one more registered
+stage before it fans out as the internal reset. With j the first cycle with
+``rst_n`` low at the pin and k the first cycle with it high again, the
+internal reset is active in cycles j+2 to k+1. All state takes its reset value
+then, including all pipeline valid bits, the output flops, the configuration,
+both weight sets, the window in progress and the solver. The outputs show
+their reset values in cycles j+3 to k+2.
+
+The input port's valid flop is cleared by the internal reset, so the first
+word accepted is the one at pin cycle k+2. Words at k+1 or earlier have no
+lasting effect. After reset the framer is unsynchronised, steering (staging
+and committed) is broadside (I = 65,536, Q = 0), loading is 0, the output
+shift is 14, freeze is clear and both weight sets are zero.
+
+Sizes
+=====
+
+Covariance widths follow from the transform. The parts of y lie in
+[-4095, 4095], so a product part is at most 2 x 4095\ :sup:`2` = 33,538,050,
+which needs 26 bits signed. Dropping 9 bits leaves at most 65,504 (17 bits
+signed), and 64 of those sum to at most 4,192,256, which fits 23 bits signed.
+Two parts make the 46-bit bank word. Dropping 10 bits would lose small inputs
+to rounding (design review, finding R6).
+
+Each lane updates 18 entries per accepted snapshot at L = 2 (36 at L = 1),
+inside the 32-cycle acceptance interval (64 at L = 1). A bank holds 18 of its
+32 words.
+
+The register file holds 36 matrix entries of 36 bits and 8 right-hand side
+entries of 44 bits, 1,648 flops.
+
+Area estimate
+-------------
+
+This is the plan's estimate, before any synthesis:
+
+* about 5,500 scan flops at 0.36 um\ :sup:`2` (SDFHx1, 1.35 x 0.27 um), of which
+  about 1,650 sit in the register file, so about 2,000 um\ :sup:`2`
+* about 45,000 other cells at 0.09 um\ :sup:`2`, about 4,050 um\ :sup:`2`
+* macros, 4 x 16.72 x 21.6 plus 4 x 6.08 x 16.8, which is 1,853 um\ :sup:`2`
+
+At the starting utilisation of 54% this asks for about 14,600 um\ :sup:`2` of
+core, roughly 153 x 96 um at 1.6:1. The first synthesis decides L. If its
+count lands far from 50,000 cells, the estimate is corrected, never padded.
+
+The outline is fixed at RTL freeze from the synthesised area. The core area
+is the synthesised standard-cell area plus the macro area, divided by 0.54.
+The aspect is 1.6:1 with the long side west to east, rounded up to whole rows
+(0.27 um) and sites (0.054 um).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Count
+     - Macro
+     - Size (um)
+     - Wrapper
+     - Power for IR drop
+   * - Transform first-half store
+     - 4
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - ``sram_128x64``
+     - 2.0 mW each
+   * - Covariance banks
+     - 4
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - ``bank_32x46``
+     - 1.5 mW each
+
+The kit ships no usable simulation model for either macro, so ``macros/``
+holds our behavioural models with the LEF's pins. Writes replace the word
+(they do not OR into it), read data is registered at the clock edge and valid
+in the next cycle, and the bank honours ``wmask_in``. The 128x64 SRAM has no
+mask pin. The bank's read and write clocks are both ``clk``. The Liberty views
+are typical only, so their arcs carry a 10% derate at sign-off, and figures
+that rest on them are estimates. Both macros have their pins on the west face
+on M4, and M1 to M4 are blocked over them.
+
+Register file
+=============
+
+The file is built from standard cells beside the update lane and the
+reciprocal unit. It holds the 36 upper-triangle entries and the 8 right-hand
+side entries. The lane takes a conjugate flag per operand in place of stored
+lower-triangle entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - Read X
+     - lane addend (matrix or right-hand side entry)
+   * - Read Y
+     - lane multiplier (matrix entry)
+   * - Read Z
+     - lane multiplicand (matrix or right-hand side entry)
+   * - Read pivot
+     - reciprocal input (diagonal entry)
+   * - Write 0
+     - load (entry q or a right-hand side entry), lane result
+   * - Write 1
+     - load (entry 18+q or a right-hand side entry)
+
+Each read port is a 44:1 mux tree straight into its operand register in one
+cycle, with no multicycle or false-path exception. The X and Z ports also
+carry an 8:1 exponent tree over the right-hand side entries. Each entry has a
+separate clock gate, enabled by a write to that entry, so all 1,648 file flops
+are gated against the 90% required. The register-file report gives the read
+paths, the gated share, and the instance count and area after synthesis and
+after routing.
+
+Floorplan
+=========
+
+The floorplan follows the data flow west to east. This is the plan's first
+proposal. The flow scripts place each object by query and may move it with
+reasons from placement and routing reports.
+
+* **West strip.** About 15 um wide over the full height, with the ``in_``,
+  ``rst_n``, ``clk``, ``scan_en`` and ``scan_in`` pins, the port flops, the
+  framer and the configuration decoder.
+* **Transform SRAMs.** A 2x2 cluster just east of the strip, backs together.
+  The west pair faces west (R0) toward the strip, the east pair faces east
+  (MY) toward the subtractors for words 2 and 3. The cluster is about
+  35 x 45 um, centred vertically, with a halo of about 2 um.
+* **Covariance.** The lanes sit centre-west, with the four banks in a 2x2
+  group whose pins face the lanes.
+* **Solver.** Centre-east, with the register file, the update lane and the
+  reciprocal unit together and the read-mux trees between file and lane.
+* **Beamformer.** Along the east edge with the output flops. Transformed
+  snapshots cross about 100 um from the transform to the beamformer through a
+  registered stage, with no long combinational wire.
+
+Pins sit on the west and east edges only, so engines can be stacked north to
+south. The west edge carries 70 signal pins (``clk``, ``rst_n``, ``in_valid``,
+``in_type``, ``in_data``, ``scan_en``, ``scan_in``) with ``clk`` at the
+centre. The east edge carries 57 (``beam_*``, ``stat_*``, ``scan_out``).
+Over a 96 um edge that is more than 1.3 um per pin.
+
+The power grid has M1/M2 rails, M5/M6 straps, a macro grid down to the
+macros' M4 pins, and an M8/M9 mesh with the block's supply pins on M9. Signals
+route on M1 to M7 only. Of the 3% static drop allowed per rail, the block
+takes 1.0% from its M9 pins (the integration notes, Section "Power and IR
+drop").
+
+Clocking
+========
+
+* **Clock.** One clock, ``clk``, at 983.04 MHz in the ``func`` mode. Setup
+  uncertainty is 30 ps and hold 8 ps, with 5% OCV. Setup is timed at SS
+  (0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C). There are no clock-domain
+  crossings.
+* **Ports.** Inputs carry 661 ps of external delay, which leaves 356 ps to
+  the port flops beside the west pins. Nothing else is in that cycle. Outputs
+  carry 407 ps and leave from flops beside the east pins.
+* **Clock gating.** Register groups with an enable sit behind the
+  ``clock_gate`` wrapper around the kit's ICG cell, with its test enable on
+  ``scan_en``. Where the gated registers have a reset value, the gate's enable
+  includes the internal reset, or the synchronous reset would not reach them.
+* **Scan.** Full scan with the kit's scan flops, swapped in and stitched by
+  script after the floorplan, in sixteen chains ordered by location west to
+  east. ``scan_en`` is buffered as a tree. The ``shift`` mode holds
+  ``scan_en`` at 1 and times shift at 100 MHz.
+* **Reset.** Synchronous, through the pin flop and one registered stage, then
+  a buffer tree to the flops with a reset. The kit's scan flops have no
+  asynchronous reset.
+* **Vt.** LVT first, SLVT only by repair on failing paths, at most 25% of
+  placed standard cells (fill, tap and decap excluded).
