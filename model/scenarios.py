@@ -34,6 +34,26 @@ def snapshots(rng, frames, sources=(), noise=NOISE, gains=None):
     return quantize(x)
 
 
+def designed(snapshots, between=None, blocks=2):
+    """Blocks whose accepted snapshots are the given transformed values, each a dict of
+    element: value, and whose other snapshots come from between (zero if none)."""
+    stride = 8 // params.L
+    y = numpy.zeros((blocks * params.HALF_FRAMES, 8), dtype=complex)
+    if between is not None:
+        y += between
+    y[::stride] = 0
+    for index, values in enumerate(snapshots):
+        for element, value in values.items():
+            y[index * stride, element] = value
+    half = numpy.floor(y.real / 2) + 1j * numpy.floor(y.imag / 2)
+    x = numpy.zeros((blocks * params.BLOCK_FRAMES, 8), dtype=complex)
+    for b in range(blocks):
+        part = slice(b * params.HALF_FRAMES, (b + 1) * params.HALF_FRAMES)
+        x[b * params.BLOCK_FRAMES:b * params.BLOCK_FRAMES + params.HALF_FRAMES] = half[part]
+        x[b * params.BLOCK_FRAMES + params.HALF_FRAMES:(b + 1) * params.BLOCK_FRAMES] = half[part] - y[part]
+    return x
+
+
 def quantize(x):
     re = numpy.clip(numpy.round(x.real), -2048, 2047).astype(int)
     im = numpy.clip(numpy.round(x.imag), -2048, 2047).astype(int)
@@ -84,7 +104,10 @@ def steer_value(weight):
 
 
 def steer_words(angle):
-    vector = steering(angle)
+    return vector_words(steering(angle))
+
+
+def vector_words(vector):
     return [config_word(e, steer_value(vector[e])) for e in range(8)] + [config_word(params.ADDRESS_APPLY, 0)]
 
 
@@ -132,6 +155,7 @@ INR_SWEEP = (10, 20, 30, 40)
 INR_SEED = 200
 WEAK_SEED = 250
 WEAK_ELEMENT = dict(inr_db=20.0, snr_db=-10.0, gains=[0.1] + [1.0] * 7, noise=100.0)
+WEAK_HALF = dict(inr_db=20.0, snr_db=-10.0, gains=[1.0] * 3 + [0.25] * 5, noise=100.0)
 LOW_NOISE_SEED = 2
 LOW_NOISE = dict(inr_db=None, snr_db=None, noise=6.0)
 NEAR_LOOK = math.radians(1.5)
@@ -204,6 +228,12 @@ def frame_err():
     stream.put((1, 1, params.TYPE_SAMPLE, sample_data(x[768 + 5], 0)))
     stream.idle(7)
 
+    # (b) in the second half, right after word 3, whose beam still leaves
+    start = stream.block(x[768:1024])
+    del stream.cycles[stream.at(start, 130, 4):]
+    stream.put((1, 1, params.TYPE_SAMPLE, sample_data(x[768 + 130], 0)))
+    stream.idle(7)
+
     # (a) configuration word in a sample slot is not applied; reserved word in an idle slot is nothing
     start = stream.block(x[1024:1280])
     stream.cycles[stream.at(start, 3, 6)] = (1, 1, params.TYPE_RESERVED, 0xABCDEF012345)
@@ -251,6 +281,9 @@ def weak_element():
     stream.reset()
     stream.idle(4)
     stream.blocks(scene(numpy.random.default_rng(WEAK_SEED), 2, **WEAK_ELEMENT))
+
+    # elements 3-7 weak, so the largest diagonal is one of the first lane's
+    stream.blocks(scene(numpy.random.default_rng(WEAK_SEED + 1), 2, **WEAK_HALF))
     start = stream.block(scene(rng, 1, **WEAK_ELEMENT))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
@@ -350,7 +383,29 @@ def singular():
     stream.idle(4)
     stream.blocks(scene(rng, 2, inr_db=20.0))
     stream.blocks(numpy.zeros((512, 8), dtype=complex))
-    start = stream.block(scene(rng, 1, inr_db=20.0))
+
+    # A diagonal window with elements 6 and 7 nearly dead and a steering entry of 1/256 makes
+    # back substitution align the right-hand side of element 6 down to 14 bits under z_7. The
+    # output shift drops to 8 so that the small weight of element 6 shows in the beams.
+    snapshots = [{e: 2047 + 2047j} for e in range(6) for _ in range(5)] + [{6: 20}, {7: 20}]
+    words = vector_words([1.0] * 6 + [1j / 256, 1.0])
+    stream.blocks(designed(snapshots), {0: {10: words[0:4], 11: words[4:8], 12: words[8:9]},
+                                        1: {255: [config_word(params.ADDRESS_SHIFT, 8)]}})
+
+    # Elements 0 and 1 nearly collinear with a small first pivot, element 2 weak and the
+    # steering of element 0 small: back substitution rounds a tie of the right-hand side of
+    # element 1 under z_2, and the pair amplifies it into the weight of element 0. The beams
+    # of the first block show the weights of the window before on element 6, and those of
+    # the last block these weights on element 0.
+    snapshots = [{0: 60, 1: 4095 + 4095j}, {1: 412}, {2: 90}] + [{e: 2047 + 2047j} for e in range(3, 8)]
+    between = numpy.zeros((256, 8), dtype=complex)
+    between[:128, 6] = 4095 + 4095j
+    words = vector_words([complex(226, 443) / 65536, complex(-14873, 45848) / 65536,
+                          complex(34955, -766) / 65536] + [0] * 5)
+    stream.blocks(designed(snapshots, between), {0: {10: words[0:4], 11: words[4:8], 12: words[8:9]}})
+    between = numpy.zeros((128, 8), dtype=complex)
+    between[:, 0] = 2000 + 1000j
+    start = stream.block(designed([], between, blocks=1))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
 

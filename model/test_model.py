@@ -12,7 +12,7 @@ import scenarios
 import schedule
 import study
 from engine import Engine, covariance_update
-from fixed import ExponentOverflow, normalize, rsr, sat
+from fixed import ExponentOverflow, bitlen, normalize, rsr, sat
 from solver import load, solve
 
 DESIGN = os.path.join(gen_cases.ROOT, "design.json")
@@ -172,6 +172,36 @@ def test_r2_multiplier_format_cut():
     assert note.startswith("rejected") or cut_loss > 3.0
 
 
+def test_weak_half_largest_diagonal():
+    engine, _, _ = gen_cases.simulate(scenarios.weak_element())
+    record = engine.events.solves[1]
+    diagonal = [record.entries[schedule.entry(i, i)][0] for i in range(8)]
+    assert record.dmax == max(diagonal[:3])
+    assert bitlen(max(diagonal[3:]) + record.loading) < bitlen(record.dmax + record.loading)
+
+
+def test_singular_alignment_corners():
+    engine, _, _ = gen_cases.simulate(scenarios.singular())
+    diagonal, collinear = engine.events.solves[2:4]
+    assert not diagonal.rejected and not collinear.rejected
+
+    # back substitution of element 6 under z_7 leaves a 14-bit imaginary sum
+    trace = {name: result for name, _, result in solve(diagonal.entries, diagonal.dmax, diagonal.loading,
+                                                       diagonal.steer)[2]}
+    shift = trace["Z 7"][2] - 5 - trace["RHS 5,6"][2]
+    assert diagonal.entries[schedule.entry(6, 7)] == (0, 0) and trace["RHS 5,6"][0] == 0
+    assert bitlen(rsr(trace["RHS 5,6"][1], shift)) == 14
+
+    # back substitution of element 1 under z_2 rounds a negative tie
+    trace = {name: result for name, _, result in solve(collinear.entries, collinear.dmax, collinear.loading,
+                                                       collinear.steer)[2]}
+    shift = trace["Z 2"][2] - 5 - trace["BS 3,1"][2]
+    value = trace["BS 3,1"][1]
+    assert collinear.entries[schedule.entry(1, 2)] == (0, 0) and shift >= 1
+    assert value < 0 and value % (1 << shift) == 1 << (shift - 1)
+    assert trace["UPD 0,1,1"][0] < 16
+
+
 # OPERATING LIMITS
 def test_r10_floor_loading():
     scene = dict(inr_db=40.0, noise=8.0)
@@ -222,6 +252,12 @@ def test_frame_error_latency():
     rows = Engine().run(stream.cycles, len(stream) + 10)
     pulses = [c for c, row in enumerate(rows) if row[4]]
     assert pulses == [stream.at(start, 1, 5) + params.FERR_LATENCY]
+
+
+def test_idle_slot_sample_in_second_half():
+    engine, _, _ = gen_cases.simulate(scenarios.frame_err())
+    late = [cycle for cycle, kind in engine.events.frame_errors if kind == "b"][1]
+    assert any(word == late - 1 and n == 2 for word, _, n in engine.events.beams)
 
 
 def test_cases_reproducible():
