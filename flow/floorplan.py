@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+# TARGETS
+UTILIZATION = 0.54        # cells, taps and macros over the core, as sign-off counts it
+ASPECT = 1.6              # die width over die height, long side west to east
+HALO = 2.0                # keep-out round each macro group (um)
+MACRO_GAP = 2 * HALO      # between macros of one group, so that no row is left in between
+STRIP = 15.0              # west strip for port flops, framer and configuration decoder (um)
+MARGIN = 1.08             # die edge to core edge: four rows, twenty sites (um)
+
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+TAP_AREA = 0.108 * 0.27
+TAP_DISTANCE = 25.0       # the platform's tap pitch along a row (um)
+MACRO_PITCH_Y = 2.16      # rows of 0.27 and M4 tracks of 0.048 meet, so macro pins land on tracks
+
+# Flops are swapped for scan flops after the floorplan, so the core is sized for the scan flops.
+SCAN_TWIN = re.compile(r"^DFFHQNx([1-3])_ASAP7_75t_(L|SL)$")
+
+TRANSFORM_MACRO = "fakeram7_128x64"
+BANK_MACRO = "fakeregfile_32x46"
+
+# West-to-east order of the units, by the first part of their instance names.
+UNIT_ORDER = ["strip", "u_transform", "u_covariance", "u_solver", "u_beamformer"]
+STRIP_UNITS = {"u_reset", "u_input", "u_framer", "u_config"}
+EAST_UNITS = {"u_output"}
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return sizes
+
+
+OUTPUT_PINS = {"Y", "CON", "SN", "QN", "Q", "GCLK", "H", "L", "rd_out", "rdata_out"}
+
+
+def read_instances(netlist, masters):
+    """Yields (master, instance name, {pin: net}) for every cell of the flat netlist."""
+    text = Path(netlist).read_text()
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(text):
+        master, name, body = match.groups()
+        if master in masters:
+            pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
+            yield master, name.lstrip("\\").strip(), pins
+
+
+def attribute_logic(cells):
+    """Gives each unnamed logic cell the unit of the nearest register that it feeds. Synthesis names
+    registers after the RTL but not the gates between them, so the gates follow their registers."""
+    driver = {}
+    for index, (_, name, pins) in enumerate(cells):
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                driver[net] = index
+    unit = [unit_of(name) if "." in name or "$" in name else None for _, name, _ in cells]
+    pending = [index for index, value in enumerate(unit) if value is not None]
+    while pending:
+        following = []
+        for index in pending:
+            for pin, net in cells[index][2].items():
+                source = driver.get(net)
+                if pin not in OUTPUT_PINS and source is not None and unit[source] is None:
+                    unit[source] = unit[index]
+                    following.append(source)
+        pending = following
+    return unit
+
+
+def unit_of(instance):
+    head = instance.split(".")[0]
+    if head in STRIP_UNITS:
+        return "strip"
+    if head in EAST_UNITS:
+        return "u_beamformer"
+    return head if head in UNIT_ORDER else "strip"
+
+
+def snap(value, step):
+    return round(round(value / step) * step, 4)
+
+
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-6) * step, 4)
+
+
+def macro_rows(centre, height):
+    """Bottom edges of two stacked macros centred on centre, at least MACRO_GAP apart, on the macro pitch."""
+    low = snap(centre - height - MACRO_GAP / 2, MACRO_PITCH_Y)
+    return [low, snap_up(low + height + MACRO_GAP, MACRO_PITCH_Y)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    cell_area = 0.0
+    scan_flops = 0
+    unit_area = {unit: 0.0 for unit in UNIT_ORDER}
+    macros = {TRANSFORM_MACRO: [], BANK_MACRO: []}
+    cells = list(read_instances(args.netlist, sizes))
+    for (master, name, _), unit in zip(cells, attribute_logic(cells)):
+        if master in macros:
+            macros[master].append(name)
+            continue
+        twin = SCAN_TWIN.match(master)
+        if twin:
+            master = f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}"
+            scan_flops += 1
+        width, height = sizes[master]
+        cell_area += width * height
+        unit_area[unit or "strip"] += width * height
+
+    if len(macros[TRANSFORM_MACRO]) != 4 or len(macros[BANK_MACRO]) != 4:
+        sys.exit(f"floorplan: expected 4 + 4 macros, found {len(macros[TRANSFORM_MACRO])} + {len(macros[BANK_MACRO])}")
+
+    # MACRO GROUPS
+    # Each group is 2 x 2 with the macros' backs together; its halo ring and inner gaps hold no rows.
+    ram_w, ram_h = sizes[TRANSFORM_MACRO]
+    bank_w, bank_h = sizes[BANK_MACRO]
+    ram_group = (2 * ram_w + MACRO_GAP, 2 * ram_h + MACRO_GAP)
+    bank_group = (2 * bank_w + MACRO_GAP, 2 * bank_h + MACRO_GAP)
+    macro_area = 4 * ram_w * ram_h + 4 * bank_w * bank_h
+    blocked_area = sum((w + 2 * HALO) * (h + 2 * HALO) for w, h in (ram_group, bank_group))
+
+    # OUTLINE
+    # core = (cells + taps + macros) / utilization, with (core_w + 2m) / (core_h + 2m) = ASPECT.
+    # The taps depend on the outline, so the outline is found twice. The halos and the gaps inside the
+    # macro groups hold no rows; the cells' density in the rest is reported beside.
+    a = ASPECT
+    b = 2 * MARGIN * (a - 1)
+    tap_area = 0.0
+    for _ in range(2):
+        core_area = (cell_area + tap_area + macro_area) / UTILIZATION
+        core_h = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
+        core_h = snap(core_h, ROW_HEIGHT)
+        core_w = snap(core_area / core_h, SITE_WIDTH)
+        rows = round(core_h / ROW_HEIGHT)
+        tap_area = rows * (2 + math.ceil(core_w / TAP_DISTANCE)) * TAP_AREA
+    free_density = cell_area / (core_w * core_h - blocked_area)
+    die_w = round(core_w + 2 * MARGIN, 4)
+    die_h = round(core_h + 2 * MARGIN, 4)
+    core = (MARGIN, MARGIN, round(MARGIN + core_w, 4), round(MARGIN + core_h, 4))
+    centre_y = MARGIN + core_h / 2
+
+    # TRANSFORM SRAMS
+    # Words 0 and 1 face west (R0) to the port flops; words 2 and 3 face east (MY) to their subtractors.
+    ram_x = [MARGIN + STRIP + HALO, MARGIN + STRIP + HALO + ram_w + MACRO_GAP]
+    ram_y = macro_rows(centre_y, ram_h)
+    ram_slots = []
+    for word in range(4):
+        column, row = word // 2, word % 2
+        ram_slots.append((snap(ram_x[column], SITE_WIDTH), ram_y[row], ["R0", "MY"][column]))
+
+    # COVARIANCE BANKS
+    # Lane 0 owns banks 0 and 2 (west column, R0) and lane 1 banks 1 and 3 (east column, MY), so each
+    # lane sits beside the pins of its own banks. The transform's few gates fit beside its SRAMs, so the
+    # covariance unit's share of the core width starts at the SRAM group's halo: its cells at the target
+    # utilization plus the bank group, which stands in the middle of that share.
+    ram_east = ram_x[1] + ram_w + HALO
+    covariance_w = unit_area["u_covariance"] / (UTILIZATION * core_h) + bank_group[0] + 2 * HALO
+    bank_x0 = ram_east + (covariance_w - bank_group[0]) / 2
+    bank_x = [bank_x0, bank_x0 + bank_w + MACRO_GAP]
+    bank_y = macro_rows(centre_y, bank_h)
+    bank_slots = []
+    for bank in range(4):
+        column, row = bank % 2, bank // 2
+        bank_slots.append((snap(bank_x[column], SITE_WIDTH), bank_y[row], ["R0", "MY"][column]))
+
+    plan = {
+        "die": [0.0, 0.0, die_w, die_h],
+        "core": list(core),
+        "utilization": UTILIZATION,
+        "aspect": ASPECT,
+        "halo": HALO,
+        "strip": STRIP,
+        "cell_area_um2": round(cell_area, 3),
+        "scan_flops": scan_flops,
+        "macro_area_um2": round(macro_area, 3),
+        "blocked_area_um2": round(blocked_area, 3),
+        "core_area_um2": round(core_w * core_h, 3),
+        "tap_area_um2": round(tap_area, 3),
+        "start_utilization": round((cell_area + tap_area + macro_area) / (core_w * core_h), 4),
+        "free_density": round(free_density, 4),
+        "unit_area_um2": {unit: round(area, 3) for unit, area in unit_area.items()},
+        "slots": {TRANSFORM_MACRO: ram_slots, BANK_MACRO: bank_slots},
+    }
+    Path(args.json).write_text(json.dumps(plan, indent=2) + "\n")
+
+    lines = [
+        f"# Generated by flow/floorplan.py from {args.netlist}; do not edit.",
+        f"# cells {cell_area:.1f} um2 with {scan_flops} scan flops, taps {tap_area:.1f} um2, macros {macro_area:.1f} um2",
+        f"# core ({cell_area:.1f} + {tap_area:.1f} + {macro_area:.1f}) / {UTILIZATION} = {core_area:.1f} um2,"
+        f" snapped to {core_w} x {core_h} um; die {die_w} x {die_h} um",
+        f"# macros with halos and inner gaps {blocked_area:.1f} um2, so cells fill {100 * free_density:.1f}% of the rest",
+        f"set ::env(DIE_AREA) {{0 0 {die_w} {die_h}}}",
+        f"set ::env(CORE_AREA) {{{core[0]} {core[1]} {core[2]} {core[3]}}}",
+        "set ::floorplan_slots {}",
+    ]
+    for master, slots in plan["slots"].items():
+        text = " ".join(f"{{{x} {y} {orient}}}" for x, y, orient in slots)
+        lines.append(f"dict set ::floorplan_slots {master} {{{text}}}")
+    Path(args.tcl).write_text("\n".join(lines) + "\n")
+    print(f"floorplan: die {die_w} x {die_h} um, core {core_w} x {core_h} um, "
+          f"start utilization {plan['start_utilization']:.3f}, density beside the macros {free_density:.3f}")
+
+
+if __name__ == "__main__":
+    main()
