@@ -302,8 +302,9 @@ Schedule
 The schedule is fixed and does not depend on data. ``model/schedule.py``
 builds it by list scheduling under these rules and writes it as the ROM
 ``rtl/mvdr_solver_program.sv``, one microword per cycle from 0 to S_END, with
-a comment on each line naming the operations issued in that cycle. That ROM is
-the cycle-by-cycle table.
+a comment on each line naming the operations issued in that cycle. The same
+generator writes the cycle table of every operation into the solver schedule
+document next to this one.
 
 * An operation issued in cycle t reads all its sources in cycle t. Its result
   is written at the end of cycle t + P - 1 (t + R - 1 for a reciprocal) and

@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 30 ps setup uncertainty. Before the clock tree the clock is ideal and hold
+is not judged. Area is standard cells without taps, from the placed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Record
+   * - s1
+     - bc2d7b0
+     - synthesis
+     - +4 (synthesis estimate)
+     - 0
+     - not judged
+     - n/a
+     - n/a
+     - 6,616 (30,835 cells)
+     - `trial synthesis <trial_synthesis.rst>`_
+   * - p1
+     - bc2d7b0
+     - global placement
+     - +24.7
+     - 0
+     - not judged
+     - n/a
+     - n/a
+     - 5,635 (32,874 cells)
+     - `first placement <first_placement.rst>`_
+   * - p2
+     - bc2d7b0, 5% extra synthesis derate
+     - global placement
+     - +7.9
+     - 0
+     - not judged
+     - n/a
+     - n/a
+     - +0.2% over p1
+     - `first placement <first_placement.rst>`_
+
+The synthesis area counts cells by their Liberty area before the scan swap. The placement area
+counts the LEF outlines after the scan swap and placement repair.
