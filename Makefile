@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/layout.mk
 
 BUILD = build
 FLOW_BUILD = $(CURDIR)/$(BUILD)/flow
@@ -17,7 +18,8 @@ ifeq ($(strip $(SOURCES)),)
   $(warning design.json lists no sources)
 endif
 
-.PHONY: all synth floorplan place picture equivalence early check-floorplan test clean FORCE
+.PHONY: all synth floorplan place picture equivalence early check-floorplan test clean FORCE \
+  cts grt route final handoff views signoff own-checks
 .DELETE_ON_ERROR:
 all: place
 
@@ -101,6 +103,207 @@ equivalence: $(RESULTS)/3_3_place_gp.def
 early: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early
 
+# BACK END
+# The stages after global placement read flow/backend.mk, which takes in flow/config.mk.
+BACKEND_INPUTS = flow/backend.mk flow/layout.sdc flow/summary.tcl constraints/func.sdc
+ORFS_BACKEND = $(subst flow/config.mk,flow/backend.mk,$(ORFS))
+
+# DETAILED PLACEMENT AND CLOCK TREE
+CTS_INPUTS = $(STAMPS)/place.sha $(BACKEND_INPUTS) flow/clock_sinks.tcl flow/clock_tree.tcl flow/checks.tcl
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(PNR_SETTINGS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_3_place_gp.def
+	rm -f $@
+	$(ORFS_BACKEND) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(call unmatched_constraints,$(FLOW_BUILD)/logs/3_4_*.log $(FLOW_BUILD)/logs/3_5_*.log $(FLOW_BUILD)/logs/4_*.log)
+	test -f $@
+
+cts: $(RESULTS)/4_cts.odb
+
+# GLOBAL AND DETAILED ROUTING
+ROUTE_INPUTS = $(STAMPS)/cts.sha flow/routed.tcl
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(PNR_SETTINGS))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	rm -f $@
+	$(ORFS_BACKEND) do-5_1_grt
+	$(call unmatched_constraints,$(FLOW_BUILD)/logs/5_1_*.log)
+	test -f $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $@
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $@
+
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+# FINAL REPORT AND GDS
+FINAL_INPUTS = $(STAMPS)/route.sha flow/final.tcl flow/final_timing.tcl
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(PNR_SETTINGS))
+
+$(RESULTS)/6_final.def: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
+	rm -f $@
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call unmatched_constraints,$(FLOW_BUILD)/logs/6_*.log)
+	test -f $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	rm -f $@
+	$(ORFS_BACKEND) do-gds
+	test -f $@
+
+$(REPORTS)/6_final.png: $(RESULTS)/6_final.def flow/picture.tcl
+	cd $(REPORTS) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
+	  openroad -no_init -exit $(CURDIR)/flow/picture.tcl > $(REPORTS)/final_picture.log 2>&1 || { tail -20 $(REPORTS)/final_picture.log; exit 1; }
+
+final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session that has loaded that corner alone, from the
+# functional constraints without the input drivers, which the block's user supplies. The kit has one
+# set of extraction rules, so both corners' parasitics are the same file.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = SS FF
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+VIEW_SETTINGS = VIEW_DIR=$(HANDOFF) RESULTS_DIR=$(RESULTS) DESIGN_NAME=$(DESIGN)
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def flow/timing_model.tcl constraints/func.sdc
+	mkdir -p $(HANDOFF)/logs
+	$(VIEW_SETTINGS) VIEW_CORNER=$* VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_SDC=$(CURDIR)/constraints/func.sdc \
+	  $(call layout_script,flow/timing_model.tcl,$(HANDOFF)/logs/model_$*.log)
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.def flow/mode_constraints.tcl constraints/%.sdc
+	mkdir -p $(HANDOFF)/logs
+	$(VIEW_SETTINGS) VIEW_MODE=$* VIEW_LIBERTY="$(VIEW_LIBERTY_SS)" VIEW_SDC=$(CURDIR)/constraints/$*.sdc \
+	  $(call layout_script,flow/mode_constraints.tcl,$(HANDOFF)/logs/constraints_$*.log)
+
+$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/abstract.tcl
+	mkdir -p $(HANDOFF)/logs
+	$(VIEW_SETTINGS) $(call layout_script,flow/abstract.tcl,$(HANDOFF)/logs/abstract.log)
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(RESULTS)/6_final.def
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.spef $@
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.def
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.v $@
+
+handoff: $(HANDOFF_VIEWS)
+views: handoff
+
+# SIGN-OFF
+# The project's own checks run after the sign-off run, whatever its verdict, where the makefile has
+# them, on the routed netlist and layout; the target fails if either fails. The run stays on a line
+# of its own, so that make -n only prints it.
+ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef
+
+signoff: final
+	rm -f $(BUILD)/signoff.failed
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
+	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed; \
+	else echo "signoff: the makefile has no own-checks target"; fi
+	@! test -f $(BUILD)/signoff.failed
+
+# OWN CHECKS
+# Scan shift through every chain, unknown outputs after reset and the register-file report, on the
+# netlist and layout given by NETLIST, DEF and SPEF (the placed design by default, with estimated
+# wires). Each check runs first on a damaged copy of its input, where it must fail. Every check runs,
+# and the target fails if any of them fails.
+include tools/checks.mk
+
+NETLIST ?= $(RESULTS)/3_3_place_gp.v
+DEF ?= $(RESULTS)/3_3_place_gp.def
+SPEF ?=
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.tsv
+CHECKS = $(BUILD)/own_checks
+CHECK_REPORTS = $(BUILD)/reports
+CHECK_THREADS ?= 4
+CHECK_LEF = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+MACRO_MODELS = macros/fakeram7_128x64.sv macros/fakeregfile_32x46.sv
+KIT_MODELS = $(ASAP7)/verilog/stdcell
+
+own-checks:
+	rm -rf $(CHECKS) && mkdir -p $(CHECKS) $(CHECK_REPORTS)
+	$(MAKE) --no-print-directory -k $(CHECKS)/scan_shift.pass $(CHECKS)/reset_x.pass $(CHECKS)/regfile.pass
+
+# The kit's models carry the regular threshold's suffix, so the copy repeats them for LVT and SLVT.
+$(CHECKS)/cells.v:
+	mkdir -p $(@D)
+	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v; done > $@
+
+# SCAN SHIFT
+# The damaged copy has the scan inputs of two flops on different chains swapped.
+# $(1) netlist, $(2) run
+scan_shift = { python3 flow/scan_expect.py --netlist $(1) --lef $(CHECK_LEF) --chains $(SCAN_CHAINS) \
+  --out $(CHECKS)/$(2).hex > $(CHECKS)/$(2).trace && \
+  $(call simulate_gates,scan_shift_tb,$(CHECKS)/cells.v $(MACRO_MODELS) $(1) tests/scan_shift/scan_shift_tb.sv,\
+  +expect=$(CHECKS)/$(2).hex,$(CHECKS)/$(2).log) && grep -q "^SCAN PASS" $(CHECKS)/$(2).log; }
+
+$(CHECKS)/scan_shift.pass: $(CHECKS)/cells.v
+	python3 flow/scan_expect.py --damage swap --netlist $(NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS)/scan_swapped.v
+	@echo "scan shift of the damaged netlist, which must fail"
+	@! $(call scan_shift,$(CHECKS)/scan_swapped.v,scan_swapped)
+	grep -E "fails in|SCAN FAIL" $(CHECKS)/scan_swapped.log
+	@echo "scan shift of $(NETLIST)"
+	@$(call scan_shift,$(NETLIST),scan_shift) || { cat $(CHECKS)/scan_shift.trace; tail -30 $(CHECKS)/scan_shift.log; exit 1; }
+	grep -E "^chain|SCAN PASS" $(CHECKS)/scan_shift.log
+	touch $@
+
+# UNKNOWN OUTPUTS AFTER RESET
+# The damaged copy of the RTL has the reset of beam_valid removed.
+# $(1) sources, $(2) run
+RESET_X_BENCH = $(MACRO_MODELS) tests/reset_x/clock_gate_cell.sv tests/reset_x/reset_x_tb.sv
+reset_x = { $(call simulate,reset_x_tb,$(1) $(RESET_X_BENCH),,$(CHECKS)/$(2).log) && grep -q "^RESET X PASS" $(CHECKS)/$(2).log; }
+
+$(CHECKS)/reset_x.pass:
+	mkdir -p $(CHECKS)/reset_damaged
+	sed '/^ *beam_valid <= 1.b0;/d' rtl/mvdr_output.sv > $(CHECKS)/reset_damaged/mvdr_output.sv
+	! cmp -s rtl/mvdr_output.sv $(CHECKS)/reset_damaged/mvdr_output.sv
+	@echo "reset simulation of the damaged RTL, which must fail"
+	@! $(call reset_x,$(patsubst rtl/mvdr_output.sv,$(CHECKS)/reset_damaged/mvdr_output.sv,$(SOURCES)),reset_damaged)
+	grep "RESET X FAIL: unknown" $(CHECKS)/reset_damaged.log
+	@echo "reset simulation of the RTL"
+	@$(call reset_x,$(SOURCES),reset_x) || { tail -30 $(CHECKS)/reset_x.log; exit 1; }
+	grep -E "cycles checked|RESET X PASS" $(CHECKS)/reset_x.log
+	touch $@
+
+# REGISTER-FILE REPORT
+# The damaged copy of the functional constraints adds a multicycle path to the x operand.
+# $(1) constraints timed, $(2) constraints searched for exceptions, $(3) folder
+regfile_report = { LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(DEF) TIMING_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
+  TIMING_SDC="$(1)" TIMING_SPEF="$(SPEF)" REGFILE_TIMING=$(3)/regfile_timing.tsv REGFILE_PATHS=$(3)/regfile_paths.txt \
+  $(call timing_script,flow/regfile_timing.tcl,$(3)/regfile_timing.log) && \
+  python3 flow/regfile_report.py --synth $(RESULTS)/1_synth.v --netlist $(NETLIST) --def $(DEF) --lef $(CHECK_LEF) \
+  --timing $(3)/regfile_timing.tsv --paths $(3)/regfile_paths.txt --sdc $(2) --out $(3)/regfile.txt; }
+
+$(CHECKS)/regfile.pass:
+	mkdir -p $(CHECKS)/regfile_damaged
+	{ cat constraints/func.sdc; echo 'set_multicycle_path 2 -setup -to [get_cells u_solver.u_lane.x_re*]'; } \
+	  > $(CHECKS)/regfile_damaged/func.sdc
+	@echo "register-file report with damaged constraints, which must fail"
+	@! $(call regfile_report,$(CHECKS)/regfile_damaged/func.sdc,$(CHECKS)/regfile_damaged/func.sdc,$(CHECKS)/regfile_damaged) \
+	  > $(CHECKS)/regfile_damaged/report.log 2>&1
+	grep -E "^FAIL|REGFILE FAIL" $(CHECKS)/regfile_damaged/regfile.txt
+	@echo "register-file report of $(NETLIST) and $(DEF)"
+	@$(call regfile_report,constraints/func.sdc,$(wildcard constraints/*.sdc),$(CHECK_REPORTS)) || \
+	  { tail -30 $(CHECK_REPORTS)/regfile_timing.log; exit 1; }
+	touch $@
+
 # CONTINUOUS INTEGRATION
 # The model's own tests, the function checks of sign-off, then the flow through global placement
 # with its floorplan check, the equivalence proof and the early sign-off of the placed design.
@@ -113,4 +316,4 @@ test:
 	$(MAKE) early
 
 clean:
-	rm -rf $(FLOW_BUILD) $(BUILD)/signoff-early $(BUILD)/signoff-function
+	rm -rf $(FLOW_BUILD) $(HANDOFF) $(BUILD)/signoff $(BUILD)/signoff-early $(BUILD)/signoff-function

@@ -1,0 +1,28 @@
+# The stages after global placement read this file, which takes in the settings up to placement, so
+# that a change here leaves the floorplan and the placement as they are.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CONSTRAINTS AFTER THE TREE
+# The stages from the tree on read the layout's own constraints, in which scan_en is free.
+export LAYOUT_SDC = $(FLOW_DIR)/layout.sdc
+
+# REPAIR
+# Hold is padded at both corners with some margin, because the memories ask 50 ps of hold on every input.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# CLOCK TREE
+# The tree is built without timing repair; the post-tree hook joins the memories to the register tree,
+# reads the constraints again and repairs.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_sinks.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
+
+# FINAL
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

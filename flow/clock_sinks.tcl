@@ -1,0 +1,18 @@
+# CLOCK WIRES
+# The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and above, with 19.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# Left on the clock net, the memories would get a tree of their own that clocks them well ahead of
+# their registers. Their clock pins leave the net here and join the register tree after it is built.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    lappend ::macro_clock_pins $iterm [$net getName]
+    $iterm disconnect
+  }
+}
+puts "clock: [expr {[llength $::macro_clock_pins] / 2}] macro clock pins held back from the tree"

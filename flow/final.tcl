@@ -1,0 +1,5 @@
+# SUPPLY LAYERS
+# The platform sets no resistance on M8 and M9, which stops the drop analysis of this report
+# (PSM-0021); the values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
