@@ -11,6 +11,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+
+    # A memory behind its own clock gate stays on the gate's output: the gate itself is a sink of
+    # the register tree, so the memory is clocked with the registers around it.
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     lappend ::macro_clock_pins $iterm [$net getName]
     $iterm disconnect
   }

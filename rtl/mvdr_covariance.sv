@@ -241,6 +241,7 @@ module mvdr_covariance #(
 
     bank_32x46 u_bank (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (lane_read | load_read),
       .read_address  (lane_read ? lane_read_address : load_addr),
       .read_data     (bank_read_data[b]),

@@ -49,12 +49,13 @@ module mvdr_transform (
     assign address = write_here ? word_frame[6:0] : read_address;
 
     sram_128x64 u_sram (
-      .clk        (clk),
-      .enable     (write_here | read_here),
-      .write      (write_here),
-      .address    (address),
-      .write_data ({16'd0, word_data}),
-      .read_data  (read_data[k])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (write_here | read_here),
+      .write       (write_here),
+      .address     (address),
+      .write_data  ({16'd0, word_data}),
+      .read_data   (read_data[k])
     );
   end
 
