@@ -203,7 +203,11 @@ $(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.def
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.v $@
 
+# The register-file report comes from the own checks on the routed layout.
 handoff: $(HANDOFF_VIEWS)
+	$(MAKE) own-checks $(ROUTED_LAYOUT)
+	cp $(BUILD)/reports/regfile.txt $(HANDOFF)/$(DESIGN)_regfile_report.txt
+
 views: handoff
 
 # SIGN-OFF
@@ -215,8 +219,7 @@ ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(R
 signoff: final
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
-	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed; \
-	else echo "signoff: the makefile has no own-checks target"; fi
+	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed
 	@! test -f $(BUILD)/signoff.failed
 
 # OWN CHECKS

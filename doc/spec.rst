@@ -580,7 +580,15 @@ core, roughly 153 x 96 um at 1.6:1. The first synthesis decides L. If its
 count lands far from 50,000 cells, the estimate is corrected, never padded.
 
 The outline is fixed at RTL freeze from the synthesised area. The core area
-is the synthesised standard-cell area plus the macro area, divided by 0.54.
+is the standard-cell area after the scan swap, plus taps and macros, divided
+by 0.54. The first synthesis gave 30,835 cells at L = 2 (run s1). At RTL
+freeze (run r3) the outline is a die of 150.498 x 93.96 um
+(14,141 um\ :sup:`2`) with a core of 148.338 x 91.8 um (13,617 um\ :sup:`2`),
+at 54.0% utilisation after the floorplan and 60.3% after routing.
+
+The RTL was frozen at the commit that adds the memories' clock gates (run r3).
+A later change to the RTL needs a reason from a report, a review or a failing
+test.
 The aspect is 1.6:1 with the long side west to east, rounded up to whole rows
 (0.27 um) and sites (0.054 um).
 
@@ -613,7 +621,11 @@ The kit ships no usable simulation model for either macro, so ``macros/``
 holds our behavioural models with the LEF's pins. Writes replace the word
 (they do not OR into it), read data is registered at the clock edge and valid
 in the next cycle, and the bank honours ``wmask_in``. The 128x64 SRAM has no
-mask pin. The bank's read and write clocks are both ``clk``. The Liberty views
+mask pin. Each macro clock pin sits behind a clock gate of its own in the
+wrapper, enabled in the cycles that access that port (the SRAM's ``ce_in``,
+the bank's ``ren_in`` and ``wen_in``), because the macros draw power on every
+clock edge. In the first routed layout they drew 46.8 of the block's 52.1 mW
+with free-running clocks (run r1). The Liberty views
 are typical only, so their arcs carry a 10% derate at sign-off, and figures
 that rest on them are estimates. Both macros have their pins on the west face
 on M4, and M1 to M4 are blocked over them.
@@ -682,9 +694,9 @@ Over a 96 um edge that is more than 1.3 um per pin.
 
 The power grid has M1/M2 rails, M5/M6 straps, a macro grid down to the
 macros' M4 pins, and an M8/M9 mesh with the block's supply pins on M9. Signals
-route on M1 to M7 only. Of the 3% static drop allowed per rail, the block
-takes 1.0% from its M9 pins (the integration notes, Section "Power and IR
-drop").
+route on M1 to M7 only. The static drop of 3% per rail is measured from the
+bumps that land on the block's M9 supply pins (the integration notes, Section
+"Power and IR drop").
 
 Clocking
 ========

@@ -49,5 +49,40 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - +0.2% over p1
      - `first placement <first_placement.rst>`_
 
+   * - r1
+     - bc2d7b0 and the first back-end scripts
+     - sign-off (fail: clock slew, IR drop)
+     - +23.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 6,362 (39,899 cells)
+     - `first sign-off <first_signoff.rst>`_
+   * - r2
+     - 5a2746b
+     - sign-off (open: record)
+     - +31.8
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 6,377 (39,805 cells)
+     - `first sign-off <first_signoff.rst>`_
+   * - r3
+     - 53b189d
+     - sign-off, PASS
+     - +28.1
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 6,307 (39,596 cells)
+     - `memory clock gates <memory_clock_gates.rst>`_
+
+Slack after routing is the sign-off's, with extracted parasitics: setup in func at SS, hold at FF.
+Overflow is global routing's, DRC the router's violations and the deck's markers outside the stock
+rules.
+
 The synthesis area counts cells by their Liberty area before the scan swap. The placement area
 counts the LEF outlines after the scan swap and placement repair.
