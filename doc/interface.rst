@@ -216,7 +216,7 @@ Configuration
    * - 0x0A
      - output shift
      - value[4:0], 0 to 31
-     - 15
+     - 14
    * - 0x0B
      - weight freeze
      - value[0]

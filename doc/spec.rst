@@ -244,7 +244,7 @@ one operation a cycle.
    FLT18       normalize(S.re, S.im, E, 18)                             right-hand side entry
    FLT18_REAL  normalize(S.re, 0, E, 18)                                D register
    FLT24       normalize(S.re, S.im, E, 24)                             M register
-   W16         (sat(rsr(S.re, -15 - E), 16), sat(rsr(S.im, -15 - E), 16))   shadow weight
+   W16         (sat(rsr(S.re, -14 - E), 16), sat(rsr(S.im, -14 - E), 16))   shadow weight
 
 Reciprocal unit
 ---------------
