@@ -28,7 +28,9 @@ Plan review
        diagonal, z = C\ :sup:`-1` a reaches about 1,200 \|a\| and clips at 2 in
        the matrix's 18-bit format. All later back-substitution rows are
        polluted, and the interferer passes at -16 dB instead of about -90 dB
-       (21 dB SINR loss, 3.8 dB already at 10 dB INR).
+       (21 dB SINR loss, 3.8 dB already at 10 dB INR, as the review worked
+       it). The model's study of that cut gives 14.7 dB at 10 dB INR and
+       36.5 dB at 30 dB INR against double precision.
      - The right-hand side and z carry an exponent per entry, apart from the
        matrix's block exponent. w = z / d does not depend on the scale of z.
      - Bench run ``inr_sweep`` (10, 20, 30 and 40 dB INR, no loading, bit
@@ -93,7 +95,7 @@ Plan review
        shift 10 to 6 made that sample 16 times too large.
      - The shift is copied at slot 0 of frame 128 and travels with the data
        down the pipeline.
-     - Bench run ``shift_change`` (new shifts written in frames 250 to 255,
+     - Bench run ``shift_change`` (new shifts written in frames 250 and 253,
        all samples of both blocks checked).
    * - R8
      - moderate
@@ -133,7 +135,7 @@ Found while writing the specification
        pivot is 1 where double precision gives 5.3). Against double-precision
        weights from the same sums, the model's study over 100 windows gives
        0.49 dB in the median and 6.83 dB at worst (3.68 dB at worst with
-       12 LSB noise), and some unloaded windows are rejected. At 30 dB INR
+       12 LSB noise). At 30 dB INR
        the worst is 0.30 dB.
      - No format change, because the requirements fix 18-bit entries with
        one block exponent. The specification asks for loading of at least
@@ -144,10 +146,11 @@ Found while writing the specification
    * - R11
      - moderate
      - Look direction 0 degrees, one interferer 1.5 degrees off at 30 dB INR,
-       12 LSB noise, unit steering, no loading, 20 windows. The
-       double-precision weights reach 1.31 per part, a Q1.15 weight format
-       saturates them, and the model loses 5.3 dB in the median and 13 dB at
-       worst (24 dB at 40 dB INR). Weights pass 1.0 for interferers within
+       12 LSB noise, unit steering, no loading, 20 windows, worked with the
+       model's solver under a Q1.15 weight format (not a row of the
+       committed study). The double-precision weights reach 1.31 per part,
+       the Q1.15 format saturates them, and the model loses 5.3 dB in the
+       median and 13 dB at worst (24 dB at 40 dB INR). Weights pass 1.0 for interferers within
        about 2 degrees of the look direction.
      - The weights are held in Q2.14 (range up to 2.0) and the output
        shift's reset value is 14.

@@ -36,7 +36,8 @@ or south edge, so the copies can abut. All eight are placed in the same
 orientation.
 
 The channelizer sits across the die and drives all eight engines with no
-retiming stage. Each input pin drives one port flop beside the pin. Each
+retiming stage. Each functional input pin (``in_*``, ``rst_n``) drives one
+port flop beside the pin. Each
 output leaves from a flop beside its pin toward the adjacent combiner.
 
 Clock and reset
@@ -74,8 +75,9 @@ Timing at the boundary
      - ``shift``
      - 4 ns input and output delay at 10 ns
 
-Setup uncertainty is 30 ps and hold 8 ps, with 5% OCV. Setup is timed at SS
-(0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C).
+Setup uncertainty is 30 ps and hold 8 ps, with 5% OCV. Setup and hold are
+timed at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C). Setup binds at SS and
+hold at FF.
 
 Latency is identical in all eight engines. A beam sample leaves 14 cycles
 after the last input word of its second-half snapshot, and new weights are
@@ -124,7 +126,8 @@ Hand-off views
    * - Liberty
      - one timing model per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - Parasitics
-     - one SPEF per corner
+     - one SPEF per corner, SS and FF. The kit has one set of extraction
+       rules, so the two files are the same.
    * - Register-file report
      - read paths, gated-flop share, instance count and area after synthesis
        and after routing (``mvdr_engine_regfile_report.txt``)

@@ -327,8 +327,8 @@ program-order writer. It stops with an error otherwise.
 Each pivot step is bound by the recurrence RECIP k, MULT k,k+1,
 UPD k,k+1,k+1, RECIP k+1, which takes 2P + R cycles. Each back-substitution
 column is bound by Z j, BS j,j-1, Z j-1, which takes 2P. So the chain alone
-sets S_END >= 7(2P + R) + R + 14P + 2P - 1 = 30P + 8R - 1 (275 at P = 6 and
-R = 12). The count from the generator:
+sets S_END >= 7(2P + R) + R + 14P + 2P - 1 = 30P + 8R - 1 (243 at P = 6 and
+R = 8). The count from the generator:
 
 .. list-table::
    :header-rows: 1
@@ -492,8 +492,7 @@ Two limits of the formats matter in use:
   matrix entries hold the noise subspace in a few LSB, and with no loading a
   single window can lose many dB or be rejected (design review, finding R10).
   Over 100 windows at 40 dB INR and 8 LSB noise the study gives 0.49 dB in
-  the median and 6.83 dB at worst, and in 300 further windows 3 solves were
-  rejected. The noise floor of a diagonal is σ\ :sup:`2`/2 in covariance-sum
+  the median and 6.83 dB at worst. The noise floor of a diagonal is σ\ :sup:`2`/2 in covariance-sum
   units for element noise of σ LSB per part. Loading of at least twice that
   floor should be configured wherever the INR can pass 30 dB. With it the
   worst of the same 100 windows is 0.17 dB.
@@ -501,8 +500,9 @@ Two limits of the formats matter in use:
   steering they pass 1.0 when an interferer comes within about 2 degrees of
   the look direction (design review, finding R11), so the weights are held in
   Q2.14, which reaches 2.0. At 1 degree off and no loading they still
-  saturate in 4 of 100 windows at 30 dB INR and 10 of 100 at 40 dB. Loading
-  at twice the noise floor kept them below 1.71 there.
+  saturate in 4 of 100 windows at 30 dB INR and 10 of 100 at 40 dB. At
+  1.5 degrees and 40 dB INR, loading at twice the noise floor keeps the
+  largest part at 1.16.
 
 Special cases
 =============
@@ -542,7 +542,8 @@ then, including all pipeline valid bits, the output flops, the configuration,
 both weight sets, the window in progress and the solver. The outputs show
 their reset values in cycles j+3 to k+2.
 
-The input port's valid flop is cleared by the internal reset, so the first
+The input port's valid flop has no reset, to keep the pin-to-flop path bare.
+Its output is masked by the internal reset delayed by one cycle, so the first
 word accepted is the one at pin cycle k+2. Words at k+1 or earlier have no
 lasting effect. After reset the framer is unsynchronised, steering (staging
 and committed) is broadside (I = 65,536, Q = 0), loading is 0, the output
@@ -624,8 +625,8 @@ in the next cycle, and the bank honours ``wmask_in``. The 128x64 SRAM has no
 mask pin. Each macro clock pin sits behind a clock gate of its own in the
 wrapper, enabled in the cycles that access that port (the SRAM's ``ce_in``,
 the bank's ``ren_in`` and ``wen_in``), because the macros draw power on every
-clock edge. In the first routed layout they drew 46.8 of the block's 52.1 mW
-with free-running clocks (run r1). The Liberty views
+clock edge. In the second routed layout they drew 46.8 of the block's
+52.1 mW with free-running clocks (run r2). The Liberty views
 are typical only, so their arcs carry a 10% derate at sign-off, and figures
 that rest on them are estimates. Both macros have their pins on the west face
 on M4, and M1 to M4 are blocked over them.
@@ -652,9 +653,11 @@ lower-triangle entries.
    * - Read pivot
      - reciprocal input (diagonal entry)
    * - Write 0
-     - load (entry q or a right-hand side entry), lane result
+     - load and lane results, entries 0 to 17 and the even right-hand side
+       entries
    * - Write 1
-     - load (entry 18+q or a right-hand side entry)
+     - load and lane results, entries 18 to 35 and the odd right-hand side
+       entries
 
 Each read port is a 44:1 mux tree straight into its operand register in one
 cycle, with no multicycle or false-path exception. The X and Z ports also
@@ -690,11 +693,11 @@ Pins sit on the west and east edges only, so engines can be stacked north to
 south. The west edge carries 70 signal pins (``clk``, ``rst_n``, ``in_valid``,
 ``in_type``, ``in_data``, ``scan_en``, ``scan_in``) with ``clk`` at the
 centre. The east edge carries 57 (``beam_*``, ``stat_*``, ``scan_out``).
-Over a 96 um edge that is more than 1.3 um per pin.
+Over the 93.96 um edge that is about 1.34 um per pin.
 
-The power grid has M1/M2 rails, M5/M6 straps, a macro grid down to the
-macros' M4 pins, and an M8/M9 mesh with the block's supply pins on M9. Signals
-route on M1 to M7 only. The static drop of 3% per rail is measured from the
+The power grid has M1/M2 rails, M5/M6 straps, M7 straps joined to an M8/M9
+mesh with the block's supply pins on M9, and a macro grid down to the macros'
+M4 pins. Signals route on M1 to M7 only. The static drop of 3% per rail is measured from the
 bumps that land on the block's M9 supply pins (the integration notes, Section
 "Power and IR drop").
 
@@ -702,8 +705,9 @@ Clocking
 ========
 
 * **Clock.** One clock, ``clk``, at 983.04 MHz in the ``func`` mode. Setup
-  uncertainty is 30 ps and hold 8 ps, with 5% OCV. Setup is timed at SS
-  (0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C). There are no clock-domain
+  uncertainty is 30 ps and hold 8 ps, with 5% OCV. Setup and hold are timed
+  at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C). Setup binds at SS and hold
+  at FF. There are no clock-domain
   crossings.
 * **Ports.** Inputs carry 661 ps of external delay, which leaves 356 ps to
   the port flops beside the west pins. Nothing else is in that cycle. Outputs

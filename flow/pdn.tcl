@@ -6,8 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 to M9 whose M9 straps are the block's pins.
-# The memories draw most of the block's power (about 7 mW a bank and 5 mW an SRAM at the typical
-# corner, of 52 mW), so the M6 and M7 straps stand twice as close as the cells alone would need.
+# The memories draw most of the block's power (19.3 of 24.4 mW in the workload run, 46.8 of 52 mW
+# before their clocks were gated), so the M6 and M7 straps stand twice as close as the cells alone
+# would need.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

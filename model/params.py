@@ -29,8 +29,7 @@ P = 6                      # lane depth
 R = 8                      # reciprocal latency
 
 # Cycle counts around the solver program. LOAD and OUT belong to the solver RTL, COV_TAIL
-# and PIN to the covariance and output units; the values here are placeholders until the
-# RTL reports them.
+# and PIN to the covariance and output units.
 LOAD = 22
 OUT = 2
 COV_TAIL = 24

@@ -51,7 +51,7 @@ is not judged. Area is standard cells without taps, from the placed DEF.
 
    * - r1
      - bc2d7b0 and the first back-end scripts
-     - sign-off (fail: clock slew, IR drop)
+     - sign-off (fail: clock slew, IR drop, record)
      - +23.8
      - 0
      - +11.3
@@ -70,7 +70,7 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 6,377 (39,805 cells)
      - `first sign-off <first_signoff.rst>`_
    * - r3
-     - 53b189d
+     - 53b189d, feed points of 2c2d17b
      - sign-off, PASS
      - +28.1
      - 0

@@ -2,7 +2,8 @@ First routed layout and whole sign-off (r1, r2)
 ===============================================
 
 The placed design (p1) was taken through the clock tree, repair, routing and the GDS merge, and
-the whole sign-off ran on it. Every check passed except two:
+the whole sign-off ran on it. Every check passed except the clock slew and the IR drop, and
+the record, which no run had written yet:
 
 ::
 
@@ -14,8 +15,8 @@ The memories' clock pins had been hung straight onto the nearest leaf nets of th
 after the tree was built, which overloaded five leaves. Each memory now gets a clock buffer of its
 own beside its pins, fed from the net that feeds the nearest leaf.
 
-The drop sat at the covariance banks. The memories drew 46.8 of the block's 52.1 mW in the
-workload run, and the grid over them had M5 straps 2.7 um apart. The macro grid's M5 straps now
+The drop sat at the covariance banks, where the memories draw most of the block's 52.0 mW in
+the workload run, and the grid over them had M5 straps 2.7 um apart. The macro grid's M5 straps now
 stand 0.54 um apart, the core's M6 straps 2.7 um and the M7 straps 5.4 um. In r2 the sources
 were a point every 5.4 um along every M9 pin, which stands for a top-level M9 lying over the
 whole pin.
@@ -35,9 +36,9 @@ whole pin.
    * - Clock-pin slew (TT)
      - 84.7 ps
      - 25.9 ps
-   * - IR drop (VDD)
-     - 5.85%
-     - 1.93%
+   * - IR drop (VDD, VSS)
+     - 5.85%, 4.55%
+     - 1.52%, 1.93%
    * - Cells, area
      - 39,899, 6,362 um\ :sup:`2`
      - 39,805, 6,377 um\ :sup:`2`
@@ -45,7 +46,8 @@ whole pin.
      - 0, 0
      - 0, 0
 
-The second whole run was open only on the missing record. Hold repair added 6,544 buffers,
+The second whole run was open only on the missing record. Its power report gave the memories
+46.8 of the block's 52.1 mW. Hold repair added 6,544 buffers,
 3,826 of them on strings that end at scan inputs, which is most of the 12% area growth since
 placement.
 

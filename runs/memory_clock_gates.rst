@@ -3,10 +3,11 @@ Memory clock gates and bump feed points (r3, signed off)
 
 Run r2 passed every check but left two points open. The memories drew 46.8 of the block's
 52.1 mW in the workload run, because their Liberty views charge every edge of their clock pins
-and those pins ran free. The drop of r2 (1.93%) also rested on feed points every 5.4 um along
+and those pins ran free. The drop of r2 (1.93% on VSS) also rested on feed points every 5.4 um along
 every M9 pin, far denser than any bump array.
 
-We put a clock gate in each memory wrapper (commit 53b189d), enabled in the cycles that use
+We put a clock gate in each memory wrapper (commit 53b189d; the feed points below were
+committed with the record in 2c2d17b), enabled in the cycles that use
 that port: ``ce_in`` for the SRAMs, ``ren_in`` and ``wen_in`` for the banks' two clocks. The
 behaviour at the pins is unchanged and every bench run passes as before. The clock-tree hook
 leaves a memory behind its own gate on that gate's output, where the tree reaches it through
@@ -34,7 +35,7 @@ The rebuild from synthesis took 3 minutes, the whole sign-off 18 minutes.
      - 52.1 mW, 46.8 mW
      - 24.4 mW, 19.3 mW
    * - IR drop, VDD and VSS
-     - 1.93% (119 points a rail)
+     - 1.52% and 1.93% (119 points a rail)
      - 1.31% and 1.73% (18 points a rail)
    * - Clock-pin slew (TT), skew
      - 25.9 ps, 25.6 ps

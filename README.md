@@ -10,7 +10,8 @@ It holds about 39,600 standard cells after routing and eight SRAM macros.
 ![Routed layout, run r3](runs/routed.png)
 
 The whole sign-off run on the routed layout gives **SIGNOFF PASS** (run r3, commit 53b189d),
-and the project's own checks pass on it. The RTL is frozen at that commit.
+and the project's own checks pass on it. The RTL is frozen at that commit; the sign-off
+configuration's bump feed points were committed with the record in 2c2d17b.
 
 ## Targets
 
@@ -20,10 +21,10 @@ and the project's own checks pass on it. The RTL is frozen at that commit.
 | Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +12.1 ps (FF) | r3 |
 | Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r3 |
 | Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r3 |
-| SLVT share of standard cells | at most 25% | 12.0% | r3 |
+| SLVT share of standard cells | at most 25% | 12.0% | r3, own check |
 | Outline, starting utilization | about 1.6:1, 54% | 150.498 x 93.96 um die (1.60:1), 54.0% at floorplan, 60.3% routed | r3 |
 | Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r3 |
-| Static IR drop per rail | at most 3% | 1.31% VSS, 1.73% VDD (estimate: memories' views are abstract) | r3 |
+| Static IR drop per rail | at most 3% | 1.31% VDD, 1.73% VSS (estimate: memories' views are abstract) | r3 |
 | Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r3 |
 | Beam throughput in second halves | one sample per 8 cycles | 8 cycles | r3, workload |
 | New weights in use after a window close | within 512 cycles | 343 cycles | r3 |
@@ -63,4 +64,4 @@ pivot, so no input can show it.
 Everything is built under `build/`. The tools the project needs are the installed sign-off
 command `signoff` (only its SIGNOFF PASS is a sign-off), OpenROAD-flow-scripts with the ASAP7
 platform, KLayout, Verilator, Python 3 with NumPy, and the team's synthesis, place-and-route,
-simulation and equivalence tools described in `tools/README.rst`.
+simulation and equivalence tools described in `tools/`.
