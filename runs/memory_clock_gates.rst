@@ -14,7 +14,10 @@ leaves a memory behind its own gate on that gate's output, where the tree reache
 the gate. The sign-off configuration now feeds each rail through six 16 um bumps on a grid of
 about 45 x 50 um, each taken as three points on the M9 strap under it.
 
-The rebuild from synthesis took 3 minutes, the whole sign-off 18 minutes.
+The rebuild from synthesis took 3 minutes, the whole sign-off 18 minutes. A ``make signoff``
+from a fresh clone of commit 2c2d17b rebuilt the layout from synthesis, ran the sign-off and the
+own checks, and passed in 38 minutes, with the record check now comparing against
+``runs/signoff.csv`` (``SIGNOFF PASS mvdr_engine: 29 passed``).
 
 .. list-table::
    :header-rows: 1
