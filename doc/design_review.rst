@@ -7,7 +7,10 @@ it and worked from the requirements and the plan alone. They read it for
 ordinary operation, for limits, errors and mode changes, and for budgets, and
 reported only faults they could show with a worked failing case. The plan was
 then changed as each row states. Findings R10 and R11 came up later, when the
-specification's formats were worked through the model's solver.
+specification's formats were worked through the model's solver. Findings R12
+and R13 came from a second reading of the plan and the requirements once the
+design was built. Neither needed a design change, because the specification
+had already settled both, but neither had a test at the slots where it bites.
 
 Plan review
 ===========
@@ -158,3 +161,51 @@ Found while writing the specification
        the ``near_look`` bench run, whose weights reach 1.41. At 1.0 degree
        and no loading the weights still saturate in some windows, which the
        loading rule of R10 avoids.
+
+Second reading of the plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R12
+     - moderate
+     - L = 2, a window's second block. Word 3 of frame 252 closes the
+       window, the beam sample of frame 255 leaves 38 cycles later, and the
+       covariance tail and solver load run to 46 cycles later. If the next
+       block's start word is missing (29 cycles after the close), the plan's
+       rule to drop the block, stop beam samples and discard the window,
+       applied across the whole pipeline at once, loses the last beam samples
+       of a good block and a complete window. Errors placed mid-block, as in
+       the first tests, do not show this.
+     - None needed. The specification already carries an error in order
+       with the data: samples and closes before the offending slot proceed,
+       and only a window whose closing word never arrived is discarded. The
+       framer stops accepting words, and nothing downstream is cleared.
+     - Bench run ``frame_err``, ten windows each ended by one error: slots 2
+       and 7 of frame 251, slots 2, 3 (reserved word and block start) and 4
+       of frame 252, slot 5 of frame 253, slot 3 of frame 255, and the next
+       block's slot 0 (sample word, empty). The model test
+       ``test_errors_around_close`` checks each trial's solve and last beam
+       sample.
+   * - R13
+     - moderate
+     - The plan gives the window close three meanings (the arrival of the
+       64th snapshot, the end of its update, the end of the block). A freeze
+       or apply word in slot 5 of frame 253 then reaches the current window
+       under one and the next under the others, 4,096 cycles apart, and the
+       weight latency differs by about 29 cycles (61 at L = 1). Under the
+       second meaning the cut-off would also move with the lane depth P.
+     - None needed. The specification defines the close C as the pin cycle
+       of word 3 of the window's last accepted snapshot, copies steering,
+       loading and freeze at C, and counts W from C.
+     - Bench runs ``freeze`` (freeze and loading written in the first idle
+       slot after a close and in the last one before it) and ``steer_tear``
+       (apply word in the same two slots), and the model test
+       ``test_configuration_around_close``.

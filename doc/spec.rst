@@ -456,6 +456,14 @@ a window close between two steering words solves with the old vector in full.
 Because freeze is copied at each close, clearing it lets the next window's
 solve swap again.
 
+The close C is a pin cycle, so the cut-off for a window's configuration does
+not move with the depth of the covariance or solver pipelines. A word in the
+last idle slot before C (slot 7 of the frame before the closing snapshot)
+reaches that window's solve, and a word in the first idle slot after it
+(slot 4 of the closing frame) waits for the next close, 8,192/L cycles later.
+A freeze written there does not stop the swap that follows C. The weight
+latency W is counted from the same cycle.
+
 Accuracy
 ========
 
@@ -519,9 +527,18 @@ configuration or empty slots in slots 4 to 7.
 Any departure is a framing error. It pulses ``stat_frame_err``, drops the rest
 of the block, discards the window in progress and returns the framer to the
 unsynchronised state. A misplaced block-start word starts a new block at once.
-A window that has already closed, and its solve, are not affected. The cases
-and their outcomes at the pins are listed in the interface specification,
-Section "Framing".
+The cases and their outcomes at the pins are listed in the interface
+specification, Section "Framing".
+
+The error acts only on words at or after the offending slot. Everything the
+framer accepted before it moves on down the pipeline in order, so a beam
+sample whose word 3 came earlier still leaves on time, and a window whose
+close C came earlier is solved and swapped as usual. This matters at a
+window's end. At L = 2 the close is word 3 of frame 252, the next block's
+first slot comes at C + 29, the beam sample of frame 255 leaves at C + 38 and
+the load into the solver ends at C + 46. An error anywhere in frames 252 to
+255 or in that first slot therefore meets all three in flight. Only a window
+whose closing word never arrived is discarded.
 
 Rejected solves
 ---------------

@@ -256,7 +256,46 @@ def frame_err():
     del stream.cycles[stream.at(start, 3, 2):]
     start = stream.block(x[256:512], frames=10)
     stream.cycles[stream.at(start, 6, 1)] = (1, 1, params.TYPE_RESERVED, 0)
+    stream.idle(9)
+    close_errors(stream, rng)
     return stream
+
+
+# Offending slots around a window's close, one full window each, given as (frame of the
+# window's last block, slot, word). Frame 256 is frame 0 of the block after it. Trials after
+# the close alternate with trials before it, so that each solved window's weights show in the
+# beams of the next, and each discarded window leaves them unchanged.
+CLOSE_FRAME = params.BLOCK_FRAMES - 8 // params.L
+START = "start"
+SAMPLE = "sample"
+RESERVED = (1, 1, params.TYPE_RESERVED, 0x5A5A5A5A5A5A)
+CLOSE_ERRORS = [
+    (CLOSE_FRAME, 4, SAMPLE),                   # (b) first idle slot after the close
+    (CLOSE_FRAME - 1, 2, IDLE),                 # (a) frame before the close
+    (CLOSE_FRAME + 1, 5, START),                # (c) new block during the covariance tail
+    (CLOSE_FRAME - 1, 7, SAMPLE),               # (b) last idle slot before the close
+    (params.BLOCK_FRAMES - 1, 3, IDLE),         # (a) word 3 of the block's last frame
+    (CLOSE_FRAME, 2, IDLE),                     # (a) word 2 of the closing snapshot
+    (params.BLOCK_FRAMES, 0, SAMPLE),           # (d) next block without its start word
+    (CLOSE_FRAME, 3, RESERVED),                 # (a) in place of the closing word
+    (params.BLOCK_FRAMES, 0, IDLE),             # (d) next block's first slot empty
+    (CLOSE_FRAME, 3, START),                    # (c) new block in place of the closing word
+]
+CLOSE_ANGLES = [math.asin(s) for s in (0.375, -0.6, 0.5, -0.3, 0.8)]
+
+
+def close_errors(stream, rng):
+    windows = 4 // params.L
+    for number, (frame, slot, word) in enumerate(CLOSE_ERRORS):
+        x = scene(rng, windows, inr_db=20.0, interferer=CLOSE_ANGLES[number % len(CLOSE_ANGLES)])
+        starts = stream.blocks(x)
+        del stream.cycles[stream.at(starts[-1], frame, slot):]
+        if word == START:
+            continue
+        stream.put((1, 1, params.TYPE_SAMPLE, sample_data(x[0], 0)) if word == SAMPLE else word)
+        stream.idle(5)
+    start = stream.block(scene(rng, 1, inr_db=20.0))
+    del stream.cycles[stream.at(start, 160, 0):]
 
 
 def inr_sweep():
@@ -299,6 +338,17 @@ def freeze():
                   {0: {10: [config_word(params.ADDRESS_FREEZE, 1)]}})
     stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER),
                   {0: {10: [config_word(params.ADDRESS_FREEZE, 0)]}})
+
+    # writes in the first idle slot after a close wait for the next close, writes in the last
+    # idle slot before it are used: swap unloaded, swap loaded, swap loaded more, frozen
+    last = 4 // params.L - 1
+    after = {last: {CLOSE_FRAME: [config_word(params.ADDRESS_FREEZE, 1),
+                                  config_word(params.ADDRESS_LOADING, 1500)]}}
+    stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER), after)
+    for word in (config_word(params.ADDRESS_FREEZE, 0), config_word(params.ADDRESS_LOADING, 15000),
+                 config_word(params.ADDRESS_FREEZE, 1)):
+        before = {last: {CLOSE_FRAME - 1: [IDLE, IDLE, IDLE, word]}}
+        stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER), before)
     start = stream.block(scene(rng, 1, inr_db=30.0, interferer=INTERFERER))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
@@ -360,6 +410,16 @@ def steer_tear():
     stream.blocks(x, configs)
     sources = [(new, inr_amplitude(0.0), "gauss"), (INTERFERER, inr_amplitude(20.0), "constant")]
     stream.blocks(snapshots(rng, 512, sources))
+
+    # an apply in the first idle slot after a close is not used by it, one in the last idle
+    # slot before a close is
+    last = 4 // params.L - 1
+    words = steer_words(math.radians(-20.0))
+    stream.blocks(snapshots(rng, 512, sources), {0: {10: words[0:4], 11: words[4:8]},
+                                                 last: {CLOSE_FRAME: words[8:9]}})
+    words = steer_words(math.radians(10.0))
+    stream.blocks(snapshots(rng, 512, sources), {0: {10: words[0:4], 11: words[4:8]},
+                                                 last: {CLOSE_FRAME - 1: [IDLE, IDLE, IDLE] + words[8:9]}})
     start = stream.block(snapshots(rng, 256, sources))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream

@@ -1,4 +1,5 @@
 import json
+import math
 import os
 import sys
 import tempfile
@@ -258,6 +259,36 @@ def test_idle_slot_sample_in_second_half():
     engine, _, _ = gen_cases.simulate(scenarios.frame_err())
     late = [cycle for cycle, kind in engine.events.frame_errors if kind == "b"][1]
     assert any(word == late - 1 and n == 2 for word, _, n in engine.events.beams)
+
+
+def test_errors_around_close():
+    engine, _, _ = gen_cases.simulate(scenarios.frame_err())
+    trials = len(scenarios.CLOSE_ERRORS)
+    errors = [cycle for cycle, _ in engine.events.frame_errors][-trials - 1:-1]
+    assert len(errors) == trials
+    solves = {record.close: record for record in engine.events.solves}
+    for (frame, slot, _), error in zip(scenarios.CLOSE_ERRORS, errors):
+        close = error - (frame - scenarios.CLOSE_FRAME) * params.FRAME_SLOTS - (slot - 3)
+        if close < error:
+            record = solves[close]
+            assert not record.aborted and record.report == close + engine.weight_latency
+        else:
+            assert close not in solves
+        last = frame - params.HALF_FRAMES - (1 if slot <= 3 else 0)
+        before = [beam for beam in engine.events.beams if error - 300 < beam[0] < error]
+        after = [beam for beam in engine.events.beams if error <= beam[0] < error + 1000]
+        assert before[-1][2] == min(last, params.HALF_FRAMES - 1) and not after
+
+
+def test_configuration_around_close():
+    engine, _, _ = gen_cases.simulate(scenarios.freeze())
+    outcome = [(record.frozen, record.loading) for record in engine.events.solves[-4:]]
+    assert outcome == [(False, 0), (False, 1500), (False, 15000), (True, 15000)], outcome
+    engine, _, _ = gen_cases.simulate(scenarios.steer_tear())
+    steer = [scenarios.steering(math.radians(angle)) for angle in (30.0, 10.0)]
+    for record, vector in zip(engine.events.solves[-2:], steer):
+        expected = [(round(value.real * 65536), round(value.imag * 65536)) for value in vector]
+        assert record.steer == expected, (record.steer, expected)
 
 
 def test_cases_reproducible():
