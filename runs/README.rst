@@ -79,6 +79,26 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 6,307 (39,596 cells)
      - `memory clock gates <memory_clock_gates.rst>`_
+   * - r4
+     - d3159ba
+     - sign-off, PASS
+     - +28.1
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 6,307 (39,596 cells)
+     - below
+
+Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
+the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words
+at the slots around a window's close). Every recorded figure equals r3's, so the flow repeats
+exactly at eight threads. From its report::
+
+    PASS  bench        15 of 15 items passed, 895 s
+    PASS  gatesim      24 of 24 items passed, 1754 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Slack after routing is the sign-off's, with extracted parasitics: setup in func at SS, hold at FF.
 Overflow is global routing's, DRC the router's violations and the deck's markers outside the stock

@@ -41,12 +41,12 @@ recorded figures.
 | Item | State |
 |---|---|
 | Specification, interface, design review | `doc/` |
-| Reference model and its study | `model/`, 23 tests pass |
+| Reference model and its study | `model/`, 25 tests pass |
 | RTL | frozen at 53b189d, two covariance lanes |
-| Testbench | twelve runs, all pass on the RTL and on both netlists; lines 100%, branches 97.8% |
+| Testbench | twelve runs, all pass on the RTL and on both netlists (r4), among them framing errors and configuration words at each slot around a window's close; lines 100%, branches 97.8% |
 | Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic |
 | Layout | routed GDS, hand-off views by `make handoff` |
-| Sign-off | PASS (r3) |
+| Sign-off | PASS (r3, repeated as r4 with the longer bench runs) |
 
 The one surviving mutant sticks the sign bit of a diagonal entry's imaginary part. That part is
 zero in every covariance product and every diagonal update, and only the real part feeds the
