@@ -62,7 +62,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.v
 	mkdir -p $(FLOW_BUILD)/floorplan
-	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --lef $(CELL_LEF) $(MACRO_LEF) \
+	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --lef $(CELL_LEF) $(MACRO_LEF) --config flow/config.mk \
 	  --tcl $(FLOW_BUILD)/floorplan/floorplan.tcl --json $(FLOW_BUILD)/floorplan/floorplan.json
 	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc

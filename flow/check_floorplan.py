@@ -114,6 +114,9 @@ def check(design, plan, chains, settings, sizes, macro_pins, legal):
     # outline and utilization
     if not ASPECT[0] <= width / height <= ASPECT[1]:
         faults.append(f"outline {width:.2f} x {height:.2f} um is {width / height:.3f}:1, not about 1.6:1 west to east")
+    frozen = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    if [round(v, 3) for v in frozen] != [round(v, 3) for v in die]:
+        faults.append(f"die {die} is not the frozen outline {frozen}")
     if [round(v, 3) for v in plan["die"]] != [round(v, 3) for v in die]:
         faults.append(f"die {die} differs from the plan's {plan['die']}")
     if not START_UTILIZATION[0] <= plan["start_utilization"] <= START_UTILIZATION[1]:
@@ -242,7 +245,7 @@ def natural(name):
 
 
 # SELF-TEST
-def damaged_copies(design, chains, settings):
+def damaged_copies(design, chains, settings, legal):
     """Yields a description and a damaged copy of the inputs, each of which the check must fail."""
     macro = next(n for n, c in design["components"].items() if c["master"].startswith("fakeram"))
     broken = copy.deepcopy(design)
@@ -261,6 +264,15 @@ def damaged_copies(design, chains, settings):
     bank = next(n for n, c in design["components"].items() if c["master"].startswith("fakeregfile"))
     broken["components"][bank]["y"] += 5
     yield "a covariance bank off its site", "planned (", broken, chains, settings
+    broken = copy.deepcopy(design)
+    broken["die"] = [0.0, 0.0, design["die"][2] + 0.216, design["die"][3]]
+    yield "a die 0.216 um wider than the frozen outline", "not the frozen outline", broken, chains, settings
+    if legal:
+        broken = copy.deepcopy(design)
+        cell = next(n for n, c in design["components"].items() if c["master"].startswith("SDFH"))
+        broken["components"][cell]["x"] = design["components"][macro]["x"] - 1.0
+        broken["components"][cell]["y"] = design["components"][macro]["y"] + 1.0
+        yield "a flop moved into a halo", "inside the halo", broken, chains, settings
 
 
 def main():
@@ -282,7 +294,7 @@ def main():
 
     if args.selftest:
         missed = 0
-        for what, reason, broken, broken_chains, broken_settings in damaged_copies(design, chains, settings):
+        for what, reason, broken, broken_chains, broken_settings in damaged_copies(design, chains, settings, args.legal):
             faults, _, _ = check(broken, plan, broken_chains, broken_settings, sizes, macro_pins, args.legal)
             caught = [fault for fault in faults if reason in fault]
             print(f"self-test, {what}: {'caught: ' + caught[0] if caught else 'MISSED'}")

@@ -21,9 +21,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# flow/floorplan.py writes the outline and the macro sites, sizing the core for the synthesized cells
-# as scan flops, the taps and the macros. The pins are placed with the floorplan, so the flow's own
-# pin step is skipped.
+# The outline was fixed at RTL freeze: the synthesized cells as scan flops, the taps and the macros
+# filled 54% of this core. The die is 1.60:1 with four rows and twenty sites round the core.
+export DIE_AREA = 0 0 150.498 93.96
+export CORE_AREA = 1.08 1.08 149.418 92.88
+
+# flow/floorplan.py writes the macro sites in this outline and measures the starting utilization. The
+# pins are placed with the floorplan, so the flow's own pin step is skipped.
 export FLOORPLAN_PLAN = $(FLOW_BUILD)/floorplan/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(FLOORPLAN_PLAN)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl

@@ -67,3 +67,9 @@ max = 0
 [[goal]]
 figure = "bench_max_weight_latency_cycles"
 max = 512
+
+# Outline fixed at RTL freeze: die 150.498 x 93.96 um (1.60:1), 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14140.0
+max = 14142.0
