@@ -18,8 +18,8 @@ ifeq ($(strip $(SOURCES)),)
   $(warning design.json lists no sources)
 endif
 
-.PHONY: all synth floorplan place picture equivalence early check-floorplan test clean FORCE \
-  cts grt route final handoff views signoff own-checks
+.PHONY: all synth floorplan place picture equivalence early check-floorplan check-layout test clean FORCE \
+  cts grt route final handoff views signoff own-checks release
 .DELETE_ON_ERROR:
 all: place
 
@@ -71,7 +71,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # GLOBAL PLACEMENT
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/placed.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/scan_chains.tcl flow/placed.tcl
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(PNR_SETTINGS))
@@ -91,11 +91,20 @@ $(REPORTS)/3_3_place_gp.png: $(RESULTS)/3_3_place_gp.def flow/picture.tcl
 picture: $(REPORTS)/3_3_place_gp.png
 
 # CHECKS
+# The global placement is checked against the trial chains; once legalized, and again when routed,
+# the layout is checked against the chains stitched before the tree, and a cell in a halo fails.
+# $(1) DEF, $(2) chains, $(3) options
+check_floorplan = python3 flow/check_floorplan.py $(3) --def $(1) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
+  --chains $(2) --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEF)
+
 check-floorplan: $(RESULTS)/3_3_place_gp.def
-	python3 flow/check_floorplan.py --selftest --def $< --plan $(FLOW_BUILD)/floorplan/floorplan.json \
-	  --chains $(REPORTS)/scan_chains.tsv --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEF)
-	python3 flow/check_floorplan.py --def $< --plan $(FLOW_BUILD)/floorplan/floorplan.json \
-	  --chains $(REPORTS)/scan_chains.tsv --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEF)
+	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,--selftest)
+	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,)
+
+check-layout: $(RESULTS)/6_final.def
+	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains.tsv,--legal --selftest)
+	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains.tsv,--legal)
+	$(call check_floorplan,$(RESULTS)/6_final.def,$(REPORTS)/scan_chains.tsv,--legal)
 
 equivalence: $(RESULTS)/3_3_place_gp.def
 	$(call equivalence,$(FLOW_BUILD)/equivalence,$(addprefix $(CURDIR)/,$(SOURCES)),$(RESULTS)/3_3_place_gp.v,$(FLOW_BUILD)/synth_stages)
@@ -109,7 +118,8 @@ BACKEND_INPUTS = flow/backend.mk flow/layout.sdc flow/summary.tcl constraints/fu
 ORFS_BACKEND = $(subst flow/config.mk,flow/backend.mk,$(ORFS))
 
 # DETAILED PLACEMENT AND CLOCK TREE
-CTS_INPUTS = $(STAMPS)/place.sha $(BACKEND_INPUTS) flow/clock_sinks.tcl flow/clock_tree.tcl flow/checks.tcl
+CTS_INPUTS = $(STAMPS)/place.sha $(BACKEND_INPUTS) flow/clock_sinks.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
+  flow/checks.tcl
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(PNR_SETTINGS))

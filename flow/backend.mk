@@ -7,8 +7,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export LAYOUT_SDC = $(FLOW_DIR)/layout.sdc
 
 # REPAIR
-# Hold is padded at both corners with some margin, because the memories ask 50 ps of hold on every input.
-export HOLD_SLACK_MARGIN = 15
+# The constraints hold the sign-off uncertainties, so the hold margin only covers the gap between the
+# wires that repair estimates and those that sign-off extracts. On the routed netlist of run r4, the
+# hold slack at FF from placement estimates exceeded the extracted one by at most 8.3 ps (99% within
+# 3.3 ps) on the 6,057 endpoints estimated under 25 ps, so 10 ps covers it. The margin applies at
+# both corners that the flow loads but binds only at FF, since the worst hold slack at SS was 32.6 ps.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # CLOCK TREE

@@ -1,3 +1,13 @@
+# SCAN CHAINS
+# The trial chains were ordered before timing-driven placement moved the flops, so neighbours on a
+# chain can sit far apart on different branches of the tree, and each such link needs hold buffers.
+# The chains are stitched again on the legalized placement, and the placement is written for its check.
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_chains.tcl]
+stitch_chains $block $::env(REPORTS_DIR)/scan_chains.tsv
+puts "scan: [remove_idle_buffers $block] idle buffers removed"
+write_def $::env(RESULTS_DIR)/3_5_place_dp.def
+
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um; the tree is routed on M5 and above, with 19.
 set_wire_rc -clock -layer M5
