@@ -252,7 +252,8 @@ KIT_MODELS = $(ASAP7)/verilog/stdcell
 
 own-checks:
 	rm -rf $(CHECKS) && mkdir -p $(CHECKS) $(CHECK_REPORTS)
-	$(MAKE) --no-print-directory -k $(CHECKS)/scan_shift.pass $(CHECKS)/reset_x.pass $(CHECKS)/regfile.pass
+	$(MAKE) --no-print-directory -k $(CHECKS)/scan_shift.pass $(CHECKS)/reset_x.pass $(CHECKS)/reset_x_gates.pass \
+	  $(CHECKS)/regfile.pass $(CHECKS)/clock.pass
 
 # The kit's models carry the regular threshold's suffix, so the copy repeats them for LVT and SLVT.
 $(CHECKS)/cells.v:
@@ -295,6 +296,22 @@ $(CHECKS)/reset_x.pass:
 	grep -E "cycles checked|RESET X PASS" $(CHECKS)/reset_x.log
 	touch $@
 
+# The netlist runs with the kit's clock gate and the memory models, from unknown flops. Its damaged
+# copy has the reset input of the gate in front of the beam_valid flop tied to its idle value.
+# $(1) netlist, $(2) run
+reset_x_gates = { $(call simulate_gates,reset_x_tb,$(CHECKS)/cells.v $(MACRO_MODELS) $(1) tests/reset_x/reset_x_tb.sv,,\
+  $(CHECKS)/$(2).log) && grep -q "^RESET X PASS" $(CHECKS)/$(2).log; }
+
+$(CHECKS)/reset_x_gates.pass: $(CHECKS)/cells.v
+	python3 tests/reset_x/cut_reset.py --netlist $(NETLIST) --lef $(CHECK_LEF) --out $(CHECKS)/reset_cut.v
+	@echo "reset simulation of the damaged netlist, which must fail"
+	@! $(call reset_x_gates,$(CHECKS)/reset_cut.v,reset_cut)
+	grep "RESET X FAIL: unknown" $(CHECKS)/reset_cut.log
+	@echo "reset simulation of $(NETLIST)"
+	@$(call reset_x_gates,$(NETLIST),reset_x_gates) || { tail -30 $(CHECKS)/reset_x_gates.log; exit 1; }
+	grep -E "cycles checked|RESET X PASS" $(CHECKS)/reset_x_gates.log
+	touch $@
+
 # REGISTER-FILE REPORT
 # The damaged copy of the functional constraints adds a multicycle path to the x operand.
 # $(1) constraints timed, $(2) constraints searched for exceptions, $(3) folder
@@ -315,6 +332,31 @@ $(CHECKS)/regfile.pass:
 	@echo "register-file report of $(NETLIST) and $(DEF)"
 	@$(call regfile_report,constraints/func.sdc,$(wildcard constraints/*.sdc),$(CHECK_REPORTS)) || \
 	  { tail -30 $(CHECK_REPORTS)/regfile_timing.log; exit 1; }
+	touch $@
+
+# CLOCK FIGURES
+# Insertion delay, skew and clock-pin slew of the routed tree at SS and FF, one corner in each
+# session, because a session with both loaded mixes their latencies. The figures need extracted
+# wires, so the check fails without SPEF. The damaged copy of the SPEF has the capacitance of one
+# transform SRAM's clock net multiplied by 100.
+# $(1) SPEF, $(2) folder
+CLOCK_CORNERS = SS FF
+clock_report = { $(foreach corner,$(CLOCK_CORNERS),LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(DEF) \
+  TIMING_LIBERTY="$(VIEW_LIBERTY_$(corner))" TIMING_SDC=constraints/func.sdc TIMING_SPEF=$(1) CLOCK_CORNER=$(corner) \
+  CLOCK_TABLE=$(2)/clock_$(corner).tsv $(call timing_script,flow/clock_report.tcl,$(2)/clock_$(corner).log) &&) \
+  python3 flow/clock_report.py --table $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(2)/clock_$(corner).tsv) \
+  --out $(2)/clock.txt; }
+
+$(CHECKS)/clock.pass:
+	@test -s "$(SPEF)" || { echo "clock figures need the extracted parasitics, and SPEF names no file with content"; exit 1; }
+	rm -rf $(CHECKS)/clock_damaged $(CHECK_REPORTS)/clock.txt && mkdir -p $(CHECKS)/clock_damaged $(CHECK_REPORTS)
+	python3 flow/clock_report.py --damage $(SPEF) --pin 'u_transform.g_sram[0].u_sram.u_macro:clk' --factor 100 \
+	  --out $(CHECKS)/clock_damaged/damaged.spef
+	@echo "clock figures with a damaged SPEF, which must fail"
+	@! $(call clock_report,$(CHECKS)/clock_damaged/damaged.spef,$(CHECKS)/clock_damaged) > $(CHECKS)/clock_damaged/report.log 2>&1
+	grep -E "^FAIL|CLOCK FAIL" $(CHECKS)/clock_damaged/clock.txt
+	@echo "clock figures of $(DEF) and $(SPEF)"
+	@$(call clock_report,$(SPEF),$(CHECK_REPORTS)) || { tail -5 $(CHECK_REPORTS)/clock_*.log; exit 1; }
 	touch $@
 
 # CONTINUOUS INTEGRATION

@@ -742,3 +742,48 @@ Clocking
   asynchronous reset.
 * **Vt.** LVT first, SLVT only by repair on failing paths, at most 25% of
   placed standard cells (fill, tap and decap excluded).
+
+Clock tree
+----------
+
+The tree is built from the ``clk`` pin at the west edge centre. Each memory
+clock pin sits behind the clock gate in its wrapper, and that gate is a sink
+of the register tree, so the memories are clocked with the registers around
+them. We hold the routed tree to the bounds below at SS and at FF, with
+extracted parasitics. An arrival is taken at the rising edge of a clock pin
+from the ``clk`` port, without the 5% derates, as sign-off takes it midway
+between early and late. Skew is the latest less the earliest arrival in a
+group of sinks. The groups are plain flops (no clock gate in front), gated
+flops (outside the register file), the register file's flops, the four
+transform SRAM clock pins and the eight covariance bank clock pins (``rclk``
+and ``wclk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Slew at any clock pin, clock gates included
+     - 60 ps
+     - Sign-off's limit for ASAP7, which it states at TT. SS is slower than
+       TT, so the bound is held at SS and FF.
+   * - Latest arrival in every group
+     - 300 ps
+     - The early and late derates cost a path up to 10% of the insertion
+       delay that its launch and capture clocks do not share. Up to 300 ps
+       that cost stays within the 30 ps setup uncertainty. FF is faster, so
+       the bound holds there too.
+   * - Skew in every group, and over all flops together
+     - 50.9 ps
+     - The port budgets (661 ps in, 407 ps out) count from the mean flop
+       arrival, and sign-off holds every register on a port path within 5%
+       of the 1017.25 ps period of that mean, at every corner. With all flops
+       inside one window of that width, every port register meets it
+       wherever it sits.
+   * - Memory clock pins against the flops
+     - between the earliest and the latest flop
+     - A memory clocked after every flop adds its lag to the 50 ps hold and
+       the 8 ps hold uncertainty that its inputs must cover at FF. A memory
+       clocked before every flop loses its lead from the setup of its
+       address and data.
