@@ -133,7 +133,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_3_place_gp.def
 cts: $(RESULTS)/4_cts.odb
 
 # GLOBAL AND DETAILED ROUTING
-ROUTE_INPUTS = $(STAMPS)/cts.sha flow/routed.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sha flow/routed.tcl flow/eco.tcl
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(PNR_SETTINGS))
@@ -144,9 +144,18 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/5_1_*.log)
 	test -f $@
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	rm -f $@
-	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	test -f $@
+
+# ECO
+# The routed layout is timed on its extracted wires and repaired; when nothing fails it is copied
+# unchanged. The changes and the slack before and after are in reports/5_4_eco.txt.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	rm -f $@ $(REPORTS)/5_4_eco*
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call unmatched_constraints,$(FLOW_BUILD)/logs/5_4_eco.log)
 	test -f $@
 
 grt: $(RESULTS)/5_1_grt.odb
