@@ -6,6 +6,14 @@ FAST_LIBERTY = $(foreach vt,LVT SLVT,\
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 
+# LIBRARIES OF THE TYPICAL CORNER
+TYPICAL_LIBERTY = $(foreach vt,LVT SLVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+
 # LAYOUT SCRIPTS AND VIEWS
 # A script of the flow's own, run on the routed design outside the stock stages.
 # $(1) script, $(2) log
@@ -14,6 +22,7 @@ define layout_script
 endef
 
 VIEW_LIBERTY_SS = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+VIEW_LIBERTY_TT = $(TYPICAL_LIBERTY) $(MACRO_LIBERTY)
 VIEW_LIBERTY_FF = $(FAST_LIBERTY) $(MACRO_LIBERTY)
 
 # SIGN-OFF
