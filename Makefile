@@ -186,10 +186,11 @@ final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session that has loaded that corner alone, from the
-# functional constraints without the input drivers, which the block's user supplies. The kit has one
-# set of extraction rules, so both corners' parasitics are the same file.
+# functional constraints without the input drivers, which the block's user supplies, and without the
+# case analysis, so that scan_en gets its arcs too. The kit has one set of extraction rules, so every
+# corner's parasitics are the same file.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_CORNERS = SS FF
+HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
@@ -222,36 +223,64 @@ $(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.def
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.v $@
 
+views: $(HANDOFF_VIEWS)
+
 # The register-file report comes from the own checks on the routed layout.
-handoff: $(HANDOFF_VIEWS)
+handoff: views
 	$(MAKE) own-checks $(ROUTED_LAYOUT)
 	cp $(BUILD)/reports/regfile.txt $(HANDOFF)/$(DESIGN)_regfile_report.txt
 
-views: handoff
+# The abstract and the timing models are also committed in views/, and sign-off compares them with
+# the ones just built. After a change of the layout, update-views copies the new ones there.
+COMMITTED_VIEWS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+
+.PHONY: update-views
+update-views: $(COMMITTED_VIEWS)
+	cp $^ views/
 
 # SIGN-OFF
 # The project's own checks run after the sign-off run, whatever its verdict, where the makefile has
 # them, on the routed netlist and layout; the target fails if either fails. The run stays on a line
-# of its own, so that make -n only prints it.
-ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef
+# of its own, so that make -n only prints it. The views are built first, because the run compares
+# the committed ones with them.
+ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+  SCAN_CHAINS=$(REPORTS)/scan_chains.tsv
 
-signoff: final
+signoff: final views $(REPORTS)/hold_buffers.tsv
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
 	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed
+	$(MAKE) check-layout || touch $(BUILD)/signoff.failed
 	@! test -f $(BUILD)/signoff.failed
 
+# Hold buffers of the routed netlist by the kind of endpoint that their strings end at.
+$(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
+	python3 flow/hold_buffers.py --netlist $(RESULTS)/6_final.v --lef $(CELL_LEF) $(MACRO_LEF) --out $@
+
+# RELEASE
+# From an empty build folder: the flow to GDS, the views with the register-file report, and the
+# sign-off run with the release bars, in which nothing may be open, then the own checks.
+release:
+	$(MAKE) clean
+	$(MAKE) final $(REPORTS)/hold_buffers.tsv
+	rm -f $(BUILD)/release.failed
+	$(MAKE) handoff || touch $(BUILD)/release.failed
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release || touch $(BUILD)/release.failed
+	$(MAKE) check-layout || touch $(BUILD)/release.failed
+	@! test -f $(BUILD)/release.failed
+
 # OWN CHECKS
-# Scan shift through every chain, unknown outputs after reset and the register-file report, on the
-# netlist and layout given by NETLIST, DEF and SPEF (the placed design by default, with estimated
-# wires). Each check runs first on a damaged copy of its input, where it must fail. Every check runs,
-# and the target fails if any of them fails.
+# Scan shift through every chain, unknown outputs after reset on the RTL and the netlist, the
+# register-file report and the clock figures, on the netlist and layout given by NETLIST, DEF and
+# SPEF. The clock figures need extracted wires, so the target is meant for the routed layout. Each
+# check runs first on a damaged copy of its input, where it must fail. Every check runs, and the
+# target fails if any of them fails.
 include tools/checks.mk
 
 NETLIST ?= $(RESULTS)/3_3_place_gp.v
 DEF ?= $(RESULTS)/3_3_place_gp.def
 SPEF ?=
-SCAN_CHAINS ?= $(REPORTS)/scan_chains.tsv
+SCAN_CHAINS ?= $(REPORTS)/scan_chains_trial.tsv
 CHECKS = $(BUILD)/own_checks
 CHECK_REPORTS = $(BUILD)/reports
 CHECK_THREADS ?= 4
@@ -380,4 +409,4 @@ test:
 	$(MAKE) early
 
 clean:
-	rm -rf $(FLOW_BUILD) $(HANDOFF) $(BUILD)/signoff $(BUILD)/signoff-early $(BUILD)/signoff-function
+	rm -rf $(BUILD)/*

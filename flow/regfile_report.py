@@ -152,6 +152,8 @@ def describe_layout(path, masters, sites):
         boxes.append((x, y, x + int(across) * width, y + int(up) * height))
     core = (max(box[2] for box in boxes) - min(box[0] for box in boxes)) * \
            (max(box[3] for box in boxes) - min(box[1] for box in boxes))
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    routed = bool(nets) and re.search(r"^\s*\+ ROUTED ", nets.group(1), re.M) is not None
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     counts = {"cells": 0, "slvt": 0, "lvt": 0, "other_vt": 0}
     cell_area = macro_area = tap_area = 0.0
@@ -171,7 +173,7 @@ def describe_layout(path, masters, sites):
                 counts["lvt"] += 1
             else:
                 counts["other_vt"] += 1
-    return {"core": core, "cell_area": cell_area, "macro_area": macro_area, "tap_area": tap_area,
+    return {"core": core, "cell_area": cell_area, "macro_area": macro_area, "tap_area": tap_area, "routed": routed,
             "utilization": (cell_area + tap_area + macro_area) / core,
             "cell_density": (cell_area + tap_area) / (core - macro_area), **counts}
 
@@ -212,7 +214,7 @@ def main():
     layout = describe_layout(args.layout, masters, read_sites(args.lef))
     exceptions = constraint_exceptions(args.sdc)
     timing = read_timing(args.timing)
-    stage = Path(args.netlist).stem
+    stage = "after routing" if layout["routed"] else "after placement"
     faults = []
     lines = ["Register file u_solver.u_regfile of mvdr_engine", "",
              f"Synthesis netlist: {args.synth}", f"Layout netlist:    {args.netlist}",
@@ -263,7 +265,9 @@ def main():
                 faults.append(f"port {port}: {row['multicycle']} operand registers captured more than one cycle after the {source}")
             if row["worst_slack_ps"] != "-" and float(row["worst_slack_ps"]) < 0:
                 faults.append(f"port {port}: setup slack {row['worst_slack_ps']} ps from the {source}")
-    lines += ["", f"Paths: {args.paths}", ""]
+    lines += ["", f"Each row is the worst setup path {stage} from its source to the port's operand registers.",
+              "Multicycle counts the operand registers captured at any edge but the next one, and must be 0.",
+              f"Paths: {args.paths}", ""]
 
     # TIMING EXCEPTIONS
     lines += ["TIMING EXCEPTIONS", ""]

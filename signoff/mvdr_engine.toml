@@ -34,3 +34,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
+
+[[rebuilt]]
+committed = "views/mvdr_engine.lef"
+built = "build/handoff/mvdr_engine.lef"
+
+[[rebuilt]]
+committed = "views/mvdr_engine_SS.lib"
+built = "build/handoff/mvdr_engine_SS.lib"
+
+[[rebuilt]]
+committed = "views/mvdr_engine_TT.lib"
+built = "build/handoff/mvdr_engine_TT.lib"
+
+[[rebuilt]]
+committed = "views/mvdr_engine_FF.lib"
+built = "build/handoff/mvdr_engine_FF.lib"
