@@ -86,11 +86,19 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 if {$hold_margin != 0} {
   puts "eco: hold margin $hold_margin ps, set by ECO_HOLD_MARGIN"
 }
+# The repair runs only where something fails. On a clean layout the repair would still pad hold
+# paths that it judges too narrow for coupling, which no limit of the specification asks for.
+set failing 0
+foreach key {setup_endpoints hold_endpoints slew capacitance fanout} {
+  incr failing [dict get $before $key]
+}
 remove_fillers
 set original [cell_states $block]
-global_route -start_incremental
-repair_design
-repair_timing -setup_margin 0 -hold_margin $hold_margin -verbose
+if {$failing || $hold_margin != 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup_margin 0 -hold_margin $hold_margin -verbose
+}
 set repaired [cell_states $block]
 
 set added {}
