@@ -156,7 +156,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
 	rm -f $@ $(REPORTS)/5_4_eco*
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/5_4_eco.log)
-	test -f $@
+	test -f $@ && touch $@
 
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
@@ -225,10 +225,12 @@ $(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.def
 
 views: $(HANDOFF_VIEWS)
 
-# The register-file report comes from the own checks on the routed layout.
+# The register-file report comes from the own checks on the routed layout. The chains' order goes
+# with the views, for the chip's scan patterns.
 handoff: views
 	$(MAKE) own-checks $(ROUTED_LAYOUT)
 	cp $(BUILD)/reports/regfile.txt $(HANDOFF)/$(DESIGN)_regfile_report.txt
+	cp $(REPORTS)/scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan_chains.tsv
 
 # The abstract and the timing models are also committed in views/, and sign-off compares them with
 # the ones just built. After a change of the layout, update-views copies the new ones there.
