@@ -603,6 +603,9 @@ by 0.54. The first synthesis gave 30,835 cells at L = 2 (run s1). At RTL
 freeze (run r3) the outline is a die of 150.498 x 93.96 um
 (14,141 um\ :sup:`2`) with a core of 148.338 x 91.8 um (13,617 um\ :sup:`2`),
 at 54.0% utilisation after the floorplan and 60.3% after routing.
+Since then the die and core stand fixed in the flow's settings. The floorplan
+script places the macro groups in them and measures the utilisation that the
+netlist gives, and the floorplan check fails on any other outline.
 
 The RTL was frozen at the commit that adds the memories' clock gates (run r3).
 A later change to the RTL needs a reason from a report, a review or a failing
@@ -733,15 +736,23 @@ Clocking
   ``clock_gate`` wrapper around the kit's ICG cell, with its test enable on
   ``scan_en``. Where the gated registers have a reset value, the gate's enable
   includes the internal reset, or the synchronous reset would not reach them.
-* **Scan.** Full scan with the kit's scan flops, swapped in and stitched by
-  script after the floorplan, in sixteen chains ordered by location west to
-  east. ``scan_en`` is buffered as a tree. The ``shift`` mode holds
+* **Scan.** Full scan with the kit's scan flops, swapped in by script after
+  the floorplan, in sixteen chains ordered by location west to east. The
+  chains are stitched on a trial placement and again on the legalized
+  placement before the clock tree, so that chain neighbours sit together on
+  the tree and need few hold buffers. ``scan_en`` is buffered as a tree. The ``shift`` mode holds
   ``scan_en`` at 1 and times shift at 100 MHz.
 * **Reset.** Synchronous, through the pin flop and one registered stage, then
   a buffer tree to the flops with a reset. The kit's scan flops have no
   asynchronous reset.
 * **Vt.** LVT first, SLVT only by repair on failing paths, at most 25% of
   placed standard cells (fill, tap and decap excluded).
+* **Hold repair.** The constraints carry the 8 ps hold uncertainty and the
+  OCV derates, so the flow's hold margin covers only the gap between the
+  wires that repair estimates and those that sign-off extracts. Its value is
+  derived beside the setting in the flow, from the largest gap measured on a
+  routed layout. A violation left after routing is repaired by the ECO stage
+  on the extracted wires.
 
 Clock tree
 ----------

@@ -89,6 +89,16 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 6,307 (39,596 cells)
      - below
+   * - r5
+     - 8984f3e
+     - sign-off, PASS
+     - +30.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,148 (37,571 cells)
+     - `closure at the frozen outline <closure.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words
