@@ -7,54 +7,149 @@ receiver's 64-element panel uses eight identical copies between the
 channelizer and the subarray combiner. These notes give the chip team what it
 needs to place, power, clock and time the eight copies. Ports, words and
 timing at the pins are in the interface specification, and the design
-behind them in the specification.
+behind them in the specification. Figures come from run r5 in ``runs/``
+unless another run is named.
 
 Outline and pins
 ================
 
 The outline is a rectangle of 150.498 x 93.96 um (1.60:1) with the long side
-west to east, and a core of 148.338 x 91.8 um. It was fixed at RTL freeze from
-the synthesised area at 54% utilisation (the specification, Section "Sizes",
-gives the rule).
+west to east, and a core of 148.338 x 91.8 um inset by 1.08 um. It was fixed
+at RTL freeze and stands in the flow's settings. Every signal pin is on M4,
+with its centre at the y given below (um from the south edge).
 
-* **West edge.** ``clk`` (at the centre), ``rst_n``, ``in_valid``,
-  ``in_type[1:0]``, ``in_data[47:0]``, ``scan_en`` and ``scan_in[15:0]``.
-* **East edge.** ``beam_valid``, ``beam_first``, ``beam_i[17:0]``,
-  ``beam_q[17:0]``, the three ``stat_*`` pulses and ``scan_out[15:0]``.
-* **North and south edges.** No signal pins.
-* **Supplies.** VDD and VSS pins on M9, over the whole block.
+.. list-table::
+   :header-rows: 1
 
-Signals route inside the block on M1 to M7. M8 and M9 carry power only.
+   * - Edge
+     - Pins
+     - Layer
+     - y (um)
+   * - west
+     - ``clk``
+     - M4
+     - 47.05, the middle of the edge
+   * - west
+     - ``in_data[23:0]``, ``in_type[1:0]``, ``in_valid``, ``scan_en``,
+       ``rst_n`` (from south to north)
+     - M4
+     - 41.1 to 46.6
+   * - west
+     - ``in_data[47:24]``
+     - M4
+     - 47.6 to 59.9
+   * - west
+     - ``scan_in[15:0]``, chain c in the c-th of sixteen bands from the
+       south
+     - M4
+     - 5.6 to 88.3
+   * - east
+     - ``beam_valid``, ``beam_first``, ``stat_frame_err``,
+       ``stat_solve_fail``, ``stat_weights``, ``beam_i[17:0]``,
+       ``beam_q[17:0]``
+     - M4
+     - 34.8 to 38.6
+   * - east
+     - ``scan_out[15:0]``, beside the band of their chain
+     - M4
+     - 5.6 to 88.3
+   * - north, south
+     - none
+     -
+     -
+   * - over the block
+     - ``VDD``, ``VSS``
+     - M9
+     - straps 1.6 um wide over the full height, 21.6 um apart per net
+
+Signals route inside the block on M2 to M7 and never above. M8 and M9 carry
+the block's own supply mesh, so the chip routes nothing over the block on M8
+or M9 other than its supplies.
 
 Stacking
 ========
 
 The eight engines stack north to south with their west edges aligned, so
 each input pin sits at the same height in all copies and the channelizer's
-broadcast reaches all eight along one vertical trunk. Nothing crosses a north
-or south edge, so the copies can abut. All eight are placed in the same
+broadcast reaches all eight along one vertical trunk. No signal pin is on the
+north or south edge, so the copies can abut. All eight are placed in the same
 orientation.
 
-The channelizer sits across the die and drives all eight engines with no
-retiming stage. Each functional input pin (``in_*``, ``rst_n``) drives one
-port flop beside the pin. Each
-output leaves from a flop beside its pin toward the adjacent combiner.
+Each functional input pin (``in_*``, ``rst_n``) drives one port flop beside
+the pin, and each output leaves from a flop beside its pin toward the
+adjacent combiner.
 
-Clock and reset
-===============
+Clock
+=====
 
-* ``clk`` is the only clock, 983.04 MHz, entering at the west edge centre.
-  The chip's tree should deliver it to the eight copies with matched
-  arrival, because the input and output budgets below are taken at each
-  copy's ``clk`` pin. Each copy's Liberty models carry its insertion
-  delay.
-* ``rst_n`` is synchronous and active low. It is timed like the ``in_``
-  pins. All eight copies should see the same reset cycles, so that they
-  synchronise on the same block-start word and close their windows in the
-  same cycle.
-* ``scan_en``, ``scan_in`` and ``scan_out`` form sixteen chains per copy,
-  shifted at 100 MHz in the ``shift`` mode. ``scan_en`` is 0 in functional
-  use.
+``clk`` is the only clock, 983.04 MHz in functional use and 100 MHz in scan
+shift. It enters at the middle of the west edge and feeds one tree of BUFx12
+buffers, routed on M4 and above. The memories' clock pins hang on that tree next to
+their registers. The chip's tree balances against the block's insertion delay,
+the arrival at the block's sinks from its ``clk`` pin, measured on the routed
+layout with extracted wires (without derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - plain flops (292)
+     - 207.9 to 238.5
+     - 120.9 to 137.5
+   * - gated flops (5,231)
+     - 198.1 to 240.3
+     - 116.2 to 142.8
+   * - register-file flops (1,648)
+     - 205.5 to 234.5
+     - 120.4 to 137.0
+   * - transform SRAM clock pins (4)
+     - 210.1 to 231.6
+     - 122.8 to 133.7
+   * - bank clock pins (8)
+     - 206.2 to 230.3
+     - 119.9 to 133.6
+   * - skew over all flops
+     - 42.2
+     - 26.6
+   * - worst slew at a clock pin
+     - 53.8
+     - 40.3
+
+The Liberty models carry this delay in their arcs. The input and output
+budgets below are taken at each copy's ``clk`` pin and count from the mean
+arrival at the block's flops, so the chip must deliver ``clk`` to the eight
+copies with matched arrival. The specification, Section "Clock tree", gives
+the bounds that the block's tree is held to.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, timed like the ``in_`` pins. It
+passes the pin flop and one registered stage, so the internal reset acts two
+cycles after the pin, on every register with a reset value, and the outputs
+show their reset values from the third cycle. The first word accepted is the
+one two cycles after ``rst_n`` rises. The interface specification, Section
+"Reset", gives the cycles. All eight copies should see the same reset
+cycles, so that they synchronise on the same block-start word and close their
+windows in the same cycle.
+
+Scan
+====
+
+The block has full scan in sixteen chains of 448 or 449 flops. Chain c runs
+west to east through the c-th band of flops from the south, from
+``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge, and
+every chain has the same length within one flop. ``scan_en`` at 1 shifts
+every chain and opens every clock gate, and the ``shift`` mode times that at
+100 MHz. ``scan_en`` must be 0 in functional use.
+
+The kit's scan flops have only an inverted output, so a bit is inverted once
+at each flop that it passes. ``make handoff`` writes the order of every chain
+(``mvdr_engine_scan_chains.tsv``), which the chip's patterns need. The chains
+were stitched on the legalized placement, before the clock tree. Scan leaves
+the engine's state undefined, so a reset must follow before functional use.
 
 Timing at the boundary
 ======================
@@ -81,66 +176,106 @@ hold at FF.
 
 Latency is identical in all eight engines. A beam sample leaves 14 cycles
 after the last input word of its second-half snapshot, and new weights are
-reported W cycles after a window closes, both from fixed schedules that depend
-neither on data nor on placement. Eight copies fed the same stream from the
-same reset therefore emit their beam samples and status pulses in the same
-cycles.
+reported 343 cycles after a window closes, both from fixed schedules that
+depend neither on data nor on placement. Eight copies fed the same stream
+from the same reset therefore emit their beam samples and status pulses in
+the same cycles.
 
 Power and IR drop
 =================
 
-Static IR drop is limited to 3% per rail. The block's supply pins are its M9
-straps, 1.6 um wide on a 21.6 um pitch, and in a flip-chip die the bumps land
-on them directly, so no grid of the chip lies between the bumps and the
-block. At sign-off the block is fed through a model of that bump array: 16 um
-bumps on a grid of about 45 x 50 um, three columns a rail with the two rails'
-columns interleaved, each bump taken as three points along the M9 strap under
-it. A chip that feeds the block more sparsely must add its own drop to the
-block's figure within the same 3%.
+Static IR drop is limited to 3% per rail, and that limit is shared with the
+chip, since the drops of the levels add. The block's supply pins are its M9
+straps, and in a flip-chip die the bumps land on them directly, so no grid of
+the chip lies between the bumps and the block. The drop figure assumes these
+feed points, each bump of 16 um taken as three points 5.4 um apart along the
+M9 strap under it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap x (um)
+     - y (um)
+   * - ``VDD``
+     - 29.88, 73.08, 116.28
+     - 16.6 to 27.4 and 66.6 to 77.4
+   * - ``VSS``
+     - 48.28, 91.48, 134.68
+     - 16.6 to 27.4 and 66.6 to 77.4
+
+That is three bump columns a rail with the two rails' columns interleaved,
+two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.26%
+on VDD and 1.74% on VSS (an estimate). A chip that feeds the block more
+sparsely, or through a grid of its own, must add its drop to the block's
+figure within the same 3%.
 
 The grid has M1/M2 rails, M5/M6 straps, M7 straps joined to the M8/M9 mesh,
 and a macro grid of M5 straps 0.54 um apart down to the memories' M4 bars.
 The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
 32x46 macro (14 mW a copy), added by sign-off to what their Liberty views
-give.
+give. The block draws 24.3 mW in the sustained workload (an estimate, of
+which 19.3 mW in the memories).
 
 Hand-off views
 ==============
 
-``make handoff`` builds all views from a clean checkout into
-``build/handoff/``:
+``make handoff`` builds every view into ``build/handoff/`` from the routed
+layout. The abstract and the three timing models are also committed in
+``views/``, and every sign-off run checks that they equal the ones just
+built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - File
+     - Corner and mode
    * - GDS
+     - ``mvdr_engine.gds``
      - the routed block, standard cells merged
    * - LEF abstract
+     - ``mvdr_engine.lef``
      - outline, pins and obstructions
    * - Netlist
-     - the routed Verilog netlist, scan chains stitched
+     - ``mvdr_engine.v``
+     - the routed netlist, scan chains stitched
    * - Constraints
-     - one SDC per mode, ``func`` and ``shift``
+     - ``mvdr_engine_func.sdc``, ``mvdr_engine_shift.sdc``
+     - one per mode
    * - Liberty
-     - one timing model per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``mvdr_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C), both modes
    * - Parasitics
-     - one SPEF per corner, SS and FF. The kit has one set of extraction
-       rules, so the two files are the same.
+     - ``mvdr_engine_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - one per corner, the same file
+   * - Scan chains
+     - ``mvdr_engine_scan_chains.tsv``
+     - order of the flops in each chain
    * - Register-file report
-     - read paths, gated-flop share, instance count and area after synthesis
-       and after routing (``mvdr_engine_regfile_report.txt``)
+     - ``mvdr_engine_regfile_report.txt``
+     - read paths, gated-flop share, instance count and area
 
-The kit's SRAM macros are abstracts, with LEF and typical-only Liberty and no
-layout, so the GDS holds them as empty cells. Figures that rest on their
-views are estimates.
+Each timing model is written in a session that has loaded its corner alone,
+so the FF model carries the fast delays (clock to ``beam_valid`` 180 ps at
+FF against 319 ps at SS). The models are written without input drivers,
+which the chip supplies, and without the case analysis on ``scan_en``. One
+model per corner therefore serves both modes: it has the functional arcs,
+the arcs of ``scan_in`` and ``scan_out``, and setup and hold on ``scan_en``.
+The chip holds ``scan_en`` at 0 in the ``func`` mode and at 1 in the
+``shift`` mode, as the two SDC files do.
+
+The kit has one set of extraction rules, so the three SPEF files are the
+same, and the TT and FF timing rests on the same wires as SS. The kit's SRAM
+macros are abstracts, with LEF and typical-only Liberty and no layout. The GDS
+holds them as empty cells, and every figure that rests on their views
+(memory timing at SS and FF, memory power, the IR drop) is an estimate.
 
 Status
 ======
 
-The whole sign-off run on the routed layout passes (run r3 in ``runs/``, on
-the RTL frozen at commit 53b189d), with setup slack of +28.1 ps at SS, hold
-slack of +12.1 ps at FF and a static drop of 1.73% at most. The memories'
+The whole sign-off run on the routed layout passes (run r5, commit 8984f3e),
+with setup slack of +30.6 ps at SS, hold slack of +8.5 ps at FF and a static
+drop of 1.74% at most. The project's own checks pass on it. The memories'
 timing and power rest on their typical-only abstract views, so those figures
 are estimates.
