@@ -99,6 +99,16 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 6,148 (37,571 cells)
      - `closure at the frozen outline <closure.rst>`_
+   * - r6
+     - 0eb2550 (v1.0)
+     - release, PASS
+     - +30.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,148 (37,571 cells)
+     - `release 1.0 <release.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

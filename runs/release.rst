@@ -1,0 +1,46 @@
+Release 1.0 (r6)
+================
+
+Release 1.0 is commit 0eb2550, tagged ``v1.0``. We ran ``make release`` from a fresh clone of
+that commit with an empty build folder. It ran synthesis, the flow to GDS with the ECO stage, the
+hand-off views with the own checks, the sign-off run with ``--release`` and the layout checks,
+in 34 minutes on eight threads (the sign-off at four jobs). From its report::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  slack        36 of 36 items passed, 638 s
+    PASS  bench        15 of 15 items passed, 1269 s
+    PASS  mutants      2 of 2 items passed, 1718 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rebuilt views equal the committed ones: the LEF byte for byte, and no entry of the three
+timing models differs. Every figure of the report equals run r5's, apart from the simulator's
+own run time. The own checks passed: all sixteen chains flush (1,010 shift cycles), the reset
+simulation passes on the RTL and on the routed netlist, the register-file report and the clock
+figures pass, and the floorplan check passes on the legalized placement and the routed DEF.
+
+The sustained-workload bench run (``workload``, 16,727 cycles) carried eight blocks and gave
+1,024 beam samples in eight complete second halves, one every 8 cycles, with a latency of
+14 cycles. Its four window closes were each answered by new weights 343 cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r6
+   * - Setup slack, func, SS
+     - +30.6 ps
+   * - Hold slack, FF
+     - +8.5 ps
+   * - Standard cells, area
+     - 37,571, 6,148 um\ :sup:`2`
+   * - Die
+     - 150.498 x 93.96 um (14,141 um\ :sup:`2`)
+   * - Power in the workload run (estimate)
+     - 24.35 mW
+   * - IR drop, worst rail (estimate)
+     - 1.74%
+
+Nothing is open and ``signoff/pending`` lists nothing. The memories' timing at SS and FF, the
+power and the drop rest on typical-only abstract views and are estimates.

@@ -9,9 +9,11 @@ It holds 37,571 standard cells after routing and eight SRAM macros.
 
 ![Routed layout, run r5](runs/routed.png)
 
-The whole sign-off run on the routed layout gives **SIGNOFF PASS** (run r5, commit 8984f3e),
-and the project's own checks pass on it. The RTL is frozen at commit 53b189d, and the outline
-at the figures below.
+**Release 1.0** is commit 0eb2550 (tag `v1.0`). `make release` from a fresh clone of it gave
+**SIGNOFF PASS** with the release bars (run r6), with the committed views rebuilt and equal, and
+the project's own checks passed. Its figures equal those of run r5 (commit 8984f3e, the same
+layout), which the table names. The RTL is frozen at commit 53b189d, and the outline at the
+figures below.
 
 ## Targets
 
@@ -29,7 +31,7 @@ check.
 | Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r5 |
 | Static IR drop per rail | at most 3% | 1.26% VDD, 1.74% VSS (estimate: memories' views are abstract) | r5 |
 | Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r5 |
-| Beam throughput in second halves | one sample per 8 cycles | 8 cycles in the sustained-workload run | r5 |
+| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles, 1,024 samples in 8 complete second halves of the sustained-workload run | r6 (release) |
 | New weights in use after a window close | within 512 cycles | 343 cycles | r5 |
 | Register-file read paths | one cycle, no exception | one cycle, worst slack 161 ps | r5, own check |
 | Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r5, own check |
@@ -52,7 +54,7 @@ figures.
 | Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic |
 | Layout | routed GDS at the frozen outline, chains stitched on the legalized placement, ECO stage with nothing left to repair |
 | Hand-off views | GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | PASS (r5) |
+| Sign-off | PASS (r5), release 1.0 PASS (r6) |
 | Open | nothing in `signoff/pending` |
 
 ## Known limitations
