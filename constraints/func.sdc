@@ -12,7 +12,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeregfile_32x46}]
 
 # TEST CONTROL
-# Scan shift is off in functional operation; the shift mode times scan_en as a data input.
+# Scan shift is off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
