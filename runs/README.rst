@@ -109,6 +109,16 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 6,148 (37,571 cells)
      - `release 1.0 <release.rst>`_
+   * - r7
+     - d1d5a3c
+     - sign-off, PASS
+     - +30.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,148 (37,571 cells)
+     - below
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words
@@ -119,6 +129,16 @@ exactly at eight threads. From its report::
     PASS  gatesim      24 of 24 items passed, 1754 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS mvdr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run r7 was ``make signoff`` from a fresh clone of d1d5a3c, which corrects a comment in the
+functional constraints after the release, so synthesis and every stage after it ran again. It
+took 34 minutes and gave a routed DEF identical to r5's, and the same figures, the recorded ones included::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks and the floorplan check of the legalized placement and the routed DEF passed.
 
 Slack after routing is the sign-off's, with extracted parasitics: setup in func at SS, hold at FF.
 Overflow is global routing's, DRC the router's violations and the deck's markers outside the stock
