@@ -257,13 +257,17 @@ built.
      - read paths, gated-flop share, instance count and area
 
 Each timing model is written in a session that has loaded its corner alone,
-so the FF model carries the fast delays (clock to ``beam_valid`` 180 ps at
-FF against 319 ps at SS). The models are written without input drivers,
-which the chip supplies, and without the case analysis on ``scan_en``. One
-model per corner therefore serves both modes: it has the functional arcs,
-the arcs of ``scan_in`` and ``scan_out``, and setup and hold on ``scan_en``.
-The chip holds ``scan_en`` at 0 in the ``func`` mode and at 1 in the
-``shift`` mode, as the two SDC files do.
+so the FF model carries the fast delays. The models are written without
+input drivers, which the chip supplies, and without the case analysis on
+``scan_en``. One model per corner therefore serves both modes: it has the
+functional arcs, the arcs of ``scan_in`` and ``scan_out``, and setup and
+hold on ``scan_en``. The chip holds ``scan_en`` at 0 in the ``func`` mode
+and at 1 in the ``shift`` mode, as the two SDC files do.
+
+The models carry the corner's delays on the extracted wires and nothing
+else. They hold none of the block's 5% derates and none of its clock
+uncertainty, so the chip applies its own OCV and uncertainty to them once.
+The arcs include the block's clock insertion delay to its port flops.
 
 The kit has one set of extraction rules, so the three SPEF files are the
 same, and the TT and FF timing rests on the same wires as SS. The kit's SRAM

@@ -10,12 +10,15 @@ set stem $::env(VIEW_DIR)/$::env(DESIGN_NAME)
 # the user of the block gives its own. The case analysis on ports goes too, because a port held
 # constant gets no arc. With scan_en free, the one model carries its setup and hold beside the
 # functional and scan-chain arcs, and the block's user holds scan_en at each mode's level.
+# The derates and the clock uncertainty go as well: the chip applies its own OCV and uncertainty to
+# the model's arcs, and would count the block's a second time.
 set source [open $::env(VIEW_SDC)]
 set model_sdc $::env(VIEW_DIR)/logs/model_$::env(VIEW_CORNER).sdc
 set copy [open $model_sdc w]
 foreach line [split [read $source] \n] {
   set command [string trim $line]
-  if {[regexp {^set_driving_cell\M} $command] || [regexp {^set_case_analysis\M.*\[get_ports\M} $command]} {
+  if {[regexp {^(set_driving_cell|set_timing_derate|set_clock_uncertainty)\M} $command] ||
+      [regexp {^set_case_analysis\M.*\[get_ports\M} $command]} {
     continue
   }
   puts $copy $line
