@@ -91,8 +91,9 @@ $(REPORTS)/3_3_place_gp.png: $(RESULTS)/3_3_place_gp.def flow/picture.tcl
 picture: $(REPORTS)/3_3_place_gp.png
 
 # CHECKS
-# The global placement is checked against the trial chains; once legalized, and again when routed,
-# the layout is checked against the chains stitched before the tree, and a cell in a halo fails.
+# The global placement is checked against the trial chains, the legalized placement against the
+# chains stitched before the tree, and the routed layout against the chains ordered on the tree.
+# Once legalized, a cell in a halo fails.
 # $(1) DEF, $(2) chains, $(3) options
 check_floorplan = python3 flow/check_floorplan.py $(3) --def $(1) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
   --chains $(2) --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEF)
@@ -102,8 +103,8 @@ check-floorplan: $(RESULTS)/3_3_place_gp.def
 	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,)
 
 check-layout: $(RESULTS)/6_final.def
-	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains.tsv,--legal --selftest)
-	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains.tsv,--legal)
+	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains_placed.tsv,--legal --selftest)
+	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains_placed.tsv,--legal)
 	$(call check_floorplan,$(RESULTS)/6_final.def,$(REPORTS)/scan_chains.tsv,--legal)
 
 equivalence: $(RESULTS)/3_3_place_gp.def

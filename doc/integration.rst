@@ -39,8 +39,8 @@ with its centre at the y given below (um from the south edge).
      - M4
      - 47.6 to 59.9
    * - west
-     - ``scan_in[15:0]``, chain c in the c-th of sixteen bands from the
-       south
+     - ``scan_in[15:0]``, in sixteen bands from the south, chain c in the
+       c-th
      - M4
      - 5.6 to 88.3
    * - east
@@ -139,16 +139,17 @@ Scan
 ====
 
 The block has full scan in sixteen chains of 448 or 449 flops. Chain c runs
-west to east through the c-th band of flops from the south, from
-``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge, and
-every chain has the same length within one flop. ``scan_en`` at 1 shifts
+from ``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge,
+and every chain has the same length within one flop. The chains follow the
+clock tree, leaf by leaf, and are numbered from south to north by the mean
+position of their flops. ``scan_en`` at 1 shifts
 every chain and opens every clock gate, and the ``shift`` mode times that at
 100 MHz. ``scan_en`` must be 0 in functional use.
 
 The kit's scan flops have only an inverted output, so a bit is inverted once
 at each flop that it passes. ``make handoff`` writes the order of every chain
 (``mvdr_engine_scan_chains.tsv``), which the chip's patterns need. The chains
-were stitched on the legalized placement, before the clock tree. Scan leaves
+were stitched on the built clock tree, before hold repair. Scan leaves
 the engine's state undefined, so a reset must follow before functional use.
 
 Timing at the boundary

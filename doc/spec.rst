@@ -737,10 +737,14 @@ Clocking
   ``scan_en``. Where the gated registers have a reset value, the gate's enable
   includes the internal reset, or the synchronous reset would not reach them.
 * **Scan.** Full scan with the kit's scan flops, swapped in by script after
-  the floorplan, in sixteen chains ordered by location west to east. The
-  chains are stitched on a trial placement and again on the legalized
-  placement before the clock tree, so that chain neighbours sit together on
-  the tree and need few hold buffers. ``scan_en`` is buffered as a tree. The ``shift`` mode holds
+  the floorplan, in sixteen chains of equal length within one flop. The
+  chains are ordered on the built clock tree, before hold repair. A shift
+  link between two flops of one leaf shares the whole clock path, so the
+  flops are taken leaf by leaf in depth-first order of the tree, the
+  branches of each driver latest first, so that a link between leaves is
+  captured no later than it is launched. Each chain starts west of where
+  it ends, and the chains are numbered from south to north like their
+  pins. ``scan_en`` is buffered as a tree. The ``shift`` mode holds
   ``scan_en`` at 1 and times shift at 100 MHz.
 * **Reset.** Synchronous, through the pin flop and one registered stage, then
   a buffer tree to the flops with a reset. The kit's scan flops have no

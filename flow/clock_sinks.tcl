@@ -1,10 +1,11 @@
 # SCAN CHAINS
-# The trial chains were ordered before timing-driven placement moved the flops, so neighbours on a
-# chain can sit far apart on different branches of the tree, and each such link needs hold buffers.
-# The chains are stitched again on the legalized placement, and the placement is written for its check.
+# The trial chains were ordered before timing-driven placement moved the flops, so their links are
+# long. They are stitched again by location on the legalized placement, which drops the buffers
+# that placement put on the old links, and the placement is written for its check. The chains are
+# ordered on the tree once it is built.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] scan_chains.tcl]
-stitch_chains $block $::env(REPORTS_DIR)/scan_chains.tsv
+stitch_chains $block $::env(REPORTS_DIR)/scan_chains_placed.tsv
 puts "scan: [remove_idle_buffers $block] idle buffers removed"
 write_def $::env(RESULTS_DIR)/3_5_place_dp.def
 

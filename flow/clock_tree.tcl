@@ -106,6 +106,13 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN CHAINS ON THE TREE
+# Hold repair comes next, so the chains are ordered on the built tree first.
+source [file join [file dirname [info script]] scan_chains.tcl]
+stitch_chains_on_tree $block $::env(REPORTS_DIR)/scan_chains.tsv
+puts "scan: [remove_idle_buffers $block] idle buffers removed"
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing_helper
 detailed_placement
