@@ -8,9 +8,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_netlist import Netlist, area, read_lef  # noqa: E402
 
-# Hold repair names its buffers hold<N>; a string of them ends at one or more endpoints.
+# Hold repair names its buffers hold<N>; a string of them ends at one or more endpoints. A string
+# whose source is an input port, through plain buffers, counts as an input port's.
 HOLD_BUFFER = re.compile(r"^hold\d+$")
-CLASSES = ["scan input", "memory input", "other functional"]
+CLASSES = ["scan input", "memory input", "input port", "other functional"]
 
 
 def endpoints(netlist, name, seen):
@@ -28,7 +29,21 @@ def endpoints(netlist, name, seen):
     return found
 
 
-def classify(netlist, load, pin):
+def from_port(netlist, net):
+    """Whether the net is driven by an input port through plain buffers alone."""
+    while True:
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return False
+        if driver[0] == "PORT":
+            return True
+        master = netlist.cells[driver[0]][0]
+        if not master.startswith("BUF") or HOLD_BUFFER.match(driver[0]):
+            return False
+        net = netlist.input_nets(driver[0])[0]
+
+
+def classify(netlist, load, pin, source):
     if load == "PORT":
         return "other functional"
     master = netlist.cells[load][0]
@@ -36,6 +51,8 @@ def classify(netlist, load, pin):
         return "memory input"
     if master.startswith("SDF") and pin == "SI":
         return "scan input"
+    if from_port(netlist, source):
+        return "input port"
     return "other functional"
 
 
@@ -58,7 +75,10 @@ def main():
         pins = endpoints(netlist, name, {name})
         if not pins:
             sys.exit(f"hold buffers: {name} reaches no endpoint")
-        classes = {classify(netlist, load, pin) for load, pin in pins}
+        source = netlist.input_nets(name)[0]
+        while netlist.drivers.get(source, ("PORT", ""))[0] != "PORT" and HOLD_BUFFER.match(netlist.drivers[source][0]):
+            source = netlist.input_nets(netlist.drivers[source][0])[0]
+        classes = {classify(netlist, load, pin, source) for load, pin in pins}
         kind = next(kind for kind in CLASSES if kind in classes)
         count[kind] += 1
         buffer_area[kind] += area(masters, netlist.cells[name][0])
