@@ -750,7 +750,9 @@ Clocking
   a buffer tree to the flops with a reset. The kit's scan flops have no
   asynchronous reset.
 * **Vt.** LVT first, SLVT only by repair on failing paths, at most 25% of
-  placed standard cells (fill, tap and decap excluded).
+  placed standard cells (fill, tap and decap excluded). After repair at
+  global route, every SLVT cell whose paths keep 20 ps of setup slack at
+  that stage goes back to LVT, since SLVT leaks about eight times as much.
 * **Hold repair.** The constraints carry the 8 ps hold uncertainty and the
   OCV derates, so the flow's hold margin covers only the gap between the
   wires that repair estimates and those that sign-off extracts. Its value is

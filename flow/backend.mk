@@ -24,7 +24,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 30
 
 # GLOBAL ROUTE
+# After repair, cells whose paths keep this much setup slack at global route go back to LVT. The
+# global-route estimate lay 13 ps under the extracted slack of the signed-off layout of release 1.0
+# (+17.1 against +30.6 ps), so 20 ps keeps sign-off clear of the +20 ps that the release asks.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
+export RECOVERY_SETUP_MARGIN = 20
 
 # FINAL
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
