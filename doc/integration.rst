@@ -282,7 +282,7 @@ Status
 The whole sign-off run on the routed layout passes (run r5, commit 8984f3e),
 with setup slack of +30.6 ps at SS, hold slack of +8.5 ps at FF and a static
 drop of 1.74% at most. The project's own checks pass on it. Release 1.0 is
-commit 0eb2550 (tag ``v1.0``). Its release run from a fresh clone (r6) passed
+commit 0eb2550. Its release run from a fresh clone (r6) passed
 the sign-off with the release bars on the same layout, with the committed
 views rebuilt and equal. The memories'
 timing and power rest on their typical-only abstract views, so those figures

@@ -100,7 +100,7 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 6,148 (37,571 cells)
      - `closure at the frozen outline <closure.rst>`_
    * - r6
-     - 0eb2550 (v1.0)
+     - 0eb2550 (release 1.0)
      - release, PASS
      - +30.6
      - 0

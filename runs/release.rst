@@ -1,7 +1,7 @@
 Release 1.0 (r6)
 ================
 
-Release 1.0 is commit 0eb2550, tagged ``v1.0``. We ran ``make release`` from a fresh clone of
+Release 1.0 is commit 0eb2550. We ran ``make release`` from a fresh clone of
 that commit with an empty build folder. It ran synthesis, the flow to GDS with the ECO stage, the
 hand-off views with the own checks, the sign-off run with ``--release`` and the layout checks,
 in 34 minutes on eight threads (the sign-off at four jobs). From its report::

@@ -9,7 +9,7 @@ It holds 37,571 standard cells after routing and eight SRAM macros.
 
 ![Routed layout, run r5](runs/routed.png)
 
-**Release 1.0** is commit 0eb2550 (tag `v1.0`). `make release` from a fresh clone of it gave
+**Release 1.0** is commit 0eb2550. `make release` from a fresh clone of it gave
 **SIGNOFF PASS** with the release bars (run r6), with the committed views rebuilt and equal, and
 the project's own checks passed. Its figures equal those of run r5 (commit 8984f3e, the same
 layout), which the table names. The RTL is frozen at commit 53b189d, and the outline at the
