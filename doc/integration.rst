@@ -7,7 +7,7 @@ receiver's 64-element panel uses eight identical copies between the
 channelizer and the subarray combiner. These notes give the chip team what it
 needs to place, power, clock and time the eight copies. Ports, words and
 timing at the pins are in the interface specification, and the design
-behind them in the specification. Figures come from run r5 in ``runs/``
+behind them in the specification. Figures come from run r9 in ``runs/``
 unless another run is named.
 
 Outline and pins
@@ -96,23 +96,23 @@ layout with extracted wires (without derates):
      - SS (ps)
      - FF (ps)
    * - plain flops (292)
-     - 207.9 to 238.5
-     - 120.9 to 137.5
+     - 209.5 to 238.3
+     - 122.1 to 138.1
    * - gated flops (5,231)
-     - 198.1 to 240.3
-     - 116.2 to 142.8
+     - 199.0 to 239.8
+     - 116.8 to 143.0
    * - register-file flops (1,648)
-     - 205.5 to 234.5
-     - 120.4 to 137.0
+     - 207.0 to 234.5
+     - 120.8 to 137.2
    * - transform SRAM clock pins (4)
-     - 210.1 to 231.6
-     - 122.8 to 133.7
+     - 211.6 to 231.6
+     - 122.8 to 133.8
    * - bank clock pins (8)
-     - 206.2 to 230.3
-     - 119.9 to 133.6
+     - 207.6 to 230.3
+     - 121.0 to 134.0
    * - skew over all flops
-     - 42.2
-     - 26.6
+     - 40.8
+     - 26.2
    * - worst slew at a clock pin
      - 53.8
      - 40.3
@@ -206,7 +206,7 @@ M9 strap under it:
      - 16.6 to 27.4 and 66.6 to 77.4
 
 That is three bump columns a rail with the two rails' columns interleaved,
-two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.26%
+two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.30%
 on VDD and 1.74% on VSS (an estimate). A chip that feeds the block more
 sparsely, or through a grid of its own, must add its drop to the block's
 figure within the same 3%.
@@ -279,11 +279,10 @@ holds them as empty cells, and every figure that rests on their views
 Status
 ======
 
-The whole sign-off run on the routed layout passes (run r5, commit 8984f3e),
-with setup slack of +30.6 ps at SS, hold slack of +8.5 ps at FF and a static
-drop of 1.74% at most. The project's own checks pass on it. Release 1.0 is
-commit 0eb2550. Its release run from a fresh clone (r6) passed
-the sign-off with the release bars on the same layout, with the committed
-views rebuilt and equal. The memories'
-timing and power rest on their typical-only abstract views, so those figures
-are estimates.
+Release 1.1 orders the scan chains on the clock tree and writes the timing
+models without the block's derates. Its whole sign-off run passes (run r9),
+with setup slack of +27.7 ps at SS, hold slack of +9.7 ps at FF and a static
+drop of 1.74% at most, and the project's own checks pass on it. The figures
+above are r9's. Release 1.0 is commit 0eb2550, and ``make release`` on that
+commit rebuilds it. The memories' timing and power rest on their
+typical-only abstract views, so those figures are estimates.

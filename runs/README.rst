@@ -119,6 +119,26 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 6,148 (37,571 cells)
      - below
+   * - r8
+     - 8f13fa0
+     - routed, power check only (the layout of r5)
+     - +30.6 (r5)
+     - 0
+     - +8.5 (r5)
+     - 0
+     - 0
+     - 6,148 (37,571 cells)
+     - `scan chains on the clock tree <scan_on_tree.rst>`_
+   * - r9
+     - f1b2d54
+     - sign-off, PASS
+     - +27.7
+     - 0
+     - +9.7
+     - 1 track on one edge
+     - 0
+     - 5,926 (34,928 cells)
+     - `scan chains on the clock tree <scan_on_tree.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

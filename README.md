@@ -5,43 +5,65 @@
 transform to the element streams, accumulates the 8x8 covariance of the transformed snapshots in
 two MAC lanes, solves for distortionless minimum-variance weights once per window with Gaussian
 elimination in a standard-cell register file, and applies them to every transformed snapshot.
-It holds 37,571 standard cells after routing and eight SRAM macros.
+It holds 34,928 standard cells after routing and eight SRAM macros.
 
-![Routed layout, run r5](runs/routed.png)
+![Routed layout, run r9](runs/routed.png)
 
-**Release 1.0** is commit 0eb2550. `make release` from a fresh clone of it gave
-**SIGNOFF PASS** with the release bars (run r6), with the committed views rebuilt and equal, and
-the project's own checks passed. Its figures equal those of run r5 (commit 8984f3e, the same
-layout), which the table names. The RTL is frozen at commit 53b189d, and the outline at the
-figures below.
+**Release 1.1** orders the scan chains on the built clock tree, which takes the hold buffers from
+4,606 to 1,778, returns SLVT cells with spare setup slack to LVT, and writes the timing models
+without the block's derates and clock uncertainty. Its whole sign-off run gave **SIGNOFF PASS**
+(run r9) and the project's own checks passed. The RTL is frozen at commit 53b189d, and the
+outline at the figures below.
+
+**Release 1.0** is commit 0eb2550. `make release` from a fresh clone of it gave SIGNOFF PASS
+with the release bars (run r6), and `make release` on that commit rebuilds it.
 
 ## Targets
 
-Every figure is from run r5 on commit 8984f3e, the sign-off's unless the run column says own
-check.
+Every figure is from run r9, the sign-off's unless the run column says own check.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns | +30.6 ps (func), +5.76 ns (shift) | r5 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.5 ps (FF), +14.4 ps (TT), +23.8 ps (SS) | r5 |
-| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r5 |
-| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r5 |
-| SLVT share of standard cells | at most 25% | 11.9% | r5, own check |
-| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan, 59.2% routed | r5 |
-| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r5 |
-| Static IR drop per rail | at most 3% | 1.26% VDD, 1.74% VSS (estimate: memories' views are abstract) | r5 |
-| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r5 |
-| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles, 1,024 samples in 8 complete second halves of the sustained-workload run | r6 (release) |
-| New weights in use after a window close | within 512 cycles | 343 cycles | r5 |
-| Register-file read paths | one cycle, no exception | one cycle, worst slack 161 ps | r5, own check |
-| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r5, own check |
-| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 198-240 ps, skew 42.2 ps, slew 53.8 ps; FF 116-143 ps, skew 26.6 ps | r5, own check |
-| Size | about 50,000 cells, ceiling 100,000 | 30,726 after synthesis, 37,571 after routing | r5 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns | +27.7 ps (func), +5.70 ns (shift) | r9 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.7 ps (FF), +14.6 ps (TT), +25.9 ps (SS) | r9 |
+| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r9 |
+| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r9 |
+| SLVT share of standard cells | at most 25% | 4.7% | r9, own check |
+| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan, 57.5% routed | r9 |
+| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r9 |
+| Static IR drop per rail | at most 3% | 1.30% VDD, 1.74% VSS (estimate: memories' views are abstract) | r9 |
+| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r9 |
+| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | r9 |
+| New weights in use after a window close | within 512 cycles | 343 cycles | r9 |
+| Register-file read paths | one cycle, no exception | one cycle, worst slack 118 ps | r9, own check |
+| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r9, own check |
+| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 199-240 ps, skew 40.8 ps, slew 53.8 ps; FF 117-143 ps, skew 26.2 ps | r9, own check |
+| Size | about 50,000 cells, ceiling 100,000 | 30,726 after synthesis, 34,928 after routing | r9 |
 
-Power in the workload run is 24.3 mW, of it 19.3 mW in the memories (estimate). Hold repair added
-4,606 buffers, 3,139 of them at scan inputs (own count, r5). The run table and the records of
-each run that decided something are in `runs/`, and `runs/signoff.csv` holds the recorded
-figures.
+Power in the workload run is 24.3 mW, of it 19.3 mW in the memories (estimate). The run table
+and the records of each run that decided something are in `runs/`, and `runs/signoff.csv` holds
+the recorded figures.
+
+## Release 1.1 against release 1.0
+
+Release 1.0's figures are from runs r5 to r7 on one layout, its leakage from run r8 on the same
+layout. Hold buffers are counted on the routed netlist by `flow/hold_buffers.py` (own check).
+
+| Figure | Release 1.0 | Release 1.1 (r9) |
+|---|---|---|
+| Hold buffers at scan inputs | 3,139 | 63 |
+| Hold buffers in all (memory inputs, input ports, other endpoints) | 4,606 (221, 157, 1,089) | 1,778 (275, 159, 1,281) |
+| Standard cells | 37,571 | 34,928 |
+| Standard-cell area | 6,148.4 um2 | 5,925.7 um2 |
+| Leakage, all and standard cells (TT, estimate) | 1.136 mW, 0.105 mW | 1.110 mW, 0.079 mW |
+| Power in the workload run (estimate) | 24.35 mW | 24.29 mW |
+| Setup slack, func, SS | +30.6 ps | +27.7 ps |
+| Hold slack, FF | +8.5 ps | +9.7 ps |
+| SLVT share | 11.9% | 4.7% |
+
+The largest class left is the register-to-register copies between banks behind different clock
+gates, whose copies are clocked later than their sources; `runs/scan_on_tree.rst` gives the
+cause and the two fixes that were tried and not kept.
 
 ## Status
 
@@ -52,9 +74,9 @@ figures.
 | RTL | frozen at 53b189d, two covariance lanes |
 | Testbench | twelve runs, all pass on the RTL and on both netlists; lines 100%, branches 97.8% |
 | Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic |
-| Layout | routed GDS at the frozen outline, chains stitched on the legalized placement, ECO stage with nothing left to repair |
+| Layout | routed GDS at the frozen outline, chains ordered on the clock tree, ECO stage with nothing left to repair |
 | Hand-off views | GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | PASS (r5), release 1.0 PASS (r6) |
+| Sign-off | PASS (r9) |
 | Open | nothing in `signoff/pending` |
 
 ## Known limitations
