@@ -739,10 +739,10 @@ Clocking
 * **Scan.** Full scan with the kit's scan flops, swapped in by script after
   the floorplan, in sixteen chains of equal length within one flop. The
   chains are ordered on the built clock tree, before hold repair. A shift
-  link between two flops of one leaf shares the whole clock path, so the
-  flops are taken leaf by leaf in depth-first order of the tree, the
-  branches of each driver latest first, so that a link between leaves is
-  captured no later than it is launched. Each chain starts west of where
+  link between two flops of one leaf shares the whole clock path. The flops
+  are therefore taken leaf by leaf in depth-first order of the tree, with
+  the branches of each driver latest first, so that a link between leaves
+  is captured no later than it is launched. Each chain starts west of where
   it ends, and the chains are numbered from south to north like their
   pins. ``scan_en`` is buffered as a tree. The ``shift`` mode holds
   ``scan_en`` at 1 and times shift at 100 MHz.
