@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/mutant_proof.mk
 include tools/layout.mk
 
 BUILD = build

@@ -1,0 +1,116 @@
+# MUTANT PROOF
+# A copy of the RTL with one register bit forced is compared from reset with the RTL as written. The
+# mutated file is made at run time in the work folder. The netlist that synthesis makes of the mutant
+# is proved equal to the mutant's own RTL and then to the original RTL, so the two RTL designs are
+# equal. Before that, a mutant that an output shows must come out not equivalent.
+MUTANT_ENTRY = 26
+MUTANT_BIT = 17
+MUTANT_STUCK = 0
+MUTANT_WALL = 3600
+MUTANT_WORK = $(CURDIR)/$(BUILD)/mutant_proof
+MUTANT_LIBERTY = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+
+# The self-test mutant holds the framing error flop at 0, which stat_frame_err shows a few cycles
+# after reset. A register-file mutant is no use here, because no solve starts before the first
+# window closes, some 4,100 cycles after reset, and no search reaches that depth.
+SELFTEST_FILE = rtl/mvdr_framer.sv
+SELFTEST_FROM = frame_error <= error;
+SELFTEST_TO = frame_error <= 1'b0;
+SELFTEST_WALL = 600
+
+# $(1) work folder, $(2) file to mutate; the recipe writes the mutated copy to $(1)/sources first.
+define mutant_references
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(MUTANT_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	  --findings $(1)/golden/findings.txt -o $(1)/golden/golden.v $(SOURCES) > $(1)/golden.log 2>&1 \
+	  || { tail -20 $(1)/golden.log; exit 1; }
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(MUTANT_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	  --findings $(1)/mutant/findings.txt -o $(1)/mutant/mutant.v $(subst $(2),$(1)/sources/$(notdir $(2)),$(SOURCES)) \
+	  > $(1)/mutant.log 2>&1 || { tail -20 $(1)/mutant.log; exit 1; }
+endef
+
+# $(1) work folder, $(2) mutated file
+define mutant_synthesis
+	$(call synthesize,$(subst $(2),$(1)/sources/$(notdir $(2)),$(SOURCES)),constraints/func.sdc,$(1)/synthesis/netlist.v,$(1)/synthesis,$(1)/stages)
+	python3 $(TOOLS_DIR)/cut_scan_outputs.py $(1)/synthesis/netlist.v $(1)/netlist/netlist.v
+endef
+
+# $(1) work folder, $(2) reference folder, $(3) job name, $(4) time budget in seconds
+define mutant_job
+	python3 $(TOOLS_DIR)/mutant_job.py --top $(DESIGN) --golden $(2)/$(2).v --candidate netlist/netlist.v \
+	  --liberty $(MUTANT_LIBERTY) --findings $(1)/$(2)/findings.txt --hints stages --report $(3).json \
+	  --wall $(4) --threads $(THREADS) > $(1)/$(3).yaml
+endef
+
+# eqcheck refuses paths through symbolic links and inputs in its working folder, so it runs in the
+# real folder behind build/ with its inputs one folder below.
+# $(1) work folder, $(2) job name, $(3) the exit status that passes: 0 equivalent, 1 not equivalent
+define mutant_check
+	cd $$(realpath $(1)) && { $(EQCHECK) --config $(2).yaml > $(2).log 2>&1; status=$$?; \
+	  grep -E "Found difference for|Verdict" $(2).log | sort -u | tail -3; test $$status -eq $(3); }
+endef
+
+.PHONY: prove-mutant mutant-selftest
+prove-mutant: mutant-selftest
+	rm -rf $(MUTANT_WORK)/proof && mkdir -p $(addprefix $(MUTANT_WORK)/proof/,sources golden mutant netlist)
+	python3 $(TOOLS_DIR)/regfile_mutant.py --entry $(MUTANT_ENTRY) --bit $(MUTANT_BIT) --stuck $(MUTANT_STUCK) \
+	  rtl/mvdr_regfile.sv $(MUTANT_WORK)/proof/sources/mvdr_regfile.sv
+	$(call mutant_references,$(MUTANT_WORK)/proof,rtl/mvdr_regfile.sv)
+	$(call mutant_synthesis,$(MUTANT_WORK)/proof,rtl/mvdr_regfile.sv)
+	$(call mutant_job,$(MUTANT_WORK)/proof,mutant,synthesis,$(MUTANT_WALL))
+	$(call mutant_job,$(MUTANT_WORK)/proof,golden,original,$(MUTANT_WALL))
+	$(call mutant_check,$(MUTANT_WORK)/proof,synthesis,0)
+	$(call mutant_check,$(MUTANT_WORK)/proof,original,0)
+
+mutant-selftest:
+	rm -rf $(MUTANT_WORK)/selftest && mkdir -p $(addprefix $(MUTANT_WORK)/selftest/,sources golden mutant netlist)
+	grep -qF "$(SELFTEST_FROM)" $(SELFTEST_FILE)
+	sed "s/$(SELFTEST_FROM)/$(SELFTEST_TO)/" $(SELFTEST_FILE) > $(MUTANT_WORK)/selftest/sources/$(notdir $(SELFTEST_FILE))
+	$(call mutant_references,$(MUTANT_WORK)/selftest,$(SELFTEST_FILE))
+	$(call mutant_synthesis,$(MUTANT_WORK)/selftest,$(SELFTEST_FILE))
+	$(call mutant_job,$(MUTANT_WORK)/selftest,golden,original,$(SELFTEST_WALL))
+	$(call mutant_check,$(MUTANT_WORK)/selftest,original,1)
+
+# MITER WITH OPEN TOOLS
+# eqcheck ends the proof above without an answer, so Yosys and ABC stand in on the same two
+# references. rst_n is low in the first cycle, and the two designs leave that reset in one shared
+# state: until the internal reset has acted, in the fourth cycle, the mutant's registers read the
+# golden values, including those that no reset sets. Every input is free after the first cycle.
+# Clock gates become enables, and the macros are cut at their pins: their outputs are free inputs
+# that both designs share, and their inputs are compared in every cycle in which they are clocked.
+# Register pairs must stay equal but for the conditions in mutant_invariants.txt, which are proved
+# along with the outputs. PDR must prove the miter; the self-test mutant must fail a bounded search.
+MITER_WALL = 1200
+MITER_DEPTH = 40
+YOSYS ?= yosys
+YOSYS_ABC ?= yosys-abc
+
+# $(1) work folder
+define mutant_miter
+	python3 $(TOOLS_DIR)/miter_netlist.py --probes --module golden $(1)/golden/golden.v $(1)/golden.v $(1)/golden.ports
+	python3 $(TOOLS_DIR)/miter_netlist.py --probes --follow $(TOOLS_DIR)/mutant_invariants.txt --module mutant \
+	  $(1)/mutant/mutant.v $(1)/mutant.v $(1)/mutant.ports
+	python3 $(TOOLS_DIR)/miter_wrapper.py --golden $(1)/golden.v --mutant $(1)/mutant.v --reset rst_n=0 \
+	  --constant scan_en=0 --invariants $(TOOLS_DIR)/mutant_invariants.txt > $(1)/miter.sv
+	cd $(1) && TMPDIR=/tmp $(YOSYS) -q -l miter.log -s $(TOOLS_DIR)/mutant_miter.ys > /dev/null
+endef
+
+.PHONY: prove-mutant-miter mutant-miter-selftest
+prove-mutant-miter: mutant-miter-selftest
+	rm -rf $(MUTANT_WORK)/miter && mkdir -p $(addprefix $(MUTANT_WORK)/miter/,sources golden mutant)
+	python3 $(TOOLS_DIR)/regfile_mutant.py --entry $(MUTANT_ENTRY) --bit $(MUTANT_BIT) --stuck $(MUTANT_STUCK) \
+	  rtl/mvdr_regfile.sv $(MUTANT_WORK)/miter/sources/mvdr_regfile.sv
+	$(call mutant_references,$(MUTANT_WORK)/miter,rtl/mvdr_regfile.sv)
+	$(call mutant_miter,$(MUTANT_WORK)/miter)
+	cd $(MUTANT_WORK)/miter && $(YOSYS_ABC) -c "read_aiger miter.aig; strash; pdr -T $(MITER_WALL)" > abc.log 2>&1
+	grep -E "Property|asserted|UNDECIDED" $(MUTANT_WORK)/miter/abc.log
+	grep -q "Property proved" $(MUTANT_WORK)/miter/abc.log
+
+mutant-miter-selftest:
+	rm -rf $(MUTANT_WORK)/miter_selftest && mkdir -p $(addprefix $(MUTANT_WORK)/miter_selftest/,sources golden mutant)
+	grep -qF "$(SELFTEST_FROM)" $(SELFTEST_FILE)
+	sed "s/$(SELFTEST_FROM)/$(SELFTEST_TO)/" $(SELFTEST_FILE) > $(MUTANT_WORK)/miter_selftest/sources/$(notdir $(SELFTEST_FILE))
+	$(call mutant_references,$(MUTANT_WORK)/miter_selftest,$(SELFTEST_FILE))
+	$(call mutant_miter,$(MUTANT_WORK)/miter_selftest)
+	cd $(MUTANT_WORK)/miter_selftest && $(YOSYS_ABC) -c "read_aiger miter.aig; strash; bmc3 -F $(MITER_DEPTH)" > abc.log 2>&1
+	grep -E "asserted|No output" $(MUTANT_WORK)/miter_selftest/abc.log
+	grep -q "was asserted" $(MUTANT_WORK)/miter_selftest/abc.log
