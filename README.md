@@ -92,10 +92,11 @@ cause and the two fixes that were tried and not kept.
   products can leave an indefinite matrix, so the solve is rejected, the weights in use are kept
   and `stat_solve_fail` pulses. The weak-element bench runs therefore use 100 LSB of noise per
   part.
-- **Surviving mutant 24.** It sticks the sign bit of a diagonal entry's imaginary part in the
-  register file. That part is zero in every covariance product and every diagonal update, and
-  only the real part feeds the pivot, so no input can show it. This rests on reasoning and was
-  not proved.
+- **Surviving mutant 24, unproved.** It sticks the sign bit of the imaginary part of entry 26, a
+  diagonal of the register file. The lane reads that part only in real-valued diagonal updates,
+  whose imaginary result is forced to 0. the equivalence checker's reset-mode proof ends without an answer (run
+  m1). The open tools prove it from the end of the reset (run m2), assuming that both designs
+  leave the reset in one state; `runs/mutant_proof.rst` lists the assumptions.
 - **Estimates.** The SRAM macros have abstract LEF views and typical-only Liberty, so the
   memories' timing at SS and FF, the power and the IR drop are estimates.
 - **One SPEF for every corner.** The kit has one set of extraction rules, so SS, TT and FF are
@@ -112,6 +113,7 @@ cause and the two fixes that were tried and not kept.
     make handoff       # GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner, chains, register-file report
     make update-views  # copies a new layout's LEF and Liberty into views/
     make release       # from an empty build folder: flow, views, sign-off with the release bars, checks
+    make prove-mutant-miter      # proof of the surviving mutant with the open tools (make prove-mutant: the equivalence checker)
     python3 model/gen_cases.py   # regenerates tests/cases/ from the model
 
 Everything is built under `build/`. The tools the project needs are the installed sign-off
