@@ -139,6 +139,16 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 5,926 (34,928 cells)
      - `scan chains on the clock tree <scan_on_tree.rst>`_
+   * - r10
+     - d5d2cde (release 1.1)
+     - release, PASS
+     - +27.7
+     - 0
+     - +9.7
+     - 1 track on one edge
+     - 0
+     - 5,926 (34,928 cells)
+     - `release 1.1 <release.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

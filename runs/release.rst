@@ -44,3 +44,31 @@ The sustained-workload bench run (``workload``, 16,727 cycles) carried eight blo
 
 Nothing is open and ``signoff/pending`` lists nothing. The memories' timing at SS and FF, the
 power and the drop rest on typical-only abstract views and are estimates.
+
+Release 1.1 (r10)
+=================
+
+Release 1.1 is commit d5d2cde. We ran ``make release`` from a fresh clone of that commit with an
+empty build folder, in 39 minutes on eight threads (the sign-off at four jobs). From its report::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 860 s
+    PASS  bench        15 of 15 items passed, 1457 s
+    PASS  mutants      2 of 2 items passed, 1952 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The routed DEF is identical to r9's, and every figure of the report equals r9's apart from the
+simulator's own run time. The rebuilt abstract and timing models equal the committed ones. The
+own checks passed: all sixteen chains flush (1,010 shift cycles), the reset simulation passes
+on the RTL and on the routed netlist, and the register-file report and the clock figures pass.
+The floorplan check passes on the legalized placement and the routed DEF, and the routed netlist
+has 1,778 hold buffers, 63 of them at scan inputs.
+
+The sustained-workload bench run (``workload``, 16,727 cycles) carried eight blocks and gave
+1,024 beam samples in eight complete second halves, one every 8 cycles, with a latency of
+14 cycles. Its four window closes were each answered by new weights 343 cycles later.
+
+Nothing is open and ``signoff/pending`` lists nothing. The memories' timing at SS and FF, the
+power and the drop rest on typical-only abstract views and are estimates.

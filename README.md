@@ -9,36 +9,39 @@ It holds 34,928 standard cells after routing and eight SRAM macros.
 
 ![Routed layout, run r9](runs/routed.png)
 
-**Release 1.1** orders the scan chains on the built clock tree, which takes the hold buffers from
-4,606 to 1,778, returns SLVT cells with spare setup slack to LVT, and writes the timing models
-without the block's derates and clock uncertainty. Its whole sign-off run gave **SIGNOFF PASS**
-(run r9) and the project's own checks passed. The RTL is frozen at commit 53b189d, and the
-outline at the figures below.
+**Release 1.1** is commit d5d2cde. It orders the scan chains on the built clock tree, which takes
+the hold buffers from 4,606 to 1,778, returns SLVT cells with spare setup slack to LVT, and
+writes the timing models without the block's derates and clock uncertainty. `make release` from
+a fresh clone of it gave **SIGNOFF PASS** with the release bars (run r10), with the committed
+views rebuilt and equal, and the project's own checks passed. Its layout and figures equal those
+of run r9, the sign-off that recorded them. The RTL is frozen at commit 53b189d, and the outline
+at the figures below.
 
 **Release 1.0** is commit 0eb2550. `make release` from a fresh clone of it gave SIGNOFF PASS
 with the release bars (run r6), and `make release` on that commit rebuilds it.
 
 ## Targets
 
-Every figure is from run r9, the sign-off's unless the run column says own check.
+Every figure is from the release run r10 on commit d5d2cde, the sign-off's unless the run column
+says own check. Run r9 gave the same figures on the same layout.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns | +27.7 ps (func), +5.70 ns (shift) | r9 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.7 ps (FF), +14.6 ps (TT), +25.9 ps (SS) | r9 |
-| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r9 |
-| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r9 |
-| SLVT share of standard cells | at most 25% | 4.7% | r9, own check |
-| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan, 57.5% routed | r9 |
-| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r9 |
-| Static IR drop per rail | at most 3% | 1.30% VDD, 1.74% VSS (estimate: memories' views are abstract) | r9 |
-| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r9 |
-| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | r9 |
-| New weights in use after a window close | within 512 cycles | 343 cycles | r9 |
-| Register-file read paths | one cycle, no exception | one cycle, worst slack 118 ps | r9, own check |
-| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r9, own check |
-| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 199-240 ps, skew 40.8 ps, slew 53.8 ps; FF 117-143 ps, skew 26.2 ps | r9, own check |
-| Size | about 50,000 cells, ceiling 100,000 | 30,726 after synthesis, 34,928 after routing | r9 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns | +27.7 ps (func), +5.70 ns (shift) | r10 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.7 ps (FF), +14.6 ps (TT), +25.9 ps (SS) | r10 |
+| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r10 |
+| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r10 |
+| SLVT share of standard cells | at most 25% | 4.7% | r10, own check |
+| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan, 57.5% routed | r10 |
+| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r10 |
+| Static IR drop per rail | at most 3% | 1.30% VDD, 1.74% VSS (estimate: memories' views are abstract) | r10 |
+| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r10 |
+| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles, 1,024 samples in 8 complete second halves of the sustained-workload run | r10 |
+| New weights in use after a window close | within 512 cycles | 343 cycles | r10 |
+| Register-file read paths | one cycle, no exception | one cycle, worst slack 118 ps | r10, own check |
+| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r10, own check |
+| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 199-240 ps, skew 40.8 ps, slew 53.8 ps; FF 117-143 ps, skew 26.2 ps | r10, own check |
+| Size | about 50,000 cells, ceiling 100,000 | 30,726 after synthesis, 34,928 after routing | r10 |
 
 Power in the workload run is 24.3 mW, of it 19.3 mW in the memories (estimate). The run table
 and the records of each run that decided something are in `runs/`, and `runs/signoff.csv` holds
@@ -49,7 +52,7 @@ the recorded figures.
 Release 1.0's figures are from runs r5 to r7 on one layout, its leakage from run r8 on the same
 layout. Hold buffers are counted on the routed netlist by `flow/hold_buffers.py` (own check).
 
-| Figure | Release 1.0 | Release 1.1 (r9) |
+| Figure | Release 1.0 | Release 1.1 (r10) |
 |---|---|---|
 | Hold buffers at scan inputs | 3,139 | 63 |
 | Hold buffers in all (memory inputs, input ports, other endpoints) | 4,606 (221, 157, 1,089) | 1,778 (275, 159, 1,281) |
@@ -76,7 +79,7 @@ cause and the two fixes that were tried and not kept.
 | Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic |
 | Layout | routed GDS at the frozen outline, chains ordered on the clock tree, ECO stage with nothing left to repair |
 | Hand-off views | GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | PASS (r9) |
+| Sign-off | PASS (r9), release 1.1 PASS (r10) |
 | Open | nothing in `signoff/pending` |
 
 ## Known limitations
