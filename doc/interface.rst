@@ -282,9 +282,14 @@ of conj(w\ :sub:`e`) y\ :sub:`e`, with 16-bit Q2.14 weights, 13-bit
 transformed samples y = x[n] - x[n+128], and rounding to nearest with ties
 away from zero. During the second half of each block one beam sample leaves
 every 8 cycles. ``beam_i`` and ``beam_q`` change only with ``beam_valid``
-and hold their value otherwise, across framing errors too. Weights reset to
-zero, so beam samples before the first swap are zero but still leave at full
-rate. New weights apply from the first beam sample after ``stat_weights``,
+and hold their value otherwise, across framing errors too. The weights in use
+reset to zero in releases 1.0 and 1.1, so beam samples before the first swap
+are zero. In ECO 1 (release 1.2) they reset to broadside weights, I = 2,048
+and Q = 0 on every element, so each beam sample before the first swap is
+sat(rsr(acc, 14), 18) of the plain sum of the eight transformed samples, that
+is their sum divided by 8 and rounded. In both, beam samples leave at full
+rate from reset, and the weights in use stay after a rejected or frozen
+solve. New weights apply from the first beam sample after ``stat_weights``,
 which is in the next second half.
 
 Reset
@@ -301,7 +306,8 @@ with ``rst_n`` = 1 after it (k >= j + 1).
 * The first word accepted is the one at cycle k+2. Words at cycles up to k+1
   have no lasting effect, whatever their type.
 * After reset the engine is unsynchronised, configuration is at its reset
-  values, both weight sets are zero, and no window, solve, beam sample or
+  values, the weights in use are zero (releases 1.0 and 1.1) or broadside
+  (ECO 1), the shadow weights are zero, and no window, solve, beam sample or
   status pulse is pending.
 
 No port accepts a transfer while the logic behind it is in reset.

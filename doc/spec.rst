@@ -354,9 +354,33 @@ Beamformer
 ==========
 
 The beamformer holds two weight sets, active and shadow, each 8 x (16-bit I,
-16-bit Q). Both reset to zero, so beam samples before the first solve are zero
-but still leave at full rate. The solver writes the shadow set and the swap
-makes it active.
+16-bit Q). The solver writes the shadow set and the swap makes it active. The
+reset value of the active set, the weights in use, differs between the
+released layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Active set after reset
+     - Shadow set after reset
+   * - Releases 1.0 and 1.1
+     - zero
+     - zero
+   * - ECO 1 (release 1.2)
+     - broadside, I = 2,048 and Q = 0 (1/8 in Q2.14) on every element
+     - zero
+
+With zero weights the beam samples before the first accepted solve are zero.
+With broadside weights and the reset output shift of 14, each of them is the
+sum of the eight transformed samples divided by 8 and rounded, so the
+subarray combiner never sees a silent subarray while solves are pending,
+rejected or frozen. In both cases they leave at full rate.
+
+ECO 1 leaves the shadow set's reset at zero. Every swap follows a solve that
+has written all eight shadow words, so the shadow set's reset value never
+reaches the weights in use, and the change stays within the eight active
+registers whose bits differ.
 
 For transformed snapshot n the beam sample is
 
@@ -564,7 +588,8 @@ Its output is masked by the internal reset delayed by one cycle, so the first
 word accepted is the one at pin cycle k+2. Words at k+1 or earlier have no
 lasting effect. After reset the framer is unsynchronised, steering (staging
 and committed) is broadside (I = 65,536, Q = 0), loading is 0, the output
-shift is 14, freeze is clear and both weight sets are zero.
+shift is 14, freeze is clear and the weight sets hold the reset values of
+Section "Beamformer" (zero, or broadside weights in use in ECO 1).
 
 Sizes
 =====
