@@ -288,6 +288,7 @@ SCAN_CHAINS ?= $(REPORTS)/scan_chains_trial.tsv
 CHECKS = $(BUILD)/own_checks
 CHECK_REPORTS = $(BUILD)/reports
 CHECK_THREADS ?= 4
+CHECK_SYNTH ?= $(RESULTS)/1_synth.v
 CHECK_LEF = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 MACRO_MODELS = macros/fakeram7_128x64.sv macros/fakeregfile_32x46.sv
 KIT_MODELS = $(ASAP7)/verilog/stdcell
@@ -323,15 +324,16 @@ $(CHECKS)/scan_shift.pass: $(CHECKS)/cells.v
 # UNKNOWN OUTPUTS AFTER RESET
 # The damaged copy of the RTL has the reset of beam_valid removed.
 # $(1) sources, $(2) run
-RESET_X_BENCH = $(MACRO_MODELS) tests/reset_x/clock_gate_cell.sv tests/reset_x/reset_x_tb.sv
+RESET_X_DIR ?= tests/reset_x
+RESET_X_BENCH = $(MACRO_MODELS) $(RESET_X_DIR)/clock_gate_cell.sv $(RESET_X_DIR)/reset_x_tb.sv
 reset_x = { $(call simulate,reset_x_tb,$(1) $(RESET_X_BENCH),,$(CHECKS)/$(2).log) && grep -q "^RESET X PASS" $(CHECKS)/$(2).log; }
 
 $(CHECKS)/reset_x.pass:
 	mkdir -p $(CHECKS)/reset_damaged
-	sed '/^ *beam_valid <= 1.b0;/d' rtl/mvdr_output.sv > $(CHECKS)/reset_damaged/mvdr_output.sv
-	! cmp -s rtl/mvdr_output.sv $(CHECKS)/reset_damaged/mvdr_output.sv
+	sed '/^ *beam_valid <= 1.b0;/d' $(filter %/mvdr_output.sv,$(SOURCES)) > $(CHECKS)/reset_damaged/mvdr_output.sv
+	! cmp -s $(filter %/mvdr_output.sv,$(SOURCES)) $(CHECKS)/reset_damaged/mvdr_output.sv
 	@echo "reset simulation of the damaged RTL, which must fail"
-	@! $(call reset_x,$(patsubst rtl/mvdr_output.sv,$(CHECKS)/reset_damaged/mvdr_output.sv,$(SOURCES)),reset_damaged)
+	@! $(call reset_x,$(patsubst %/mvdr_output.sv,$(CHECKS)/reset_damaged/mvdr_output.sv,$(SOURCES)),reset_damaged)
 	grep "RESET X FAIL: unknown" $(CHECKS)/reset_damaged.log
 	@echo "reset simulation of the RTL"
 	@$(call reset_x,$(SOURCES),reset_x) || { tail -30 $(CHECKS)/reset_x.log; exit 1; }
@@ -341,7 +343,7 @@ $(CHECKS)/reset_x.pass:
 # The netlist runs with the kit's clock gate and the memory models, from unknown flops. Its damaged
 # copy has the reset input of the gate in front of the beam_valid flop tied to its idle value.
 # $(1) netlist, $(2) run
-reset_x_gates = { $(call simulate_gates,reset_x_tb,$(CHECKS)/cells.v $(MACRO_MODELS) $(1) tests/reset_x/reset_x_tb.sv,,\
+reset_x_gates = { $(call simulate_gates,reset_x_tb,$(CHECKS)/cells.v $(MACRO_MODELS) $(1) $(RESET_X_DIR)/reset_x_tb.sv,,\
   $(CHECKS)/$(2).log) && grep -q "^RESET X PASS" $(CHECKS)/$(2).log; }
 
 $(CHECKS)/reset_x_gates.pass: $(CHECKS)/cells.v
@@ -360,7 +362,7 @@ $(CHECKS)/reset_x_gates.pass: $(CHECKS)/cells.v
 regfile_report = { LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(DEF) TIMING_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
   TIMING_SDC="$(1)" TIMING_SPEF="$(SPEF)" REGFILE_TIMING=$(3)/regfile_timing.tsv REGFILE_PATHS=$(3)/regfile_paths.txt \
   $(call timing_script,flow/regfile_timing.tcl,$(3)/regfile_timing.log) && \
-  python3 flow/regfile_report.py --synth $(RESULTS)/1_synth.v --netlist $(NETLIST) --def $(DEF) --lef $(CHECK_LEF) \
+  python3 flow/regfile_report.py --synth $(CHECK_SYNTH) --netlist $(NETLIST) --def $(DEF) --lef $(CHECK_LEF) \
   --timing $(3)/regfile_timing.tsv --paths $(3)/regfile_paths.txt --sdc $(2) --out $(3)/regfile.txt; }
 
 $(CHECKS)/regfile.pass:
@@ -400,6 +402,9 @@ $(CHECKS)/clock.pass:
 	@echo "clock figures of $(DEF) and $(SPEF)"
 	@$(call clock_report,$(SPEF),$(CHECK_REPORTS)) || { tail -5 $(CHECK_REPORTS)/clock_*.log; exit 1; }
 	touch $@
+
+# ECO 1
+include eco/eco1.mk
 
 # CONTINUOUS INTEGRATION
 # The model's own tests, the function checks of sign-off, then the flow through global placement
