@@ -81,8 +81,9 @@ above 50,000 cells. Figures below are for L = 2 unless L appears in them.
 
 From the first block start after reset, the first window closes 4,067 cycles
 later (8,131 at L = 1). Its weights are swapped in before the next second
-half, so the beam samples of the first two blocks are zero and those of the
-third block carry solved weights (the fifth block at L = 1).
+half, so the beam samples of the first two blocks use the reset weights
+(zero, or broadside in ECO 1, Section "Beamformer") and those of the third
+block carry solved weights (the fifth block at L = 1).
 
 Formats
 =======
