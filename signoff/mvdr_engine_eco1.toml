@@ -57,6 +57,9 @@ built = "build/eco1/handoff/mvdr_engine_FF.lib"
 [frozen]
 start = "build/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_37904_", "_37936_", "_37968_", "_38000_", "_38032_", "_38064_", "_38096_", "_38128_"]
+reason = """The eight NOR2 gates that drove the inputs of u_beamformer.active[0..7][27] are dead once the new
+gates drive them, so the ECO removes them. Each new gate takes the place of the one it replaces."""
 
 # The patch changes the reset value of one bit in each of the eight weights in use (I = 2,048 sets
 # bit 27), so the D logic of eight registers changes. Derived from the two synthesized netlists
