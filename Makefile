@@ -246,15 +246,19 @@ update-views: $(COMMITTED_VIEWS)
 # The project's own checks run after the sign-off run, whatever its verdict, where the makefile has
 # them, on the routed netlist and layout; the target fails if either fails. The run stays on a line
 # of its own, so that make -n only prints it. The views are built first, because the run compares
-# the committed ones with them.
+# the committed ones with them. Release 1.1's layout and ECO 1's are signed off in turn, each with
+# its own configuration, own checks and layout check.
 ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
   SCAN_CHAINS=$(REPORTS)/scan_chains.tsv
 
-signoff: final views $(REPORTS)/hold_buffers.tsv
+signoff: final views $(REPORTS)/hold_buffers.tsv eco1-final eco1-views
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
 	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed
 	$(MAKE) check-layout || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-eco1 || touch $(BUILD)/signoff.failed
+	$(MAKE) eco1-own-checks || touch $(BUILD)/signoff.failed
+	$(MAKE) eco1-check-layout || touch $(BUILD)/signoff.failed
 	@! test -f $(BUILD)/signoff.failed
 
 # Hold buffers of the routed netlist by the kind of endpoint that their strings end at.
@@ -263,7 +267,8 @@ $(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
 
 # RELEASE
 # From an empty build folder: the flow to GDS, the views with the register-file report, and the
-# sign-off run with the release bars, in which nothing may be open, then the own checks.
+# sign-off run with the release bars, in which nothing may be open, then the own checks. ECO 1 is
+# then made on that layout and signed off in the same way.
 release:
 	$(MAKE) clean
 	$(MAKE) final $(REPORTS)/hold_buffers.tsv
@@ -271,6 +276,9 @@ release:
 	$(MAKE) handoff || touch $(BUILD)/release.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release || touch $(BUILD)/release.failed
 	$(MAKE) check-layout || touch $(BUILD)/release.failed
+	$(MAKE) eco1-final eco1-handoff || touch $(BUILD)/release.failed
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release-eco1 || touch $(BUILD)/release.failed
+	$(MAKE) eco1-check-layout || touch $(BUILD)/release.failed
 	@! test -f $(BUILD)/release.failed
 
 # OWN CHECKS
@@ -407,11 +415,15 @@ $(CHECKS)/clock.pass:
 include eco/eco1.mk
 
 # CONTINUOUS INTEGRATION
-# The model's own tests, the function checks of sign-off, then the flow through global placement
-# with its floorplan check, the equivalence proof and the early sign-off of the placed design.
+# The model's own tests and the function checks of sign-off, for the base design and for the
+# patched copy of ECO 1, then the flow through global placement with its floorplan check, the
+# equivalence proof and the early sign-off of the placed design.
 test:
 	python3 model/test_model.py
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	$(MAKE) eco1-src
+	python3 $(ECO1_SRC)/model/test_model.py
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco1-function
 	$(MAKE) place picture
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
