@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] summary.tcl]
 # back to its LVT twin, which has the same footprint, so placement and routes stay. The cells go in
 # rounds, most slack first, and a cell that leaves its paths under the margin is put back.
 proc slvt_cells {block} {
-  lmap inst [$block getInsts] {
+  set cells {}
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match *_ASAP7_75t_SL [$master getName]] || [$master getType] ne "CORE"} continue
     set clocked 0
@@ -15,8 +16,10 @@ proc slvt_cells {block} {
         set clocked 1
       }
     }
-    expr {$clocked ? [continue] : $inst}
+    if {$clocked} continue
+    lappend cells $inst
   }
+  return $cells
 }
 
 proc cell_slack {inst} {

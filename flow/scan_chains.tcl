@@ -13,7 +13,12 @@ proc chain_input {block chain} {
     $bterm connect $net
   }
   while {1} {
-    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
     if {[llength $loads] != 1} break
     set buffer [[lindex $loads 0] getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} break
@@ -73,9 +78,13 @@ proc connect_chains {block chains table_path} {
 }
 
 proc scan_flops {block} {
-  lmap inst [$block getInsts] {
-    expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
   }
+  return $flops
 }
 
 # Cuts a list of flops into equal runs, one for each chain.
@@ -260,9 +269,13 @@ proc run_order {run west_depth} {
     dict set members $inst 1
   }
   dict for {node flops} [dict get $scan_tree flops] {
-    dict set scan_tree flops $node [lmap flop $flops {
-      expr {[dict exists $members [lindex $flop 0]] ? $flop : [continue]}
-    }]
+    set inside {}
+    foreach flop $flops {
+      if {[dict exists $members [lindex $flop 0]]} {
+        lappend inside $flop
+      }
+    }
+    dict set scan_tree flops $node $inside
   }
   set order [walk_groups [tree_order "" $west_depth]]
   set scan_tree $kept
