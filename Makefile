@@ -28,10 +28,12 @@ all: place
 # A stage is redone when the content of its inputs changes, not their dates: each stamp is rewritten
 # only when the digest of its inputs and settings differs from the one it holds. A stage's stamp
 # takes in the stamp of the stage before, which must therefore be made first.
+# Paths inside the checkout are hashed relative to it, because sha256sum prints the paths that it is
+# given. A build folder that a checkout at another path reuses then keeps its stamps.
 # $(1) input files, $(2) settings
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(1)) && echo '$(subst $(CURDIR)/,,$(2))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
