@@ -4,6 +4,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/mutant_proof.mk
+include tests/mutant_proof/miter.mk
 include tools/layout.mk
 
 BUILD = build

@@ -162,7 +162,8 @@ exactly at eight threads. From its report::
 
 Run r7 was ``make signoff`` from a fresh clone of d1d5a3c, which corrects a comment in the
 functional constraints after the release, so synthesis and every stage after it ran again. It
-took 34 minutes and gave a routed DEF identical to r5's, and the same figures, the recorded ones included::
+took 34 minutes and gave a routed DEF identical to r5's, and the same figures, the recorded ones
+included::
 
     PASS  rebuilt      4 of 4 items passed, 1 s
     PASS  record       19 of 19 items passed, 0 s

@@ -13,21 +13,21 @@ imaginary result is forced to 0. The pivot port reads only the real half, and no
 reads a diagonal through y or z. So the imaginary part of entry 26 is never used, whatever the
 banks hold.
 
-Run m1 (``make prove-mutant``) asks the equivalence checker in reset mode, ``rst_n`` low for one cycle,
-``scan_en`` held at 0, with the reference of the RTL against the netlist of the mutant. Its
+Run m1 (``make prove-mutant``) asks the equivalence checker in reset mode, ``rst_n`` low for one
+cycle, ``scan_en`` held at 0, with the reference of the RTL against the netlist of the mutant. Its
 self-test mutant, the framing-error flop held at 0, came out not equivalent in 2 minutes
 (``stat_frame_err`` in frame 16). The real one ended without an answer after 40.5 minutes. It
 found no run in which the designs part, 5,317 registers of the reference stayed unknown, and its
-search for a relation between the registers ran out of time. The log lines stand in the notes
-of ``tools/``. A second try with coupled unset registers, and one on the solver alone, ended the same way.
-The checker looks for equalities between registers, and this proof needs conditions on them.
+search for a relation between the registers ran out of time. The log lines stand in the notes of
+``tools/``. A second try with coupled unset registers, and one on the solver alone, ended the same
+way. The checker looks for equalities between registers, and this proof needs conditions on them.
 
 Run m2 (``make prove-mutant-miter``) compares the same two references with the open tools, on
 commit 9fae2ca. Every register pair must stay equal, except the imaginary parts of the lane's x
 operand and of the stages after it while their mode is real or their stage is empty, and the
 issued program word must never read entry 26 in any other way. Those conditions
-(``tools/mutant_invariants.txt``) are proved together with every output, and with every macro
-input whenever its macro is clocked::
+(``tests/mutant_proof/mutant_invariants.txt``) are proved together with every output, and with
+every macro input whenever its macro is clocked::
 
     Verification of invariant with 326 clauses was successful.  Time =     0.57 sec
     Property proved.  Time =    17.06 sec
@@ -44,5 +44,5 @@ Its self-test mutant fails a bounded search in frame 5. The proof rests on these
 The first assumption is not proved. Differences that power-up could leave behind sit in lane
 registers behind valid bits that the reset clears, and these are loaded again before use. That
 is an argument, and a model that leaves power-up free was clean only for 97 cycles of bounded
-search. Mutant 24 therefore stays listed as unproved: the equivalence checker gives no answer, and the open
-tools prove it only from the end of the reset.
+search. Mutant 24 therefore stays listed as unproved: the equivalence checker gives no answer, and
+the open tools prove it only from the end of the reset.

@@ -110,8 +110,8 @@ that mostly met already. The SLVT share rose from 11.0% after the tree to 14.6%.
 power an SLVT cell leaked 12.1 nW and an LVT cell 1.5 nW. The global-route hook now returns every
 SLVT cell whose paths keep 20 ps of setup slack to its LVT twin (``flow/routed.tcl``). Of 3,905
 SLVT cells off the clock tree it returned 2,807 in five rounds, after putting 179 trial swaps
-back. The routed block has 1,640 SLVT cells (4.7%), clock cells included. The 20 ps follow from release 1.0, whose global-route estimate lay 13 ps under the
-extracted slack at sign-off.
+back. The routed block has 1,640 SLVT cells (4.7%), clock cells included. The 20 ps follow from
+release 1.0, whose global-route estimate lay 13 ps under the extracted slack at sign-off.
 
 Timing models
 -------------

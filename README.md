@@ -97,9 +97,9 @@ cause and the two fixes that were tried and not kept.
   part.
 - **Surviving mutant 24, unproved.** It sticks the sign bit of the imaginary part of entry 26, a
   diagonal of the register file. The lane reads that part only in real-valued diagonal updates,
-  whose imaginary result is forced to 0. the equivalence checker's reset-mode proof ends without an answer (run
-  m1). The open tools prove it from the end of the reset (run m2), assuming that both designs
-  leave the reset in one state; `runs/mutant_proof.rst` lists the assumptions.
+  whose imaginary result is forced to 0. The equivalence checker's reset-mode proof ends without
+  an answer (run m1). The open tools prove it from the end of the reset (run m2), assuming that
+  both designs leave the reset in one state; `runs/mutant_proof.rst` lists the assumptions.
 - **Estimates.** The SRAM macros have abstract LEF views and typical-only Liberty, so the
   memories' timing at SS and FF, the power and the IR drop are estimates.
 - **One SPEF for every corner.** The kit has one set of extraction rules, so SS, TT and FF are
