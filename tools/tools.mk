@@ -66,7 +66,7 @@ define equivalence
 	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) \
 	  --remove-port scan_out --findings $(1)/reference/findings.txt -o $(1)/reference/reference.v $(2) \
 	  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
-	python3 $(TOOLS_DIR)/cut_scan_outputs.py $(3) $(1)/netlist/netlist.v
+	python3 flow/cut_scan_outputs.py $(3) $(1)/netlist/netlist.v
 	cp -r $(4) $(1)/stages
 	python3 $(TOOLS_DIR)/eqcheck_job.py --top $(DESIGN) --liberty $(SLOW_LIBERTY) $(MACRO_LIBERTY) \
 	  --wall $(EQCHECK_WALL) --threads $(THREADS) --findings $(1)/reference/findings.txt > $(1)/job.yaml
