@@ -221,10 +221,19 @@ which 19.3 mW in the memories).
 Hand-off views
 ==============
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed
-layout. The abstract and the three timing models are also committed in
-``views/``, and every sign-off run checks that they equal the ones just
-built.
+From release 1.2 the layout handed off is ECO 1's, made on release 1.1's
+routed layout (Section "Status"). ``make eco1-handoff`` builds its views into
+``build/eco1/handoff/``, and ``make handoff`` builds release 1.1's into
+``build/handoff/``, the start of the ECO. The abstract and the three timing
+models are also committed in ``views/``, and every sign-off run of either
+layout checks that they equal the ones just built.
+
+ECO 1 changed eight gates and 18 nets inside the block, so its abstract is
+byte for byte release 1.1's, and the chip's floorplan and routing need no
+change. Its timing models differ from the committed ones by 0.32 ps at most
+(SS, on the clock-to-output arcs of the beam outputs), inside the 1% or
+0.5 ps that sign-off allows, so ``views/`` serves both layouts. The GDS,
+netlist and SPEF are ECO 1's own.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +287,16 @@ holds them as empty cells, and every figure that rests on their views
 
 Status
 ======
+
+Release 1.2 hands off ECO 1's layout. ECO 1 resets the weights in use to
+broadside weights, so a subarray gives the scaled sum of its elements from
+reset until its first accepted solve, instead of zero (the interface
+specification, Sections "Outputs" and "Reset"). It was made on
+release 1.1's routed layout without moving a cell: eight NAND2 gates stand in
+the places of eight NOR2 gates, and 18 nets were routed again. Its whole
+sign-off passes (run r11) with the same slack, drop and clock figures as
+release 1.1, and 24.34 mW in the workload run. The figures of these notes
+hold for it unless stated.
 
 Release 1.1 orders the scan chains on the clock tree and writes the timing
 models without the block's derates. Its whole sign-off run passes (run r9),

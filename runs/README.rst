@@ -149,6 +149,26 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 5,926 (34,928 cells)
      - `release 1.1 <release.rst>`_
+   * - r11
+     - fe76dde (ECO 1)
+     - sign-off of ECO 1, PASS
+     - +27.7
+     - 0
+     - +9.7
+     - n/a (incremental route of 18 nets)
+     - 0
+     - 5,926 (34,928 cells)
+     - `ECO 1 <eco1.rst>`_
+   * - r12
+     - 3d669e3 (release 1.2)
+     - release, PASS for release 1.1's layout and ECO 1's
+     - +27.7
+     - 0
+     - +9.7
+     - n/a (as r10 and r11)
+     - 0
+     - 5,926 (34,928 cells)
+     - `release 1.2 <release.rst>`_, `ECO 1 <eco1.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

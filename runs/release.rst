@@ -72,3 +72,59 @@ The sustained-workload bench run (``workload``, 16,727 cycles) carried eight blo
 
 Nothing is open and ``signoff/pending`` lists nothing. The memories' timing at SS and FF, the
 power and the drop rest on typical-only abstract views and are estimates.
+
+Release 1.2 (r12)
+=================
+
+Release 1.2 is commit 3d669e3, and its hand-off is ECO 1's layout on release 1.1's base. We ran
+``make release`` from a fresh clone of that commit with an empty build folder, in 72 minutes on
+eight threads (each sign-off at four jobs). It built release 1.1's layout from synthesis with its
+views and own checks, signed it off with the release bars, then made ECO 1 on it (plan, change,
+incremental route, final stages, views, own checks) and signed that off with the release bars in
+its own configuration. From the two reports::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 899 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 182 s
+    PASS  slack        36 of 36 items passed, 1039 s
+    PASS  mutants      2 of 2 items passed, 1855 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.1's routed DEF is identical to r10's, and ECO 1's to r11's. Every figure of the ECO's
+report equals r11's apart from the simulator's own run time. The committed abstract and timing
+models passed ``rebuilt`` against both layouts. The own checks passed on both layouts, with the
+weights of the ECO's netlist held at their broadside reset value in the reset simulation, and the
+floorplan check passed on the legalized placement and both routed DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 layout (r12)
+     - ECO 1 layout (r12)
+   * - Setup slack, func, SS
+     - +27.7 ps
+     - +27.7 ps
+   * - Hold slack, FF
+     - +9.7 ps
+     - +9.7 ps
+   * - Cells added, removed, resized; nets routed again
+     - 
+     - 8, 8, 0; 18
+   * - Standard cells, area
+     - 34,928, 5,926 um\ :sup:`2`
+     - 34,928, 5,926 um\ :sup:`2`
+   * - Power in the workload run (estimate)
+     - 24.29 mW
+     - 24.34 mW
+   * - IR drop, worst rail (estimate)
+     - 1.74%
+     - 1.74%
+
+Nothing is open and ``signoff/pending`` lists nothing.

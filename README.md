@@ -5,47 +5,89 @@
 transform to the element streams, accumulates the 8x8 covariance of the transformed snapshots in
 two MAC lanes, solves for distortionless minimum-variance weights once per window with Gaussian
 elimination in a standard-cell register file, and applies them to every transformed snapshot.
-It holds 34,928 standard cells after routing and eight SRAM macros.
+It holds 34,928 standard cells after routing and eight SRAM macros. From reset until its first
+accepted solve it applies broadside weights, so it never gives a silent subarray.
 
-![Routed layout, run r9](runs/routed.png)
+![Routed layout of ECO 1, run r11](runs/eco1_routed.png)
 
-**Release 1.1** is commit d5d2cde. It orders the scan chains on the built clock tree, which takes
-the hold buffers from 4,606 to 1,778, returns SLVT cells with spare setup slack to LVT, and
-writes the timing models without the block's derates and clock uncertainty. `make release` from
-a fresh clone of it gave **SIGNOFF PASS** with the release bars (run r10), with the committed
-views rebuilt and equal, and the project's own checks passed. Its layout and figures equal those
-of run r9, the sign-off that recorded them. The RTL is frozen at commit 53b189d, and the outline
-at the figures below.
+**Release 1.2** is commit 3d669e3. Its hand-off is ECO 1's layout on release 1.1's base: the
+weights in use reset to broadside weights (I = 2,048, Q = 0 on every element) instead of zero, made
+as a functional ECO on release 1.1's routed database. Eight NAND2 gates took the places of eight
+NOR2 gates and 18 nets were routed again, with no other cell moved. `make release` from a fresh
+clone of it gave **SIGNOFF PASS** with the release bars for both configurations in one run (run
+r12): `signoff/mvdr_engine_eco1.toml` on ECO 1's layout and `signoff/mvdr_engine.toml` on release
+1.1's, which `make` still rebuilds from the frozen RTL and scripts. The ECO's patch set is in
+`eco/eco1/` and its record in `runs/eco1.rst`.
+
+**Release 1.1** is commit d5d2cde, and `make release` on that commit rebuilds it. It orders the
+scan chains on the built clock tree, which takes the hold buffers from 4,606 to 1,778, returns
+SLVT cells with spare setup slack to LVT, and writes the timing models without the block's
+derates and clock uncertainty. `make release` from a fresh clone of it gave **SIGNOFF PASS** with
+the release bars (run r10), with the committed views rebuilt and equal, and the project's own
+checks passed. Its layout and figures equal those of run r9, the sign-off that recorded them. The
+RTL is frozen at commit 53b189d, and the outline at the figures below. Release 1.2 rebuilds the
+same layout as the start of ECO 1.
 
 **Release 1.0** is commit 0eb2550. `make release` from a fresh clone of it gave SIGNOFF PASS
 with the release bars (run r6), and `make release` on that commit rebuilds it.
 
 ## Targets
 
-Every figure is from the release run r10 on commit d5d2cde, the sign-off's unless the run column
-says own check. Run r9 gave the same figures on the same layout.
+Every figure is of ECO 1's layout, from the release run r12 on commit 3d669e3, the sign-off's
+unless the run column says own check. Run r11 gave the same figures on the same layout.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns | +27.7 ps (func), +5.70 ns (shift) | r10 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.7 ps (FF), +14.6 ps (TT), +25.9 ps (SS) | r10 |
-| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r10 |
-| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r10 |
-| SLVT share of standard cells | at most 25% | 4.7% | r10, own check |
-| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan, 57.5% routed | r10 |
-| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r10 |
-| Static IR drop per rail | at most 3% | 1.30% VDD, 1.74% VSS (estimate: memories' views are abstract) | r10 |
-| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r10 |
-| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles, 1,024 samples in 8 complete second halves of the sustained-workload run | r10 |
-| New weights in use after a window close | within 512 cycles | 343 cycles | r10 |
-| Register-file read paths | one cycle, no exception | one cycle, worst slack 118 ps | r10, own check |
-| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r10, own check |
-| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 199-240 ps, skew 40.8 ps, slew 53.8 ps; FF 117-143 ps, skew 26.2 ps | r10, own check |
-| Size | about 50,000 cells, ceiling 100,000 | 30,726 after synthesis, 34,928 after routing | r10 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns | +27.7 ps (func), +5.70 ns (shift) | r12 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.7 ps (FF), +14.6 ps (TT), +25.9 ps (SS) | r12 |
+| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r12 |
+| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r12 |
+| SLVT share of standard cells | at most 25% | 4.7% | r12, own check |
+| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan, 57.5% routed | r12 |
+| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r12 |
+| Static IR drop per rail | at most 3% | 1.30% VDD, 1.74% VSS (estimate: memories' views are abstract) | r12 |
+| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r12 |
+| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles, 1,024 samples in 8 complete second halves of the sustained-workload run | r12 |
+| New weights in use after a window close | within 512 cycles | 343 cycles | r12 |
+| Register-file read paths | one cycle, no exception | one cycle, worst slack 118 ps | r12, own check |
+| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r12, own check |
+| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 199-240 ps, skew 40.8 ps, slew 53.8 ps; FF 117-143 ps, skew 26.2 ps | r12, own check |
+| Size | about 50,000 cells, ceiling 100,000 | 30,743 after synthesis of the patched RTL, 34,928 after routing | r12 |
 
 Power in the workload run is 24.3 mW, of it 19.3 mW in the memories (estimate). The run table
 and the records of each run that decided something are in `runs/`, and `runs/signoff.csv` holds
-the recorded figures.
+the recorded figures of both configurations.
+
+## ECO 1 targets
+
+The ECO's own goals were derived from the plan, which reads only the two synthesized netlists and
+the routed one, and stand in its sign-off configuration. Figures are from r12.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added | at most 10 | 8 (NAND2x1) | r12 |
+| Cells removed | at most 10 | 8 (NOR2x1, listed as the only exceptions of the frozen placement) | r12 |
+| Cells resized | at most 2 | 0 | r12 |
+| Nets routed again | at most 22 | 18 | r12 |
+| Start cells moved; ports, pins, pin order, outline, clock tree | none changed | none changed | r12 |
+| Setup at SS | at least +20 ps | +27.7 ps | r12 |
+| LEF abstract | equal to the committed one | byte for byte | r12 |
+| Committed timing models | within 1% or 0.5 ps | 0 entries outside (largest difference 0.32 ps, SS) | r12 |
+
+## ECO 1 against release 1.1
+
+| Figure | Release 1.1 (r10) | ECO 1 (r12) |
+|---|---|---|
+| Cells added, removed, resized | | 8, 8, 0 |
+| Nets routed again | | 18 |
+| Setup slack, func, SS / TT / FF | +27.7 / +171.0 / +211.4 ps | +27.7 / +171.0 / +211.3 ps |
+| Hold slack, FF / TT / SS | +9.7 / +14.6 / +25.9 ps | +9.7 / +14.6 / +25.9 ps |
+| Power in the workload run (estimate) | 24.29 mW | 24.34 mW |
+| Wire length | 263,370 um | 263,383 um |
+| Standard cells, area | 34,928, 5,925.7 um2 | 34,928, 5,925.7 um2 |
+
+The workload draws 0.05 mW more because its beams before the first solve are no longer zero.
+`runs/eco1.rst` gives the patch, the cones copied, the report lines and what went unchecked.
 
 ## Release 1.1 against release 1.0
 
@@ -73,13 +115,13 @@ cause and the two fixes that were tried and not kept.
 | Item | State |
 |---|---|
 | Specification, interface, design review, integration notes | `doc/` |
-| Reference model and its study | `model/`, 25 tests pass |
+| Reference model and its study | `model/`, 25 tests pass; the ECO 1 copy's model, 29 |
 | RTL | frozen at 53b189d, two covariance lanes |
-| Testbench | twelve runs, all pass on the RTL and on both netlists; lines 100%, branches 97.8% |
-| Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic |
-| Layout | routed GDS at the frozen outline, chains ordered on the clock tree, ECO stage with nothing left to repair |
+| Testbench | twelve runs, all pass on the RTL and on both netlists, for release 1.1 and for ECO 1's copy; lines 100%, branches 97.8% |
+| Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic, for both |
+| Layout | release 1.1: routed GDS at the frozen outline, chains ordered on the clock tree, repair stage with nothing left to repair; ECO 1 on it, handed off |
 | Hand-off views | GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | PASS (r9), release 1.1 PASS (r10) |
+| Sign-off | ECO 1 PASS (r11), release 1.2 PASS for ECO 1 and release 1.1 (r12) |
 | Open | nothing in `signoff/pending` |
 
 ## Known limitations
@@ -104,6 +146,10 @@ cause and the two fixes that were tried and not kept.
   memories' timing at SS and FF, the power and the IR drop are estimates.
 - **One SPEF for every corner.** The kit has one set of extraction rules, so SS, TT and FF are
   timed on the same wires.
+- **ECO 1's reset load.** The eight new gates read one reset copy, an INVx1 whose loads went from
+  4 to 12 and whose slew at SS rose from 133 to 249 ps (limit 320 ps). It is now the worst slew in
+  the block, with no timing failure. The ECO's repair branch and multi-gate cones were exercised
+  only in trials that are not committed.
 - The scan check shifts at zero delay, and the reset simulation of the netlist covers one reset
   pulse. The window-end tests of framing errors and configuration words run at L = 2 only.
 
@@ -112,10 +158,14 @@ cause and the two fixes that were tried and not kept.
     make test          # what CI runs: model tests, function checks, flow to placement, checks
     make place         # synthesis, floorplan, scan, power grid, global placement
     make final         # clock tree, repair, routing, ECO, GDS
-    make signoff       # views, the whole sign-off run, the project's own checks and layout checks
+    make signoff       # views, the whole sign-off runs, own checks and layout checks of release 1.1 and ECO 1
     make handoff       # GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner, chains, register-file report
     make update-views  # copies a new layout's LEF and Liberty into views/
-    make release       # from an empty build folder: flow, views, sign-off with the release bars, checks
+    make release       # from an empty build folder: flow, views, sign-off with the release bars, checks, for both layouts
+    make eco1-src      # the patched copy of the sources for ECO 1, with its own test vectors
+    make eco1-plan     # ECO 1's changes, found from the two synthesized netlists
+    make eco1-final    # ECO 1 on release 1.1's routed database, to GDS
+    make eco1-handoff  # ECO 1's hand-off views, own checks and register-file report
     make prove-mutant-miter      # proof of the surviving mutant with the open tools (make prove-mutant: the equivalence checker)
     python3 model/gen_cases.py   # regenerates tests/cases/ from the model
 
