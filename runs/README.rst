@@ -169,6 +169,16 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 5,926 (34,928 cells)
      - `release 1.2 <release.rst>`_, `ECO 1 <eco1.rst>`_
+   * - r13
+     - 05366a8
+     - ``make signoff``, PASS for both layouts
+     - +27.7
+     - 0
+     - +9.7
+     - n/a (as r12)
+     - 0
+     - 5,926 (34,928 cells)
+     - this table
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words
@@ -190,6 +200,13 @@ included::
     SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The own checks and the floorplan check of the legalized placement and the routed DEF passed.
+
+Run r13 was ``make signoff`` on 05366a8 with the layouts of r11 already built. It signed off
+release 1.1's layout and then ECO 1's, each with its own checks and the floorplan check, in 64
+minutes::
+
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mvdr_engine_eco1: 31 passed; not applicable: antenna, levels, faults
 
 Slack after routing is the sign-off's, with extracted parasitics: setup in func at SS, hold at FF.
 Overflow is global routing's, DRC the router's violations and the deck's markers outside the stock
