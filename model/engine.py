@@ -90,7 +90,7 @@ class Engine:
         self.shift = params.SHIFT_RESET
         self.freeze = params.FREEZE_RESET
         self.block_shift = params.SHIFT_RESET
-        self.active = [(0, 0)] * 8
+        self.active = [params.WEIGHT_RESET] * 8
         self.pending = []
         self.discard_window()
 

@@ -18,6 +18,7 @@ STEER_BITS = 18
 STEER_EXPONENT = -16       # steering is Q2.16
 WEIGHT_BITS = 16           # Q2.14
 WEIGHT_EXPONENT = -14
+WEIGHT_RESET = (2048, 0)   # broadside, 1/8 on every element
 BEAM_BITS = 18
 LOADING_BITS = 23
 EXPONENT_MIN = -127

@@ -160,6 +160,8 @@ LOW_NOISE_SEED = 2
 LOW_NOISE = dict(inr_db=None, snr_db=None, noise=6.0)
 NEAR_LOOK = math.radians(1.5)
 NEAR_LOOK_SEED = 310
+FROZEN_FIRST_SEED = 320
+REJECTED_FIRST_SEED = 330
 
 
 def workload():
@@ -331,6 +333,18 @@ def weak_element():
 def freeze():
     rng = numpy.random.default_rng(106)
     stream = Stream()
+
+    # A freeze written in the first cycle accepted after reset makes the first solve frozen, so
+    # the broadside weights stay in use for the block after it.
+    stream.reset()
+    stream.idle(params.FIRST_ACCEPT)
+    stream.put(config_word(params.ADDRESS_FREEZE, 1))
+    stream.idle(5)
+    x = scene(numpy.random.default_rng(FROZEN_FIRST_SEED), 3, inr_db=30.0, interferer=INTERFERER)
+    starts = stream.blocks(x)
+    del stream.cycles[stream.at(starts[2], 160, 0):]
+    stream.idle(16)
+
     stream.reset()
     stream.idle(4)
     stream.blocks(scene(rng, 2, inr_db=20.0))
@@ -467,6 +481,16 @@ def singular():
     between[:, 0] = 2000 + 1000j
     start = stream.block(designed([], between, blocks=1))
     del stream.cycles[stream.at(start, 160, 0):]
+    stream.idle(16)
+
+    # An all-zero steering vector gives d = 0, so the first solve after reset is rejected and
+    # the broadside weights stay in use for the block after it.
+    stream.reset()
+    stream.idle(4)
+    words = vector_words([0] * 8)
+    starts = stream.blocks(scene(numpy.random.default_rng(REJECTED_FIRST_SEED), 3, inr_db=20.0),
+                           {0: {10: words[0:4], 11: words[4:8], 12: words[8:9]}})
+    del stream.cycles[stream.at(starts[2], 160, 0):]
     return stream
 
 
