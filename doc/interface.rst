@@ -138,9 +138,23 @@ complement parts:
      - element 2k, Q
 
 Here k is the word's slot in its frame (0 to 3). A configuration word
-(``in_type`` 2) carries an address in [47:40] and a value in [35:0]. Bits
-[39:36] are reserved. Senders write 0 there and the engine ignores them. With
-``in_valid`` = 0 the other input bits are not looked at.
+(``in_type`` 2) carries an address in [47:40], a tag in [39:36] and a value in
+[35:0]. With ``in_valid`` = 0 the other input bits are not looked at.
+
+Tagged configuration words
+--------------------------
+
+A channelizer may broadcast configuration words for other receivers in the
+same idle slots, marked with a nonzero tag. In ECO 2 (release 1.3) a
+configuration word with any of bits [39:36] set has no effect wherever it
+arrives, synchronised or not. It writes no register, applies no steering set
+and moves no copy point. Only words with tag 0 are configuration words for
+this engine. The tag does not change framing: a tagged word in a sample slot
+is still framing error (a). Sample words keep all 48 bits, so [39:36] of a
+sample word is data (the low bits of element 2k+1's I).
+
+Base revision B, and releases 1.0 to 1.2, ignore the tag: senders must write 0
+there, and a tagged word acts as the same word with tag 0.
 
 Framing
 =======
@@ -152,15 +166,16 @@ within a block.
 * Slots 0 to 3 are sample slots. Slot k carries sample word k of the frame
   (``in_valid`` = 1, ``in_type`` = 0), except slot 0 of frame 0, which carries
   the block-start word (``in_type`` = 1).
-* Slots 4 to 7 are idle slots. A configuration word there is applied. An
-  empty slot (``in_valid`` = 0) or a reserved word (``in_type`` = 3) does
-  nothing.
+* Slots 4 to 7 are idle slots. A configuration word there is applied, unless
+  it is tagged (Section "Tagged configuration words"). An empty slot
+  (``in_valid`` = 0) or a reserved word (``in_type`` = 3) does nothing.
 * Frame 255 slot 7 is followed by frame 0 slot 0 of the next block.
 
 After reset the engine is unsynchronised. While unsynchronised it ignores
-sample words (``in_type`` 0), applies configuration words in any cycle,
-treats empty slots and reserved words as nothing, and takes a block-start word
-as slot 0 of frame 0 of a new block, after which it is synchronised.
+sample words (``in_type`` 0), applies untagged configuration words in any
+cycle, treats empty slots and reserved words as nothing, and takes a
+block-start word as slot 0 of frame 0 of a new block, after which it is
+synchronised.
 
 Framing errors
 --------------
@@ -283,11 +298,10 @@ transformed samples y = x[n] - x[n+128], and rounding to nearest with ties
 away from zero. During the second half of each block one beam sample leaves
 every 8 cycles. ``beam_i`` and ``beam_q`` change only with ``beam_valid``
 and hold their value otherwise, across framing errors too. The weights in use
-reset to zero in releases 1.0 and 1.1, so beam samples before the first swap
-are zero. In ECO 1 (release 1.2) they reset to broadside weights, I = 2,048
-and Q = 0 on every element, so each beam sample before the first swap is
-sat(rsr(acc, 14), 18) of the plain sum of the eight transformed samples, that
-is their sum divided by 8 and rounded. In both, beam samples leave at full
+reset to broadside weights, I = 2,048 and Q = 0 on every element, so each beam
+sample before the first swap is sat(rsr(acc, 14), 18) of the plain sum of the
+eight transformed samples, that is their sum divided by 8 and rounded.
+Releases 1.0 and 1.1 reset them to zero instead. Beam samples leave at full
 rate from reset, and the weights in use stay after a rejected or frozen
 solve. New weights apply from the first beam sample after ``stat_weights``,
 which is in the next second half.
@@ -306,9 +320,8 @@ with ``rst_n`` = 1 after it (k >= j + 1).
 * The first word accepted is the one at cycle k+2. Words at cycles up to k+1
   have no lasting effect, whatever their type.
 * After reset the engine is unsynchronised, configuration is at its reset
-  values, the weights in use are zero (releases 1.0 and 1.1) or broadside
-  (ECO 1), the shadow weights are zero, and no window, solve, beam sample or
-  status pulse is pending.
+  values, the weights in use are broadside, the shadow weights are zero, and
+  no window, solve, beam sample or status pulse is pending.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -349,7 +362,12 @@ tie.
    * - Missing block start at frame 0 slot 0
      - Framing error (d). The engine waits for the next block-start word.
    * - Configuration word in a sample slot
-     - Framing error (a). The word is not applied.
+     - Framing error (a). The word is not applied, tagged or not.
+   * - Tagged configuration word (ECO 2) and any other request
+     - None. The tagged word is as an empty idle slot: it writes no
+       staging, loading, shift or freeze register, an apply that it carries
+       commits nothing, and a close after it uses what the untagged words
+       before it left.
    * - Framing error before the window closes (t <= C)
      - The window is discarded and no solve follows. The weights in use stay.
    * - Framing error after the close (t > C), during the covariance tail or

@@ -82,7 +82,7 @@ above 50,000 cells. Figures below are for L = 2 unless L appears in them.
 From the first block start after reset, the first window closes 4,067 cycles
 later (8,131 at L = 1). Its weights are swapped in before the next second
 half, so the beam samples of the first two blocks use the reset weights
-(zero, or broadside in ECO 1, Section "Beamformer") and those of the third
+(broadside, Section "Beamformer") and those of the third
 block carry solved weights (the fifth block at L = 1).
 
 Formats
@@ -355,33 +355,20 @@ Beamformer
 ==========
 
 The beamformer holds two weight sets, active and shadow, each 8 x (16-bit I,
-16-bit Q). The solver writes the shadow set and the swap makes it active. The
-reset value of the active set, the weights in use, differs between the
-released layouts:
+16-bit Q). The solver writes the shadow set and the swap makes it active.
+The active set, the weights in use, resets to broadside weights, I = 2,048 and
+Q = 0 (1/8 in Q2.14) on every element. The shadow set resets to zero.
 
-.. list-table::
-   :header-rows: 1
+With broadside weights and the reset output shift of 14, each beam sample
+before the first accepted solve is the sum of the eight transformed samples
+divided by 8 and rounded, so the subarray combiner never sees a silent
+subarray while solves are pending, rejected or frozen. They leave at full
+rate. Releases 1.0 and 1.1 reset the active set to zero, and ECO 1 (release
+1.2) brought in the broadside reset.
 
-   * - Layout
-     - Active set after reset
-     - Shadow set after reset
-   * - Releases 1.0 and 1.1
-     - zero
-     - zero
-   * - ECO 1 (release 1.2)
-     - broadside, I = 2,048 and Q = 0 (1/8 in Q2.14) on every element
-     - zero
-
-With zero weights the beam samples before the first accepted solve are zero.
-With broadside weights and the reset output shift of 14, each of them is the
-sum of the eight transformed samples divided by 8 and rounded, so the
-subarray combiner never sees a silent subarray while solves are pending,
-rejected or frozen. In both cases they leave at full rate.
-
-ECO 1 leaves the shadow set's reset at zero. Every swap follows a solve that
-has written all eight shadow words, so the shadow set's reset value never
-reaches the weights in use, and the change stays within the eight active
-registers whose bits differ.
+The shadow set keeps its reset at zero. Every swap follows a solve that has
+written all eight shadow words, so the shadow set's reset value never
+reaches the weights in use.
 
 For transformed snapshot n the beam sample is
 
@@ -486,6 +473,15 @@ not move with the depth of the covariance or solver pipelines. A word in the
 last idle slot before C (slot 7 of the frame before the closing snapshot)
 reaches that window's solve, and a word in the first idle slot after it
 (slot 4 of the closing frame) waits for the next close, 8,192/L cycles later.
+
+In ECO 2 a configuration word whose tag, bits [39:36], is not 0 is meant for
+another receiver and has no effect (interface specification, Section "Tagged
+configuration words"). The framer's ``config_valid`` register is where the
+tag is looked at: its next state is the accepted configuration word and a
+zero tag. The decoder and the pending registers are unchanged, so a tagged
+word is as an empty idle slot. Framing looks at ``in_type`` alone, so a tagged
+word in a sample slot is still a framing error. Base revision B ignores the
+tag.
 A freeze written there does not stop the swap that follows C. The weight
 latency W is counted from the same cycle.
 
@@ -590,7 +586,7 @@ word accepted is the one at pin cycle k+2. Words at k+1 or earlier have no
 lasting effect. After reset the framer is unsynchronised, steering (staging
 and committed) is broadside (I = 65,536, Q = 0), loading is 0, the output
 shift is 14, freeze is clear and the weight sets hold the reset values of
-Section "Beamformer" (zero, or broadside weights in use in ECO 1).
+Section "Beamformer" (broadside weights in use, zero shadow weights).
 
 Sizes
 =====
