@@ -743,6 +743,91 @@ M4 pins. Signals route on M1 to M7 only. The static drop of 3% per rail is measu
 bumps that land on the block's M9 supply pins (the integration notes, Section
 "Power and IR drop").
 
+Spare cells
+-----------
+
+From base revision B the layout carries spare cells, so that a later fix can
+be made in metal alone after the base layers are ordered. They are placed
+after global placement and before legalization, out of the macro halos, with
+every input tied low through tie cells and every output free. Spare gates,
+buffers, inverters and tie cells, and the tie nets, are dont_touch. Spare
+flops are not, because the tree builder refuses a dont_touch sink. They are
+sinks of the clock tree and sit on the scan chains like every other flop, so
+that an ECO that uses one touches no clock net and no chain. Their D is tied
+low and SE is on ``scan_en``.
+
+Grid clusters stand at the points of a staggered lattice over the core, with
+rows 16 um apart and points 32 um apart within a row, every other row shifted
+by 16 um. Under the Manhattan distance that a router's wire follows, such a
+lattice leaves no point more than 16 um from a cluster. A point within a macro
+or its halo moves to the nearest free row area, and a cluster is added
+wherever a row site is still more than 16 um from every cluster, at the edges
+of the core and beside the macros. The 4 um left below the 20 um bound cover
+legalization. A grid cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Cell (LVT)
+     - Count
+     - Reason
+   * - SDFHx1
+     - 2
+     - the design's flop (7,001 of its 7,171 scan flops), for a new or split
+       register
+   * - INVx1, INVx3
+     - 2, 1
+     - INVx1 is the design's most used gate; INVx3 drives a net across the
+       cluster's 20 um reach with several loads
+   * - BUFx2, BUFx4f
+     - 1, 1
+     - BUFx2 is the hold repair's delay element; BUFx4f drives the longest
+       net that a cluster can reach, to several loads
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - two levels of a small decode
+   * - AND2x2, OR2x2
+     - 1, 1
+     - the design's own AND2 and OR2 (743 and 948 cells), for a gated enable
+   * - XOR2x2
+     - 1
+     - a parity or a comparison bit (XOR2xp5 is barred by the flow)
+   * - AOI22x1, OAI22x1
+     - 1, 1
+     - a 2:1 select or a two-term condition in one cell
+   * - TIELOx1
+     - 2
+     - one ties the gates' inputs, one the flops' D
+
+Every spare is LVT, the threshold that the design uses first, because the
+threshold is a base layer and an ECO can't change it.
+
+Port groups stand along the west and east port columns, eight on each side,
+about 12 um apart over the pins' span and within 5 um of the core's edge.
+A west group holds two SDFHx1, three BUFx2 and a TIELOx1. A fix at an input
+needs a flop beside its pin, and a new input path needs hold repair like its
+neighbours, whose strings average three buffers (159 input-port hold buffers
+in release 1.1). An east group holds two SDFHx1, a BUFx4f for the port load,
+a BUFx2 and a TIELOx1. The port budgets leave 356 ps to a port flop, and a
+flop at most 6 um from its pin spends a few picoseconds of it.
+
+In total the spares are about 1.5% of the standard-cell area. The README and
+the run records count them apart from the design's own cells, so that the size
+figures stay the function's.
+
+A grid cluster in the register-file and lane region is thinned only where the
+global-route congestion map calls for it. On the layout of base B without
+spares (run r14) 0.2% of the die was above the tracks that detailed routing
+can fill, all of it round (96, 53) um, 11 um from the nearest lattice point, so
+no cluster is thinned.
+
+The own check lists the spares by kind and cluster, confirms that each is
+unused (inputs on ties, outputs free, D of a flop on a tie apart from the
+scan path) and measures the largest distance from a row site to the nearest
+cluster centre on the routed layout, which must be at most 20 um. On an ECO's
+layout it reads the ECO's mapping: exactly the mapped spares are used.
+
 Clocking
 ========
 
