@@ -249,19 +249,15 @@ update-views: $(COMMITTED_VIEWS)
 # The project's own checks run after the sign-off run, whatever its verdict, where the makefile has
 # them, on the routed netlist and layout; the target fails if either fails. The run stays on a line
 # of its own, so that make -n only prints it. The views are built first, because the run compares
-# the committed ones with them. Release 1.1's layout and ECO 1's are signed off in turn, each with
-# its own configuration, own checks and layout check.
+# the committed ones with them.
 ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
   SCAN_CHAINS=$(REPORTS)/scan_chains.tsv
 
-signoff: final views $(REPORTS)/hold_buffers.tsv eco1-final eco1-views
+signoff: final views $(REPORTS)/hold_buffers.tsv
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
 	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed
 	$(MAKE) check-layout || touch $(BUILD)/signoff.failed
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-eco1 || touch $(BUILD)/signoff.failed
-	$(MAKE) eco1-own-checks || touch $(BUILD)/signoff.failed
-	$(MAKE) eco1-check-layout || touch $(BUILD)/signoff.failed
 	@! test -f $(BUILD)/signoff.failed
 
 # Hold buffers of the routed netlist by the kind of endpoint that their strings end at.
@@ -270,8 +266,7 @@ $(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
 
 # RELEASE
 # From an empty build folder: the flow to GDS, the views with the register-file report, and the
-# sign-off run with the release bars, in which nothing may be open, then the own checks. ECO 1 is
-# then made on that layout and signed off in the same way.
+# sign-off run with the release bars, in which nothing may be open, then the own checks.
 release:
 	$(MAKE) clean
 	$(MAKE) final $(REPORTS)/hold_buffers.tsv
@@ -279,9 +274,6 @@ release:
 	$(MAKE) handoff || touch $(BUILD)/release.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release || touch $(BUILD)/release.failed
 	$(MAKE) check-layout || touch $(BUILD)/release.failed
-	$(MAKE) eco1-final eco1-handoff || touch $(BUILD)/release.failed
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release-eco1 || touch $(BUILD)/release.failed
-	$(MAKE) eco1-check-layout || touch $(BUILD)/release.failed
 	@! test -f $(BUILD)/release.failed
 
 # OWN CHECKS
@@ -307,7 +299,7 @@ KIT_MODELS = $(ASAP7)/verilog/stdcell
 own-checks:
 	rm -rf $(CHECKS) && mkdir -p $(CHECKS) $(CHECK_REPORTS)
 	$(MAKE) --no-print-directory -k $(CHECKS)/scan_shift.pass $(CHECKS)/reset_x.pass $(CHECKS)/reset_x_gates.pass \
-	  $(CHECKS)/regfile.pass $(CHECKS)/clock.pass
+	  $(CHECKS)/reset_weights.pass $(CHECKS)/regfile.pass $(CHECKS)/clock.pass
 
 # The kit's models carry the regular threshold's suffix, so the copy repeats them for LVT and SLVT.
 $(CHECKS)/cells.v:
@@ -367,6 +359,43 @@ $(CHECKS)/reset_x_gates.pass: $(CHECKS)/cells.v
 	grep -E "cycles checked|RESET X PASS" $(CHECKS)/reset_x_gates.log
 	touch $@
 
+# WEIGHTS IN USE AFTER RESET
+# The reset testbench runs with a check bound into it that holds the weights in use at their
+# broadside reset value until the first swap. It reads them from the RTL, or from the flops of
+# u_beamformer.active found by name in the netlist, whose weights after the swap must equal the
+# RTL's bit for bit. The damaged copy of the RTL resets the weights in use to zero.
+RESET_WEIGHTS_CHECK = $(RESET_X_DIR)/reset_x_tb.sv $(RESET_X_DIR)/weight_check.sv
+reset_weights_passed = grep -q "^RESET X PASS" $(1) && grep -q "^RESET X WEIGHTS PASS" $(1)
+
+# $(1) sources, $(2) run
+reset_weights_rtl = { $(call simulate,reset_x_tb,$(1) $(MACRO_MODELS) $(RESET_X_DIR)/clock_gate_cell.sv \
+  $(RESET_X_DIR)/reset_weights.sv $(RESET_WEIGHTS_CHECK),,$(CHECKS)/$(2).log) && \
+  $(call reset_weights_passed,$(CHECKS)/$(2).log); }
+
+# $(1) netlist, $(2) run
+reset_weights_gates = { python3 $(RESET_X_DIR)/weight_probe.py --netlist $(1) --out $(CHECKS)/$(2)_probe.sv && \
+  $(call simulate_gates,reset_x_tb,$(CHECKS)/cells.v $(MACRO_MODELS) $(1) $(CHECKS)/$(2)_probe.sv \
+  $(RESET_WEIGHTS_CHECK),,$(CHECKS)/$(2).log) && $(call reset_weights_passed,$(CHECKS)/$(2).log); }
+
+$(CHECKS)/reset_weights.pass: $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/weights_damaged
+	sed 's/active\[e\] <= {16.sd2048, 16.sd0};/active[e] <= 32'"'"'d0;/' $(filter %/mvdr_beamformer.sv,$(SOURCES)) \
+	  > $(CHECKS)/weights_damaged/mvdr_beamformer.sv
+	! cmp -s $(filter %/mvdr_beamformer.sv,$(SOURCES)) $(CHECKS)/weights_damaged/mvdr_beamformer.sv
+	@echo "weights after reset in the damaged RTL, which must fail"
+	@! $(call reset_weights_rtl,$(patsubst %/mvdr_beamformer.sv,$(CHECKS)/weights_damaged/mvdr_beamformer.sv,$(SOURCES)),weights_damaged)
+	grep "RESET X FAIL: weights in use off their reset value" $(CHECKS)/weights_damaged.log
+	@echo "weights after reset in the RTL"
+	@$(call reset_weights_rtl,$(SOURCES),weights_rtl) || { tail -30 $(CHECKS)/weights_rtl.log; exit 1; }
+	grep -E "weights in use checked|RESET X WEIGHTS PASS" $(CHECKS)/weights_rtl.log
+	@echo "weights after reset in $(NETLIST)"
+	@$(call reset_weights_gates,$(NETLIST),weights_gates) || { tail -30 $(CHECKS)/weights_gates.log; exit 1; }
+	grep -E "weights in use checked|RESET X WEIGHTS PASS" $(CHECKS)/weights_gates.log
+	grep "^weights in use at the end" $(CHECKS)/weights_rtl.log > $(CHECKS)/weights_rtl_end.txt
+	grep "^weights in use at the end" $(CHECKS)/weights_gates.log > $(CHECKS)/weights_gates_end.txt
+	cmp $(CHECKS)/weights_rtl_end.txt $(CHECKS)/weights_gates_end.txt
+	touch $@
+
 # REGISTER-FILE REPORT
 # The damaged copy of the functional constraints adds a multicycle path to the x operand.
 # $(1) constraints timed, $(2) constraints searched for exceptions, $(3) folder
@@ -414,19 +443,12 @@ $(CHECKS)/clock.pass:
 	@$(call clock_report,$(SPEF),$(CHECK_REPORTS)) || { tail -5 $(CHECK_REPORTS)/clock_*.log; exit 1; }
 	touch $@
 
-# ECO 1
-include eco/eco1.mk
-
 # CONTINUOUS INTEGRATION
-# The model's own tests and the function checks of sign-off, for the base design and for the
-# patched copy of ECO 1, then the flow through global placement with its floorplan check, the
-# equivalence proof and the early sign-off of the placed design.
+# The model's own tests and the function checks of sign-off, then the flow through global placement
+# with its floorplan check, the equivalence proof and the early sign-off of the placed design.
 test:
 	python3 model/test_model.py
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
-	$(MAKE) eco1-src
-	python3 $(ECO1_SRC)/model/test_model.py
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco1-function
 	$(MAKE) place picture
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
