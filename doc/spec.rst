@@ -473,6 +473,8 @@ not move with the depth of the covariance or solver pipelines. A word in the
 last idle slot before C (slot 7 of the frame before the closing snapshot)
 reaches that window's solve, and a word in the first idle slot after it
 (slot 4 of the closing frame) waits for the next close, 8,192/L cycles later.
+A freeze written there does not stop the swap that follows C. The weight
+latency W is counted from the same cycle.
 
 In ECO 2 a configuration word whose tag, bits [39:36], is not 0 is meant for
 another receiver and has no effect (interface specification, Section "Tagged
@@ -482,8 +484,6 @@ zero tag. The decoder and the pending registers are unchanged, so a tagged
 word is as an empty idle slot. Framing looks at ``in_type`` alone, so a tagged
 word in a sample slot is still a framing error. Base revision B ignores the
 tag.
-A freeze written there does not stop the swap that follows C. The weight
-latency W is counted from the same cycle.
 
 Accuracy
 ========
