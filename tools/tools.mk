@@ -49,8 +49,10 @@ endef
 
 # PLACE AND ROUTE
 # The stock flow runs on laypnr. The platform's own dont-use list is replaced on the command line:
-# SDFH must stay free for the scan flops and DFFHQx4, which has no scan twin, is barred.
-PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL*
+# SDFH must stay free for the scan flops and DFFHQx4, which has no scan twin, is barred. Repair
+# before the tree sizes each clock gate for the flops that it drives, and the DC gates' clock pins
+# load the tree's leaves with 5.75 fF against 2.13 fF for ICGx1 to ICGx5, so they are barred too.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICGx*DC_ASAP7*
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)"
 PNR_SETTINGS = $(LAYPNR) $(PNR_DONT_USE) $(THREADS)
 
