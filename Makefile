@@ -124,13 +124,19 @@ ORFS_BACKEND = $(subst flow/config.mk,flow/backend.mk,$(ORFS))
 
 # DETAILED PLACEMENT AND CLOCK TREE
 CTS_INPUTS = $(STAMPS)/place.sha $(BACKEND_INPUTS) flow/clock_sinks.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
-  flow/checks.tcl
+  flow/checks.tcl flow/spares.py flow/gate_netlist.py flow/insert_spares.tcl
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(PNR_SETTINGS))
 
+# The spare cells are planned on the global placement and put in before legalization.
+SPARE_TABLE = $(REPORTS)/spares.tsv
+
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_3_place_gp.def
 	rm -f $@
+	python3 flow/spares.py --def $(RESULTS)/3_3_place_gp.def --lef $(CELL_LEF) $(MACRO_LEF) \
+	  --config flow/config.mk flow/backend.mk --tcl $(FLOW_BUILD)/spares/spares.tcl --table $(SPARE_TABLE) \
+	  --clusters $(REPORTS)/spare_clusters.tsv
 	$(ORFS_BACKEND) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/3_4_*.log $(FLOW_BUILD)/logs/3_5_*.log $(FLOW_BUILD)/logs/4_*.log)
 	test -f $@
@@ -187,7 +193,16 @@ $(REPORTS)/6_final.png: $(RESULTS)/6_final.def flow/picture.tcl
 	cd $(REPORTS) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
 	  openroad -no_init -exit $(CURDIR)/flow/picture.tcl > $(REPORTS)/final_picture.log 2>&1 || { tail -20 $(REPORTS)/final_picture.log; exit 1; }
 
-final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png
+# The same picture with the spare cells highlighted. The highlight needs openroad's GUI, which keeps
+# running after an error in the script, so the run has a time limit.
+$(REPORTS)/6_final_spares.png: $(RESULTS)/6_final.def flow/picture.tcl
+	rm -f $@
+	cd $(REPORTS) && QT_QPA_PLATFORM=offscreen LAYOUT_HIGHLIGHT='spare_*' LAYOUT_DEF=$< LAYOUT_PNG=$@ \
+	  LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" timeout 600 openroad -no_init -gui $(CURDIR)/flow/picture.tcl \
+	  > $(REPORTS)/final_spares_picture.log 2>&1 || { tail -20 $(REPORTS)/final_spares_picture.log; exit 1; }
+	test -s $@
+
+final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session that has loaded that corner alone, from the
@@ -298,13 +313,30 @@ KIT_MODELS = $(ASAP7)/verilog/stdcell
 
 own-checks:
 	rm -rf $(CHECKS) && mkdir -p $(CHECKS) $(CHECK_REPORTS)
-	$(MAKE) --no-print-directory -k $(CHECKS)/scan_shift.pass $(CHECKS)/reset_x.pass $(CHECKS)/reset_x_gates.pass \
-	  $(CHECKS)/reset_weights.pass $(CHECKS)/regfile.pass $(CHECKS)/clock.pass
+	$(MAKE) --no-print-directory -k $(CHECKS)/spares.pass $(CHECKS)/scan_shift.pass $(CHECKS)/reset_x.pass \
+	  $(CHECKS)/reset_x_gates.pass $(CHECKS)/reset_weights.pass $(CHECKS)/regfile.pass $(CHECKS)/clock.pass
 
 # The kit's models carry the regular threshold's suffix, so the copy repeats them for LVT and SLVT.
 $(CHECKS)/cells.v:
 	mkdir -p $(@D)
 	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS)/asap7sc7p5t_*.v $(KIT_MODELS)/empty.v; done > $@
+
+# SPARE CELLS
+# Every planned spare is in the layout with its master and unused, or used exactly as the ECO's
+# mapping in SPARE_MAPPING lists, and no row site lies farther than 20 um from a cluster centre. The
+# damaged copy of the DEF has one spare NAND2's input moved off its tie onto a functional net.
+SPARE_MAPPING ?=
+check_spares = python3 flow/check_spares.py --def $(1) --lef $(CHECK_LEF) --spares $(SPARE_TABLE) \
+  $(if $(SPARE_MAPPING),--mapping $(SPARE_MAPPING)) --report $(2)
+
+$(CHECKS)/spares.pass:
+	python3 flow/check_spares.py --def $(DEF) --lef $(CHECK_LEF) --spares $(SPARE_TABLE) --damage $(CHECKS)/spares_damaged.def
+	@echo "spare check of the damaged layout, which must fail"
+	@! $(call check_spares,$(CHECKS)/spares_damaged.def,$(CHECKS)/spares_damaged.txt) > $(CHECKS)/spares_damaged.log
+	grep "^FAIL spare_.* is used" $(CHECKS)/spares_damaged.txt
+	@echo "spare check of $(DEF)"
+	@$(call check_spares,$(DEF),$(CHECK_REPORTS)/spares.txt)
+	touch $@
 
 # SCAN SHIFT
 # The damaged copy has the scan inputs of two flops on different chains swapped.

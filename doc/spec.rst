@@ -751,19 +751,26 @@ be made in metal alone after the base layers are ordered. They are placed
 after global placement and before legalization, out of the macro halos, with
 every input tied low through tie cells and every output free. Spare gates,
 buffers, inverters and tie cells, and the tie nets, are dont_touch. Spare
-flops are not, because the tree builder refuses a dont_touch sink. They are
+flops stay free of it while the tree is built, because the tree builder
+refuses a dont_touch sink, and become dont_touch once their chains are
+stitched on the tree, so that timing repair leaves their size alone. They are
 sinks of the clock tree and sit on the scan chains like every other flop, so
 that an ECO that uses one touches no clock net and no chain. Their D is tied
-low and SE is on ``scan_en``.
+low and SE is on ``scan_en``. An ECO clears dont_touch on the spares that it
+maps before it rewires them. The flow's removal of idle buffers, before and
+after the tree, skips dont_touch cells and so leaves the spare buffers in
+place.
 
 Grid clusters stand at the points of a staggered lattice over the core, with
 rows 16 um apart and points 32 um apart within a row, every other row shifted
 by 16 um. Under the Manhattan distance that a router's wire follows, such a
 lattice leaves no point more than 16 um from a cluster. A point within a macro
 or its halo moves to the nearest free row area, and a cluster is added
-wherever a row site is still more than 16 um from every cluster, at the edges
-of the core and beside the macros. The 4 um left below the 20 um bound cover
-legalization. A grid cluster holds:
+wherever a row site is still more than 16 um from every grid cluster, at the
+edges of the core and beside the macros. Port groups hold no gates, so they
+don't count for this reach. The 4 um left below the 20 um bound cover
+legalization. On this floorplan the plan has 30 lattice clusters, 5 of them
+moved out of a halo, and 12 added ones. A grid cluster holds:
 
 .. list-table::
    :header-rows: 1
@@ -812,20 +819,21 @@ in release 1.1). An east group holds two SDFHx1, a BUFx4f for the port load,
 a BUFx2 and a TIELOx1. The port budgets leave 356 ps to a port flop, and a
 flop at most 6 um from its pin spends a few picoseconds of it.
 
-In total the spares are about 1.5% of the standard-cell area. The README and
-the run records count them apart from the design's own cells, so that the size
-figures stay the function's.
+In total there are 42 grid clusters and 16 port groups, 844 cells of
+105.65 um\ :sup:`2`, about 1.8% of the design's own standard-cell area. The
+README and the run records count them apart from the design's own cells, so
+that the size figures stay the function's.
 
 A grid cluster in the register-file and lane region is thinned only where the
 global-route congestion map calls for it. On the layout of base B without
 spares (run r14) 0.2% of the die was above the tracks that detailed routing
-can fill, all of it round (96, 53) um, 11 um from the nearest lattice point, so
-no cluster is thinned.
+can fill, all of it round (97, 54) um, 12.6 um from the nearest cluster, so no
+cluster is thinned.
 
 The own check lists the spares by kind and cluster, confirms that each is
 unused (inputs on ties, outputs free, D of a flop on a tie apart from the
 scan path) and measures the largest distance from a row site to the nearest
-cluster centre on the routed layout, which must be at most 20 um. On an ECO's
+grid cluster's centre on the routed layout, which must be at most 20 um. On an ECO's
 layout it reads the ECO's mapping: exactly the mapped spares are used.
 
 Clocking
@@ -843,6 +851,9 @@ Clocking
   ``clock_gate`` wrapper around the kit's ICG cell, with its test enable on
   ``scan_en``. Where the gated registers have a reset value, the gate's enable
   includes the internal reset, or the synchronous reset would not reach them.
+  The layout uses ICGx1 to ICGx5 only. The kit's DC gates load the tree's
+  leaves with 5.75 fF of clock pin against 2.13 fF, which took a leaf's slew
+  to 63 ps at SS on the first layout with spares.
 * **Scan.** Full scan with the kit's scan flops, swapped in by script after
   the floorplan, in sixteen chains of equal length within one flop. The
   chains are ordered on the built clock tree, before hold repair. A shift

@@ -6,6 +6,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # The stages from the tree on read the layout's own constraints, in which scan_en is free.
 export LAYOUT_SDC = $(FLOW_DIR)/layout.sdc
 
+# SPARE CELLS
+# The spares go in after global placement and before legalization, so the flow up to global
+# placement is the same with and without them. The plan is written by flow/spares.py from the
+# globally placed DEF. A grid cluster named in SPARE_THINNED_CLUSTERS keeps only its flops, INVx1,
+# BUFx2, NAND2 and NOR2, for a region that the global-route congestion calls to be thinned.
+export SPARE_PLAN = $(FLOW_BUILD)/spares/spares.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/insert_spares.tcl
+export SPARE_THINNED_CLUSTERS =
+
 # REPAIR
 # The constraints hold the sign-off uncertainties, so the hold margin only covers the gap between the
 # wires that repair estimates and those that sign-off extracts. On the routed netlist of run r4, the

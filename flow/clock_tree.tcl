@@ -96,6 +96,7 @@ dict for {macro pins} $macros {
     [$best getName] [microns $best_distance]]
   incr count
 }
+
 global_connect
 detailed_placement
 
@@ -112,6 +113,17 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 stitch_chains_on_tree $block $::env(REPORTS_DIR)/scan_chains.tsv
 puts "scan: [remove_idle_buffers $block] idle buffers removed"
 estimate_parasitics -placement
+
+# SPARE FLOPS
+# The tree builder refuses a dont_touch sink, so the spare flops stay free of it until the tree is
+# built and their chains are stitched. Repair then buffers their shift links instead of resizing them.
+source $::env(SPARE_PLAN)
+foreach spare $::spare_cells {
+  lassign $spare name master cluster kind
+  if {$kind eq "flop"} {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
 
 # REPAIR
 repair_timing_helper

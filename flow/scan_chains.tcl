@@ -286,14 +286,15 @@ proc stitch_chains_on_tree {block table_path} {
   connect_chains $block [tree_chains $block [llength [get_ports scan_in*]]] $table_path
 }
 
-# Buffers that repair put on the old links drive nothing once the chains are stitched again.
+# Buffers that repair put on the old links drive nothing once the chains are stitched again. Spare
+# buffers drive nothing either, but they are dont_touch and stay.
 proc remove_idle_buffers {block} {
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
       odb::dbInst_destroy $inst
