@@ -264,15 +264,19 @@ update-views: $(COMMITTED_VIEWS)
 # The project's own checks run after the sign-off run, whatever its verdict, where the makefile has
 # them, on the routed netlist and layout; the target fails if either fails. The run stays on a line
 # of its own, so that make -n only prints it. The views are built first, because the run compares
-# the committed ones with them.
+# the committed ones with them. Base B's layout and ECO 2's are signed off in turn, each with its
+# own configuration, own checks and layout check.
 ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
   SCAN_CHAINS=$(REPORTS)/scan_chains.tsv
 
-signoff: final views $(REPORTS)/hold_buffers.tsv
+signoff: final views $(REPORTS)/hold_buffers.tsv eco2-final eco2-views
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
 	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed
 	$(MAKE) check-layout || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-eco2 || touch $(BUILD)/signoff.failed
+	$(MAKE) eco2-own-checks || touch $(BUILD)/signoff.failed
+	$(MAKE) eco2-check-layout || touch $(BUILD)/signoff.failed
 	@! test -f $(BUILD)/signoff.failed
 
 # Hold buffers of the routed netlist by the kind of endpoint that their strings end at.
@@ -281,7 +285,8 @@ $(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
 
 # RELEASE
 # From an empty build folder: the flow to GDS, the views with the register-file report, and the
-# sign-off run with the release bars, in which nothing may be open, then the own checks.
+# sign-off run with the release bars, in which nothing may be open, then the own checks. ECO 2 is
+# then made on that layout and signed off in the same way.
 release:
 	$(MAKE) clean
 	$(MAKE) final $(REPORTS)/hold_buffers.tsv
@@ -289,6 +294,9 @@ release:
 	$(MAKE) handoff || touch $(BUILD)/release.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release || touch $(BUILD)/release.failed
 	$(MAKE) check-layout || touch $(BUILD)/release.failed
+	$(MAKE) eco2-final eco2-handoff || touch $(BUILD)/release.failed
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release-eco2 || touch $(BUILD)/release.failed
+	$(MAKE) eco2-check-layout || touch $(BUILD)/release.failed
 	@! test -f $(BUILD)/release.failed
 
 # OWN CHECKS
@@ -475,12 +483,20 @@ $(CHECKS)/clock.pass:
 	@$(call clock_report,$(SPEF),$(CHECK_REPORTS)) || { tail -5 $(CHECK_REPORTS)/clock_*.log; exit 1; }
 	touch $@
 
+# ECO 2
+include tools/eco.mk
+include eco/eco2.mk
+
 # CONTINUOUS INTEGRATION
-# The model's own tests and the function checks of sign-off, then the flow through global placement
-# with its floorplan check, the equivalence proof and the early sign-off of the placed design.
+# The model's own tests and the function checks of sign-off, for the base design and for the
+# patched copy of ECO 2, then the flow through global placement with its floorplan check, the
+# equivalence proof and the early sign-off of the placed design.
 test:
 	python3 model/test_model.py
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	$(MAKE) eco2-src
+	python3 $(ECO2_SRC)/model/test_model.py
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco2-function
 	$(MAKE) place picture
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence

@@ -158,14 +158,14 @@ cause and the two fixes that were tried and not kept.
     make test          # what CI runs: model tests, function checks, flow to placement, checks
     make place         # synthesis, floorplan, scan, power grid, global placement
     make final         # clock tree, repair, routing, ECO, GDS
-    make signoff       # views, the whole sign-off runs, own checks and layout checks of release 1.1 and ECO 1
+    make signoff       # views, the whole sign-off runs, own checks and layout checks of base B and ECO 2
     make handoff       # GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner, chains, register-file report
     make update-views  # copies a new layout's LEF and Liberty into views/
     make release       # from an empty build folder: flow, views, sign-off with the release bars, checks, for both layouts
-    make eco1-src      # the patched copy of the sources for ECO 1, with its own test vectors
-    make eco1-plan     # ECO 1's changes, found from the two synthesized netlists
-    make eco1-final    # ECO 1 on release 1.1's routed database, to GDS
-    make eco1-handoff  # ECO 1's hand-off views, own checks and register-file report
+    make eco2-src      # the patched copy of the sources for ECO 2, with its own test vectors
+    make eco2-plan     # ECO 2 mapped onto base B's spare cells, and the mapped netlist proved
+    make eco2-final    # ECO 2 on base B's routed database, in metal only, to GDS
+    make eco2-handoff  # ECO 2's hand-off views, own checks and register-file report
     make prove-mutant-miter      # proof of the surviving mutant with the open tools (make prove-mutant: the equivalence checker)
     python3 model/gen_cases.py   # regenerates tests/cases/ from the model
 
