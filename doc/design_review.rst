@@ -209,3 +209,78 @@ Second reading of the plan
        slot after a close and in the last one before it) and ``steer_tear``
        (apply word in the same two slots), and the model test
        ``test_configuration_around_close``.
+
+Plan of base revision B and ECO 2
+=================================
+
+The plan for a base with spare cells and a first metal-only ECO was read for
+faults before the work started. Its four findings were folded into the plan,
+and each has a run or a test that covers it. Findings R18 and R19 came from
+the review of release 1.2's ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14
+     - serious
+     - The flow removes every buffer whose output drives nothing, before
+       and after the clock tree, to drop the buffers that repair left on old
+       scan links. A spare buffer drives nothing, so it would be removed, or,
+       once it is dont_touch, the removal stops with an error on it.
+     - The removal skips dont_touch cells. Spare gates, buffers and ties are
+       dont_touch from placement on; spare flops from the end of the tree.
+     - Every routed layout of base B holds all 844 planned spares with their
+       masters (own check ``spares``, runs r16 and r17). On a placed
+       database with the spares, the old removal stopped with ODB-0362 on a
+       spare buffer.
+   * - R15
+     - moderate
+     - ECO 2 gates configuration words on bits [39:36]. Those are also
+       sample bits, so their port flops exist, and a plan that adds input
+       paths, flops and hold buffers for them would spend spares and
+       routing for nothing.
+     - The change reads the QN outputs of the existing port flops of bits 36
+       to 39. No new input path, so no hold repair at the pins.
+     - The plan of ECO 2 (four gates, 10 nets) and its proof against the
+       patched synthesis.
+   * - R16
+     - serious
+     - An RTL patch at the configuration decoder's write enables and a gate
+       at ``config_valid``'s input give the same behaviour only under an
+       invariant (a write needs ``config_valid``) that register-by-register
+       equivalence does not use. The proof of the mapped netlist, and the
+       sign-off's equivalence, would then fail.
+     - The RTL patch and the netlist change are at the same register, the
+       framer's ``config_valid``.
+     - The planner finds ``u_framer.config_valid/D`` the only changed
+       endpoint of 15,575, and eqcheck proves the mapped netlist equal to
+       the patched synthesis register by register.
+   * - R17
+     - moderate
+     - The own check that every spare is unused fails on any ECO layout,
+       because the ECO uses some.
+     - The check reads the ECO's mapping: exactly the mapped spares are
+       used, and every other spare is still unused.
+     - Own check ``spares`` on ECO 2's layout with ``mapping.tsv``.
+   * - R18
+     - moderate
+     - ECO 1's plan drove eight new gates from one INVx1 reset copy, whose
+       slew at SS went from 133 to 249 ps and became the block's worst.
+     - ECO 2's planner estimates each touched net's slew from the driver's
+       Liberty table, wire and loads, and rejects any mapping over base B's
+       worst slew at SS. The stage measures the touched nets again after
+       routing.
+     - ECO 2's plan (worst estimate 79 ps against 238.9 ps) and stage report.
+   * - R19
+     - minor
+     - ECO 1's goals were committed about 15 minutes after the stage's first
+       trial layout run, so the commit order did not show that they came
+       from the plan alone.
+     - ECO 2's goals were committed with the plan, before the stage ran.
+     - The commit history of ECO 2.

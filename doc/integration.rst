@@ -7,8 +7,8 @@ receiver's 64-element panel uses eight identical copies between the
 channelizer and the subarray combiner. These notes give the chip team what it
 needs to place, power, clock and time the eight copies. Ports, words and
 timing at the pins are in the interface specification, and the design
-behind them in the specification. Figures come from run r9 in ``runs/``
-unless another run is named.
+behind them in the specification. Figures come from run r17 in ``runs/``,
+the sign-off of base revision B, unless another run is named.
 
 Outline and pins
 ================
@@ -86,8 +86,8 @@ Clock
 shift. It enters at the middle of the west edge and feeds one tree of BUFx12
 buffers, routed on M4 and above. The memories' clock pins hang on that tree next to
 their registers. The chip's tree balances against the block's insertion delay,
-the arrival at the block's sinks from its ``clk`` pin, measured on the routed
-layout with extracted wires (without derates):
+the arrival at the block's sinks from its ``clk`` pin, measured on base B's
+routed layout with extracted wires (without derates, run r16):
 
 .. list-table::
    :header-rows: 1
@@ -95,27 +95,27 @@ layout with extracted wires (without derates):
    * - Sinks
      - SS (ps)
      - FF (ps)
-   * - plain flops (292)
-     - 209.5 to 238.3
-     - 122.1 to 138.1
+   * - plain flops (408, the 116 spare flops among them)
+     - 194.6 to 227.2
+     - 113.7 to 133.7
    * - gated flops (5,231)
-     - 199.0 to 239.8
-     - 116.8 to 143.0
+     - 196.8 to 230.2
+     - 111.4 to 136.0
    * - register-file flops (1,648)
-     - 207.0 to 234.5
-     - 120.8 to 137.2
+     - 206.1 to 226.9
+     - 119.7 to 132.5
    * - transform SRAM clock pins (4)
-     - 211.6 to 231.6
-     - 122.8 to 133.8
+     - 202.8 to 222.8
+     - 113.2 to 131.1
    * - bank clock pins (8)
-     - 207.6 to 230.3
-     - 121.0 to 134.0
+     - 203.1 to 229.5
+     - 113.5 to 132.3
    * - skew over all flops
-     - 40.8
-     - 26.2
+     - 35.6
+     - 24.6
    * - worst slew at a clock pin
-     - 53.8
-     - 40.3
+     - 57.4
+     - 39.3
 
 The Liberty models carry this delay in their arcs. The input and output
 budgets below are taken at each copy's ``clk`` pin and count from the mean
@@ -138,7 +138,8 @@ windows in the same cycle.
 Scan
 ====
 
-The block has full scan in sixteen chains of 448 or 449 flops. Chain c runs
+The block has full scan in sixteen chains of 455 or 456 flops, the 116 spare
+flops among them. Chain c runs
 from ``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge,
 and every chain has the same length within one flop. The chains follow the
 clock tree, leaf by leaf, and are numbered from south to north by the mean
@@ -206,8 +207,8 @@ M9 strap under it:
      - 16.6 to 27.4 and 66.6 to 77.4
 
 That is three bump columns a rail with the two rails' columns interleaved,
-two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.30%
-on VDD and 1.74% on VSS (an estimate). A chip that feeds the block more
+two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.31%
+on VDD and 1.85% on VSS (an estimate). A chip that feeds the block more
 sparsely, or through a grid of its own, must add its drop to the block's
 figure within the same 3%.
 
@@ -221,19 +222,21 @@ which 19.3 mW in the memories).
 Hand-off views
 ==============
 
-From release 1.2 the layout handed off is ECO 1's, made on release 1.1's
-routed layout (Section "Status"). ``make eco1-handoff`` builds its views into
-``build/eco1/handoff/``, and ``make handoff`` builds release 1.1's into
+From release 1.3 the layout handed off is ECO 2's, made in metal alone on base
+revision B's routed layout (Section "Status"). ``make eco2-handoff`` builds its
+views into ``build/eco2/handoff/``, and ``make handoff`` builds base B's into
 ``build/handoff/``, the start of the ECO. The abstract and the three timing
 models are also committed in ``views/``, and every sign-off run of either
 layout checks that they equal the ones just built.
 
-ECO 1 changed eight gates and 18 nets inside the block, so its abstract is
-byte for byte release 1.1's, and the chip's floorplan and routing need no
-change. Its timing models differ from the committed ones by 0.32 ps at most
-(SS, on the clock-to-output arcs of the beam outputs), inside the 1% or
+ECO 2 rewired four spare gates and routed 10 nets again inside the block, so
+its abstract equals base B's, and its timing models lie within the 1% or
 0.5 ps that sign-off allows, so ``views/`` serves both layouts. The GDS,
-netlist and SPEF are ECO 1's own.
+netlist and SPEF are ECO 2's own.
+
+Base B's pins keep release 1.2's edges and order, but the pin placer put 64
+west pins (the ``in_data`` groups and their neighbours) up to 4.7 um further
+along the edge, so the chip's routing to them must follow the new abstract.
 
 .. list-table::
    :header-rows: 1
@@ -288,20 +291,18 @@ holds them as empty cells, and every figure that rests on their views
 Status
 ======
 
-Release 1.2 hands off ECO 1's layout. ECO 1 resets the weights in use to
-broadside weights, so a subarray gives the scaled sum of its elements from
-reset until its first accepted solve, instead of zero (the interface
-specification, Sections "Outputs" and "Reset"). It was made on
-release 1.1's routed layout without moving a cell: eight NAND2 gates stand in
-the places of eight NOR2 gates, and 18 nets were routed again. Its whole
-sign-off passes (run r11) with the same slack, drop and clock figures as
-release 1.1, and 24.34 mW in the workload run. The figures of these notes
-hold for it unless stated.
+Release 1.3 hands off ECO 2's layout on base revision B. Base B rolls ECO 1
+into the sources, so the weights in use reset to broadside weights, and
+carries 844 spare cells in 42 grid clusters and 16 port groups, so that a later
+fix can be made in metal alone (the specification, Section "Spare cells").
+ECO 2 makes the engine ignore configuration words tagged for other receivers
+(the interface specification, Section "Tagged configuration words"). It
+rewired four spare gates of one cluster and routed 10 nets again, with no
+cell added, removed, resized or moved, fill included. The whole sign-off
+passes on both layouts (runs r17 and r19), and the figures of these notes
+hold for both unless stated.
 
-Release 1.1 orders the scan chains on the clock tree and writes the timing
-models without the block's derates. Its whole sign-off run passes (run r9),
-with setup slack of +27.7 ps at SS, hold slack of +9.7 ps at FF and a static
-drop of 1.74% at most, and the project's own checks pass on it. The figures
-above are r9's. Release 1.0 is commit 0eb2550, and ``make release`` on that
-commit rebuilds it. The memories' timing and power rest on their
-typical-only abstract views, so those figures are estimates.
+Releases 1.0 (commit 0eb2550), 1.1 (commit d5d2cde) and 1.2 (commit 3d669e3)
+are rebuilt by ``make release`` on their commits. The memories' timing and
+power rest on their typical-only abstract views, so those figures are
+estimates.

@@ -179,6 +179,66 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 5,926 (34,928 cells)
      - this table
+   * - r14
+     - d9e8c70 (ECO 1 rolled in, no spares)
+     - routed, ``--only slack,electrical`` PASS
+     - +27.0
+     - 0
+     - +10.0
+     - not kept
+     - not judged
+     - 5,931 (34,520 cells)
+     - `base B <base_b.rst>`_
+   * - r15
+     - working tree of ba39edf, DC clock gates allowed
+     - routed, own check of the clock figures FAIL (clock-pin slew 63.1 ps)
+     - +17.9 (flow estimate)
+     - 0
+     - +9.9 (flow estimate)
+     - 1 track on one edge
+     - not judged
+     - 6,051 (35,711 cells, 844 spares)
+     - `base B <base_b.rst>`_
+   * - r16
+     - ba39edf (base B)
+     - routed, every own check PASS
+     - +20.9 (flow estimate)
+     - 0
+     - +9.1 (flow estimate)
+     - 2 edges over by 2 tracks
+     - 0
+     - 5,975 (35,499 cells, 844 spares)
+     - `base B <base_b.rst>`_
+   * - r17
+     - r16's layout
+     - sign-off of base B, PASS, recorded
+     - +28.0
+     - 0
+     - +8.7
+     - as r16
+     - 0
+     - 5,975 (35,499 cells, 844 spares)
+     - `base B <base_b.rst>`_
+   * - r18
+     - ba39edf with the spare stage off
+     - routed, a measurement only
+     - +20.1 (flow estimate)
+     - 0
+     - +8.4 (flow estimate)
+     - 2 edges over by 2 tracks
+     - not judged
+     - 5,901 (34,894 cells)
+     - `base B <base_b.rst>`_
+   * - r19
+     - 7e8ad47 (ECO 2)
+     - sign-off of ECO 2, PASS, recorded
+     - +27.9
+     - 0
+     - +8.7
+     - n/a (incremental route of 10 nets)
+     - 0
+     - 5,975 (35,499 cells, 844 spares)
+     - `ECO 2 <eco2.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

@@ -50,6 +50,7 @@ built = "build/eco2/handoff/mvdr_engine_TT.lib"
 
 [[rebuilt]]
 committed = "views/mvdr_engine_FF.lib"
+built = "build/eco2/handoff/mvdr_engine_FF.lib"
 
 # The ECO starts from base B's routed layout and changes only metal: the mapped spare cells are
 # rewired where they stand, so every cell, fill included, keeps its master and place.

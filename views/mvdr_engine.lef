@@ -327,7 +327,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.296 0.084 43.32 ;
+        RECT  0 45.984 0.084 46.008 ;
     END
   END in_data[0]
   PIN in_data[10]
@@ -335,7 +335,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.336 0.084 42.36 ;
+        RECT  0 45.024 0.084 45.048 ;
     END
   END in_data[10]
   PIN in_data[11]
@@ -343,7 +343,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.24 0.084 42.264 ;
+        RECT  0 44.928 0.084 44.952 ;
     END
   END in_data[11]
   PIN in_data[12]
@@ -351,7 +351,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.144 0.084 42.168 ;
+        RECT  0 44.832 0.084 44.856 ;
     END
   END in_data[12]
   PIN in_data[13]
@@ -359,7 +359,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.048 0.084 42.072 ;
+        RECT  0 44.736 0.084 44.76 ;
     END
   END in_data[13]
   PIN in_data[14]
@@ -367,7 +367,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.952 0.084 41.976 ;
+        RECT  0 44.64 0.084 44.664 ;
     END
   END in_data[14]
   PIN in_data[15]
@@ -375,7 +375,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.856 0.084 41.88 ;
+        RECT  0 44.544 0.084 44.568 ;
     END
   END in_data[15]
   PIN in_data[16]
@@ -383,7 +383,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.76 0.084 41.784 ;
+        RECT  0 44.448 0.084 44.472 ;
     END
   END in_data[16]
   PIN in_data[17]
@@ -391,7 +391,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.664 0.084 41.688 ;
+        RECT  0 44.352 0.084 44.376 ;
     END
   END in_data[17]
   PIN in_data[18]
@@ -399,7 +399,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.568 0.084 41.592 ;
+        RECT  0 44.256 0.084 44.28 ;
     END
   END in_data[18]
   PIN in_data[19]
@@ -407,7 +407,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.472 0.084 41.496 ;
+        RECT  0 44.16 0.084 44.184 ;
     END
   END in_data[19]
   PIN in_data[1]
@@ -415,7 +415,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.2 0.084 43.224 ;
+        RECT  0 45.888 0.084 45.912 ;
     END
   END in_data[1]
   PIN in_data[20]
@@ -423,7 +423,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.376 0.084 41.4 ;
+        RECT  0 44.064 0.084 44.088 ;
     END
   END in_data[20]
   PIN in_data[21]
@@ -431,7 +431,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.28 0.084 41.304 ;
+        RECT  0 43.968 0.084 43.992 ;
     END
   END in_data[21]
   PIN in_data[22]
@@ -439,7 +439,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.184 0.084 41.208 ;
+        RECT  0 43.872 0.084 43.896 ;
     END
   END in_data[22]
   PIN in_data[23]
@@ -447,7 +447,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 41.088 0.084 41.112 ;
+        RECT  0 43.776 0.084 43.8 ;
     END
   END in_data[23]
   PIN in_data[24]
@@ -455,7 +455,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.696 0.084 57.72 ;
+        RECT  0 52.992 0.084 53.016 ;
     END
   END in_data[24]
   PIN in_data[25]
@@ -463,7 +463,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.792 0.084 57.816 ;
+        RECT  0 53.088 0.084 53.112 ;
     END
   END in_data[25]
   PIN in_data[26]
@@ -471,7 +471,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.888 0.084 57.912 ;
+        RECT  0 53.184 0.084 53.208 ;
     END
   END in_data[26]
   PIN in_data[27]
@@ -479,7 +479,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.984 0.084 58.008 ;
+        RECT  0 53.28 0.084 53.304 ;
     END
   END in_data[27]
   PIN in_data[28]
@@ -487,7 +487,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.08 0.084 58.104 ;
+        RECT  0 53.376 0.084 53.4 ;
     END
   END in_data[28]
   PIN in_data[29]
@@ -495,7 +495,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.176 0.084 58.2 ;
+        RECT  0 53.472 0.084 53.496 ;
     END
   END in_data[29]
   PIN in_data[2]
@@ -503,7 +503,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.104 0.084 43.128 ;
+        RECT  0 45.792 0.084 45.816 ;
     END
   END in_data[2]
   PIN in_data[30]
@@ -511,7 +511,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.272 0.084 58.296 ;
+        RECT  0 53.568 0.084 53.592 ;
     END
   END in_data[30]
   PIN in_data[31]
@@ -519,7 +519,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.368 0.084 58.392 ;
+        RECT  0 53.664 0.084 53.688 ;
     END
   END in_data[31]
   PIN in_data[32]
@@ -527,7 +527,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.464 0.084 58.488 ;
+        RECT  0 53.76 0.084 53.784 ;
     END
   END in_data[32]
   PIN in_data[33]
@@ -535,7 +535,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.56 0.084 58.584 ;
+        RECT  0 53.856 0.084 53.88 ;
     END
   END in_data[33]
   PIN in_data[34]
@@ -543,7 +543,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.656 0.084 58.68 ;
+        RECT  0 53.952 0.084 53.976 ;
     END
   END in_data[34]
   PIN in_data[35]
@@ -551,7 +551,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.752 0.084 58.776 ;
+        RECT  0 54.048 0.084 54.072 ;
     END
   END in_data[35]
   PIN in_data[36]
@@ -559,7 +559,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.848 0.084 58.872 ;
+        RECT  0 54.144 0.084 54.168 ;
     END
   END in_data[36]
   PIN in_data[37]
@@ -567,7 +567,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.944 0.084 58.968 ;
+        RECT  0 54.24 0.084 54.264 ;
     END
   END in_data[37]
   PIN in_data[38]
@@ -575,7 +575,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.04 0.084 59.064 ;
+        RECT  0 54.336 0.084 54.36 ;
     END
   END in_data[38]
   PIN in_data[39]
@@ -583,7 +583,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.136 0.084 59.16 ;
+        RECT  0 54.432 0.084 54.456 ;
     END
   END in_data[39]
   PIN in_data[3]
@@ -591,7 +591,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.008 0.084 43.032 ;
+        RECT  0 45.696 0.084 45.72 ;
     END
   END in_data[3]
   PIN in_data[40]
@@ -599,7 +599,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.232 0.084 59.256 ;
+        RECT  0 54.528 0.084 54.552 ;
     END
   END in_data[40]
   PIN in_data[41]
@@ -607,7 +607,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.328 0.084 59.352 ;
+        RECT  0 54.624 0.084 54.648 ;
     END
   END in_data[41]
   PIN in_data[42]
@@ -615,7 +615,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.424 0.084 59.448 ;
+        RECT  0 54.72 0.084 54.744 ;
     END
   END in_data[42]
   PIN in_data[43]
@@ -623,7 +623,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.52 0.084 59.544 ;
+        RECT  0 54.816 0.084 54.84 ;
     END
   END in_data[43]
   PIN in_data[44]
@@ -631,7 +631,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.616 0.084 59.64 ;
+        RECT  0 54.912 0.084 54.936 ;
     END
   END in_data[44]
   PIN in_data[45]
@@ -639,7 +639,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.712 0.084 59.736 ;
+        RECT  0 55.008 0.084 55.032 ;
     END
   END in_data[45]
   PIN in_data[46]
@@ -647,7 +647,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.808 0.084 59.832 ;
+        RECT  0 55.104 0.084 55.128 ;
     END
   END in_data[46]
   PIN in_data[47]
@@ -655,7 +655,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 59.904 0.084 59.928 ;
+        RECT  0 55.2 0.084 55.224 ;
     END
   END in_data[47]
   PIN in_data[4]
@@ -663,7 +663,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.912 0.084 42.936 ;
+        RECT  0 45.6 0.084 45.624 ;
     END
   END in_data[4]
   PIN in_data[5]
@@ -671,7 +671,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.816 0.084 42.84 ;
+        RECT  0 45.504 0.084 45.528 ;
     END
   END in_data[5]
   PIN in_data[6]
@@ -679,7 +679,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.72 0.084 42.744 ;
+        RECT  0 45.408 0.084 45.432 ;
     END
   END in_data[6]
   PIN in_data[7]
@@ -687,7 +687,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.624 0.084 42.648 ;
+        RECT  0 45.312 0.084 45.336 ;
     END
   END in_data[7]
   PIN in_data[8]
@@ -695,7 +695,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.528 0.084 42.552 ;
+        RECT  0 45.216 0.084 45.24 ;
     END
   END in_data[8]
   PIN in_data[9]
@@ -703,7 +703,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 42.432 0.084 42.456 ;
+        RECT  0 45.12 0.084 45.144 ;
     END
   END in_data[9]
   PIN in_type[0]
@@ -711,7 +711,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.392 0.084 43.416 ;
+        RECT  0 46.08 0.084 46.104 ;
     END
   END in_type[0]
   PIN in_type[1]
@@ -719,7 +719,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.488 0.084 43.512 ;
+        RECT  0 46.176 0.084 46.2 ;
     END
   END in_type[1]
   PIN in_valid
@@ -727,7 +727,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.584 0.084 43.608 ;
+        RECT  0 46.272 0.084 46.296 ;
     END
   END in_valid
   PIN rst_n
@@ -735,7 +735,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.776 0.084 43.8 ;
+        RECT  0 46.464 0.084 46.488 ;
     END
   END rst_n
   PIN scan_en
@@ -743,7 +743,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 43.68 0.084 43.704 ;
+        RECT  0 46.368 0.084 46.392 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -783,7 +783,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 79.2 0.084 79.224 ;
+        RECT  0 80.16 0.084 80.184 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -791,7 +791,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.712 0.084 83.736 ;
+        RECT  0 83.808 0.084 83.832 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -799,7 +799,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 88.32 0.084 88.344 ;
+        RECT  0 88.704 0.084 88.728 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -823,7 +823,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 21.6 0.084 21.624 ;
+        RECT  0 22.848 0.084 22.872 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -879,7 +879,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  150.414 5.568 150.498 5.592 ;
+        RECT  150.414 3.36 150.498 3.384 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -887,7 +887,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  150.414 62.976 150.498 63 ;
+        RECT  150.414 61.632 150.498 61.656 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -895,7 +895,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  150.414 68.736 150.498 68.76 ;
+        RECT  150.414 66.816 150.498 66.84 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -903,7 +903,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  150.414 73.056 150.498 73.08 ;
+        RECT  150.414 71.136 150.498 71.16 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -919,7 +919,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  150.414 83.808 150.498 83.832 ;
+        RECT  150.414 82.56 150.498 82.584 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -951,7 +951,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  150.414 19.488 150.498 19.512 ;
+        RECT  150.414 22.848 150.498 22.872 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -967,7 +967,7 @@ MACRO mvdr_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  150.414 32.352 150.498 32.376 ;
+        RECT  150.414 34.176 150.498 34.2 ;
     END
   END scan_out[5]
   PIN scan_out[6]
