@@ -5,6 +5,13 @@ start. Model tests check the closes and beams of each trial, that each tagged wo
 each untagged word after one lost would change the outputs, and that a tagged word in a sample slot acts as
 an empty slot.
 
+Since the tag drops nearly every random sample word, the runs also carry words of types 0, 1 and 3 whose
+data read as untagged configuration words, where configuration words are accepted: a reserved and a sample
+word while unsynchronised and two reserved words in idle slots in each trial, and in frame_err a sample word
+and a block start in idle slots, errors (b) and (c), and all three types while unsynchronised. Model tests
+check that none of them writes a register, and that each, taken as a configuration word, would change the
+outputs.
+
 --- a/model/engine.py
 +++ b/model/engine.py
 @@ -117,6 +117,8 @@
@@ -29,7 +36,7 @@ an empty slot.
  SHIFT_RESET = 14
 --- a/model/scenarios.py
 +++ b/model/scenarios.py
-@@ -97,6 +97,15 @@
+@@ -97,6 +97,20 @@
      return (1, 1, params.TYPE_CONFIG, (address << 40) | (value & ((1 << 36) - 1)))
  
  
@@ -42,10 +49,15 @@ an empty slot.
 +    return word[3] >> params.TAG_SHIFT & params.TAG_MASK if word[2] == params.TYPE_CONFIG else 0
 +
 +
++def retyped(word, kind):
++    rst_n, valid, _, data = word
++    return (rst_n, valid, kind, data)
++
++
  def steer_value(weight):
      re = int(round(weight.real * 65536))
      im = int(round(weight.imag * 65536))
-@@ -162,6 +171,8 @@
+@@ -162,6 +176,8 @@
  NEAR_LOOK_SEED = 310
  FROZEN_FIRST_SEED = 320
  REJECTED_FIRST_SEED = 330
@@ -54,11 +66,12 @@ an empty slot.
  
  
  def workload():
-@@ -259,10 +270,38 @@
+@@ -259,10 +275,70 @@
      start = stream.block(x[256:512], frames=10)
      stream.cycles[stream.at(start, 6, 1)] = (1, 1, params.TYPE_RESERVED, 0)
      stream.idle(9)
 +    tagged_errors(stream, x)
++    payload_errors(stream, x)
      close_errors(stream, rng)
      return stream
  
@@ -90,10 +103,41 @@ an empty slot.
 +    stream.idle(6)
 +
 +
++# CONFIGURATION PAYLOADS IN OTHER WORD TYPES
++# Words of type 0, 1 and 3 whose data read as an untagged shift word write nothing: a sample
++# word in an idle slot (b), a block start in an idle slot (c), and a reserved, a sample and a
++# block-start word while unsynchronised. Each trial writes a new shift first, and the block
++# after it shows which shift is in use. Every block start here is followed by an empty slot,
++# error (a), so that its data reach no beam.
++PAYLOAD_ERROR_WORDS = tuple(retyped(config_word(params.ADDRESS_SHIFT, TAGGED_ERROR_SHIFT), kind)
++                            for kind in (params.TYPE_SAMPLE, params.TYPE_START, params.TYPE_RESERVED))
++
++
++def payload_errors(stream, x):
++    sample, start_word, reserved = PAYLOAD_ERROR_WORDS
++    for shift, slot, word in ((7, 5, sample), (9, 6, start_word)):
++        start = stream.block(x[:256], {1: [config_word(params.ADDRESS_SHIFT, shift)]}, frames=3)
++        offending = stream.at(start, 2, slot)
++        stream.cycles[offending] = word
++        del stream.cycles[offending + 1:]
++        stream.idle(6)
++        start = stream.block(x[256:512])
++        del stream.cycles[stream.at(start, 136, 0):]
++        stream.idle(6)
++
++    stream.put(config_word(params.ADDRESS_SHIFT, 10))
++    for word in (reserved, sample, start_word):
++        stream.put(word)
++    stream.idle(6)
++    start = stream.block(x[256:512])
++    del stream.cycles[stream.at(start, 136, 0):]
++    stream.idle(6)
++
++
  # Offending slots around a window's close, one full window each, given as (frame of the
  # window's last block, slot, word). Frame 256 is frame 0 of the block after it. Trials after
  # the close alternate with trials before it, so that each solved window's weights show in the
-@@ -408,9 +447,94 @@
+@@ -408,9 +484,109 @@
      x = scene(rng, 4, inr_db=20.0)
      stream.blocks(x, {2: {250: [config_word(params.ADDRESS_SHIFT, 13)],
                            253: [config_word(params.ADDRESS_SHIFT, 16)]}})
@@ -109,9 +153,16 @@ an empty slot.
 +# an untagged word. The values are chosen so that a tagged word taken as untagged, or an untagged
 +# word lost, changes the beams or the status pulses. Windows close at frame 252 of blocks 1 and
 +# 3. Trials 1 and 3 become unsynchronised through a framing error, the others through the reset.
++# Reserved and sample words whose data read as untagged configuration words follow the tagged
++# ones in both states, and do nothing.
 +TAGGED_SHIFT = 10                   # the shift of the run before its first swap
 +TAGGED_LOADING = (3000, 60000, 400, 2000000)
 +TAGGED_STAGING = 0.5j
++PAYLOAD_SHIFT = 13
++UNSYNCHRONISED_PAYLOADS = (retyped(config_word(params.ADDRESS_APPLY, 0), params.TYPE_RESERVED),
++                           retyped(config_word(params.ADDRESS_SHIFT, PAYLOAD_SHIFT), params.TYPE_SAMPLE))
++SYNCHRONISED_PAYLOADS = (retyped(config_word(params.ADDRESS_SHIFT, PAYLOAD_SHIFT), params.TYPE_RESERVED),
++                         retyped(config_word(params.ADDRESS_FREEZE, 1), params.TYPE_RESERVED))
 +
 +
 +def tagged_trial(stream, number):
@@ -155,16 +206,24 @@ an empty slot.
 +    for word in words:
 +        stream.put(word)
 +    pairs = [(first + index, first + index + 1) for index, word in enumerate(words) if tag_of(word)]
++
++    # An apply after three staging writes and a new shift, as a reserved and a sample word
++    for word in UNSYNCHRONISED_PAYLOADS:
++        stream.put(word)
 +    stream.idle(2)
 +
 +    # SYNCHRONISED
 +    # A tagged apply between a staging write and the second close, which uses the set committed
-+    # before it. The tagged loading sits in the last idle slot before that close.
++    # before it. The tagged loading sits in the last idle slot before that close. The reserved
++    # words carry a shift for block 1 and a freeze before the second close.
 +    even = 2 * number % 8
-+    configs = {1: {127: [IDLE, IDLE, IDLE, tag(config_word(params.ADDRESS_SHIFT, 3 + number))],
++    shift_payload, freeze_payload = SYNCHRONISED_PAYLOADS
++    configs = {1: {100: [shift_payload],
++                   127: [IDLE, IDLE, IDLE, tag(config_word(params.ADDRESS_SHIFT, 3 + number))],
 +                   128: [config_word(params.ADDRESS_SHIFT, 12)]},
 +               2: {20: [apply]},
 +               3: {100: [tag(config_word(params.ADDRESS_FREEZE, 1)), config_word(params.ADDRESS_SHIFT, 9)],
++                   200: [IDLE, freeze_payload],
 +                   249: [staging((even + 3) % 8, other), tag(config_word(even, steer_value(TAGGED_STAGING))),
 +                         apply],
 +                   250: [staging((even + 5) % 8, other), tag(apply),
@@ -199,7 +258,7 @@ an empty slot.
  from fixed import ExponentOverflow, bitlen, normalize, rsr, sat
  from solver import load, solve
  
-@@ -395,6 +395,101 @@
+@@ -395,6 +395,179 @@
      assert len(after) == params.HALF_FRAMES and all(broadside(beam) for beam in after)
  
  
@@ -296,6 +355,84 @@ an empty slot.
 +    empty = scenarios.Stream()
 +    empty.cycles = [scenarios.IDLE if c in offending else word for c, word in enumerate(stream.cycles)]
 +    assert gen_cases.simulate(empty)[1] == rows
++
++
++# CONFIGURATION PAYLOADS IN OTHER WORD TYPES
++NO_ADDRESS = 0xFF
++
++
++class TypeBlindEngine(Engine):
++    """Also takes the valid words at the given cycles (every cycle for None) as configuration
++    words wherever configuration is accepted, as a framer that looked at no type would."""
++
++    def __init__(self, cycles=None):
++        super().__init__()
++        self.blind = cycles
++        self.states = {}
++
++    def word(self, cycle, valid, kind, data):
++        if not self.synced:
++            state = "unsynchronised"
++        elif (cycle - self.block_start) % params.FRAME_SLOTS < params.SAMPLE_SLOTS:
++            state = "sample slot"
++        else:
++            state = "idle slot"
++        self.states[cycle] = state
++        super().word(cycle, valid, kind, data)
++        if valid and state != "sample slot" and (self.blind is None or cycle in self.blind):
++            self.configure(data)
++
++
++def payload_streams():
++    """Yields each stream with payload words, their positions, and the state and framing error
++    expected at each."""
++    states = ["unsynchronised"] * 2 + ["idle slot"] * 2
++    for number in range(len(scenarios.TAGS)):
++        stream, _ = trial(number)
++        words = scenarios.UNSYNCHRONISED_PAYLOADS + scenarios.SYNCHRONISED_PAYLOADS
++        positions = [c for c, word in enumerate(stream.cycles) if word in words]
++        yield f"trial {number}", stream, positions, states, [None] * 4
++
++    stream = scenarios.Stream()
++    stream.reset()
++    stream.idle(4)
++    scenarios.payload_errors(stream, scenarios.scene(numpy.random.default_rng(103), 2, inr_db=20.0))
++    positions = [c for c, word in enumerate(stream.cycles) if word in scenarios.PAYLOAD_ERROR_WORDS]
++    yield "errors", stream, positions, ["idle slot"] * 2 + ["unsynchronised"] * 3, ["b", "c", None, None, None]
++
++
++def test_payload_words_ignored():
++    for name, stream, positions, states, errors in payload_streams():
++        assert all(stream.cycles[c][2] != params.TYPE_CONFIG for c in positions), name
++        engine, rows, _ = gen_cases.simulate(stream)
++        kinds = dict(engine.events.frame_errors)
++        assert [kinds.get(c) for c in positions] == errors, (name, kinds)
++        blind = TypeBlindEngine(set())
++        assert blind.run(stream.cycles, len(rows)) == rows, name
++        assert [blind.states[c] for c in positions] == states, (name, positions)
++
++        # the same as a word of that type with an address that names no register
++        neutral = scenarios.Stream()
++        neutral.cycles = list(stream.cycles)
++        for c in positions:
++            rst_n, valid, kind, data = stream.cycles[c]
++            neutral.cycles[c] = (rst_n, valid, kind, data | NO_ADDRESS << 40)
++        assert gen_cases.simulate(neutral)[1] == rows, name
++
++
++def test_payload_words_observable():
++    # Each payload word taken as a configuration word must change the outputs, alone in its
++    # trial and together with every other valid word in the whole run. Otherwise the runs could
++    # not tell a framer that ignores the type.
++    for name, stream, positions, _, _ in payload_streams():
++        rows = model_rows(stream.cycles, len(stream))
++        for c in positions:
++            assert TypeBlindEngine({c}).run(stream.cycles, len(rows)) != rows, (name, c)
++
++    for name in ("frame_err", "shift_change"):
++        stream = scenarios.RUNS[name]()
++        rows = model_rows(stream.cycles, len(stream))
++        assert TypeBlindEngine().run(stream.cycles, len(rows)) != rows, name
 +
 +
  def test_cases_reproducible():
