@@ -239,6 +239,16 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 5,975 (35,499 cells, 844 spares)
      - `ECO 2 <eco2.rst>`_
+   * - r20
+     - 41cc8c1 (release 1.3)
+     - release, PASS for base B and ECO 2
+     - +27.9
+     - 0
+     - +8.7
+     - as r16 and r19
+     - 0
+     - 5,975 (35,499 cells, 844 spares)
+     - `release 1.3 <release.rst>`_, `ECO 2 <eco2.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

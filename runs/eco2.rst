@@ -174,8 +174,8 @@ configuration, and 19 of 20 in control logic. The control survivor, mutant 103, 
 word count as a configuration word in the framer (``port_type == TYPE_CONFIG`` stuck at 1). On the
 base design random sample words carry a live address often enough to catch it, but ECO 2 drops
 every word with a nonzero tag, which most random sample words have, so the mutant lived. The bench
-got a better test for it, in the next section. The release run signs off the configuration with
-it.
+got a better test for it, in the next section. The release run r20 signed the configuration off
+with it, and its mutation run caught 20 of 20 control mutants.
 
 Base B against ECO 2
 --------------------

@@ -128,3 +128,61 @@ floorplan check passed on the legalized placement and both routed DEFs.
      - 1.74%
 
 Nothing is open and ``signoff/pending`` lists nothing.
+
+Release 1.3 (r20)
+=================
+
+Release 1.3 is commit 41cc8c1, and its hand-off is ECO 2's layout on base revision B. We ran
+``make release`` from a fresh clone of that commit with an empty build folder, in 61 minutes on
+eight threads (each sign-off at four jobs). It built base B from synthesis, spare cells included,
+with its views and own checks, signed it off with the release bars, then made ECO 2 on it (plan
+with its must-fail runs and proof, metal-only change and route, final stages, views, own checks)
+and signed that off with the release bars in its own configuration. From the two reports::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 928 s
+    PASS  mutants      2 of 2 items passed, 1560 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 163 s
+    PASS  slack        36 of 36 items passed, 691 s
+    PASS  mutants      2 of 2 items passed, 1523 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_eco2: 31 passed; not applicable: antenna, levels, faults
+
+Base B's routed DEF is identical to r16's, and ECO 2's to r19's; ECO 2's stage again routed the 10
+planned nets and no other. The committed abstract and timing models passed ``rebuilt`` against
+both layouts. The own checks passed on both layouts, the spare check with ECO 2's mapping among
+them, and the floorplan check passed on the legalized placement and both routed DEFs. With the
+test of mutant 103 in the ECO's cases, its mutation run caught 29 of 30 mutants and 20 of 20 in
+control logic, as base B's did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base B (r20)
+     - ECO 2 (r20)
+   * - Setup slack, func, SS
+     - +28.0 ps
+     - +27.9 ps
+   * - Hold slack, FF
+     - +8.7 ps
+     - +8.7 ps
+   * - Cells added, removed, resized, moved; nets routed again
+     -
+     - 0, 0, 0, 0; 10
+   * - Standard cells (spares), area
+     - 35,499 (844), 5,975 um\ :sup:`2`
+     - 35,499 (844, 4 in use), 5,975 um\ :sup:`2`
+   * - Power in the workload run (estimate)
+     - 24.27 mW
+     - 24.27 mW
+   * - IR drop, worst rail (estimate)
+     - 1.85%
+     - 1.85%
+
+Nothing is open and ``signoff/pending`` lists nothing.

@@ -11,16 +11,16 @@ subarray.
 
 ![Routed layout of ECO 2 on base revision B, run r19](runs/eco2_routed.png)
 
-**Release 1.3** hands off ECO 2's layout on base revision B. Base B takes ECO 1 into the
-sources and carries spare cells designed into the layout, 42 grid clusters and 16 port groups
-(`runs/base_b_spares.png`), so that every later fix can be made in metal alone. ECO 2, the first
-such fix, makes the engine ignore configuration words tagged for other receivers: it rewired four
-spare gates and routed 10 nets again, with no cell added, removed, resized or moved. Both
-configurations pass their whole sign-off: `signoff/mvdr_engine.toml` on base B's layout (run r17)
-and `signoff/mvdr_engine_eco2.toml` on ECO 2's (run r19), each with its own checks and layout
-check. `make release` runs both with the release bars from an empty build folder; the run table in
-`runs/` names the release commit and its run. The records are `runs/base_b.rst` and
-`runs/eco2.rst`.
+**Release 1.3** is commit 41cc8c1. Its hand-off is ECO 2's layout on base revision B. Base B
+takes ECO 1 into the sources and carries spare cells designed into the layout, 42 grid clusters
+and 16 port groups (`runs/base_b_spares.png`), so that every later fix can be made in metal alone.
+ECO 2, the first such fix, makes the engine ignore configuration words tagged for other receivers:
+it rewired four spare gates and routed 10 nets again, with no cell added, removed, resized or
+moved. `make release` from a fresh clone of it gave **SIGNOFF PASS** with the release bars for both
+configurations in one run (run r20, 61 minutes): `signoff/mvdr_engine.toml` on base B's layout
+(30 passed) and `signoff/mvdr_engine_eco2.toml` on ECO 2's (31 passed, frozen and goals among
+them), each with its own checks and layout check. Runs r17 and r19 are the recorded sign-offs of
+the same two layouts. The records are `runs/base_b.rst`, `runs/eco2.rst` and `runs/release.rst`.
 
 **Release 1.2** is commit 3d669e3. Its hand-off is ECO 1's layout on release 1.1's base: the
 weights in use reset to broadside weights, made as a functional ECO on release 1.1's routed
@@ -35,7 +35,8 @@ figures below.
 ## Targets
 
 Every figure is of ECO 2's layout, from its whole sign-off run r19, the
-sign-off's unless the run column says own check. Base B's layout meets every one of them too
+sign-off's unless the run column says own check. The release run r20 gave the same figures on the
+same layout. Base B's layout meets every one of them too
 (table "Base B against ECO 2" and `runs/base_b.rst`).
 
 | Target (specification) | Limit | Measured | Run |
@@ -136,10 +137,10 @@ routed one and the spare table, and were committed before the stage's first run.
 | Reference model and its study | `model/`, 29 tests pass; ECO 2's copy's model, 34 |
 | RTL | frozen at d9e8c70, two covariance lanes; ECO 2 as a patch set in `eco/eco2/` |
 | Testbench | twelve runs, all pass on the RTL and on both netlists, for base B and for ECO 2's copy; lines 100%, branches 97.8% |
-| Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic, for both (ECO 2's control survivor of r19 has a test since) |
+| Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic, for both (r20; ECO 2's control survivor of r19 got a test) |
 | Layout | base B: routed GDS at the frozen outline with 844 spare cells; ECO 2 on it in metal only, handed off |
 | Hand-off views | GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | base B PASS (r17), ECO 2 PASS (r19) |
+| Sign-off | base B PASS (r17), ECO 2 PASS (r19), release 1.3 PASS for both (r20) |
 | Open | nothing in `signoff/pending` |
 
 ## Known limitations
