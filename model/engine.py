@@ -117,6 +117,8 @@ class Engine:
 
     # CONFIGURATION
     def configure(self, data):
+        if (data >> params.TAG_SHIFT) & params.TAG_MASK:
+            return
         address = (data >> 40) & 0xFF
         value = data & ((1 << 36) - 1)
         if address <= params.ADDRESS_STEER_LAST:

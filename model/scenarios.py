@@ -97,6 +97,20 @@ def config_word(address, value):
     return (1, 1, params.TYPE_CONFIG, (address << 40) | (value & ((1 << 36) - 1)))
 
 
+def tagged(word, tag):
+    rst_n, valid, kind, data = word
+    return (rst_n, valid, kind, data | (tag << params.TAG_SHIFT))
+
+
+def tag_of(word):
+    return word[3] >> params.TAG_SHIFT & params.TAG_MASK if word[2] == params.TYPE_CONFIG else 0
+
+
+def retyped(word, kind):
+    rst_n, valid, _, data = word
+    return (rst_n, valid, kind, data)
+
+
 def steer_value(weight):
     re = int(round(weight.real * 65536))
     im = int(round(weight.imag * 65536))
@@ -162,6 +176,8 @@ NEAR_LOOK = math.radians(1.5)
 NEAR_LOOK_SEED = 310
 FROZEN_FIRST_SEED = 320
 REJECTED_FIRST_SEED = 330
+TAGS = (0x1, 0x2, 0x4, 0x8, 0xF)   # bits 36 to 39 alone, then all four
+TAGGED_SEED = 340
 
 
 def workload():
@@ -259,8 +275,68 @@ def frame_err():
     start = stream.block(x[256:512], frames=10)
     stream.cycles[stream.at(start, 6, 1)] = (1, 1, params.TYPE_RESERVED, 0)
     stream.idle(9)
+    tagged_errors(stream, x)
+    payload_errors(stream, x)
     close_errors(stream, rng)
     return stream
+
+
+# A tagged configuration word in a sample slot is framing error (a) and is not applied, as any
+# configuration word there. Each trial writes a new shift in an idle slot first, so the block
+# after the error shows whether the tagged shift took its place. The last trial puts a tagged
+# word where the next block start belongs, which is error (d).
+TAGGED_ERROR_SHIFT = 4
+
+
+def tagged_errors(stream, x):
+    wrong = config_word(params.ADDRESS_SHIFT, TAGGED_ERROR_SHIFT)
+    for slot in range(params.SAMPLE_SLOTS):
+        start = stream.block(x[:256], {1: [config_word(params.ADDRESS_SHIFT, 11 - slot)]}, frames=3)
+        offending = stream.at(start, 2, slot)
+        stream.cycles[offending] = tagged(wrong, TAGS[slot])
+        del stream.cycles[offending + 1:]
+        stream.idle(6)
+        start = stream.block(x[256:512])
+        del stream.cycles[stream.at(start, 136, 0):]
+        stream.idle(6)
+
+    stream.block(x[:256], {200: [config_word(params.ADDRESS_SHIFT, 12)]})
+    stream.put(tagged(wrong, TAGS[-1]))
+    stream.idle(6)
+    start = stream.block(x[256:512])
+    del stream.cycles[stream.at(start, 136, 0):]
+    stream.idle(6)
+
+
+# CONFIGURATION PAYLOADS IN OTHER WORD TYPES
+# Words of type 0, 1 and 3 whose data read as an untagged shift word write nothing: a sample
+# word in an idle slot (b), a block start in an idle slot (c), and a reserved, a sample and a
+# block-start word while unsynchronised. Each trial writes a new shift first, and the block
+# after it shows which shift is in use. Every block start here is followed by an empty slot,
+# error (a), so that its data reach no beam.
+PAYLOAD_ERROR_WORDS = tuple(retyped(config_word(params.ADDRESS_SHIFT, TAGGED_ERROR_SHIFT), kind)
+                            for kind in (params.TYPE_SAMPLE, params.TYPE_START, params.TYPE_RESERVED))
+
+
+def payload_errors(stream, x):
+    sample, start_word, reserved = PAYLOAD_ERROR_WORDS
+    for shift, slot, word in ((7, 5, sample), (9, 6, start_word)):
+        start = stream.block(x[:256], {1: [config_word(params.ADDRESS_SHIFT, shift)]}, frames=3)
+        offending = stream.at(start, 2, slot)
+        stream.cycles[offending] = word
+        del stream.cycles[offending + 1:]
+        stream.idle(6)
+        start = stream.block(x[256:512])
+        del stream.cycles[stream.at(start, 136, 0):]
+        stream.idle(6)
+
+    stream.put(config_word(params.ADDRESS_SHIFT, 10))
+    for word in (reserved, sample, start_word):
+        stream.put(word)
+    stream.idle(6)
+    start = stream.block(x[256:512])
+    del stream.cycles[stream.at(start, 136, 0):]
+    stream.idle(6)
 
 
 # Offending slots around a window's close, one full window each, given as (frame of the
@@ -408,7 +484,107 @@ def shift_change():
     x = scene(rng, 4, inr_db=20.0)
     stream.blocks(x, {2: {250: [config_word(params.ADDRESS_SHIFT, 13)],
                           253: [config_word(params.ADDRESS_SHIFT, 16)]}})
+    for number in range(len(TAGS)):
+        stream.idle(params.WEIGHT_BUDGET)
+        tagged_trial(stream, number)
     return stream
+
+
+# TAGGED CONFIGURATION WORDS
+# One trial for each tag, after a reset: tagged words to every kind of address while
+# unsynchronised, then in idle slots while synchronised, each followed in the next idle slot by
+# an untagged word. The values are chosen so that a tagged word taken as untagged, or an untagged
+# word lost, changes the beams or the status pulses. Windows close at frame 252 of blocks 1 and
+# 3. Trials 1 and 3 become unsynchronised through a framing error, the others through the reset.
+# Reserved and sample words whose data read as untagged configuration words follow the tagged
+# ones in both states, and do nothing.
+TAGGED_SHIFT = 10                   # the shift of the run before its first swap
+TAGGED_LOADING = (3000, 60000, 400, 2000000)
+TAGGED_STAGING = 0.5j
+PAYLOAD_SHIFT = 13
+UNSYNCHRONISED_PAYLOADS = (retyped(config_word(params.ADDRESS_APPLY, 0), params.TYPE_RESERVED),
+                           retyped(config_word(params.ADDRESS_SHIFT, PAYLOAD_SHIFT), params.TYPE_SAMPLE))
+SYNCHRONISED_PAYLOADS = (retyped(config_word(params.ADDRESS_SHIFT, PAYLOAD_SHIFT), params.TYPE_RESERVED),
+                         retyped(config_word(params.ADDRESS_FREEZE, 1), params.TYPE_RESERVED))
+
+
+def tagged_trial(stream, number):
+    """Returns the stream positions of the tagged words, each with that of the word after it."""
+    rng = numpy.random.default_rng(TAGGED_SEED + number)
+    look = 0.75 * steering(math.radians(20.0))
+    other = 0.75 * steering(math.radians(-25.0))
+    x = scene(rng, 5, inr_db=30.0, interferer=INTERFERER)
+
+    def staging(element, vector):
+        return config_word(element, steer_value(vector[element]))
+
+    def tag(word):
+        return tagged(word, TAGS[number])
+
+    stream.reset()
+    stream.idle(params.FIRST_ACCEPT)
+    if number % 2:
+        start = stream.block(x[:256], frames=6)
+        del stream.cycles[stream.at(start, 5, 0):]
+        stream.idle(1)
+
+    # UNSYNCHRONISED
+    # The tagged staging write goes to element odd, which no untagged word of the trial writes.
+    # The first close uses the apply after it, and the second the three staging writes after that.
+    odd = (2 * number + 1) % 8
+    apply = config_word(params.ADDRESS_APPLY, 0)
+    words = [config_word(params.ADDRESS_SHIFT, TAGGED_SHIFT),
+             tag(config_word(params.ADDRESS_SHIFT, 5 + number)),
+             config_word(params.ADDRESS_LOADING, TAGGED_LOADING[0]),
+             tag(config_word(params.ADDRESS_LOADING, TAGGED_LOADING[1])),
+             staging((odd + 2) % 8, look),
+             tag(config_word(odd, steer_value(TAGGED_STAGING))),
+             apply,
+             staging((odd + 4) % 8, look),
+             tag(apply),
+             staging((odd + 5) % 8, look),
+             tag(config_word(params.ADDRESS_FREEZE, 1)),
+             staging((odd + 6) % 8, look)]
+    first = len(stream)
+    for word in words:
+        stream.put(word)
+    pairs = [(first + index, first + index + 1) for index, word in enumerate(words) if tag_of(word)]
+
+    # An apply after three staging writes and a new shift, as a reserved and a sample word
+    for word in UNSYNCHRONISED_PAYLOADS:
+        stream.put(word)
+    stream.idle(2)
+
+    # SYNCHRONISED
+    # A tagged apply between a staging write and the second close, which uses the set committed
+    # before it. The tagged loading sits in the last idle slot before that close. The reserved
+    # words carry a shift for block 1 and a freeze before the second close.
+    even = 2 * number % 8
+    shift_payload, freeze_payload = SYNCHRONISED_PAYLOADS
+    configs = {1: {100: [shift_payload],
+                   127: [IDLE, IDLE, IDLE, tag(config_word(params.ADDRESS_SHIFT, 3 + number))],
+                   128: [config_word(params.ADDRESS_SHIFT, 12)]},
+               2: {20: [apply]},
+               3: {100: [tag(config_word(params.ADDRESS_FREEZE, 1)), config_word(params.ADDRESS_SHIFT, 9)],
+                   200: [IDLE, freeze_payload],
+                   249: [staging((even + 3) % 8, other), tag(config_word(even, steer_value(TAGGED_STAGING))),
+                         apply],
+                   250: [staging((even + 5) % 8, other), tag(apply),
+                         config_word(params.ADDRESS_LOADING, TAGGED_LOADING[2])],
+                   251: [IDLE, IDLE, IDLE, tag(config_word(params.ADDRESS_LOADING, TAGGED_LOADING[3]))],
+                   CLOSE_FRAME: [config_word(params.ADDRESS_SHIFT, 11)]}}
+    starts = stream.blocks(x, configs)
+    del stream.cycles[stream.at(starts[4], 192, 0):]
+    for block, frames in configs.items():
+        for frame, slots in frames.items():
+            for slot, word in enumerate(slots, params.SAMPLE_SLOTS):
+                if tag_of(word):
+                    position = stream.at(starts[block], frame, slot)
+                    if slot == params.FRAME_SLOTS - 1:
+                        pairs.append((position, position + 1 + params.SAMPLE_SLOTS))
+                    else:
+                        pairs.append((position, position + 1))
+    return pairs
 
 
 def steer_tear():

@@ -12,7 +12,7 @@ import params
 import scenarios
 import schedule
 import study
-from engine import Engine, covariance_update, decode_sample
+from engine import Engine, beam, covariance_update, decode_sample
 from fixed import ExponentOverflow, bitlen, normalize, rsr, sat
 from solver import load, solve
 
@@ -393,6 +393,179 @@ def test_reset_restores_broadside():
     start = k + params.FIRST_ACCEPT
     assert after[0][0] == start + params.HALF_FRAMES * params.FRAME_SLOTS + 3 and after[0][2] == 0
     assert len(after) == params.HALF_FRAMES and all(broadside(beam) for beam in after)
+
+
+# TAGGED CONFIGURATION WORDS
+TAGGED_BLOCK_SHIFTS = (scenarios.TAGGED_SHIFT, scenarios.TAGGED_SHIFT, 12, 9, 11)
+TAG_FIELD = params.TAG_MASK << params.TAG_SHIFT
+
+
+def quantized(vector):
+    return [(round(value.real * 65536), round(value.imag * 65536)) for value in vector]
+
+
+def trial(number):
+    stream = scenarios.Stream()
+    pairs = scenarios.tagged_trial(stream, number)
+    return stream, pairs
+
+
+def model_rows(cycles, length):
+    return Engine().run(cycles, length + params.WEIGHT_BUDGET + 64)
+
+
+def test_tagged_words_ignored():
+    look = quantized(0.75 * scenarios.steering(math.radians(20.0)))
+    other = quantized(0.75 * scenarios.steering(math.radians(-25.0)))
+    for number, tag in enumerate(scenarios.TAGS):
+        stream, pairs = trial(number)
+        assert all(scenarios.tag_of(stream.cycles[tagged]) == tag for tagged, _ in pairs), number
+
+        # every kind of address, first while unsynchronised and then while synchronised
+        kinds = [max(stream.cycles[tagged][3] >> 40, params.ADDRESS_STEER_LAST) for tagged, _ in pairs]
+        every_kind = list(range(params.ADDRESS_STEER_LAST, params.ADDRESS_FREEZE + 1))
+        assert sorted(kinds[:5]) == sorted(kinds[5:]) == every_kind, kinds
+        first_start = next(c for c in range(pairs[0][0], len(stream)) if stream.cycles[c][2] == params.TYPE_START)
+        assert pairs[4][0] < first_start < pairs[5][0], number
+        engine, rows, _ = gen_cases.simulate(stream)
+
+        # both closes use the untagged words alone, and neither is frozen
+        odd = (2 * number + 1) % 8
+        first_steer = [params.STEER_RESET] * 8
+        first_steer[(odd + 2) % 8] = look[(odd + 2) % 8]
+        second_steer = list(first_steer)
+        for element in (odd + 4, odd + 5, odd + 6):
+            second_steer[element % 8] = look[element % 8]
+        second_steer[(2 * number + 3) % 8] = other[(2 * number + 3) % 8]
+        first, second = engine.events.solves
+        assert (first.steer, first.loading) == (first_steer, scenarios.TAGGED_LOADING[0]), number
+        assert (second.steer, second.loading) == (second_steer, scenarios.TAGGED_LOADING[2]), number
+        assert not (first.frozen or first.rejected or second.frozen or second.rejected), number
+        pulses = [cycle for cycle, row in enumerate(rows) if row[2]]
+        assert pulses == [first.report, second.report], number
+
+        # every beam sample with the weights in use and the shift of its block
+        weights = [[params.WEIGHT_RESET] * 8] * 2 + [first.weights] * 2 + [second.weights]
+        assert len(engine.events.beams) == 4 * params.HALF_FRAMES + 64, number
+        for index, (word3, out, n) in enumerate(engine.events.beams):
+            block = index // params.HALF_FRAMES
+            elements = zip(frame_elements(stream.cycles, word3 - params.HALF_FRAMES * params.FRAME_SLOTS),
+                           frame_elements(stream.cycles, word3))
+            snapshot = [(a[0] - b[0], a[1] - b[1]) for a, b in elements]
+            expected = beam(weights[block], snapshot, TAGGED_BLOCK_SHIFTS[block])
+            assert rows[out][:2] == (1, int(n == 0)) and rows[out][5:7] == expected, (number, word3)
+
+
+def test_tagged_words_observable():
+    # Each tagged word taken as untagged, and each untagged word after one lost, must change
+    # the outputs. Otherwise the trial could not tell a design that gets the tag wrong.
+    for number in range(len(scenarios.TAGS)):
+        stream, pairs = trial(number)
+        rows = model_rows(stream.cycles, len(stream))
+        for tagged, following in pairs:
+            untagged = list(stream.cycles)
+            untagged[tagged] = stream.cycles[tagged][:3] + (stream.cycles[tagged][3] & ~TAG_FIELD,)
+            assert model_rows(untagged, len(stream)) != rows, (number, tagged)
+            lost = list(stream.cycles)
+            assert lost[following][2] == params.TYPE_CONFIG and not scenarios.tag_of(lost[following])
+            lost[following] = scenarios.IDLE
+            assert model_rows(lost, len(stream)) != rows, (number, following)
+
+
+def test_tagged_word_in_sample_slot():
+    stream = scenarios.Stream()
+    stream.reset()
+    stream.idle(4)
+    x = scenarios.scene(numpy.random.default_rng(103), 2, inr_db=20.0)
+    scenarios.tagged_errors(stream, x)
+    offending = [c for c, word in enumerate(stream.cycles) if scenarios.tag_of(word)]
+    assert [scenarios.tag_of(stream.cycles[c]) for c in offending] == list(scenarios.TAGS)
+    engine, rows, _ = gen_cases.simulate(stream)
+    kinds = dict(engine.events.frame_errors)
+    assert [kinds.get(cycle) for cycle in offending] == ["a"] * params.SAMPLE_SLOTS + ["d"], kinds
+
+    # the same as an empty slot there
+    empty = scenarios.Stream()
+    empty.cycles = [scenarios.IDLE if c in offending else word for c, word in enumerate(stream.cycles)]
+    assert gen_cases.simulate(empty)[1] == rows
+
+
+# CONFIGURATION PAYLOADS IN OTHER WORD TYPES
+NO_ADDRESS = 0xFF
+
+
+class TypeBlindEngine(Engine):
+    """Also takes the valid words at the given cycles (every cycle for None) as configuration
+    words wherever configuration is accepted, as a framer that looked at no type would."""
+
+    def __init__(self, cycles=None):
+        super().__init__()
+        self.blind = cycles
+        self.states = {}
+
+    def word(self, cycle, valid, kind, data):
+        if not self.synced:
+            state = "unsynchronised"
+        elif (cycle - self.block_start) % params.FRAME_SLOTS < params.SAMPLE_SLOTS:
+            state = "sample slot"
+        else:
+            state = "idle slot"
+        self.states[cycle] = state
+        super().word(cycle, valid, kind, data)
+        if valid and state != "sample slot" and (self.blind is None or cycle in self.blind):
+            self.configure(data)
+
+
+def payload_streams():
+    """Yields each stream with payload words, their positions, and the state and framing error
+    expected at each."""
+    states = ["unsynchronised"] * 2 + ["idle slot"] * 2
+    for number in range(len(scenarios.TAGS)):
+        stream, _ = trial(number)
+        words = scenarios.UNSYNCHRONISED_PAYLOADS + scenarios.SYNCHRONISED_PAYLOADS
+        positions = [c for c, word in enumerate(stream.cycles) if word in words]
+        yield f"trial {number}", stream, positions, states, [None] * 4
+
+    stream = scenarios.Stream()
+    stream.reset()
+    stream.idle(4)
+    scenarios.payload_errors(stream, scenarios.scene(numpy.random.default_rng(103), 2, inr_db=20.0))
+    positions = [c for c, word in enumerate(stream.cycles) if word in scenarios.PAYLOAD_ERROR_WORDS]
+    yield "errors", stream, positions, ["idle slot"] * 2 + ["unsynchronised"] * 3, ["b", "c", None, None, None]
+
+
+def test_payload_words_ignored():
+    for name, stream, positions, states, errors in payload_streams():
+        assert all(stream.cycles[c][2] != params.TYPE_CONFIG for c in positions), name
+        engine, rows, _ = gen_cases.simulate(stream)
+        kinds = dict(engine.events.frame_errors)
+        assert [kinds.get(c) for c in positions] == errors, (name, kinds)
+        blind = TypeBlindEngine(set())
+        assert blind.run(stream.cycles, len(rows)) == rows, name
+        assert [blind.states[c] for c in positions] == states, (name, positions)
+
+        # the same as a word of that type with an address that names no register
+        neutral = scenarios.Stream()
+        neutral.cycles = list(stream.cycles)
+        for c in positions:
+            rst_n, valid, kind, data = stream.cycles[c]
+            neutral.cycles[c] = (rst_n, valid, kind, data | NO_ADDRESS << 40)
+        assert gen_cases.simulate(neutral)[1] == rows, name
+
+
+def test_payload_words_observable():
+    # Each payload word taken as a configuration word must change the outputs, alone in its
+    # trial and together with every other valid word in the whole run. Otherwise the runs could
+    # not tell a framer that ignores the type.
+    for name, stream, positions, _, _ in payload_streams():
+        rows = model_rows(stream.cycles, len(stream))
+        for c in positions:
+            assert TypeBlindEngine({c}).run(stream.cycles, len(rows)) != rows, (name, c)
+
+    for name in ("frame_err", "shift_change"):
+        stream = scenarios.RUNS[name]()
+        rows = model_rows(stream.cycles, len(stream))
+        assert TypeBlindEngine().run(stream.cycles, len(rows)) != rows, name
 
 
 def test_cases_reproducible():

@@ -31,7 +31,7 @@ module mvdr_config (
   assign address = word_data[47:40];
   assign value = word_data[35:0];
 
-  // Bits 39:36 of a configuration word carry nothing.
+  // Bits 39:36 are the tag, which the framer has checked already.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] reserved;
   /* verilator lint_on UNUSEDSIGNAL */

@@ -70,6 +70,7 @@ module mvdr_engine #(
     .scan_en           (scan_en),
     .port_valid        (port_valid),
     .port_type         (port_type),
+    .port_tag          (port_data[39:36]),
     .read_valid        (read_valid),
     .read_slot         (read_slot),
     .read_address      (read_address),

@@ -7,6 +7,7 @@ module mvdr_framer #(
   input  logic       scan_en,
   input  logic       port_valid,
   input  logic [1:0] port_type,
+  input  logic [3:0] port_tag,            // bits [39:36] of the word in the port flops
   output logic       read_valid,          // transform read for the word in the port flops
   output logic [1:0] read_slot,
   output logic [6:0] read_address,
@@ -128,7 +129,9 @@ module mvdr_framer #(
       frame_error <= 1'b0;
     end else begin
       word_valid <= accept_word | restart;
-      config_valid <= accept_config;
+      // A configuration word with a nonzero tag is meant for another receiver and is dropped
+      // here, at the one register that every configuration write passes through.
+      config_valid <= accept_config & (port_tag == 4'd0);
       half_start <= accept_word & (slot == 3'd0) & (frame == 8'd128);
       window_close <= accept_word & (slot == 3'd3) & (frame == CLOSE_FRAME) & (block == LAST_BLOCK);
       frame_error <= error;
