@@ -2,7 +2,7 @@
 POPPY ?= poppy
 
 # Four-state simulation; $error ends it with exit 1. $(1) top, $(2) sources, $(3) plusargs, $(4) log
-simulate = $(POPPY) sim --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1
+simulate = $(POPPY) sim --threads $(CHECK_THREADS) $(DEFINE_OPTIONS) --top $(1) $(2) $(3) > $(4) 2>&1
 
 # A netlist with the kit's cell models, whose specify blocks are left out.
 simulate_gates = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1

@@ -20,10 +20,10 @@ SELFTEST_WALL = 600
 
 # $(1) work folder, $(2) file to mutate; the recipe writes the mutated copy to $(1)/sources first.
 define mutant_references
-	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(MUTANT_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(MUTANT_LIBERTY),--lib $(lib)) $(DEFINE_OPTIONS) --remove-port scan_out \
 	  --findings $(1)/golden/findings.txt -o $(1)/golden/golden.v $(SOURCES) > $(1)/golden.log 2>&1 \
 	  || { tail -20 $(1)/golden.log; exit 1; }
-	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(MUTANT_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(MUTANT_LIBERTY),--lib $(lib)) $(DEFINE_OPTIONS) --remove-port scan_out \
 	  --findings $(1)/mutant/findings.txt -o $(1)/mutant/mutant.v $(subst $(2),$(1)/sources/$(notdir $(2)),$(SOURCES)) \
 	  > $(1)/mutant.log 2>&1 || { tail -20 $(1)/mutant.log; exit 1; }
 endef

@@ -22,7 +22,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $::env(DESIGN_NAME) -unit_per_file -ignore_assertions $::env(SYNTH_SOURCES)
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $::env(DESIGN_NAME) -unit_per_file -ignore_assertions {*}$defines $::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # CLOCK GATES

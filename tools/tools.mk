@@ -26,7 +26,7 @@ TECH_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
 SYNTH_CLOCK_GATE_MIN_BITS = 8
-SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS) $(THREADS)
+SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS) $(THREADS) $(RTL_DEFINES)
 SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
 
 # $(1) sources, $(2) constraints, $(3) netlist, $(4) reports folder, $(5) stages folder
@@ -34,7 +34,7 @@ define synthesize
 	rm -rf $(5) && mkdir -p $(4) $(5) $(dir $(3))
 	SYNTH_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
-	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) DESIGN_NAME=$(DESIGN) SYNTH_SOURCES="$(1)" \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) DESIGN_NAME=$(DESIGN) SYNTH_SOURCES="$(1)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=$(2) SYNTH_NETLIST=$(3) SYNTH_REPORTS=$(4) SYNTH_STAGES=$(5) \
 	$(GATESYN) $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(4)/synth.log || true
@@ -56,6 +56,9 @@ PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICGx*DC_ASAP7*
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)"
 PNR_SETTINGS = $(LAYPNR) $(PNR_DONT_USE) $(THREADS)
 
+# The level's macro definitions, such as the lane count, as the tools' options.
+DEFINE_OPTIONS = $(foreach define,$(RTL_DEFINES),-D $(define))
+
 # EQUIVALENCE
 # eqcheck refuses paths through symbolic links and inputs in its working folder, so it runs in the
 # real folder with its inputs one folder below. Scan is held off and the scan outputs are taken off
@@ -65,7 +68,7 @@ EQCHECK_WALL = 1500
 # $(1) work folder, $(2) sources, $(3) netlist of the flow, $(4) synthesis stages
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/reference $(1)/netlist
-	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) \
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) $(DEFINE_OPTIONS) \
 	  --remove-port scan_out --findings $(1)/reference/findings.txt -o $(1)/reference/reference.v $(2) \
 	  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	python3 flow/cut_scan_outputs.py $(3) $(1)/netlist/netlist.v
