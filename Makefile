@@ -1,4 +1,10 @@
+# LEVELS
+# Both blocks are built from the same sources under the same top, mvdr_engine. The level's design
+# file sets the lane count, and the level's name is given to the hand-off views.
+LEVELS = mvdr_engine mvdr_engine_l1
+LEVEL ?= mvdr_engine
 DESIGN = mvdr_engine
+DESIGN_FILE = $(if $(filter mvdr_engine,$(LEVEL)),design.json,designs/$(LEVEL).json)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -7,17 +13,23 @@ include tools/mutant_proof.mk
 include tests/mutant_proof/miter.mk
 include tools/layout.mk
 
-BUILD = build
+BUILD = build/$(LEVEL)
 FLOW_BUILD = $(CURDIR)/$(BUILD)/flow
 RESULTS = $(FLOW_BUILD)/results
 REPORTS = $(FLOW_BUILD)/reports
 STAMPS = $(FLOW_BUILD)/stamps
 
 # SOURCES
-# The RTL files come from design.json; the memories are library cells, so their models stay out.
-SOURCES = $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+# The RTL files come from the design file; the memories are library cells, so their models stay out.
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))' 2>/dev/null)
+SOURCES := $(filter-out macros/%,$(call design_key,files))
+RTL_DEFINES := $(call design_key,defines)
+LANES = $(patsubst MVDR_LANES=%,%,$(filter MVDR_LANES=%,$(RTL_DEFINES)))
 ifeq ($(strip $(SOURCES)),)
-  $(warning design.json lists no sources)
+  $(error $(DESIGN_FILE) lists no sources)
+endif
+ifeq ($(strip $(LANES)),)
+  $(error $(DESIGN_FILE) defines no lane count)
 endif
 
 .PHONY: all synth floorplan place picture equivalence early check-floorplan check-layout test clean FORCE \
@@ -44,7 +56,7 @@ SYNTH_INPUTS = $(SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SOURCES) $(SYNTH_SETTINGS))
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
   FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
   LOG_DIR=$(FLOW_BUILD)/logs OBJECTS_DIR=$(FLOW_BUILD)/objects $(ORFS_TOOLS)
 
@@ -58,7 +70,8 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha
 synth: $(RESULTS)/1_synth.v
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan.py flow/config.mk flow/pins.tcl flow/macros.tcl \
+LEVEL_SETTINGS = flow/config.mk flow/$(LEVEL).mk
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan.py $(LEVEL_SETTINGS) flow/pins.tcl flow/macros.tcl \
   flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl flow/checks.tcl tools/tools.mk
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
@@ -66,7 +79,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.v
 	mkdir -p $(FLOW_BUILD)/floorplan
-	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --lef $(CELL_LEF) $(MACRO_LEF) --config flow/config.mk \
+	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --lef $(CELL_LEF) $(MACRO_LEF) --config $(LEVEL_SETTINGS) \
 	  --tcl $(FLOW_BUILD)/floorplan/floorplan.tcl --json $(FLOW_BUILD)/floorplan/floorplan.json
 	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
@@ -100,7 +113,7 @@ picture: $(REPORTS)/3_3_place_gp.png
 # Once legalized, a cell in a halo fails.
 # $(1) DEF, $(2) chains, $(3) options
 check_floorplan = python3 flow/check_floorplan.py $(3) --def $(1) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
-  --chains $(2) --config flow/config.mk --lef $(CELL_LEF) $(MACRO_LEF)
+  --chains $(2) --config $(LEVEL_SETTINGS) --lef $(CELL_LEF) $(MACRO_LEF)
 
 check-floorplan: $(RESULTS)/3_3_place_gp.def
 	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,--selftest)
@@ -115,7 +128,7 @@ equivalence: $(RESULTS)/3_3_place_gp.def
 	$(call equivalence,$(FLOW_BUILD)/equivalence,$(addprefix $(CURDIR)/,$(SOURCES)),$(RESULTS)/3_3_place_gp.v,$(FLOW_BUILD)/synth_stages)
 
 early: $(RESULTS)/3_3_place_gp.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early
 
 # BACK END
 # The stages after global placement read flow/backend.mk, which takes in flow/config.mk.
@@ -135,7 +148,7 @@ SPARE_TABLE = $(REPORTS)/spares.tsv
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_3_place_gp.def
 	rm -f $@
 	python3 flow/spares.py --def $(RESULTS)/3_3_place_gp.def --lef $(CELL_LEF) $(MACRO_LEF) \
-	  --config flow/config.mk flow/backend.mk --tcl $(FLOW_BUILD)/spares/spares.tcl --table $(SPARE_TABLE) \
+	  --config $(LEVEL_SETTINGS) flow/backend.mk --tcl $(FLOW_BUILD)/spares/spares.tcl --table $(SPARE_TABLE) \
 	  --clusters $(REPORTS)/spare_clusters.tsv
 	$(ORFS_BACKEND) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/3_4_*.log $(FLOW_BUILD)/logs/3_5_*.log $(FLOW_BUILD)/logs/4_*.log)
@@ -247,7 +260,11 @@ views: $(HANDOFF_VIEWS)
 
 # The register-file report comes from the own checks on the routed layout. The chains' order goes
 # with the views, for the chip's scan patterns.
-handoff: views
+handoff:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-handoff &&) true
+
+.PHONY: level-handoff
+level-handoff: views
 	$(MAKE) own-checks $(ROUTED_LAYOUT)
 	cp $(BUILD)/reports/regfile.txt $(HANDOFF)/$(DESIGN)_regfile_report.txt
 	cp $(REPORTS)/scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan_chains.tsv
@@ -264,39 +281,50 @@ update-views: $(COMMITTED_VIEWS)
 # The project's own checks run after the sign-off run, whatever its verdict, where the makefile has
 # them, on the routed netlist and layout; the target fails if either fails. The run stays on a line
 # of its own, so that make -n only prints it. The views are built first, because the run compares
-# the committed ones with them. Base B's layout and ECO 2's are signed off in turn, each with its
-# own configuration, own checks and layout check.
+# the committed ones with them. The two blocks are signed off in turn, each with its own
+# configuration, own checks and layout check.
 ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
   SCAN_CHAINS=$(REPORTS)/scan_chains.tsv
 
-signoff: final views $(REPORTS)/hold_buffers.tsv eco2-final eco2-views
+.PHONY: level-signoff level-release level-build
+signoff:
+	rm -f build/signoff.failed
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-signoff || touch build/signoff.failed;)
+	@! test -f build/signoff.failed
+
+level-signoff: final views $(REPORTS)/hold_buffers.tsv
 	rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
 	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed
 	$(MAKE) check-layout || touch $(BUILD)/signoff.failed
-	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff-eco2 || touch $(BUILD)/signoff.failed
-	$(MAKE) eco2-own-checks || touch $(BUILD)/signoff.failed
-	$(MAKE) eco2-check-layout || touch $(BUILD)/signoff.failed
 	@! test -f $(BUILD)/signoff.failed
 
 # Hold buffers of the routed netlist by the kind of endpoint that their strings end at.
+.PHONY: hold-buffers
+hold-buffers: $(REPORTS)/hold_buffers.tsv
+
 $(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
 	python3 flow/hold_buffers.py --netlist $(RESULTS)/6_final.v --lef $(CELL_LEF) $(MACRO_LEF) --out $@
 
 # RELEASE
-# From an empty build folder: the flow to GDS, the views with the register-file report, and the
-# sign-off run with the release bars, in which nothing may be open, then the own checks. ECO 2 is
-# then made on that layout and signed off in the same way.
+# From empty build folders: both blocks' flows to GDS side by side, then for each block the views
+# with the register-file report, the sign-off run with the release bars, in which nothing may be
+# open, and the layout check. The sign-off runs take turns, because each holds the layout in
+# every job.
 release:
-	$(MAKE) clean
-	$(MAKE) final $(REPORTS)/hold_buffers.tsv
+	rm -rf $(addprefix build/,$(LEVELS)) build/release.failed
+	$(MAKE) -j 2 $(addprefix level-build-,$(LEVELS))
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-release || touch build/release.failed;)
+	@! test -f build/release.failed
+
+level-build-%:
+	$(MAKE) LEVEL=$* final hold-buffers
+
+level-release:
 	rm -f $(BUILD)/release.failed
-	$(MAKE) handoff || touch $(BUILD)/release.failed
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release || touch $(BUILD)/release.failed
+	$(MAKE) level-handoff || touch $(BUILD)/release.failed
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release || touch $(BUILD)/release.failed
 	$(MAKE) check-layout || touch $(BUILD)/release.failed
-	$(MAKE) eco2-final eco2-handoff || touch $(BUILD)/release.failed
-	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release-eco2 || touch $(BUILD)/release.failed
-	$(MAKE) eco2-check-layout || touch $(BUILD)/release.failed
 	@! test -f $(BUILD)/release.failed
 
 # OWN CHECKS
@@ -483,24 +511,29 @@ $(CHECKS)/clock.pass:
 	@$(call clock_report,$(SPEF),$(CHECK_REPORTS)) || { tail -5 $(CHECK_REPORTS)/clock_*.log; exit 1; }
 	touch $@
 
-# ECO 2
+# SPARE-CELL ECO
+# The proof of a netlist mapped onto the spare cells against a patched synthesis, for the next
+# change in metal alone (flow/eco_spares.py and flow/eco_spares.tcl).
 include tools/eco.mk
-include eco/eco2.mk
 
 # CONTINUOUS INTEGRATION
-# The model's own tests and the function checks of sign-off, for the base design and for the
-# patched copy of ECO 2, then the flow through global placement with its floorplan check, the
-# equivalence proof and the early sign-off of the placed design.
+# For each block: the model's own tests at its lane count, the function checks of sign-off, then
+# the flow through global placement with its floorplan check, the equivalence proof and the early
+# sign-off of the placed design. The two blocks run side by side.
 test:
-	python3 model/test_model.py
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
-	$(MAKE) eco2-src
-	python3 $(ECO2_SRC)/model/test_model.py
-	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco2-function
+	$(MAKE) -j 2 $(addprefix level-test-,$(LEVELS))
+
+level-test-%:
+	$(MAKE) LEVEL=$* level-test
+
+.PHONY: level-test
+level-test:
+	python3 model/test_model.py --lanes $(LANES)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 	$(MAKE) place picture
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) early
 
 clean:
-	rm -rf $(BUILD)/*
+	rm -rf $(BUILD)

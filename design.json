@@ -26,12 +26,14 @@
     "rtl/mvdr_engine.sv"
   ],
   "inc": [],
+  "defines": ["MVDR_LANES=2"],
   "clocks": [{"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "mvdr_engine_tb",
     "files": ["tb/mvdr_engine_tb.sv"],
     "inc": [],
+    "defines": ["MVDR_LANES=2"],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [

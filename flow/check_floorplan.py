@@ -86,12 +86,13 @@ def read_def(path):
     return design
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
@@ -280,7 +281,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--selftest", action="store_true", help="damage the inputs and expect each to fail")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized: no cell in a halo")

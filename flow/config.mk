@@ -20,12 +20,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# FLOORPLAN
-# The outline was fixed at RTL freeze: the synthesized cells as scan flops, the taps and the macros
-# filled 54% of this core. The die is 1.60:1 with four rows and twenty sites round the core.
-export DIE_AREA = 0 0 150.498 93.96
-export CORE_AREA = 1.08 1.08 149.418 92.88
+# LEVEL
+# The outline and what else differs between the two blocks stand in the level's own settings.
+export LEVEL ?= mvdr_engine
+include $(FLOW_DIR)/$(LEVEL).mk
 
+# FLOORPLAN
 # flow/floorplan.py writes the macro sites in this outline and measures the starting utilization. The
 # pins are placed with the floorplan, so the flow's own pin step is skipped.
 export FLOORPLAN_PLAN = $(FLOW_BUILD)/floorplan/floorplan.tcl

@@ -90,12 +90,13 @@ def unit_of(instance):
     return head if head in UNIT_ORDER else "strip"
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
@@ -119,7 +120,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)

@@ -1,6 +1,6 @@
 // Eight-element adaptive MVDR beamforming engine.
 module mvdr_engine #(
-  parameter int LANES = 2
+  parameter int LANES = `MVDR_LANES        // set by the level's design file, 1 or 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

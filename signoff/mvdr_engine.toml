@@ -2,9 +2,9 @@ include = "signoff/mvdr_engine.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/mvdr_engine/flow/results/1_synth.v"
+def = "build/mvdr_engine/flow/results/6_final.def"
+gds = "build/mvdr_engine/flow/results/6_final.gds"
 
 # The block is fed through bumps of 16 um on a grid of about 45 x 50 um, three columns a rail with
 # the two rails' columns interleaved. Each bump lands on the M9 pin strap under it, taken here as
@@ -37,16 +37,16 @@ reason = "scan flops are swapped in and stitched into sixteen chains after the f
 
 [[rebuilt]]
 committed = "views/mvdr_engine.lef"
-built = "build/handoff/mvdr_engine.lef"
+built = "build/mvdr_engine/handoff/mvdr_engine.lef"
 
 [[rebuilt]]
 committed = "views/mvdr_engine_SS.lib"
-built = "build/handoff/mvdr_engine_SS.lib"
+built = "build/mvdr_engine/handoff/mvdr_engine_SS.lib"
 
 [[rebuilt]]
 committed = "views/mvdr_engine_TT.lib"
-built = "build/handoff/mvdr_engine_TT.lib"
+built = "build/mvdr_engine/handoff/mvdr_engine_TT.lib"
 
 [[rebuilt]]
 committed = "views/mvdr_engine_FF.lib"
-built = "build/handoff/mvdr_engine_FF.lib"
+built = "build/mvdr_engine/handoff/mvdr_engine_FF.lib"

@@ -1,0 +1,5 @@
+# OUTLINE
+# The outline was fixed at RTL freeze: the synthesized cells as scan flops, the taps and the macros
+# filled 54% of this core. The die is 1.60:1 with four rows and twenty sites round the core.
+export DIE_AREA = 0 0 150.498 93.96
+export CORE_AREA = 1.08 1.08 149.418 92.88
