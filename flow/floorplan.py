@@ -16,6 +16,8 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 TAP_AREA = 0.108 * 0.27
 TAP_DISTANCE = 25.0       # the platform's tap pitch along a row (um)
+ASPECT = 1.6              # die width to height
+MARGIN = 1.08             # four rows and twenty sites round the core (um)
 MACRO_PITCH_Y = 2.16      # rows of 0.27 and M4 tracks of 0.048 meet, so macro pins land on tracks
 
 # Flops are swapped for scan flops after the floorplan, so the core is sized for the scan flops.
@@ -114,6 +116,35 @@ def macro_rows(centre, height):
     return [low, snap_up(low + height + MACRO_GAP, MACRO_PITCH_Y)]
 
 
+def derive_outline(cell_area, macro_area):
+    """Prints the die and core at which the cells as scan flops, the taps and the macros fill the
+    starting utilization, with the die nearest ASPECT:1 and a margin of MARGIN round the core. Among
+    the whole rows and sites that meet both within tolerance, the one nearest the utilization wins."""
+    best = None
+    for rows in range(200, 400):
+        core_h = rows * ROW_HEIGHT
+        die_h = core_h + 2 * MARGIN
+        for sites in range(round((ASPECT * die_h - 2 * MARGIN) / SITE_WIDTH) - 10,
+                           round((ASPECT * die_h - 2 * MARGIN) / SITE_WIDTH) + 11):
+            core_w = sites * SITE_WIDTH
+            taps = rows * (2 + math.ceil(core_w / TAP_DISTANCE)) * TAP_AREA
+            utilization = (cell_area + taps + macro_area) / (core_w * core_h)
+            aspect = (core_w + 2 * MARGIN) / die_h
+            if abs(aspect - ASPECT) > 0.005 or abs(utilization - UTILIZATION) > 0.0015:
+                continue
+            score = (abs(utilization - UTILIZATION), abs(aspect - ASPECT))
+            if best is None or score < best[0]:
+                best = (score, core_w, core_h, utilization, aspect)
+    if best is None:
+        sys.exit("floorplan: no outline meets the utilization and aspect")
+    _, core_w, core_h, utilization, aspect = best
+    die = (0, 0, round(core_w + 2 * MARGIN, 3), round(core_h + 2 * MARGIN, 3))
+    core = (MARGIN, MARGIN, round(MARGIN + core_w, 3), round(MARGIN + core_h, 3))
+    print(f"# cells {cell_area:.1f} um2, macros {macro_area:.1f} um2: utilization {utilization:.4f}, die {aspect:.4f}:1")
+    print("export DIE_AREA = " + " ".join(f"{value:g}" for value in die))
+    print("export CORE_AREA = " + " ".join(f"{value:g}" for value in core))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -121,6 +152,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--config", nargs="+", required=True)
+    parser.add_argument("--derive", action="store_true", help="print the outline that this netlist gives and stop")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -153,8 +185,12 @@ def main():
     macro_area = 4 * ram_w * ram_h + 4 * bank_w * bank_h
     blocked_area = sum((w + 2 * HALO) * (h + 2 * HALO) for w, h in (ram_group, bank_group))
 
+    if args.derive:
+        derive_outline(cell_area, macro_area)
+        return
+
     # OUTLINE
-    # The outline was fixed at RTL freeze and stands in the flow's settings; the utilization that this
+    # The outline was fixed at RTL freeze and stands in the level's settings; the utilization that this
     # netlist gives in it is measured and reported.
     settings = read_settings(args.config)
     die = [float(value) for value in settings["DIE_AREA"].split()]
@@ -176,19 +212,38 @@ def main():
         ram_slots.append((snap(ram_x[column], SITE_WIDTH), ram_y[row], ["R0", "MY"][column]))
 
     # COVARIANCE BANKS
-    # Lane 0 owns banks 0 and 2 (west column, R0) and lane 1 banks 1 and 3 (east column, MY), so each
-    # lane sits beside the pins of its own banks. The transform's few gates fit beside its SRAMs, so the
-    # covariance unit's share of the core width starts at the SRAM group's halo: its cells at the target
-    # utilization plus the bank group, which stands in the middle of that share.
+    # The transform's few gates fit beside its SRAMs, so the covariance unit's share of the core width
+    # starts at the SRAM group's halo: its cells at the target utilization plus the bank group, which
+    # stands in the middle of that share. With two lanes, lane 0 owns banks 0 and 2 (west column, R0)
+    # and lane 1 banks 1 and 3 (east column, MY), so the columns stand back to back and each lane sits
+    # beside the pins of its own banks. With one lane, that lane reads and writes both banks of a
+    # pair, so the columns face each other across a channel that holds the lane at the target
+    # utilization: the west column MY, the east column R0.
     ram_east = ram_x[1] + ram_w + HALO
-    covariance_w = unit_area["u_covariance"] / (UTILIZATION * core_h) + bank_group[0] + 2 * HALO
-    bank_x0 = ram_east + (covariance_w - bank_group[0]) / 2
-    bank_x = [bank_x0, bank_x0 + bank_w + MACRO_GAP]
+    lane_share = unit_area["u_covariance"] / (UTILIZATION * core_h)
+    faces = settings.get("BANK_FACES", "")
+    if faces == "outward":
+        gap = MACRO_GAP
+        orientations = ["R0", "MY"]
+    elif faces == "inward":
+        gap = snap_up(max(lane_share, MACRO_GAP) + 2 * HALO, SITE_WIDTH)
+        orientations = ["MY", "R0"]
+    else:
+        sys.exit(f"floorplan: BANK_FACES is '{faces}', not outward or inward")
+    bank_span = 2 * bank_w + gap
+    bank_group = (bank_span, bank_group[1])
+    blocked_area = sum((w + 2 * HALO) * (h + 2 * HALO) for w, h in (ram_group, bank_group))
+    if faces == "inward":
+        blocked_area -= (gap - 2 * HALO) * (bank_group[1] + 2 * HALO)
+    free_density = cell_area / (core_w * core_h - blocked_area)
+    covariance_w = lane_share + bank_span + 2 * HALO
+    bank_x0 = ram_east + (covariance_w - bank_span) / 2
+    bank_x = [bank_x0, bank_x0 + bank_w + gap]
     bank_y = macro_rows(centre_y, bank_h)
     bank_slots = []
     for bank in range(4):
         column, row = bank % 2, bank // 2
-        bank_slots.append((snap(bank_x[column], SITE_WIDTH), bank_y[row], ["R0", "MY"][column]))
+        bank_slots.append((snap(bank_x[column], SITE_WIDTH), bank_y[row], orientations[column]))
 
     plan = {
         "die": die,

@@ -3,3 +3,7 @@
 # filled 54% of this core. The die is 1.60:1 with four rows and twenty sites round the core.
 export DIE_AREA = 0 0 150.498 93.96
 export CORE_AREA = 1.08 1.08 149.418 92.88
+
+# COVARIANCE BANKS
+# Each of the two lanes owns one bank of each pair, so the bank columns stand back to back.
+export BANK_FACES = outward

@@ -8,10 +8,11 @@ gds = "build/mvdr_engine_l1/flow/results/6_final.gds"
 
 # The block is fed through bumps of 16 um on a grid of about 45 x 50 um, three columns a rail with
 # the two rails' columns interleaved. Each bump lands on the M9 pin strap under it, taken here as
-# three points 5.4 um apart along that strap.
+# three points 5.4 um apart along that strap. The columns are mvdr_engine's, and the two rows stand
+# 50 um apart about the middle of the shorter die.
 [power]
-sources.VDD = [["M9", 29.88, 16.6], ["M9", 29.88, 22.0], ["M9", 29.88, 27.4], ["M9", 73.08, 16.6], ["M9", 73.08, 22.0], ["M9", 73.08, 27.4], ["M9", 116.28, 16.6], ["M9", 116.28, 22.0], ["M9", 116.28, 27.4], ["M9", 29.88, 66.6], ["M9", 29.88, 72.0], ["M9", 29.88, 77.4], ["M9", 73.08, 66.6], ["M9", 73.08, 72.0], ["M9", 73.08, 77.4], ["M9", 116.28, 66.6], ["M9", 116.28, 72.0], ["M9", 116.28, 77.4]]
-sources.VSS = [["M9", 48.28, 16.6], ["M9", 48.28, 22.0], ["M9", 48.28, 27.4], ["M9", 91.48, 16.6], ["M9", 91.48, 22.0], ["M9", 91.48, 27.4], ["M9", 134.68, 16.6], ["M9", 134.68, 22.0], ["M9", 134.68, 27.4], ["M9", 48.28, 66.6], ["M9", 48.28, 72.0], ["M9", 48.28, 77.4], ["M9", 91.48, 66.6], ["M9", 91.48, 72.0], ["M9", 91.48, 77.4], ["M9", 134.68, 66.6], ["M9", 134.68, 72.0], ["M9", 134.68, 77.4]]
+sources.VDD = [["M9", 29.88, 15.4], ["M9", 29.88, 20.8], ["M9", 29.88, 26.2], ["M9", 73.08, 15.4], ["M9", 73.08, 20.8], ["M9", 73.08, 26.2], ["M9", 116.28, 15.4], ["M9", 116.28, 20.8], ["M9", 116.28, 26.2], ["M9", 29.88, 65.4], ["M9", 29.88, 70.8], ["M9", 29.88, 76.2], ["M9", 73.08, 65.4], ["M9", 73.08, 70.8], ["M9", 73.08, 76.2], ["M9", 116.28, 65.4], ["M9", 116.28, 70.8], ["M9", 116.28, 76.2]]
+sources.VSS = [["M9", 48.28, 15.4], ["M9", 48.28, 20.8], ["M9", 48.28, 26.2], ["M9", 91.48, 15.4], ["M9", 91.48, 20.8], ["M9", 91.48, 26.2], ["M9", 134.68, 15.4], ["M9", 134.68, 20.8], ["M9", 134.68, 26.2], ["M9", 48.28, 65.4], ["M9", 48.28, 70.8], ["M9", 48.28, 76.2], ["M9", 91.48, 65.4], ["M9", 91.48, 70.8], ["M9", 91.48, 76.2], ["M9", 134.68, 65.4], ["M9", 134.68, 70.8], ["M9", 134.68, 76.2]]
 
 [[mode]]
 name = "func"

@@ -1,0 +1,10 @@
+# OUTLINE
+# Derived from the one-lane trial synthesis by flow/floorplan.py --derive and fixed here: the cells
+# as scan flops, the taps and the macros fill 54% of this core, and the die is 1.60:1 with four rows
+# and twenty sites round the core.
+export DIE_AREA = 0 0 146.448 91.53
+export CORE_AREA = 1.08 1.08 145.368 90.45
+
+# COVARIANCE BANKS
+# The one lane reads and writes both banks of a pair, so the bank columns face each other across it.
+export BANK_FACES = inward
