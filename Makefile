@@ -360,13 +360,15 @@ $(CHECKS)/cells.v:
 # SPARE CELLS
 # Every planned spare is in the layout with its master and unused, or used exactly as the ECO's
 # mapping in SPARE_MAPPING lists, and no row site lies farther than 20 um from a cluster centre. The
-# damaged copy of the DEF has one spare NAND2's input moved off its tie onto a functional net.
+# damaged copy of the DEF has the input of one spare NAND2 that the mapping leaves unused moved off
+# its tie onto a functional net.
 SPARE_MAPPING ?=
 check_spares = python3 flow/check_spares.py --def $(1) --lef $(CHECK_LEF) --spares $(SPARE_TABLE) \
   $(if $(SPARE_MAPPING),--mapping $(SPARE_MAPPING)) --report $(2)
 
 $(CHECKS)/spares.pass:
-	python3 flow/check_spares.py --def $(DEF) --lef $(CHECK_LEF) --spares $(SPARE_TABLE) --damage $(CHECKS)/spares_damaged.def
+	python3 flow/check_spares.py --def $(DEF) --lef $(CHECK_LEF) --spares $(SPARE_TABLE) \
+	  $(if $(SPARE_MAPPING),--mapping $(SPARE_MAPPING)) --damage $(CHECKS)/spares_damaged.def
 	@echo "spare check of the damaged layout, which must fail"
 	@! $(call check_spares,$(CHECKS)/spares_damaged.def,$(CHECKS)/spares_damaged.txt) > $(CHECKS)/spares_damaged.log
 	grep "^FAIL spare_.* is used" $(CHECKS)/spares_damaged.txt

@@ -149,10 +149,13 @@ def standard_cell(masters, name):
 
 
 # DAMAGED COPY
-def damage(def_path, table, out):
-    """A copy of the DEF with the first spare NAND2's A input moved off its tie onto a functional net."""
+def damage(def_path, table, out, mapped):
+    """A copy of the DEF with the A input of the first spare NAND2 that no ECO maps moved off its tie
+    onto a functional net."""
     text = Path(def_path).read_text()
-    inst = next(row["instance"] for row in table if row["kind"] == "nand2")
+    inst = next((row["instance"] for row in table if row["kind"] == "nand2" and row["instance"] not in mapped), None)
+    if inst is None:
+        raise SystemExit("damage: every spare NAND2 is in the mapping")
     term = f" ( {inst} A )"
     if text.count(term) != 1:
         raise SystemExit(f"damage: {inst}/A is not on exactly one net")
@@ -180,8 +183,11 @@ def main():
     table = read_table(args.spares)
     if not table:
         raise SystemExit(f"spares: {args.spares} lists no spares")
+    mapped = set()
+    if args.mapping:
+        mapped = {row["instance"] for row in read_table(args.mapping)}
     if args.damage:
-        damage(args.def_file, table, args.damage)
+        damage(args.def_file, table, args.damage, mapped)
         return
 
     masters = read_lef(args.lef)
@@ -189,9 +195,6 @@ def main():
     design = read_def(args.def_file)
     layout = Layout(design, read_nets(design["text"]), masters)
     spares = {row["instance"] for row in table}
-    mapped = set()
-    if args.mapping:
-        mapped = {row["instance"] for row in read_table(args.mapping)}
     faults = [f"{name} is in the mapping but not a spare" for name in sorted(mapped - spares)]
 
     # USE OF EACH SPARE
