@@ -71,8 +71,9 @@ synth: $(RESULTS)/1_synth.v
 
 # FLOORPLAN
 LEVEL_SETTINGS = flow/config.mk flow/$(LEVEL).mk
+PIN_TABLE := $(shell sed -n 's|^export PIN_TABLE = $$(FLOW_DIR)/|flow/|p' flow/$(LEVEL).mk 2>/dev/null)
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan.py $(LEVEL_SETTINGS) flow/pins.tcl flow/macros.tcl \
-  flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl flow/checks.tcl tools/tools.mk
+  flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl flow/checks.tcl tools/tools.mk $(PIN_TABLE)
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(PNR_SETTINGS))

@@ -3,3 +3,7 @@
 # filled 54% of this core. The die is 1.60:1 with four rows and twenty sites round the core.
 export DIE_AREA = 0 0 150.498 93.96
 export CORE_AREA = 1.08 1.08 149.418 92.88
+
+# PINS
+# Every pin keeps its place of base revision B, so the chip's routing to the eight engines stays as it is.
+export PIN_TABLE = $(FLOW_DIR)/mvdr_engine_pins.tsv
