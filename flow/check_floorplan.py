@@ -19,6 +19,7 @@ ASPECT = (1.55, 1.65)
 CLOCK_OFF_CENTRE = 2.0           # um from the middle of the west edge
 POSITION_TOLERANCE = 0.5         # um between a macro and its planned site
 CHAINS = 16
+PIN_TOLERANCE = 0.0005           # um, half a database unit
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -71,11 +72,13 @@ def read_def(path):
     for match in re.finditer(r"- (\S+) \+ NET (\S+)(.*?);", section, re.S):
         name, _, rest = match.groups()
         layers = re.findall(r"LAYER (\S+)", rest)
-        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \)", rest)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", rest)
         use = re.search(r"USE (\S+)", rest)
+        shape = re.search(r"LAYER \S+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", rest)
         design["pins"][plain(name)] = {"layers": layers, "use": use.group(1) if use else "SIGNAL",
                                        "x": float(place.group(2)) / scale if place else None,
-                                       "y": float(place.group(3)) / scale if place else None}
+                                       "y": float(place.group(3)) / scale if place else None,
+                                       "box": pin_box(place, shape, scale) if place and shape else None}
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section.group(1)))
@@ -84,6 +87,35 @@ def read_def(path):
         name, body = match.groups()
         design["nets"][plain(name)] = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
     return design
+
+
+def pin_box(place, shape, scale):
+    """The pin's shape on the die, from its offsets turned by the pin's orientation."""
+    x, y = float(place.group(2)), float(place.group(3))
+    x0, y0, x1, y1 = (float(value) for value in shape.groups())
+    turn = {"N": lambda u, v: (u, v), "S": lambda u, v: (-u, -v), "W": lambda u, v: (-v, u),
+            "E": lambda u, v: (v, -u), "FN": lambda u, v: (-u, v), "FS": lambda u, v: (u, -v),
+            "FW": lambda u, v: (v, u), "FE": lambda u, v: (-v, -u)}[place.group(4)]
+    corners = [turn(u, v) for u, v in ((x0, y0), (x1, y1))]
+    xs, ys = [x + u for u, _ in corners], [y + v for _, v in corners]
+    return (min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale)
+
+
+def read_pin_table(path):
+    rows = [line.split("\t") for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+    columns = rows[0] if rows else []
+    if not {"pin", "layer", "edge", "x", "y", "width", "height"} <= set(columns):
+        sys.exit(f"FAIL {path} lacks a column of pin, layer, edge, x, y, width and height")
+    table = {}
+    for fields in rows[1:]:
+        if len(fields) != len(columns):
+            sys.exit(f"FAIL unreadable line in {path}: {fields}")
+        row = dict(zip(columns, fields))
+        table[row["pin"]] = {"layer": row["layer"], "edge": row["edge"],
+                             **{key: float(row[key]) for key in ("x", "y", "width", "height")}}
+    if not table:
+        sys.exit(f"FAIL {path} holds no pins")
+    return table
 
 
 def read_config(paths):
@@ -106,7 +138,7 @@ def read_chains(path):
 
 
 # CHECKS
-def check(design, plan, chains, settings, sizes, macro_pins, legal):
+def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table):
     faults = []
     notes = []
     die = design["die"]
@@ -188,6 +220,37 @@ def check(design, plan, chains, settings, sizes, macro_pins, legal):
     if clock and clock["y"] is not None and abs(clock["y"] - (die[1] + die[3]) / 2) > CLOCK_OFF_CENTRE:
         faults.append(f"clk at y = {clock['y']} um, not at the middle of the west edge")
 
+    # pins against the level's pin table: layer, edge, centre and size
+    if pin_table is not None:
+        for name, pin in design["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            row = pin_table.get(name)
+            if row is None:
+                faults.append(f"pin {name} has no row in the pin table")
+                continue
+            if pin["box"] is None:
+                faults.append(f"pin {name} has no placed shape to compare with the pin table")
+                continue
+            x0, y0, x1, y1 = pin["box"]
+            if pin["layers"] != [row["layer"]]:
+                faults.append(f"pin {name} on {pin['layers']}, the pin table has {row['layer']}")
+            edges = [edge for edge, touches in (("west", x0 <= die[0] + PIN_TOLERANCE),
+                                                ("east", x1 >= die[2] - PIN_TOLERANCE),
+                                                ("south", y0 <= die[1] + PIN_TOLERANCE),
+                                                ("north", y1 >= die[3] - PIN_TOLERANCE)) if touches]
+            if edges != [row["edge"]]:
+                faults.append(f"pin {name} touches the edges {edges}, the pin table has {row['edge']}")
+            centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+            if abs(centre[0] - row["x"]) > PIN_TOLERANCE or abs(centre[1] - row["y"]) > PIN_TOLERANCE:
+                faults.append(f"pin {name} at ({centre[0]:.3f}, {centre[1]:.3f}) um, "
+                              f"the pin table has ({row['x']:.3f}, {row['y']:.3f})")
+            if abs(x1 - x0 - row["width"]) > PIN_TOLERANCE or abs(y1 - y0 - row["height"]) > PIN_TOLERANCE:
+                faults.append(f"pin {name} is {x1 - x0:.3f} x {y1 - y0:.3f} um, "
+                              f"the pin table has {row['width']:.3f} x {row['height']:.3f}")
+        for name in sorted(set(pin_table) - set(design["pins"]), key=natural):
+            faults.append(f"pin {name} of the pin table is not in the layout")
+
     # layers of the flow
     if settings.get("MIN_ROUTING_LAYER") != MIN_ROUTING_LAYER or settings.get("MAX_ROUTING_LAYER") != MAX_ROUTING_LAYER:
         faults.append(f"signal layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')},"
@@ -246,7 +309,7 @@ def natural(name):
 
 
 # SELF-TEST
-def damaged_copies(design, chains, settings, legal):
+def damaged_copies(design, chains, settings, legal, pin_table):
     """Yields a description and a damaged copy of the inputs, each of which the check must fail."""
     macro = next(n for n, c in design["components"].items() if c["master"].startswith("fakeram"))
     broken = copy.deepcopy(design)
@@ -268,6 +331,15 @@ def damaged_copies(design, chains, settings, legal):
     broken = copy.deepcopy(design)
     broken["die"] = [0.0, 0.0, design["die"][2] + 0.216, design["die"][3]]
     yield "a die 0.216 um wider than the frozen outline", "not the frozen outline", broken, chains, settings
+    if pin_table is not None:
+        broken = copy.deepcopy(design)
+        pin = broken["pins"]["in_data[0]"]
+        pin["y"] += 0.192
+        pin["box"] = (pin["box"][0], pin["box"][1] + 0.192, pin["box"][2], pin["box"][3] + 0.192)
+        yield "in_data[0] moved two tracks along the west edge", "pin in_data[0] at (", broken, chains, settings
+        broken = copy.deepcopy(design)
+        broken["pins"]["beam_valid"]["layers"] = ["M6"]
+        yield "beam_valid on M6", "pin beam_valid on ['M6'], the pin table", broken, chains, settings
     if legal:
         broken = copy.deepcopy(design)
         cell = next(n for n, c in design["components"].items() if c["master"].startswith("SDFH"))
@@ -285,6 +357,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--selftest", action="store_true", help="damage the inputs and expect each to fail")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized: no cell in a halo")
+    parser.add_argument("--pins", help="pin table that every pin must match")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -293,18 +366,28 @@ def main():
     settings = read_config(args.config)
     sizes, macro_pins = read_lef(args.lef)
 
+    # The table given must be the one that the level's settings name, so that no check is skipped.
+    named = Path(settings.get("PIN_TABLE", "")).name
+    if named != (Path(args.pins).name if args.pins else ""):
+        sys.exit(f"FAIL the settings name the pin table '{named}', the check was given '{args.pins or ''}'")
+    pin_table = read_pin_table(args.pins) if args.pins else None
+
     if args.selftest:
         missed = 0
-        for what, reason, broken, broken_chains, broken_settings in damaged_copies(design, chains, settings, args.legal):
-            faults, _, _ = check(broken, plan, broken_chains, broken_settings, sizes, macro_pins, args.legal)
+        for what, reason, broken, broken_chains, broken_settings in damaged_copies(design, chains, settings, args.legal,
+                                                                                   pin_table):
+            faults, _, _ = check(broken, plan, broken_chains, broken_settings, sizes, macro_pins, args.legal, pin_table)
             caught = [fault for fault in faults if reason in fault]
             print(f"self-test, {what}: {'caught: ' + caught[0] if caught else 'MISSED'}")
             missed += not caught
         sys.exit(1 if missed else 0)
 
-    faults, notes, placed_utilization = check(design, plan, chains, settings, sizes, macro_pins, args.legal)
+    faults, notes, placed_utilization = check(design, plan, chains, settings, sizes, macro_pins, args.legal, pin_table)
     print(f"floorplan: die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, start utilization "
           f"{plan['start_utilization']:.3f}, placed {placed_utilization:.3f}, {len(chains)} scan chains")
+    if pin_table is not None:
+        print(f"pins: {len(pin_table)} rows in {args.pins}, compared with "
+              f"{sum(pin['use'] not in ('POWER', 'GROUND') for pin in design['pins'].values())} signal pins")
     for note in notes:
         print(f"note: {note}")
     for fault in faults:
