@@ -7,3 +7,7 @@ export CORE_AREA = 1.08 1.08 149.418 92.88
 # COVARIANCE BANKS
 # Each of the two lanes owns one bank of each pair, so the bank columns stand back to back.
 export BANK_FACES = outward
+
+# PINS
+# Every pin keeps its place of base revision B, so the chip's routing to the eight engines stays as it is.
+export PIN_TABLE = $(FLOW_DIR)/mvdr_engine_pins.tsv
