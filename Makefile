@@ -222,41 +222,85 @@ final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.p
 # functional constraints without the input drivers, which the block's user supplies, and without the
 # case analysis, so that scan_en gets its arcs too. The kit has one set of extraction rules, so every
 # corner's parasitics are the same file.
+# The layout scripts write their views under the design's name into $(DESIGN_VIEWS). Every view is
+# then copied under the level's name, with the block renamed to the level in it (GDS top cell, LEF
+# macro, Liberty library and cell, netlist module, SPEF and SDC design), so that one library can hold
+# both blocks. The copy fails where a view lacks the name at one of its places or holds it anywhere
+# else.
 HANDOFF = $(BUILD)/handoff
+DESIGN_VIEWS = $(HANDOFF)/design
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
-HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
-VIEW_SETTINGS = VIEW_DIR=$(HANDOFF) RESULTS_DIR=$(RESULTS) DESIGN_NAME=$(DESIGN)
+HANDOFF_VIEWS = $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib $(HANDOFF)/$(LEVEL)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc)
+VIEW_SETTINGS = VIEW_DIR=$(DESIGN_VIEWS) RESULTS_DIR=$(RESULTS) DESIGN_NAME=$(DESIGN)
+DESIGN_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_VIEWS)/$(DESIGN)_$(corner).lib)
+DESIGN_SDC = $(foreach mode,$(HANDOFF_MODES),$(DESIGN_VIEWS)/$(DESIGN)_$(mode).sdc)
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def flow/timing_model.tcl constraints/func.sdc
-	mkdir -p $(HANDOFF)/logs
+# $(1) kind of view, $(2) view under the design's name, $(3) view under the level's name
+rename_block = python3 flow/rename_block.py --kind $(1) --old $(DESIGN) --new $(LEVEL) $(2) $(3)
+
+# VIEWS UNDER THE DESIGN NAME
+$(DESIGN_LIBERTY): $(DESIGN_VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def flow/timing_model.tcl constraints/func.sdc
+	mkdir -p $(HANDOFF)/logs $(DESIGN_VIEWS)/logs
 	$(VIEW_SETTINGS) VIEW_CORNER=$* VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_SDC=$(CURDIR)/constraints/func.sdc \
 	  $(call layout_script,flow/timing_model.tcl,$(HANDOFF)/logs/model_$*.log)
 
-$(HANDOFF)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.def flow/mode_constraints.tcl constraints/%.sdc
-	mkdir -p $(HANDOFF)/logs
+$(DESIGN_SDC): $(DESIGN_VIEWS)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.def flow/mode_constraints.tcl constraints/%.sdc
+	mkdir -p $(HANDOFF)/logs $(DESIGN_VIEWS)
 	$(VIEW_SETTINGS) VIEW_MODE=$* VIEW_LIBERTY="$(VIEW_LIBERTY_SS)" VIEW_SDC=$(CURDIR)/constraints/$*.sdc \
 	  $(call layout_script,flow/mode_constraints.tcl,$(HANDOFF)/logs/constraints_$*.log)
 
-$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/abstract.tcl
-	mkdir -p $(HANDOFF)/logs
+$(DESIGN_VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/abstract.tcl
+	mkdir -p $(HANDOFF)/logs $(DESIGN_VIEWS)
 	$(VIEW_SETTINGS) $(call layout_script,flow/abstract.tcl,$(HANDOFF)/logs/abstract.log)
 
-$(HANDOFF)/$(DESIGN)_%.spef: $(RESULTS)/6_final.def
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.spef $@
+# VIEWS UNDER THE LEVEL NAME
+$(HANDOFF)/$(LEVEL)_%.lib: $(DESIGN_VIEWS)/$(DESIGN)_%.lib flow/rename_block.py
+	$(call rename_block,lib,$<,$@)
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)
-	cp $< $@
+$(HANDOFF)/$(LEVEL)_%.sdc: $(DESIGN_VIEWS)/$(DESIGN)_%.sdc flow/rename_block.py
+	$(call rename_block,sdc,$<,$@)
 
-$(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.def
+$(HANDOFF)/$(LEVEL).lef: $(DESIGN_VIEWS)/$(DESIGN).lef flow/rename_block.py
+	$(call rename_block,lef,$<,$@)
+
+$(HANDOFF)/$(LEVEL)_%.spef: $(RESULTS)/6_final.def flow/rename_block.py
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.v $@
+	$(call rename_block,spef,$(RESULTS)/6_final.spef,$@)
+
+$(HANDOFF)/$(LEVEL).gds: $(RESULTS)/6_final.gds flow/rename_block.py
+	mkdir -p $(HANDOFF)
+	$(call rename_block,gds,$<,$@)
+
+$(HANDOFF)/$(LEVEL).v: $(RESULTS)/6_final.def flow/rename_block.py
+	mkdir -p $(HANDOFF)
+	$(call rename_block,verilog,$(RESULTS)/6_final.v,$@)
 
 views: $(HANDOFF_VIEWS)
+
+# RENAME CHECK
+# Each view under the design's name is damaged once, with a second line at the block name's first
+# place (a GDS with a cell that holds a reference to the top), and its rename must fail. The check
+# renames to the one-lane level, so that it tests the renaming path at either level.
+RENAME_CHECK = $(HANDOFF)/rename_check
+RENAME_CHECK_LEVEL = $(firstword $(filter-out $(DESIGN),$(LEVELS)))
+RENAME_SOURCES = gds:$(RESULTS)/6_final.gds verilog:$(RESULTS)/6_final.v lef:$(DESIGN_VIEWS)/$(DESIGN).lef \
+  lib:$(firstword $(DESIGN_LIBERTY)) sdc:$(firstword $(DESIGN_SDC)) spef:$(RESULTS)/6_final.spef
+
+.PHONY: check-rename
+check-rename: $(DESIGN_VIEWS)/$(DESIGN).lef $(DESIGN_LIBERTY) $(DESIGN_SDC)
+	rm -rf $(RENAME_CHECK) && mkdir -p $(RENAME_CHECK)
+	@for source in $(RENAME_SOURCES); do \
+	  kind=$${source%%:*}; file=$${source#*:}; damaged=$(RENAME_CHECK)/damaged_$$kind; \
+	  python3 flow/rename_block.py --damage --kind $$kind --old $(DESIGN) --new $(DESIGN) $$file $$damaged || exit 1; \
+	  echo "rename of the damaged $$kind view, which must fail"; \
+	  ! python3 flow/rename_block.py --kind $$kind --old $(DESIGN) --new $(RENAME_CHECK_LEVEL) $$damaged \
+	    $(RENAME_CHECK)/renamed_$$kind > $(RENAME_CHECK)/$$kind.log 2>&1 || exit 1; \
+	  grep "^rename of $$damaged: " $(RENAME_CHECK)/$$kind.log || exit 1; \
+	  rm -f $$damaged; \
+	done
 
 # The register-file report comes from the own checks on the routed layout. The chains' order goes
 # with the views, for the chip's scan patterns.
@@ -264,14 +308,14 @@ handoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-handoff &&) true
 
 .PHONY: level-handoff
-level-handoff: views
+level-handoff: views check-rename
 	$(MAKE) own-checks $(ROUTED_LAYOUT)
-	cp $(BUILD)/reports/regfile.txt $(HANDOFF)/$(DESIGN)_regfile_report.txt
-	cp $(REPORTS)/scan_chains.tsv $(HANDOFF)/$(DESIGN)_scan_chains.tsv
+	$(call rename_block,regfile,$(BUILD)/reports/regfile.txt,$(HANDOFF)/$(LEVEL)_regfile_report.txt)
+	$(call rename_block,chains,$(REPORTS)/scan_chains.tsv,$(HANDOFF)/$(LEVEL)_scan_chains.tsv)
 
 # The abstract and the timing models are also committed in views/, and sign-off compares them with
 # the ones just built. After a change of the layout, update-views copies the new ones there.
-COMMITTED_VIEWS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+COMMITTED_VIEWS = $(HANDOFF)/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib)
 
 .PHONY: update-views
 update-views: $(COMMITTED_VIEWS)

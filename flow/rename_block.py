@@ -211,7 +211,7 @@ def main():
             count = rename_text(args.source, args.target, args.kind, args.old, args.new)
     except RenameError as error:
         sys.exit(f"rename of {args.source}: {error}")
-    print(f"{args.target}: {args.old} renamed {args.new} at {count} places")
+    print(f"{args.target}: block {args.old} named {args.new} at {count} places")
 
 
 if __name__ == "__main__":
