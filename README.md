@@ -66,7 +66,7 @@ the recorded figures of both configurations.
 Base B's own check counts the spares apart from the design's cells (r16, and every later run of
 the layout).
 
-| Target (issue and specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Largest distance from a row site to a grid cluster | at most 20 um (Manhattan) | 17.09 um | r16, own check |
 | Spare area | about 1 to 2% of the standard-cell area | 105.65 um2, 1.8% of the design's own 5,869.7 um2 | r16, own check |
