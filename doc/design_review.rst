@@ -259,8 +259,8 @@ the review of release 1.2's ECO 1.
      - The RTL patch and the netlist change are at the same register, the
        framer's ``config_valid``.
      - The planner finds ``u_framer.config_valid/D`` the only changed
-       endpoint of 15,575, and eqcheck proves the mapped netlist equal to
-       the patched synthesis register by register.
+       endpoint of 15,575, and the equivalence checker proves the mapped
+       netlist equal to the patched synthesis register by register.
    * - R17
      - moderate
      - The own check that every spare is unused fails on any ECO layout,
