@@ -4,6 +4,7 @@
 .. |lane_depth| replace:: 6
 .. |recip_latency| replace:: 8
 .. |cov_tail| replace:: 24
+.. |cov_tail_l1| replace:: 42
 .. |load| replace:: 22
 .. |out| replace:: 2
 .. |pin| replace:: 1
@@ -11,7 +12,9 @@
 .. |s_end_p2| replace:: 344
 .. |s_end_p2_r2| replace:: 352
 .. |w_value| replace:: 343
+.. |w_value_l1| replace:: 361
 .. |w_p2_r2| replace:: 401
+.. |w_p2_r2_l1| replace:: 419
 .. |loss_10| replace:: 0.00
 .. |loss_20| replace:: 0.00
 .. |loss_30| replace:: -0.09
@@ -75,9 +78,13 @@ Data flows west to east through these units:
   transformed snapshot, shifts, rounds and saturates it to 18-bit I/Q. One
   beam sample leaves every 8 cycles during the second half of each block.
 
-The covariance has L lanes. We plan L = 2 (one snapshot in four accepted, a
-window of two blocks). L = 1 is the fallback if the first synthesis lands far
-above 50,000 cells. Figures below are for L = 2 unless L appears in them.
+The covariance has L lanes, and the same sources build two blocks. The
+``mvdr_engine`` block has L = 2 (one snapshot in four accepted, a window of
+two blocks). The derivative ``mvdr_engine_l1`` has L = 1 (one snapshot in
+eight, a window of four blocks) and is planned in Section "The one-lane
+derivative". Where a figure depends on L, both values are given, the one for
+L = 1 in parentheses. The sections on size, floorplan and clocking describe
+``mvdr_engine``.
 
 From the first block start after reset, the first window closes 4,067 cycles
 later (8,131 at L = 1). Its weights are swapped in before the next second
@@ -195,7 +202,9 @@ snapshot is being added, so the block exponent is ready when the sums are.
 The window closes at cycle C, the pin cycle of word 3 of the last accepted
 snapshot (frame 252 of the window's second block at L = 2, frame 248 of its
 fourth block at L = 1). All entries of the closed pair are final COV_TAIL
-cycles later, when the covariance unit signals the close to the solver.
+cycles later, when the covariance unit signals the close to the solver. The
+unit signals it 36/L - 1 update cycles after the last snapshot's update
+starts, so COV_TAIL is |cov_tail| cycles at L = 2 and |cov_tail_l1| at L = 1.
 
 Solver
 ======
@@ -329,7 +338,7 @@ Each pivot step is bound by the recurrence RECIP k, MULT k,k+1,
 UPD k,k+1,k+1, RECIP k+1, which takes 2P + R cycles. Each back-substitution
 column is bound by Z j, BS j,j-1, Z j-1, which takes 2P. So the chain alone
 sets S_END >= 7(2P + R) + R + 14P + 2P - 1 = 30P + 8R - 1 (243 at P = 6 and
-R = 8). The count from the generator:
+R = 8). The count from the generator, with W from Section "Weight latency":
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +346,23 @@ R = 8). The count from the generator:
    * - Lane depth
      - Reciprocal latency
      - S_END
-     - W
+     - W at L = 2
+     - W at L = 1
    * - P = |lane_depth|
      - R = |recip_latency|
      - |s_end|
      - |w_value|
+     - |w_value_l1|
    * - P + 2
      - R
      - |s_end_p2|
+     -
      -
    * - P + 2
      - R + 2
      - |s_end_p2_r2|
      - |w_p2_r2|
+     - |w_p2_r2_l1|
 
 Beamformer
 ==========
@@ -411,23 +424,26 @@ the input pins to the cycle in which the result is on the output pins.
 Weight latency
 --------------
 
-W is a constant, the same for all windows and all engines:
+W is a constant for each L, the same for all windows and all engines of one
+block:
 
 .. code-block:: text
 
    W = COV_TAIL + LOAD + S_END + OUT + PIN
 
-* COV_TAIL = |cov_tail|, from C to the close signal (all entries final in
-  their banks).
+* COV_TAIL = |cov_tail| at L = 2 and |cov_tail_l1| at L = 1, from C to the
+  close signal (all entries final in their banks). The single lane takes 18
+  more update cycles over the last snapshot.
 * LOAD = |load|, from the close signal to program word 0.
 * S_END from the schedule table above.
 * OUT = |out|, from the last program word to the solver's done pulse.
 * PIN = |pin|, from the done pulse to the status pin.
 
-W must stay at or below 448 at the implemented P and R, which leaves 64
-cycles below the specification's 512. The schedule table gives W at P + 2 and
-R + 2 as well, so that two added stages in the lane and in the reciprocal
-unit, should timing closure need them, can be judged against 512.
+W is |w_value| cycles at L = 2 and |w_value_l1| at L = 1. It must stay at or
+below 448 at the implemented P and R, which leaves 64 cycles below the
+specification's 512. The schedule table gives W at P + 2 and R + 2 as well,
+so that two added stages in the lane and in the reciprocal unit, should
+timing closure need them, can be judged against 512.
 
 The swap happens PIN cycles before the status pulse. At L = 2 the last beam
 sample of the closing block leaves at C + 38 (C + 70 at L = 1), and the next
@@ -476,14 +492,17 @@ reaches that window's solve, and a word in the first idle slot after it
 A freeze written there does not stop the swap that follows C. The weight
 latency W is counted from the same cycle.
 
-In ECO 2 a configuration word whose tag, bits [39:36], is not 0 is meant for
-another receiver and has no effect (interface specification, Section "Tagged
-configuration words"). The framer's ``config_valid`` register is where the
-tag is looked at: its next state is the accepted configuration word and a
-zero tag. The decoder and the pending registers are unchanged, so a tagged
-word is as an empty idle slot. Framing looks at ``in_type`` alone, so a tagged
-word in a sample slot is still a framing error. Base revision B ignores the
-tag.
+A configuration word whose tag, bits [39:36], is not 0 is meant for another
+receiver and has no effect (interface specification, Section "Tagged
+configuration words"). The tag is looked at in the framer's ``config_valid``
+register, whose next state is set only by an accepted configuration word with
+a zero tag. The decoder and the pending registers never see a tagged word, so
+it acts as an empty idle slot. Framing looks at ``in_type`` alone, so a tagged
+word in a sample slot is still a framing error.
+
+Releases 1.0 to 1.2 take a tagged word as if its tag were 0. Release 1.3
+drops it through ECO 2, made in metal on base revision B, and from sources
+revision C the RTL carries the rule.
 
 Accuracy
 ========
@@ -557,9 +576,11 @@ sample whose word 3 came earlier still leaves on time, and a window whose
 close C came earlier is solved and swapped as usual. This matters at a
 window's end. At L = 2 the close is word 3 of frame 252, the next block's
 first slot comes at C + 29, the beam sample of frame 255 leaves at C + 38 and
-the load into the solver ends at C + 46. An error anywhere in frames 252 to
-255 or in that first slot therefore meets all three in flight. Only a window
-whose closing word never arrived is discarded.
+the load into the solver ends at C + 46. At L = 1 the close is word 3 of
+frame 248, and the same three come at C + 61, C + 70 and C + 64. An error
+anywhere from the close to the end of the block (frames 252 to 255, or 248
+to 255 at L = 1) or in the next block's first slot therefore meets all three
+in flight. Only a window whose closing word never arrived is discarded.
 
 Rejected solves
 ---------------
@@ -608,7 +629,7 @@ entries of 44 bits, 1,648 flops.
 Area estimate
 -------------
 
-This is the plan's estimate, before any synthesis:
+This is the plan's estimate for ``mvdr_engine``, before any synthesis:
 
 * about 5,500 scan flops at 0.36 um\ :sup:`2` (SDFHx1, 1.35 x 0.27 um), of which
   about 1,650 sit in the register file, so about 2,000 um\ :sup:`2`
@@ -625,13 +646,19 @@ by 0.54. The first synthesis gave 30,835 cells at L = 2 (run s1). At RTL
 freeze (run r3) the outline is a die of 150.498 x 93.96 um
 (14,141 um\ :sup:`2`) with a core of 148.338 x 91.8 um (13,617 um\ :sup:`2`),
 at 54.0% utilisation after the floorplan and 60.3% after routing.
-Since then the die and core stand fixed in the flow's settings. The floorplan
-script places the macro groups in them and measures the utilisation that the
-netlist gives, and the floorplan check fails on any other outline.
+Since then the die and core stand fixed in the block's own settings file.
+The floorplan script places the macro groups in them and measures the
+utilisation that the netlist gives, and the floorplan check fails on any other
+outline. Revision C's netlist gives 5,416.0 um\ :sup:`2` of cells as scan
+flops (7,171 scan flops), which fills 54.0% of the locked core. This figure
+comes from the one-lane trial synthesis (run s21), which synthesized both
+blocks.
 
 The RTL was frozen at the commit that adds the memories' clock gates (run r3).
 A later change to the RTL needs a reason from a report, a review or a failing
-test.
+test. Sources revision C froze it again at commit 32c97fb, with the tag rule
+of Section "Configuration" and the lane count taken from the block's design
+file.
 The aspect is 1.6:1 with the long side west to east, rounded up to whole rows
 (0.27 um) and sites (0.054 um).
 
@@ -723,8 +750,10 @@ reasons from placement and routing reports.
   The west pair faces west (R0) toward the strip, the east pair faces east
   (MY) toward the subtractors for words 2 and 3. The cluster is about
   35 x 45 um, centred vertically, with a halo of about 2 um.
-* **Covariance.** The lanes sit centre-west, with the four banks in a 2x2
-  group whose pins face the lanes.
+* **Covariance.** The two lanes sit centre-west, one on each side of the
+  four banks, whose two columns stand back to back. Lane 0 owns banks 0 and
+  2 in the west column, which faces west (R0), and lane 1 owns banks 1 and 3
+  in the east column, which faces east (MY).
 * **Solver.** Centre-east, with the register file, the update lane and the
   reciprocal unit together and the read-mux trees between file and lane.
 * **Beamformer.** Along the east edge with the output flops. Transformed
@@ -735,7 +764,11 @@ Pins sit on the west and east edges only, so engines can be stacked north to
 south. The west edge carries 70 signal pins (``clk``, ``rst_n``, ``in_valid``,
 ``in_type``, ``in_data``, ``scan_en``, ``scan_in``) with ``clk`` at the
 centre. The east edge carries 57 (``beam_*``, ``stat_*``, ``scan_out``).
-Over the 93.96 um edge that is about 1.34 um per pin.
+Over the 93.96 um edge that is about 1.34 um per pin. From revision C every
+pin stands at base revision B's place. The pin step reads the places from a
+committed pin table, generated once from base B's abstract, and a layout
+check compares the routed pins with the same table, so the chip's routing
+to the block stays valid.
 
 The power grid has M1/M2 rails, M5/M6 straps, M7 straps joined to an M8/M9
 mesh with the block's supply pins on M9, and a macro grid down to the macros'
@@ -922,3 +955,264 @@ and ``wclk``).
        the 8 ps hold uncertainty that its inputs must cover at FF. A memory
        clocked before every flop loses its lead from the setup of its
        address and data.
+
+The one-lane derivative
+=======================
+
+The radio unit's lower-cost panel can live with weights that refresh half as
+often. For that panel we build ``mvdr_engine_l1``, the same design at L = 1,
+which the specification's range of 1 to 2 lanes allows. It keeps the ports,
+clocks, modes, function and targets of ``mvdr_engine``. One covariance MAC
+lane takes one transformed snapshot in eight into the matrix, so the window
+closes and the weights refresh every 8,192 cycles (four blocks). Every macro
+stays (four 128x64 SRAMs and four 32x46 banks), because neither the transform
+nor the bank pairs depend on L.
+
+What L = 1 changes at the pins is given in the sections above and in the
+interface specification:
+
+* one snapshot in eight is accepted and a window is four blocks, closing at
+  word 3 of frame 248 of its fourth block
+* the first window closes 8,131 cycles after the first block start, and the
+  fifth block is the first with solved weights
+* the covariance tail is |cov_tail_l1| cycles, so W is |w_value_l1| cycles
+  against |w_value| at L = 2
+
+Build
+-----
+
+Both blocks come from one set of sources with one top module,
+``mvdr_engine``, and the same instance names. The top's ``LANES`` parameter
+takes its default from the macro ``MVDR_LANES``, which each block's design
+file sets (2 in ``design.json``, 1 in ``designs/mvdr_engine_l1.json``). The
+testbench, the own checks, the floorplan's unit map and their damaged copies
+find objects by hierarchical name, and a wrapper or a second top would leave
+them matching nothing (design review, finding T3). With one top every
+name-based script serves both blocks. Only the hand-off views carry the name
+``mvdr_engine_l1``. The derivative has its own sign-off configuration and
+limits, with the targets of ``mvdr_engine``.
+
+Trial synthesis
+---------------
+
+We synthesized the frozen RTL (commit 32c97fb) at both lane counts with the
+same script and settings (the one-lane trial synthesis, run s21). A cell is
+counted in the unit of the register that it feeds, the cells are counted
+before the scan swap, and the areas include the unit's macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at L = 2
+     - Cells at L = 1
+     - Area at L = 2 (um\ :sup:`2`)
+     - Area at L = 1 (um\ :sup:`2`)
+   * - top level
+     - 263
+     - 168
+     - 25.1
+     - 12.2
+   * - ``u_input``
+     - 53
+     - 53
+     - 15.3
+     - 15.2
+   * - ``u_reset``
+     - 4
+     - 4
+     - 0.7
+     - 0.7
+   * - ``u_framer``
+     - 112
+     - 118
+     - 16.0
+     - 16.9
+   * - ``u_config``
+     - 1,628
+     - 1,630
+     - 332.1
+     - 332.4
+   * - ``u_transform``, with the four SRAMs (361.2 um\ :sup:`2` each)
+     - 411
+     - 412
+     - 1,507.9
+     - 1,507.9
+   * - ``u_covariance``, with the four banks (102.1 um\ :sup:`2` each)
+     - 5,488
+     - 2,990
+     - 1,257.0
+     - 891.8
+   * - ``u_solver``
+     - 18,004
+     - 18,012
+     - 2,825.6
+     - 2,822.9
+   * - ``u_beamformer``
+     - 4,546
+     - 4,743
+     - 741.0
+     - 761.0
+   * - ``u_output``
+     - 173
+     - 171
+     - 25.7
+     - 25.6
+   * - all
+     - 30,682
+     - 28,301
+     - 6,746.4
+     - 6,386.6
+
+The covariance unit loses one lane, 2,498 cells and 365.2 um\ :sup:`2`. Every
+other unit stays within 200 cells of its count at L = 2, and the solver is
+most of either block.
+
+The planned size of ``mvdr_engine_l1`` is the synthesized count, 28,301
+cells, and it is not padded. Its limits give a ceiling of 60,000 cells, twice
+the derivative's own estimate of about 30,000, as the ceiling of
+``mvdr_engine`` is twice its estimate (design review, finding T9).
+
+Outline at L = 1
+----------------
+
+The outline follows the rule of Section "Area estimate". The synthesized
+cells as scan flops, the taps and the macros fill 54% of the core, the die is
+1.6:1 with the long side west to east, and the core is inset by four rows
+(1.08 um) and twenty sites on every side. The floorplan script derives it
+from the block's synthesized netlist, and it is then fixed in the block's
+settings file, as the outline of ``mvdr_engine`` is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - ``mvdr_engine_l1``, planned
+   * - Cells as scan flops (6,839 scan flops)
+     - 5,032.0 um\ :sup:`2`
+   * - Macros
+     - 1,853.2 um\ :sup:`2`
+   * - Taps
+     - 77.2 um\ :sup:`2`
+   * - Core at 54.0%
+     - 144.288 x 89.37 um (12,895.0 um\ :sup:`2`)
+   * - Die
+     - 146.448 x 91.53 um (13,404.4 um\ :sup:`2`, 1.600:1)
+
+Beside the macros and their halos the cells fill 50.7% of the core. The die
+is 736.6 um\ :sup:`2` (5.2%) smaller than that of ``mvdr_engine``.
+
+Floorplan at L = 1
+------------------
+
+The derivative keeps the west-to-east order of ``mvdr_engine``. The west
+strip is followed by the transform SRAMs as a 2x2 cluster, the covariance
+unit, the solver, and the beamformer with the output flops along the east
+edge. The floorplan script places every macro by query in the smaller core.
+The planned sites are these (lower-left corner, um from the die's origin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+   * - transform SRAM, word 0
+     - 18.09
+     - 21.6
+     - R0
+   * - transform SRAM, word 1
+     - 18.09
+     - 47.52
+     - R0
+   * - transform SRAM, word 2
+     - 38.826
+     - 21.6
+     - MY
+   * - transform SRAM, word 3
+     - 38.826
+     - 47.52
+     - MY
+   * - bank 0
+     - 65.016
+     - 25.92
+     - MY
+   * - bank 1
+     - 86.022
+     - 25.92
+     - R0
+   * - bank 2
+     - 65.016
+     - 47.52
+     - MY
+   * - bank 3
+     - 86.022
+     - 47.52
+     - R0
+
+In ``mvdr_engine`` the bank columns stand back to back and each faces its
+own lane. At L = 1 the one lane reads and writes both banks of a pair for
+every snapshot (entries 0 to 17 in one, 18 to 35 in the other). With the
+columns facing outward, half of its 46-bit read and write traffic would cross
+the bank group and its halos (design review, finding T7). The columns
+therefore face each other, the west column mirrored (MY) and the east column
+in R0, across a channel of 14.926 um that holds the lane. The channel is the
+covariance unit's 528 um\ :sup:`2` of cells at the target utilization over
+the core height, about 10.9 um of rows, plus the two halos.
+
+Every macro keeps the 2 um halo of ``mvdr_engine`` with no rows in it, and
+the SRAM cluster keeps its macros backs together. The channel between the
+bank columns is the only row area between macros.
+
+The pin groups and edges are those of ``mvdr_engine``. ``clk`` stands at the
+middle of the west edge, the low half of ``in_data`` with the controls below
+it and the high half above it, the beam and status group at the middle of
+the east edge, and the scan ports in sixteen bands. The same pin script
+places them on the derivative's own die, so their heights follow its
+91.53 um edge, about 1.31 um per west pin. The derivative has no earlier
+layout whose pins it must keep, so it reads no pin table. The north and
+south edges carry no signal pin, and the copies stack like those of
+``mvdr_engine``.
+
+The power grid is built by the same script, with the same layers and
+pitches, on the derivative's outline. For the IR drop, the bumps sit on its
+M9 pin straps in the same way as those of ``mvdr_engine`` (integration notes,
+Section "Power and IR drop").
+
+The clock tree is built as in ``mvdr_engine``, from the ``clk`` pin at the
+middle of the west edge, with each memory's clock gate a sink of the register
+tree, and it is held to the bounds of Section "Clock tree". Scan has sixteen
+chains of equal length within one flop, ordered leaf by leaf on the built
+tree and numbered from south to north.
+
+Spare cells follow Section "Spare cells", with the same lattice, cluster
+contents and port groups, placed by the same script on the derivative's core.
+The number of clusters added beside the macros and at the edges follows from
+its own floorplan. On the routed layout no row site may be farther than
+20 um from a grid cluster's centre.
+
+Each block has its own settings file, and both use the same query-based
+scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``mvdr_engine``
+     - ``mvdr_engine_l1``
+   * - Settings file
+     - ``flow/mvdr_engine.mk``
+     - ``flow/mvdr_engine_l1.mk``
+   * - Outline
+     - locked at the RTL freeze of release 1.0
+     - derived by the rule above
+   * - Bank faces (``BANK_FACES``)
+     - outward
+     - inward
+   * - Pins
+     - base B's places, from the pin table
+     - placed by the pin script
+
+Every figure of this section after the trial synthesis is planned. None has
+been measured on a layout of the derivative yet.
