@@ -8,6 +8,11 @@ pulses. This document gives what a testbench needs to check it from the pins.
 The arithmetic behind the numbers is in the specification, and the Python
 model in ``model/`` gives all outputs bit for bit.
 
+The same sources build two blocks, ``mvdr_engine`` with two covariance lanes
+(L = 2) and the derivative ``mvdr_engine_l1`` with one (L = 1). They have the
+same ports, words and outcomes. Where a figure below depends on L, it is
+given for both.
+
 Ports
 =====
 
@@ -145,16 +150,18 @@ Tagged configuration words
 --------------------------
 
 A channelizer may broadcast configuration words for other receivers in the
-same idle slots, marked with a nonzero tag. In ECO 2 (release 1.3) a
-configuration word with any of bits [39:36] set has no effect wherever it
-arrives, synchronised or not. It writes no register, applies no steering set
-and moves no copy point. Only words with tag 0 are configuration words for
-this engine. The tag does not change framing: a tagged word in a sample slot
-is still framing error (a). Sample words keep all 48 bits, so [39:36] of a
-sample word is data (the low bits of element 2k+1's I).
+same idle slots, marked with a nonzero tag. A configuration word with any of
+bits [39:36] set has no effect wherever it arrives, synchronised or not. It
+writes no register, applies no steering set and moves no copy point. Only
+words with tag 0 are configuration words for this engine. The tag does not
+change framing, so a tagged word in a sample slot is still framing error (a).
+Sample words keep all 48 bits, and [39:36] of a sample word is data (the low
+bits of element 2k+1's I).
 
-Base revision B, and releases 1.0 to 1.2, ignore the tag: senders must write 0
-there, and a tagged word acts as the same word with tag 0.
+Releases 1.0 to 1.2 take a tagged word as the same word with tag 0, so
+senders to them must write 0 there. Release 1.3 drops tagged words through
+ECO 2, made in metal on base revision B, and from sources revision C the rule
+is part of the design.
 
 Framing
 =======
@@ -288,9 +295,26 @@ Outputs
      - j+3 to k+2
      - see Reset
 
-W is the weight latency, a constant given in the specification, Section
-"Weight latency", at most 512 and planned at most 448. With the freeze copy
-set and no rejection, nothing pulses at C + W and the weights in use stay.
+W is the weight latency, a constant for each block. The two differ only in
+the covariance tail from C to the solver's load, which is longer by the single
+lane's 18 extra update cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Covariance tail
+     - W
+   * - ``mvdr_engine`` (L = 2)
+     - 24 cycles
+     - 343 cycles
+   * - ``mvdr_engine_l1`` (L = 1)
+     - 42 cycles
+     - 361 cycles
+
+The specification derives both in Section "Weight latency". Both are within
+the limit of 512 cycles. With the freeze copy set and no rejection, nothing
+pulses at C + W and the weights in use stay.
 
 The beam sample is sat(rsr(acc, shift), 18) per part, where acc = sum over e
 of conj(w\ :sub:`e`) y\ :sub:`e`, with 16-bit Q2.14 weights, 13-bit
@@ -363,7 +387,7 @@ tie.
      - Framing error (d). The engine waits for the next block-start word.
    * - Configuration word in a sample slot
      - Framing error (a). The word is not applied, tagged or not.
-   * - Tagged configuration word (ECO 2) and any other request
+   * - Tagged configuration word and any other request
      - None. The tagged word is as an empty idle slot: it writes no
        staging, loading, shift or freeze register, an apply that it carries
        commits nothing, and a close after it uses what the untagged words
