@@ -7,15 +7,26 @@ receiver's 64-element panel uses eight identical copies between the
 channelizer and the subarray combiner. These notes give the chip team what it
 needs to place, power, clock and time the eight copies. Ports, words and
 timing at the pins are in the interface specification, and the design
-behind them in the specification. Figures come from run r17 in ``runs/``,
-the sign-off of base revision B, unless another run is named.
+behind them in the specification.
+
+From release 1.4 the same sources also give ``mvdr_engine_l1``, with one
+covariance lane in place of two, for the lower-cost panel whose weights
+refresh every 8,192 cycles instead of 4,096. It has the same ports, clocks,
+modes, budgets and pin edges, and a panel uses eight copies of one of the two
+blocks. Section "The one-lane derivative" gives where it differs.
+
+Figures of ``mvdr_engine`` come from run r17 in ``runs/``, the sign-off of
+base revision B, unless another run is named. Revision C is laid out again
+from the same outline, floorplan and pins, and no sign-off of its layout is
+recorded yet. The figures of ``mvdr_engine_l1`` are planned, since it has no
+layout yet.
 
 Outline and pins
 ================
 
-The outline is a rectangle of 150.498 x 93.96 um (1.60:1) with the long side
-west to east, and a core of 148.338 x 91.8 um inset by 1.08 um. It was fixed
-at RTL freeze and stands in the flow's settings. Every signal pin is on M4,
+The outline of ``mvdr_engine`` is a rectangle of 150.498 x 93.96 um (1.60:1)
+with the long side west to east, and a core of 148.338 x 91.8 um inset by
+1.08 um. It was fixed at RTL freeze and stands in the block's settings file. Every signal pin is on M4,
 with its centre at the y given below (um from the south edge).
 
 .. list-table::
@@ -62,6 +73,10 @@ with its centre at the y given below (um from the south edge).
      - M9
      - straps 1.6 um wide over the full height, 21.6 um apart per net
 
+From revision C every pin stands exactly at base B's place. The pin step
+reads a pin table generated once from base B's abstract, and a layout check
+fails on any pin that moved, so routing made for release 1.3 stays valid.
+
 Signals route inside the block on M2 to M7 and never above. M8 and M9 carry
 the block's own supply mesh, so the chip routes nothing over the block on M8
 or M9 other than its supplies.
@@ -71,7 +86,8 @@ Stacking
 
 The eight engines stack north to south with their west edges aligned, so
 each input pin sits at the same height in all copies and the channelizer's
-broadcast reaches all eight along one vertical trunk. No signal pin is on the
+broadcast reaches all eight along one vertical trunk. The eight copies of a
+panel are all ``mvdr_engine`` or all ``mvdr_engine_l1``. No signal pin is on the
 north or south edge, so the copies can abut. All eight are placed in the same
 orientation.
 
@@ -138,8 +154,8 @@ windows in the same cycle.
 Scan
 ====
 
-The block has full scan in sixteen chains of 455 or 456 flops, the 116 spare
-flops among them. Chain c runs
+The block has full scan in sixteen chains, in base B of 455 or 456 flops,
+the 116 spare flops among them. Chain c runs
 from ``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge,
 and every chain has the same length within one flop. The chains follow the
 clock tree, leaf by leaf, and are numbered from south to north by the mean
@@ -177,9 +193,11 @@ timed at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C). Setup binds at SS and
 hold at FF.
 
 Latency is identical in all eight engines. A beam sample leaves 14 cycles
-after the last input word of its second-half snapshot, and new weights are
-reported 343 cycles after a window closes, both from fixed schedules that
-depend neither on data nor on placement. Eight copies fed the same stream
+after the last input word of its second-half snapshot in both blocks. New
+weights are reported 343 cycles after a window closes in ``mvdr_engine`` and
+361 cycles after it in ``mvdr_engine_l1``, whose single lane ends the window's
+last update 18 cycles later. Both come from fixed schedules that depend
+neither on data nor on placement. Eight copies fed the same stream
 from the same reset therefore emit their beam samples and status pulses in
 the same cycles.
 
@@ -219,24 +237,45 @@ The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
 give. The block draws 24.3 mW in the sustained workload (an estimate, of
 which 19.3 mW in the memories).
 
+The one-lane derivative
+=======================
+
+``mvdr_engine_l1`` is built from the same sources as ``mvdr_engine`` with one
+covariance lane, and the chip sees the same ports, words and budgets. It
+differs in these points:
+
+* The window is four blocks and closes every 8,192 cycles, and new weights
+  are reported 361 cycles after a close (the interface specification,
+  Section "Copy points").
+* The outline is planned as 146.448 x 91.53 um (1.60:1), with a core of
+  144.288 x 89.37 um inset by 1.08 um, from its trial synthesis of 28,301
+  cells.
+* The pins keep the edges, layer and groups of ``mvdr_engine`` and are placed
+  by the same script on the smaller die, so their heights come from its own
+  abstract and differ from the table above.
+* Its bumps sit on its M9 pin straps in the same way as those of
+  ``mvdr_engine``.
+* It carries all eight macros, so the memory power for the drop is the same
+  14 mW a copy.
+
+Its clock insertion delay, chain lengths, drop and power will come from its
+own routed layout. None of them has been measured yet.
+
 Hand-off views
 ==============
 
-From release 1.3 the layout handed off is ECO 2's, made in metal alone on base
-revision B's routed layout (Section "Status"). ``make eco2-handoff`` builds its
-views into ``build/eco2/handoff/``, and ``make handoff`` builds base B's into
-``build/handoff/``, the start of the ECO. The abstract and the three timing
-models are also committed in ``views/``, and every sign-off run of either
-layout checks that they equal the ones just built.
+Release 1.4 hands off two blocks, each laid out from sources revision C.
+``make handoff`` builds the views of each into ``build/LEVEL/handoff/``, with
+LEVEL ``mvdr_engine`` or ``mvdr_engine_l1``. The views of the derivative
+carry the name ``mvdr_engine_l1`` in place of ``mvdr_engine`` in the files
+below. The abstract and the three timing models of each block are also
+committed in ``views/``, and every sign-off run checks that they equal the
+ones just built.
 
-ECO 2 rewired four spare gates and routed 10 nets again inside the block, so
-its abstract equals base B's, and its timing models lie within the 1% or
-0.5 ps that sign-off allows, so ``views/`` serves both layouts. The GDS,
-netlist and SPEF are ECO 2's own.
-
-Base B's pins keep release 1.2's edges and order, but the pin placer put 64
+Base B's pins kept release 1.2's edges and order, but the pin placer put 64
 west pins (the ``in_data`` groups and their neighbours) up to 4.7 um further
-along the edge, so the chip's routing to them must follow the new abstract.
+along the edge. From revision C the pins of ``mvdr_engine`` stand at base B's
+places (Section "Outline and pins").
 
 .. list-table::
    :header-rows: 1
@@ -291,18 +330,22 @@ holds them as empty cells, and every figure that rests on their views
 Status
 ======
 
-Release 1.3 hands off ECO 2's layout on base revision B. Base B rolls ECO 1
-into the sources, so the weights in use reset to broadside weights, and
-carries 844 spare cells in 42 grid clusters and 16 port groups, so that a later
-fix can be made in metal alone (the specification, Section "Spare cells").
-ECO 2 makes the engine ignore configuration words tagged for other receivers
-(the interface specification, Section "Tagged configuration words"). It
-rewired four spare gates of one cluster and routed 10 nets again, with no
-cell added, removed, resized or moved, fill included. The whole sign-off
-passes on both layouts (runs r17 and r19), and the figures of these notes
-hold for both unless stated.
+Release 1.4 brings sources revision C. The engine ignores configuration
+words tagged for other receivers (the interface specification, Section
+"Tagged configuration words"), which release 1.3 did through ECO 2 in metal
+on base revision B. ``mvdr_engine`` is laid out again from these sources at
+the locked outline, with its spare cells and with every pin at base B's
+place, and ``mvdr_engine_l1`` is laid out for the first time. Neither layout
+has a recorded sign-off yet.
+
+Base B rolls ECO 1 into the sources, so the weights in use reset to broadside
+weights, and carries 844 spare cells in 42 grid clusters and 16 port groups,
+so that a later fix can be made in metal alone (the specification, Section
+"Spare cells"). Both blocks of revision C keep the spare cells. The whole
+sign-off passed on base B and on ECO 2 (runs r17 and r19).
 
 Releases 1.0 (commit 0eb2550), 1.1 (commit d5d2cde) and 1.2 (commit 3d669e3)
-are rebuilt by ``make release`` on their commits. The memories' timing and
+are rebuilt by ``make release`` on their commits, and release 1.3 (ECO 2 on
+base B) on commit 41cc8c1. The memories' timing and
 power rest on their typical-only abstract views, so those figures are
 estimates.
