@@ -284,3 +284,149 @@ the review of release 1.2's ECO 1.
        from the plan alone.
      - ECO 2's goals were committed with the plan, before the stage ran.
      - The commit history of ECO 2.
+
+Plan of release 1.4
+===================
+
+Release 1.4 takes ECO 2's patch set into the sources (revision C) and adds
+the one-lane derivative ``mvdr_engine_l1``. Its plan was read for faults
+before the work started, against the requirements, the locked limits and the
+project as released in 1.3, and the findings that asked for a change were
+folded into the plan (R20 to R25). Findings R26 to R30 are faults in the
+documents, checks and tests of release 1.3 that came up while this release
+was prepared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R20
+     - serious
+     - L = 1, any window that reaches a solve. The covariance unit closes
+       the window 36/L - 1 update cycles after the last snapshot's update
+       starts, so the tail before the solver's load is 42 cycles. The model
+       fixed it at 24 without using the lane count, and so expected
+       ``stat_weights`` at C + 343 where the RTL gives C + 361. Every bench
+       run of the derivative with a window close would fail on the status
+       pulse.
+     - The model gives the tail for each L (24 at L = 2, 42 at L = 1), and
+       so do the specification's weight-latency derivation and the
+       interface. 361 cycles is within the 512-cycle limit.
+     - Model tests of the weight latency at L = 1 and L = 2, and
+       ``weight_latency_cycles`` in the derivative's bench runs that reach
+       a solve.
+   * - R21
+     - serious
+     - At L = 1 the window is four blocks and the first close comes 8,131
+       cycles after the first block start. The full-scale, low-noise and
+       near-look runs end before it (about 5,200 to 5,400 cycles) and reach
+       no solve. Steering and tag words placed in frames 249 to 255 of the
+       second block, meant for the last slots before a close, fall after the
+       close at L = 1. Configuration keys for blocks past the scene's last
+       are dropped without a word, and one window holds two INR levels.
+       Model and RTL still agree, so every run passes and the loss is
+       silent.
+     - Cases are built around windows of 4/L blocks, with positions counted
+       from the close. The generator stops on a configuration key that it
+       never reaches. Each block has its own case set, and every finding
+       covered at L = 2 is covered at L = 1 by a run that reaches a solve.
+       The bench time is measured against the sign-off's bound.
+     - The derivative's bench runs, and the case generator stopping on a
+       stream with a key past its last block.
+   * - R22
+     - serious
+     - The testbench and the own-check benches instantiate the top by name,
+       and the register-file timing, the clock report, the reset-weight
+       probe, the floorplan's unit map and the damaged copies find objects
+       by hierarchical name (``u_solver``, ``u_transform``). A wrapper for
+       the derivative adds a level, so they match nothing, and a copied top
+       gives every later patch two sources.
+     - One top. The lane count is the define ``MVDR_LANES`` in each block's
+       design file, read as the default of the top's ``LANES`` parameter.
+       The top and all instance names stay, and only the hand-off views are
+       renamed ``mvdr_engine_l1``.
+     - Every own check and damaged copy, run on the derivative.
+   * - R23
+     - moderate
+     - The plan read base B's pins from the committed abstract, which is
+       also revision C's rebuilt-view reference and is overwritten by
+       ``make update-views``. After one update, a layout with a moved pin
+       passes both the pin check and the rebuilt comparison.
+     - Base B's pin places are committed once as a table of their own,
+       generated from base B's abstract by a committed script. The pin step
+       and the pin check read that table.
+     - The pin check on revision C's layout, and on a copy with one pin
+       moved.
+   * - R24
+     - moderate
+     - The plan ran lock, design and bench for both blocks in CI. CI already
+       ran coverage and mutants on ``mvdr_engine``, so the derivative's
+       would go unchecked on landing.
+     - CI runs lock, design, bench, coverage and mutants on both blocks,
+       side by side where the cores allow, with its time measured from a
+       fresh clone.
+     - CI's run time from a fresh clone, in the run records.
+   * - R25
+     - moderate
+     - The floorplan faces banks 0 and 2 to one lane and banks 1 and 3 to
+       the other. At L = 1 the single lane reads and writes both banks of a
+       pair for every snapshot, so half of its 46-bit read and write traffic
+       crosses the bank group and its halos.
+     - At L = 1 the bank columns face each other across a channel that
+       holds the lane, set in the block's settings file (specification,
+       Section "Floorplan at L = 1").
+     - The derivative's placed timing and congestion map, and the floorplan
+       check on bank orientation.
+   * - R26
+     - minor
+     - Row R16 of this table named the equivalence tool by its own name
+       outside ``tools/``, so a change of tool would leave the document
+       wrong.
+     - The row speaks of the equivalence checker.
+     - A search of the files outside ``tools/`` for the tools' names, which
+       finds none.
+   * - R27
+     - minor
+     - The README's spare-cell table named a source other than the
+       specification in the heading of its target column, although every
+       target there is the specification's.
+     - The heading reads "Target (specification)".
+     - The README's spare-cell table.
+   * - R28
+     - moderate
+     - The spare check's damaged copy always moves an input of
+       ``spare_g00_nand2_0`` onto a functional net. On the layout of an ECO
+       whose mapping uses that cell, the damage no longer turns an unused
+       spare into a used one, so the must-fail run passes and the check is
+       not seen to fail.
+     - The damaged copy moves an input of a spare that the mapping leaves
+       unused (``flow/check_spares.py``).
+     - Own check ``spares`` on the damaged copy of a layout whose mapping
+       uses ``spare_g00_nand2_0``.
+   * - R29
+     - moderate
+     - Release 1.3's tests of the tag rule covered single tag bits and all
+       four. A decoder that misses some two-bit tags, a tagged freeze that
+       clears a set freeze, and a tagged word that upsets the entry into the
+       unsynchronised state through framing errors (b), (c) or (d) would all
+       pass.
+     - Bench cases for tag values 0x3, 0x5, 0xA and 0xC, a tagged freeze
+       while freeze is set (freeze stays set), and entry into each of
+       framing errors (b), (c) and (d) with tagged words around it.
+     - The tag cases in the bench of both blocks.
+   * - R30
+     - moderate
+     - Base B's pin placer put 64 west pins up to 4.7 um further along the
+       edge than release 1.2, because the synthesized netlist changed with
+       ECO 1 taken in. Pins were placed from the netlist in every run, so a
+       later change of the sources could move them again under the chip's
+       routing.
+     - From revision C the pins stand at base B's places, read from the pin
+       table of R23, and a layout check compares the routed pins with it.
+     - The pin check on revision C's layout, which must fail on a copy with
+       one pin moved.

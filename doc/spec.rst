@@ -987,7 +987,7 @@ takes its default from the macro ``MVDR_LANES``, which each block's design
 file sets (2 in ``design.json``, 1 in ``designs/mvdr_engine_l1.json``). The
 testbench, the own checks, the floorplan's unit map and their damaged copies
 find objects by hierarchical name, and a wrapper or a second top would leave
-them matching nothing (design review, finding T3). With one top every
+them matching nothing (design review, finding R22). With one top every
 name-based script serves both blocks. Only the hand-off views carry the name
 ``mvdr_engine_l1``. The derivative has its own sign-off configuration and
 limits, with the targets of ``mvdr_engine``.
@@ -1071,7 +1071,8 @@ most of either block.
 The planned size of ``mvdr_engine_l1`` is the synthesized count, 28,301
 cells, and it is not padded. Its limits give a ceiling of 60,000 cells, twice
 the derivative's own estimate of about 30,000, as the ceiling of
-``mvdr_engine`` is twice its estimate (design review, finding T9).
+``mvdr_engine`` is twice its estimate, because synthesis settings alone move
+the count by half.
 
 Outline at L = 1
 ----------------
@@ -1155,7 +1156,7 @@ In ``mvdr_engine`` the bank columns stand back to back and each faces its
 own lane. At L = 1 the one lane reads and writes both banks of a pair for
 every snapshot (entries 0 to 17 in one, 18 to 35 in the other). With the
 columns facing outward, half of its 46-bit read and write traffic would cross
-the bank group and its halos (design review, finding T7). The columns
+the bank group and its halos (design review, finding R25). The columns
 therefore face each other, the west column mirrored (MY) and the east column
 in R0, across a channel of 14.926 um that holds the lane. The channel is the
 covariance unit's 528 um\ :sup:`2` of cells at the target utilization over
