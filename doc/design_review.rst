@@ -188,18 +188,19 @@ Second reading of the plan
        with the data: samples and closes before the offending slot proceed,
        and only a window whose closing word never arrived is discarded. The
        framer stops accepting words, and nothing downstream is cleared.
-     - Bench run ``frame_err``, ten windows each ended by one error: slots 2
-       and 7 of frame 251, slots 2, 3 (reserved word and block start) and 4
-       of frame 252, slot 5 of frame 253, slot 3 of frame 255, and the next
-       block's slot 0 (sample word, empty). The model test
-       ``test_errors_around_close`` checks each trial's solve and last beam
-       sample.
+     - Bench run ``frame_err`` of ``mvdr_engine``, ten windows each ended
+       by one error: slots 2 and 7 of frame 251, slots 2, 3 (reserved word
+       and block start) and 4 of frame 252, slot 5 of frame 253, slot 3 of
+       frame 255, and the next block's slot 0 (sample word, empty). The
+       model test ``test_errors_around_close`` checks each trial's solve and
+       last beam sample. These positions are for L = 2, and the derivative's
+       cases place them around its own close (R21).
    * - R13
      - moderate
      - The plan gives the window close three meanings (the arrival of the
        64th snapshot, the end of its update, the end of the block). A freeze
        or apply word in slot 5 of frame 253 then reaches the current window
-       under one and the next under the others, 4,096 cycles apart, and the
+       under one and the next under the others, 8,192/L cycles apart, and the
        weight latency differs by about 29 cycles (61 at L = 1). Under the
        second meaning the cut-off would also move with the lane depth P.
      - None needed. The specification defines the close C as the pin cycle

@@ -88,9 +88,9 @@ L = 1 in parentheses. The sections on size, floorplan and clocking describe
 
 From the first block start after reset, the first window closes 4,067 cycles
 later (8,131 at L = 1). Its weights are swapped in before the next second
-half, so the beam samples of the first two blocks use the reset weights
-(broadside, Section "Beamformer") and those of the third
-block carry solved weights (the fifth block at L = 1).
+half, so the beam samples of the first two blocks (four at L = 1) use the
+reset weights (broadside, Section "Beamformer") and those of the third block
+(the fifth at L = 1) carry solved weights.
 
 Formats
 =======
