@@ -968,15 +968,10 @@ closes and the weights refresh every 8,192 cycles (four blocks). Every macro
 stays (four 128x64 SRAMs and four 32x46 banks), because neither the transform
 nor the bank pairs depend on L.
 
-What L = 1 changes at the pins is given in the sections above and in the
-interface specification:
-
-* one snapshot in eight is accepted and a window is four blocks, closing at
-  word 3 of frame 248 of its fourth block
-* the first window closes 8,131 cycles after the first block start, and the
-  fifth block is the first with solved weights
-* the covariance tail is |cov_tail_l1| cycles, so W is |w_value_l1| cycles
-  against |w_value| at L = 2
+What L = 1 changes at the pins is given with L in the sections above and in
+the interface specification. These are the window of four blocks, its close
+at frame 248 of the fourth block, the first close after 8,131 cycles, and the
+longer covariance tail, which makes W |w_value_l1| cycles against |w_value|.
 
 Build
 -----
@@ -1163,8 +1158,8 @@ covariance unit's 528 um\ :sup:`2` of cells at the target utilization over
 the core height, about 10.9 um of rows, plus the two halos.
 
 Every macro keeps the 2 um halo of ``mvdr_engine`` with no rows in it, and
-the SRAM cluster keeps its macros backs together. The channel between the
-bank columns is the only row area between macros.
+the SRAM cluster keeps its macros backs together. Unlike in ``mvdr_engine``,
+the bank group has rows between its columns, in the channel.
 
 The pin groups and edges are those of ``mvdr_engine``. ``clk`` stands at the
 middle of the west edge, the low half of ``in_data`` with the controls below
