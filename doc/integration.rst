@@ -26,8 +26,9 @@ Outline and pins
 
 The outline of ``mvdr_engine`` is a rectangle of 150.498 x 93.96 um (1.60:1)
 with the long side west to east, and a core of 148.338 x 91.8 um inset by
-1.08 um. It was fixed at RTL freeze and stands in the block's settings file. Every signal pin is on M4,
-with its centre at the y given below (um from the south edge).
+1.08 um. It was fixed at RTL freeze and stands in the block's settings file.
+Every signal pin is on M4, with its centre at the y given below (um from the
+south edge).
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +88,8 @@ Stacking
 The eight engines stack north to south with their west edges aligned, so
 each input pin sits at the same height in all copies and the channelizer's
 broadcast reaches all eight along one vertical trunk. The eight copies of a
-panel are all ``mvdr_engine`` or all ``mvdr_engine_l1``. No signal pin is on the
-north or south edge, so the copies can abut. All eight are placed in the same
+panel are all ``mvdr_engine`` or all ``mvdr_engine_l1``. No signal pin is on
+the north or south edge, so the copies can abut. All eight are placed in the same
 orientation.
 
 Each functional input pin (``in_*``, ``rst_n``) drives one port flop beside
@@ -346,6 +347,5 @@ sign-off passed on base B and on ECO 2 (runs r17 and r19).
 
 Releases 1.0 (commit 0eb2550), 1.1 (commit d5d2cde) and 1.2 (commit 3d669e3)
 are rebuilt by ``make release`` on their commits, and release 1.3 (ECO 2 on
-base B) on commit 41cc8c1. The memories' timing and
-power rest on their typical-only abstract views, so those figures are
-estimates.
+base B) on commit 41cc8c1. The memories' timing and power rest on their
+typical-only abstract views, so those figures are estimates.
