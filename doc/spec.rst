@@ -1075,7 +1075,8 @@ Outline at L = 1
 The outline follows the rule of Section "Area estimate". The synthesized
 cells as scan flops, the taps and the macros fill 54% of the core, the die is
 1.6:1 with the long side west to east, and the core is inset by four rows
-(1.08 um) and twenty sites on every side. The floorplan script derives it
+(1.08 um) at the north and south and by twenty sites (1.08 um) at the west
+and east. The floorplan script derives it
 from the block's synthesized netlist, and it is then fixed in the block's
 settings file, as the outline of ``mvdr_engine`` is.
 
@@ -1090,7 +1091,7 @@ settings file, as the outline of ``mvdr_engine`` is.
      - 1,853.2 um\ :sup:`2`
    * - Taps
      - 77.2 um\ :sup:`2`
-   * - Core at 54.0%
+   * - Core, 54.0% filled
      - 144.288 x 89.37 um (12,895.0 um\ :sup:`2`)
    * - Die
      - 146.448 x 91.53 um (13,404.4 um\ :sup:`2`, 1.600:1)
