@@ -5,7 +5,7 @@ POPPY ?= poppy
 simulate = $(POPPY) sim --threads $(CHECK_THREADS) $(DEFINE_OPTIONS) --top $(1) $(2) $(3) > $(4) 2>&1
 
 # A netlist with the kit's cell models, whose specify blocks are left out.
-simulate_gates = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top $(1) $(2) $(3) > $(4) 2>&1
+simulate_gates = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) $(DEFINE_OPTIONS) --top $(1) $(2) $(3) > $(4) 2>&1
 
 # TIMING
 # A script of OpenROAD commands on the layout. $(1) script, $(2) log
