@@ -6,7 +6,7 @@ module reset_x_tb;
   localparam int RESET_START = 2;          // rst_n is unknown before this cycle
   localparam int RESET_CYCLES = 5;
   localparam int IDLE_CYCLES = 64;
-  localparam int BLOCKS = 2;               // one covariance window at two lanes
+  localparam int BLOCKS = 4 / `MVDR_LANES; // one covariance window
   localparam int FRAMES_PER_BLOCK = 256;
   localparam int SLOTS = 8;
   localparam int TAIL_CYCLES = 600;        // past the weight latency limit of 512 cycles
