@@ -335,6 +335,7 @@ ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(R
 signoff:
 	rm -f build/signoff.failed
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-signoff || touch build/signoff.failed;)
+	$(MAKE) check-latency LATENCY_RUN=signoff || touch build/signoff.failed
 	@! test -f build/signoff.failed
 
 level-signoff: final views $(REPORTS)/hold_buffers.tsv
@@ -360,6 +361,7 @@ release:
 	rm -rf $(addprefix build/,$(LEVELS)) build/release.failed
 	$(MAKE) -j 2 $(addprefix level-build-,$(LEVELS))
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-release || touch build/release.failed;)
+	$(MAKE) check-latency LATENCY_RUN=release || touch build/release.failed
 	@! test -f build/release.failed
 
 level-build-%:
@@ -371,6 +373,23 @@ level-release:
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release || touch $(BUILD)/release.failed
 	$(MAKE) check-layout || touch $(BUILD)/release.failed
 	@! test -f $(BUILD)/release.failed
+
+# LATENCY ACROSS ENGINES
+# A beam sample must leave every engine of the panel the same number of cycles after its input, at
+# either lane count, so both blocks' sign-off reports of one kind of run (LATENCY_RUN) must give the
+# same beam latency with no spread. The damaged copy has one report's greatest latency a cycle longer.
+LATENCY_RUN ?= signoff
+LATENCY_REPORTS = $(foreach level,$(LEVELS),build/$(level)/$(LATENCY_RUN)/report.json)
+
+.PHONY: check-latency
+check-latency:
+	mkdir -p build/latency
+	python3 tests/latency/latency_identity.py --reports $(LATENCY_REPORTS) --damage build/latency/damaged.json
+	@echo "latency across engines with a damaged report, which must fail"
+	@! python3 tests/latency/latency_identity.py --reports $(LATENCY_REPORTS) build/latency/damaged.json \
+	  > build/latency/damaged.log
+	grep "LATENCY FAIL" build/latency/damaged.log
+	python3 tests/latency/latency_identity.py --reports $(LATENCY_REPORTS)
 
 # OWN CHECKS
 # Scan shift through every chain, unknown outputs after reset on the RTL and the netlist, the
@@ -569,6 +588,7 @@ include tools/eco.mk
 # sign-off of the placed design. The two blocks run side by side.
 test:
 	$(MAKE) -j 2 $(addprefix level-test-,$(LEVELS))
+	$(MAKE) check-latency LATENCY_RUN=signoff-function
 
 level-test-%:
 	$(MAKE) LEVEL=$* level-test
