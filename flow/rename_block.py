@@ -30,6 +30,12 @@ PLACES = {
 }
 KINDS = sorted(PLACES) + ["gds"]
 
+# Lines that name input files by their path in the build folder, which holds the level's name. They
+# are copied as they are.
+PATH_LINES = {
+    "regfile": r"^(Synthesis netlist|Layout netlist|Layout|Paths): +\S+$",
+}
+
 
 class RenameError(Exception):
     pass
@@ -64,9 +70,10 @@ def places(text, kind, name):
 def check_text(text, kind, name, others):
     """Spans of the name's places, after checking that it and the other names appear nowhere else."""
     spans = places(text, kind, name)
+    paths = [match.span() for match in re.finditer(PATH_LINES[kind], text, re.M)] if kind in PATH_LINES else []
     for word in {name, *others}:
         for position in occurrences(text, word):
-            if not any(start <= position and position + len(word) <= end for start, end in spans):
+            if not any(start <= position and position + len(word) <= end for start, end in spans + paths):
                 raise RenameError(f"{word} left outside the block name's places, {line_of(text, position)}")
     return spans
 
