@@ -66,17 +66,19 @@ class Events:
 
 
 class Engine:
-    def __init__(self, lanes=params.L, product_shift=params.PRODUCT_SHIFT, check=False,
+    def __init__(self, lanes, product_shift=params.PRODUCT_SHIFT, check=False,
                  lane_depth=params.P, recip_latency=params.R):
+        assert lanes in params.LANE_COUNTS, lanes
         self.lanes = lanes
         self.product_shift = product_shift
         self.check = check
         self.lane_depth = lane_depth
         self.recip_latency = recip_latency
         _, _, self.program_end = cached_schedule(lane_depth, recip_latency)
-        self.weight_latency = params.weight_latency(self.program_end)
+        self.weight_latency = params.weight_latency(self.program_end, lanes)
         self.events = Events()
         self.outputs = {}
+        self.beam_shifts = {}                          # word 3 cycle: output shift of its beam
         self.reset_state()
 
     def reset_state(self):
@@ -194,10 +196,11 @@ class Engine:
         snapshot = [(a[0] - b[0], a[1] - b[1]) for a, b in zip(self.first_half[n], self.frame_words)]
         self.apply_swaps(cycle)
         beam_i, beam_q = beam(self.active, snapshot, self.block_shift)
+        self.beam_shifts[cycle] = self.block_shift
         out = cycle + params.BEAM_LATENCY
         self.emit(out, beam_valid=1, beam_first=int(n == 0), beam_i=beam_i, beam_q=beam_q)
         self.events.beams.append((cycle, out, n))
-        if n % (8 // self.lanes) == 0:
+        if n % params.stride(self.lanes) == 0:
             covariance_update(self.window, snapshot, self.product_shift)
             self.accepted += 1
             if self.accepted == params.WINDOW_SNAPSHOTS:

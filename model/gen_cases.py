@@ -9,6 +9,7 @@ from engine import Engine
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
+LANE_FOLDERS = {2: CASES, 1: os.path.join(CASES, "l1")}
 DEFAULT_INPUT = (1, 0, 0, 0)
 TAIL = 16
 
@@ -26,9 +27,10 @@ def output_line(cycle, row):
     return f"{value:024x}"
 
 
-def simulate(stream):
+def simulate(stream, lanes):
     """Runs the model long enough for every output, then trims the run to its last event."""
-    engine = Engine(check=True)
+    stream.verify()
+    engine = Engine(lanes, check=True)
     horizon = len(stream) + params.WEIGHT_BUDGET + 64
     rows = engine.run(stream.cycles, horizon)
     active = [c for c, row in enumerate(rows) if any(row[:5])]
@@ -36,8 +38,8 @@ def simulate(stream):
     return engine, rows[:cycles], cycles
 
 
-def case_files(stream):
-    engine, rows, cycles = simulate(stream)
+def case_files(stream, lanes):
+    engine, rows, cycles = simulate(stream, lanes)
     inputs = [input_line(c, word) for c, word in enumerate(stream.cycles) if word != DEFAULT_INPUT]
     outputs = []
     held = (0, 0)
@@ -74,18 +76,27 @@ def summary(name, engine, cycles, files):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=CASES)
+    parser.add_argument("--lanes", type=int, choices=params.LANE_COUNTS, action="append")
+    parser.add_argument("--out", help="folder for the runs, with one lane count only")
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
+    lane_counts = arguments.lanes or sorted(LANE_FOLDERS, reverse=True)
+    if arguments.out and len(lane_counts) > 1:
+        parser.error("--out needs one --lanes")
 
-    for name in arguments.runs or scenarios.RUNS:
-        files, engine, cycles = case_files(scenarios.RUNS[name]())
-        folder = os.path.join(arguments.out, name)
-        os.makedirs(folder, exist_ok=True)
-        for file_name, lines in files.items():
-            with open(os.path.join(folder, file_name), "w") as handle:
-                handle.write("".join(line + "\n" for line in lines))
-        print(summary(name, engine, cycles, files))
+    for lanes in lane_counts:
+        print(f"L = {lanes}")
+        for name in arguments.runs or scenarios.RUNS:
+            try:
+                files, engine, cycles = case_files(scenarios.RUNS[name](lanes), lanes)
+            except scenarios.CaseError as error:
+                sys.exit(f"run {name} at L = {lanes}: {error}")
+            folder = os.path.join(arguments.out or LANE_FOLDERS[lanes], name)
+            os.makedirs(folder, exist_ok=True)
+            for file_name, lines in files.items():
+                with open(os.path.join(folder, file_name), "w") as handle:
+                    handle.write("".join(line + "\n" for line in lines))
+            print(summary(name, engine, cycles, files))
 
 
 if __name__ == "__main__":

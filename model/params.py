@@ -1,5 +1,5 @@
 # ENGINE SIZE
-L = 2                      # covariance lanes, 1 or 2
+LANE_COUNTS = (1, 2)       # covariance lanes of the two builds
 ELEMENTS = 8
 ENTRIES = 36               # upper triangle of the 8x8 matrix
 FRAME_SLOTS = 8
@@ -29,11 +29,11 @@ EXPONENT_ZERO = -128
 P = 6                      # lane depth
 R = 8                      # reciprocal latency
 
-# Cycle counts around the solver program. LOAD and OUT belong to the solver RTL, COV_TAIL
-# and PIN to the covariance and output units.
+# Cycle counts around the solver program. LOAD and OUT belong to the solver RTL, the
+# covariance tail and PIN to the covariance and output units.
 LOAD = 22
 OUT = 2
-COV_TAIL = 24
+COV_STAGES = 7             # last entry's update to the closed window
 PIN = 1
 WEIGHT_BUDGET = 448        # close to stat pin, at most
 WEIGHT_LIMIT = 512         # the specification's refresh limit
@@ -65,5 +65,24 @@ TYPE_CONFIG = 2
 TYPE_RESERVED = 3
 
 
-def weight_latency(s_end):
-    return COV_TAIL + LOAD + s_end + OUT + PIN
+def stride(lanes):
+    return FRAME_SLOTS // lanes
+
+
+def window_blocks(lanes):
+    return WINDOW_SNAPSHOTS * stride(lanes) // HALF_FRAMES
+
+
+def close_frame(lanes):
+    """Frame of a window's last block whose word 3 closes the window."""
+    return BLOCK_FRAMES - stride(lanes)
+
+
+# The window closes 36/L - 1 update cycles after the last snapshot starts, so the tail is
+# 24 cycles at L = 2 and 42 at L = 1.
+def cov_tail(lanes):
+    return ENTRIES // lanes - 1 + COV_STAGES
+
+
+def weight_latency(s_end, lanes):
+    return cov_tail(lanes) + LOAD + s_end + OUT + PIN

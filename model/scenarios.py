@@ -34,10 +34,12 @@ def snapshots(rng, frames, sources=(), noise=NOISE, gains=None):
     return quantize(x)
 
 
-def designed(snapshots, between=None, blocks=2):
+def designed(lanes, snapshots, between=None, blocks=None):
     """Blocks whose accepted snapshots are the given transformed values, each a dict of
-    element: value, and whose other snapshots come from between (zero if none)."""
-    stride = 8 // params.L
+    element: value, and whose other snapshots come from between (zero if none). The default
+    is one window of blocks."""
+    stride = params.stride(lanes)
+    blocks = params.window_blocks(lanes) if blocks is None else blocks
     y = numpy.zeros((blocks * params.HALF_FRAMES, 8), dtype=complex)
     if between is not None:
         y += between
@@ -125,9 +127,14 @@ def vector_words(vector):
     return [config_word(e, steer_value(vector[e])) for e in range(8)] + [config_word(params.ADDRESS_APPLY, 0)]
 
 
+class CaseError(Exception):
+    pass
+
+
 class Stream:
     def __init__(self):
         self.cycles = []
+        self.placed = []           # (position, word) of every configuration word given to block()
 
     def __len__(self):
         return len(self.cycles)
@@ -144,24 +151,58 @@ class Stream:
     def block(self, x, configs=None, frames=params.BLOCK_FRAMES):
         """One block of 256 frames from x (256 x 8); configs maps a frame to its idle-slot words."""
         start = len(self.cycles)
+        unreached = sorted(frame for frame in (configs or {}) if not 0 <= frame < frames)
+        if unreached:
+            raise CaseError(f"configuration for frames {unreached} of a block of {frames} frames")
         for f in range(frames):
             for k in range(params.SAMPLE_SLOTS):
                 kind = params.TYPE_START if f == 0 and k == 0 else params.TYPE_SAMPLE
                 self.cycles.append((1, 1, kind, sample_data(x[f], k)))
             words = list((configs or {}).get(f, []))
-            assert len(words) <= 4
+            if len(words) > params.FRAME_SLOTS - params.SAMPLE_SLOTS:
+                raise CaseError(f"{len(words)} configuration words in frame {f}")
+            for slot, word in enumerate(words, params.SAMPLE_SLOTS):
+                if word != IDLE:
+                    self.placed.append((self.at(start, f, slot), word))
             self.cycles += words + [IDLE] * (4 - len(words))
         return start
 
     def blocks(self, x, configs=None):
+        count = len(x) // params.BLOCK_FRAMES
+        unreached = sorted(block for block in (configs or {}) if not 0 <= block < count)
+        if unreached:
+            raise CaseError(f"configuration for blocks {unreached} of a scene of {count} blocks")
         starts = []
-        for b in range(len(x) // params.BLOCK_FRAMES):
+        for b in range(count):
             part = x[b * params.BLOCK_FRAMES:(b + 1) * params.BLOCK_FRAMES]
             starts.append(self.block(part, (configs or {}).get(b)))
         return starts
 
     def at(self, start, frame, slot):
         return start + frame * FRAME + slot
+
+    def verify(self):
+        """Every configuration word placed in a block is still in its slot of the final stream."""
+        for position, word in self.placed:
+            if position >= len(self.cycles) or self.cycles[position] != word:
+                raise CaseError(f"configuration word {word[3]:012x} placed at cycle {position} is not in the stream")
+
+
+def at_close(lanes, offset, words, window=0):
+    """Configuration keys for the words in frame close + offset of a window's last block,
+    counted in blocks from the first block of the scene."""
+    return {(window + 1) * params.window_blocks(lanes) - 1: {params.close_frame(lanes) + offset: words}}
+
+
+def merged(*configs):
+    result = {}
+    for config in configs:
+        for block, frames in config.items():
+            for frame, words in frames.items():
+                if frame in result.setdefault(block, {}):
+                    raise CaseError(f"two sets of words for frame {frame} of block {block}")
+                result[block][frame] = words
+    return result
 
 
 # RUNS
@@ -180,7 +221,7 @@ TAGS = (0x1, 0x2, 0x4, 0x8, 0xF)   # bits 36 to 39 alone, then all four
 TAGGED_SEED = 340
 
 
-def workload():
+def workload(lanes):
     rng = numpy.random.default_rng(101)
     stream = Stream()
     stream.reset()
@@ -193,13 +234,14 @@ def workload():
     return stream
 
 
-def reset_mid():
+def reset_mid(lanes):
     rng = numpy.random.default_rng(102)
     stream = Stream()
+    window = params.window_blocks(lanes)
 
     # block start one cycle before the first accepted cycle (ignored) and in it
     stream.reset(4)
-    x = scene(rng, 2, inr_db=20.0)
+    x = scene(rng, window, inr_db=20.0)
     stream.idle(1)
     stream.put((1, 1, params.TYPE_START, sample_data(x[0], 0)))
     stream.blocks(x)
@@ -207,13 +249,13 @@ def reset_mid():
     # reset while the solve runs, so no status pulse
     stream.idle(150)
     stream.reset(3)
-    x = scene(rng, 3, inr_db=30.0, interferer=INTERFERER)
+    x = scene(rng, window + 1, inr_db=30.0, interferer=INTERFERER)
     stream.idle(1)
     stream.put((1, 1, params.TYPE_START, sample_data(x[0], 0)))
     starts = stream.blocks(x)
 
     # reset in mid-traffic with beams in flight
-    del stream.cycles[stream.at(starts[2], 201, 2):]
+    del stream.cycles[stream.at(starts[-1], 201, 2):]
     stream.reset(6)
     stream.idle(1)
     stream.put(config_word(params.ADDRESS_SHIFT, 9))
@@ -221,13 +263,14 @@ def reset_mid():
     return stream
 
 
-def frame_err():
+def frame_err(lanes):
     rng = numpy.random.default_rng(103)
     stream = Stream()
     stream.reset()
     stream.idle(3)
     x = scene(rng, 7, inr_db=20.0)
-    stream.blocks(x[:2 * 256])
+    for _ in range(params.window_blocks(lanes) // 2):
+        stream.blocks(x[:2 * 256])
 
     # (a) missing word in the second half, beams before it still leave
     start = stream.block(x[512:768])
@@ -277,7 +320,7 @@ def frame_err():
     stream.idle(9)
     tagged_errors(stream, x)
     payload_errors(stream, x)
-    close_errors(stream, rng)
+    stream.close_errors = close_errors(stream, rng, lanes)
     return stream
 
 
@@ -340,75 +383,92 @@ def payload_errors(stream, x):
 
 
 # Offending slots around a window's close, one full window each, given as (frame of the
-# window's last block, slot, word). Frame 256 is frame 0 of the block after it. Trials after
-# the close alternate with trials before it, so that each solved window's weights show in the
-# beams of the next, and each discarded window leaves them unchanged.
-CLOSE_FRAME = params.BLOCK_FRAMES - 8 // params.L
+# window's last block counted from the closing frame, slot, word). Frames past the last are
+# those of the block after it. Trials after the close alternate with trials before it, so that
+# each solved window's weights show in the beams of the next, and each discarded window leaves
+# them unchanged.
 START = "start"
 SAMPLE = "sample"
 RESERVED = (1, 1, params.TYPE_RESERVED, 0x5A5A5A5A5A5A)
+NEXT_BLOCK = "next block"
+LAST_FRAME = "last frame"
 CLOSE_ERRORS = [
-    (CLOSE_FRAME, 4, SAMPLE),                   # (b) first idle slot after the close
-    (CLOSE_FRAME - 1, 2, IDLE),                 # (a) frame before the close
-    (CLOSE_FRAME + 1, 5, START),                # (c) new block during the covariance tail
-    (CLOSE_FRAME - 1, 7, SAMPLE),               # (b) last idle slot before the close
-    (params.BLOCK_FRAMES - 1, 3, IDLE),         # (a) word 3 of the block's last frame
-    (CLOSE_FRAME, 2, IDLE),                     # (a) word 2 of the closing snapshot
-    (params.BLOCK_FRAMES, 0, SAMPLE),           # (d) next block without its start word
-    (CLOSE_FRAME, 3, RESERVED),                 # (a) in place of the closing word
-    (params.BLOCK_FRAMES, 0, IDLE),             # (d) next block's first slot empty
-    (CLOSE_FRAME, 3, START),                    # (c) new block in place of the closing word
+    (0, 4, SAMPLE),                             # (b) first idle slot after the close
+    (-1, 2, IDLE),                              # (a) frame before the close
+    (1, 5, START),                              # (c) new block during the covariance tail
+    (-1, 7, SAMPLE),                            # (b) last idle slot before the close
+    (LAST_FRAME, 3, IDLE),                      # (a) word 3 of the block's last frame
+    (0, 2, IDLE),                               # (a) word 2 of the closing snapshot
+    (NEXT_BLOCK, 0, SAMPLE),                    # (d) next block without its start word
+    (0, 3, RESERVED),                           # (a) in place of the closing word
+    (NEXT_BLOCK, 0, IDLE),                      # (d) next block's first slot empty
+    (0, 3, START),                              # (c) new block in place of the closing word
 ]
 CLOSE_ANGLES = [math.asin(s) for s in (0.375, -0.6, 0.5, -0.3, 0.8)]
 
 
-def close_errors(stream, rng):
-    windows = 4 // params.L
+def close_error_frame(lanes, frame):
+    if frame == NEXT_BLOCK:
+        return params.BLOCK_FRAMES
+    if frame == LAST_FRAME:
+        return params.BLOCK_FRAMES - 1
+    return params.close_frame(lanes) + frame
+
+
+def close_errors(stream, rng, lanes):
+    """Returns the offending cycle of each trial."""
+    offending = []
     for number, (frame, slot, word) in enumerate(CLOSE_ERRORS):
-        x = scene(rng, windows, inr_db=20.0, interferer=CLOSE_ANGLES[number % len(CLOSE_ANGLES)])
+        x = scene(rng, params.window_blocks(lanes), inr_db=20.0,
+                  interferer=CLOSE_ANGLES[number % len(CLOSE_ANGLES)])
         starts = stream.blocks(x)
-        del stream.cycles[stream.at(starts[-1], frame, slot):]
+        offending.append(stream.at(starts[-1], close_error_frame(lanes, frame), slot))
+        del stream.cycles[offending[-1]:]
         if word == START:
             continue
         stream.put((1, 1, params.TYPE_SAMPLE, sample_data(x[0], 0)) if word == SAMPLE else word)
         stream.idle(5)
     start = stream.block(scene(rng, 1, inr_db=20.0))
     del stream.cycles[stream.at(start, 160, 0):]
+    return offending
 
 
-def inr_sweep():
+def inr_sweep(lanes):
     rng = numpy.random.default_rng(104)
     stream = Stream()
     stream.reset()
     stream.idle(4)
+    window = params.window_blocks(lanes)
     for inr in INR_SWEEP:
-        stream.blocks(scene(numpy.random.default_rng(INR_SEED + inr), 2, inr_db=float(inr)))
+        stream.blocks(scene(numpy.random.default_rng(INR_SEED + inr), window, inr_db=float(inr)))
 
     # the 40 dB window again, loaded at twice the noise floor
     loading = config_word(params.ADDRESS_LOADING, floor_loading())
-    stream.blocks(scene(numpy.random.default_rng(INR_SEED + 40), 2, inr_db=40.0), {0: {10: [loading]}})
+    stream.blocks(scene(numpy.random.default_rng(INR_SEED + 40), window, inr_db=40.0), {0: {10: [loading]}})
     start = stream.block(scene(rng, 1, inr_db=40.0))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
 
 
-def weak_element():
+def weak_element(lanes):
     rng = numpy.random.default_rng(105)
     stream = Stream()
     stream.reset()
     stream.idle(4)
-    stream.blocks(scene(numpy.random.default_rng(WEAK_SEED), 2, **WEAK_ELEMENT))
+    window = params.window_blocks(lanes)
+    stream.blocks(scene(numpy.random.default_rng(WEAK_SEED), window, **WEAK_ELEMENT))
 
     # elements 3-7 weak, so the largest diagonal is one of the first lane's
-    stream.blocks(scene(numpy.random.default_rng(WEAK_SEED + 1), 2, **WEAK_HALF))
+    stream.blocks(scene(numpy.random.default_rng(WEAK_SEED + 1), window, **WEAK_HALF))
     start = stream.block(scene(rng, 1, **WEAK_ELEMENT))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
 
 
-def freeze():
+def freeze(lanes):
     rng = numpy.random.default_rng(106)
     stream = Stream()
+    window = params.window_blocks(lanes)
 
     # A freeze written in the first cycle accepted after reset makes the first solve frozen, so
     # the broadside weights stay in use for the block after it.
@@ -416,35 +476,34 @@ def freeze():
     stream.idle(params.FIRST_ACCEPT)
     stream.put(config_word(params.ADDRESS_FREEZE, 1))
     stream.idle(5)
-    x = scene(numpy.random.default_rng(FROZEN_FIRST_SEED), 3, inr_db=30.0, interferer=INTERFERER)
+    x = scene(numpy.random.default_rng(FROZEN_FIRST_SEED), window + 1, inr_db=30.0, interferer=INTERFERER)
     starts = stream.blocks(x)
-    del stream.cycles[stream.at(starts[2], 160, 0):]
+    del stream.cycles[stream.at(starts[-1], 160, 0):]
     stream.idle(16)
 
     stream.reset()
     stream.idle(4)
-    stream.blocks(scene(rng, 2, inr_db=20.0))
-    stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER),
+    stream.blocks(scene(rng, window, inr_db=20.0))
+    stream.blocks(scene(rng, window, inr_db=30.0, interferer=INTERFERER),
                   {0: {10: [config_word(params.ADDRESS_FREEZE, 1)]}})
-    stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER),
+    stream.blocks(scene(rng, window, inr_db=30.0, interferer=INTERFERER),
                   {0: {10: [config_word(params.ADDRESS_FREEZE, 0)]}})
 
     # writes in the first idle slot after a close wait for the next close, writes in the last
     # idle slot before it are used: swap unloaded, swap loaded, swap loaded more, frozen
-    last = 4 // params.L - 1
-    after = {last: {CLOSE_FRAME: [config_word(params.ADDRESS_FREEZE, 1),
-                                  config_word(params.ADDRESS_LOADING, 1500)]}}
-    stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER), after)
+    after = at_close(lanes, 0, [config_word(params.ADDRESS_FREEZE, 1), config_word(params.ADDRESS_LOADING, 1500)])
+    stream.blocks(scene(rng, window, inr_db=30.0, interferer=INTERFERER), after)
     for word in (config_word(params.ADDRESS_FREEZE, 0), config_word(params.ADDRESS_LOADING, 15000),
                  config_word(params.ADDRESS_FREEZE, 1)):
-        before = {last: {CLOSE_FRAME - 1: [IDLE, IDLE, IDLE, word]}}
-        stream.blocks(scene(rng, 2, inr_db=30.0, interferer=INTERFERER), before)
+        before = at_close(lanes, -1, [IDLE, IDLE, IDLE, word])
+        stream.blocks(scene(rng, window, inr_db=30.0, interferer=INTERFERER), before)
+
     start = stream.block(scene(rng, 1, inr_db=30.0, interferer=INTERFERER))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
 
 
-def full_scale():
+def full_scale(lanes):
     stream = Stream()
     stream.reset()
     stream.idle(4)
@@ -454,27 +513,27 @@ def full_scale():
     high = numpy.full((128, 8), 2047 + 2047j)
     low = numpy.full((128, 8), -2048 - 2048j)
     block = numpy.concatenate([high, low])
-    stream.blocks(numpy.concatenate([block, block]))
+    stream.blocks(numpy.concatenate([block] * params.window_blocks(lanes)))
     block = numpy.concatenate([low, high])
     start = stream.block(block)
     del stream.cycles[stream.at(start, 136, 0):]
     return stream
 
 
-def low_noise():
+def low_noise(lanes):
     rng = numpy.random.default_rng(LOW_NOISE_SEED)
     stream = Stream()
     stream.reset()
     stream.idle(4)
     stream.put(config_word(params.ADDRESS_SHIFT, 6))
     stream.idle(3)
-    stream.blocks(scene(rng, 2, **LOW_NOISE))
+    stream.blocks(scene(rng, params.window_blocks(lanes), **LOW_NOISE))
     start = stream.block(scene(rng, 1, **LOW_NOISE))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
 
 
-def shift_change():
+def shift_change(lanes):
     rng = numpy.random.default_rng(108)
     stream = Stream()
     stream.reset()
@@ -486,7 +545,7 @@ def shift_change():
                           253: [config_word(params.ADDRESS_SHIFT, 16)]}})
     for number in range(len(TAGS)):
         stream.idle(params.WEIGHT_BUDGET)
-        tagged_trial(stream, number)
+        tagged_trial(stream, number, lanes)
     return stream
 
 
@@ -494,8 +553,8 @@ def shift_change():
 # One trial for each tag, after a reset: tagged words to every kind of address while
 # unsynchronised, then in idle slots while synchronised, each followed in the next idle slot by
 # an untagged word. The values are chosen so that a tagged word taken as untagged, or an untagged
-# word lost, changes the beams or the status pulses. Windows close at frame 252 of blocks 1 and
-# 3. Trials 1 and 3 become unsynchronised through a framing error, the others through the reset.
+# word lost, changes the beams or the status pulses. Windows close in the last blocks of the
+# first two windows. Trials 1 and 3 become unsynchronised through a framing error, the others through the reset.
 # Reserved and sample words whose data read as untagged configuration words follow the tagged
 # ones in both states, and do nothing.
 TAGGED_SHIFT = 10                   # the shift of the run before its first swap
@@ -508,12 +567,13 @@ SYNCHRONISED_PAYLOADS = (retyped(config_word(params.ADDRESS_SHIFT, PAYLOAD_SHIFT
                          retyped(config_word(params.ADDRESS_FREEZE, 1), params.TYPE_RESERVED))
 
 
-def tagged_trial(stream, number):
+def tagged_trial(stream, number, lanes):
     """Returns the stream positions of the tagged words, each with that of the word after it."""
     rng = numpy.random.default_rng(TAGGED_SEED + number)
     look = 0.75 * steering(math.radians(20.0))
     other = 0.75 * steering(math.radians(-25.0))
-    x = scene(rng, 5, inr_db=30.0, interferer=INTERFERER)
+    window = params.window_blocks(lanes)
+    x = scene(rng, 2 * window + 1, inr_db=30.0, interferer=INTERFERER)
 
     def staging(element, vector):
         return config_word(element, steer_value(vector[element]))
@@ -561,20 +621,22 @@ def tagged_trial(stream, number):
     # words carry a shift for block 1 and a freeze before the second close.
     even = 2 * number % 8
     shift_payload, freeze_payload = SYNCHRONISED_PAYLOADS
+    close = params.close_frame(lanes)
     configs = {1: {100: [shift_payload],
                    127: [IDLE, IDLE, IDLE, tag(config_word(params.ADDRESS_SHIFT, 3 + number))],
                    128: [config_word(params.ADDRESS_SHIFT, 12)]},
-               2: {20: [apply]},
-               3: {100: [tag(config_word(params.ADDRESS_FREEZE, 1)), config_word(params.ADDRESS_SHIFT, 9)],
+               window: {20: [apply]},
+               2 * window - 1: {
+                   100: [tag(config_word(params.ADDRESS_FREEZE, 1)), config_word(params.ADDRESS_SHIFT, 9)],
                    200: [IDLE, freeze_payload],
-                   249: [staging((even + 3) % 8, other), tag(config_word(even, steer_value(TAGGED_STAGING))),
-                         apply],
-                   250: [staging((even + 5) % 8, other), tag(apply),
-                         config_word(params.ADDRESS_LOADING, TAGGED_LOADING[2])],
-                   251: [IDLE, IDLE, IDLE, tag(config_word(params.ADDRESS_LOADING, TAGGED_LOADING[3]))],
-                   CLOSE_FRAME: [config_word(params.ADDRESS_SHIFT, 11)]}}
+                   close - 3: [staging((even + 3) % 8, other), tag(config_word(even, steer_value(TAGGED_STAGING))),
+                               apply],
+                   close - 2: [staging((even + 5) % 8, other), tag(apply),
+                               config_word(params.ADDRESS_LOADING, TAGGED_LOADING[2])],
+                   close - 1: [IDLE, IDLE, IDLE, tag(config_word(params.ADDRESS_LOADING, TAGGED_LOADING[3]))],
+                   close: [config_word(params.ADDRESS_SHIFT, 11)]}}
     starts = stream.blocks(x, configs)
-    del stream.cycles[stream.at(starts[4], 192, 0):]
+    del stream.cycles[stream.at(starts[-1], 192, 0):]
     for block, frames in configs.items():
         for frame, slots in frames.items():
             for slot, word in enumerate(slots, params.SAMPLE_SLOTS):
@@ -587,60 +649,65 @@ def tagged_trial(stream, number):
     return pairs
 
 
-def steer_tear():
+def steer_tear(lanes):
     rng = numpy.random.default_rng(109)
     stream = Stream()
     stream.reset()
     stream.idle(4)
+    window = params.window_blocks(lanes)
+    frames = window * params.BLOCK_FRAMES
     new = math.radians(30.0)
     words = steer_words(new)
-    # staging words 0-3 before the close at frame 252 of block 1, 4-7 and the apply after it
-    configs = {1: {250: words[0:2], 251: words[2:4], 253: words[4:6], 254: words[6:8], 255: words[8:9]}}
-    x = scene(rng, 2, inr_db=20.0)
+    # staging words 0-3 in the two frames before the close, 4-7 and the apply in the three after it
+    configs = merged(at_close(lanes, -2, words[0:2]), at_close(lanes, -1, words[2:4]),
+                     at_close(lanes, 1, words[4:6]), at_close(lanes, 2, words[6:8]),
+                     at_close(lanes, 3, words[8:9]))
+    x = scene(rng, window, inr_db=20.0)
     stream.blocks(x, configs)
     sources = [(new, inr_amplitude(0.0), "gauss"), (INTERFERER, inr_amplitude(20.0), "constant")]
-    stream.blocks(snapshots(rng, 512, sources))
+    stream.blocks(snapshots(rng, frames, sources))
 
     # an apply in the first idle slot after a close is not used by it, one in the last idle
     # slot before a close is
-    last = 4 // params.L - 1
     words = steer_words(math.radians(-20.0))
-    stream.blocks(snapshots(rng, 512, sources), {0: {10: words[0:4], 11: words[4:8]},
-                                                 last: {CLOSE_FRAME: words[8:9]}})
+    stream.blocks(snapshots(rng, frames, sources), merged({0: {10: words[0:4], 11: words[4:8]}},
+                                                          at_close(lanes, 0, words[8:9])))
     words = steer_words(math.radians(10.0))
-    stream.blocks(snapshots(rng, 512, sources), {0: {10: words[0:4], 11: words[4:8]},
-                                                 last: {CLOSE_FRAME - 1: [IDLE, IDLE, IDLE] + words[8:9]}})
+    stream.blocks(snapshots(rng, frames, sources), merged({0: {10: words[0:4], 11: words[4:8]}},
+                                                          at_close(lanes, -1, [IDLE, IDLE, IDLE] + words[8:9])))
     start = stream.block(snapshots(rng, 256, sources))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
 
 
-def near_look():
+def near_look(lanes):
     rng = numpy.random.default_rng(111)
     stream = Stream()
     stream.reset()
     stream.idle(4)
-    stream.blocks(scene(numpy.random.default_rng(NEAR_LOOK_SEED), 2, inr_db=30.0, interferer=NEAR_LOOK))
+    stream.blocks(scene(numpy.random.default_rng(NEAR_LOOK_SEED), params.window_blocks(lanes), inr_db=30.0,
+                        interferer=NEAR_LOOK))
     start = stream.block(scene(rng, 1, inr_db=30.0, interferer=NEAR_LOOK))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream
 
 
-def singular():
+def singular(lanes):
     rng = numpy.random.default_rng(110)
     stream = Stream()
     stream.reset()
     stream.idle(4)
-    stream.blocks(scene(rng, 2, inr_db=20.0))
-    stream.blocks(numpy.zeros((512, 8), dtype=complex))
+    window = params.window_blocks(lanes)
+    stream.blocks(scene(rng, window, inr_db=20.0))
+    stream.blocks(numpy.zeros((window * params.BLOCK_FRAMES, 8), dtype=complex))
 
     # A diagonal window with elements 6 and 7 nearly dead and a steering entry of 1/256 makes
     # back substitution align the right-hand side of element 6 down to 14 bits under z_7. The
     # output shift drops to 8 so that the small weight of element 6 shows in the beams.
     snapshots = [{e: 2047 + 2047j} for e in range(6) for _ in range(5)] + [{6: 20}, {7: 20}]
     words = vector_words([1.0] * 6 + [1j / 256, 1.0])
-    stream.blocks(designed(snapshots), {0: {10: words[0:4], 11: words[4:8], 12: words[8:9]},
-                                        1: {255: [config_word(params.ADDRESS_SHIFT, 8)]}})
+    stream.blocks(designed(lanes, snapshots), {0: {10: words[0:4], 11: words[4:8], 12: words[8:9]},
+                                               window - 1: {255: [config_word(params.ADDRESS_SHIFT, 8)]}})
 
     # Elements 0 and 1 nearly collinear with a small first pivot, element 2 weak and the
     # steering of element 0 small: back substitution rounds a tie of the right-hand side of
@@ -648,14 +715,14 @@ def singular():
     # of the first block show the weights of the window before on element 6, and those of
     # the last block these weights on element 0.
     snapshots = [{0: 60, 1: 4095 + 4095j}, {1: 412}, {2: 90}] + [{e: 2047 + 2047j} for e in range(3, 8)]
-    between = numpy.zeros((256, 8), dtype=complex)
+    between = numpy.zeros((window * params.HALF_FRAMES, 8), dtype=complex)
     between[:128, 6] = 4095 + 4095j
     words = vector_words([complex(226, 443) / 65536, complex(-14873, 45848) / 65536,
                           complex(34955, -766) / 65536] + [0] * 5)
-    stream.blocks(designed(snapshots, between), {0: {10: words[0:4], 11: words[4:8], 12: words[8:9]}})
+    stream.blocks(designed(lanes, snapshots, between), {0: {10: words[0:4], 11: words[4:8], 12: words[8:9]}})
     between = numpy.zeros((128, 8), dtype=complex)
     between[:, 0] = 2000 + 1000j
-    start = stream.block(designed([], between, blocks=1))
+    start = stream.block(designed(lanes, [], between, blocks=1))
     del stream.cycles[stream.at(start, 160, 0):]
     stream.idle(16)
 
@@ -664,9 +731,9 @@ def singular():
     stream.reset()
     stream.idle(4)
     words = vector_words([0] * 8)
-    starts = stream.blocks(scene(numpy.random.default_rng(REJECTED_FIRST_SEED), 3, inr_db=20.0),
+    starts = stream.blocks(scene(numpy.random.default_rng(REJECTED_FIRST_SEED), window + 1, inr_db=20.0),
                            {0: {10: words[0:4], 11: words[4:8], 12: words[8:9]}})
-    del stream.cycles[stream.at(starts[2], 160, 0):]
+    del stream.cycles[stream.at(starts[-1], 160, 0):]
     return stream
 
 

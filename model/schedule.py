@@ -298,10 +298,12 @@ def main():
     write_rom(arguments.rom, ops, issue, end, lane_depth, recip_latency)
     write_table(arguments.table, ops, issue, lane_depth, recip_latency)
     lane_count = sum(op.unit == "lane" for op in ops)
-    budget = params.WEIGHT_BUDGET - params.LOAD - params.OUT - params.COV_TAIL - params.PIN
+    tail = max(params.cov_tail(lanes) for lanes in params.LANE_COUNTS)
+    budget = params.WEIGHT_BUDGET - params.LOAD - params.OUT - tail - params.PIN
     print(f"ops {len(ops)} (lane {lane_count}, reciprocal {len(ops) - lane_count})")
     print(f"S_END {end} at P = {lane_depth}, R = {recip_latency} (limit {budget})")
-    print(f"weight latency {params.weight_latency(end)} cycles")
+    for lanes in params.LANE_COUNTS:
+        print(f"weight latency {params.weight_latency(end, lanes)} cycles at L = {lanes}")
     _, _, wider = schedule(lane_depth + 2, recip_latency)
     print(f"S_END {wider} at P = {lane_depth + 2}, R = {recip_latency}")
     _, _, widest = schedule(lane_depth + 2, recip_latency + 2)

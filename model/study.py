@@ -15,14 +15,15 @@ LOADING_MAX = (1 << params.LOADING_BITS) - 1
 BROADSIDE = [params.STEER_RESET] * 8
 WEIGHT_RAIL = 2 ** (params.WEIGHT_BITS - 1)
 WINDOW_SEEDS = range(300, 400)
+STUDY_LANES = 2            # the specification's figures are for the two-lane build
 
 
-def window_entries(x, lanes=params.L, product_shift=params.PRODUCT_SHIFT):
+def window_entries(x, lanes, product_shift=params.PRODUCT_SHIFT):
     """Covariance sums of one window from element samples of 4/L blocks."""
     entries = [[0, 0] for _ in range(params.ENTRIES)]
     for block in range(len(x) // params.BLOCK_FRAMES):
         base = block * params.BLOCK_FRAMES
-        for n in range(0, params.HALF_FRAMES, 8 // lanes):
+        for n in range(0, params.HALF_FRAMES, params.stride(lanes)):
             first = x[base + n]
             second = x[base + params.HALF_FRAMES + n]
             snapshot = [(int(a.real - b.real), int(a.imag - b.imag)) for a, b in zip(first, second)]
@@ -73,9 +74,10 @@ class Case:
     """One window of a scene with its true signal and interference-plus-noise covariance."""
 
     def __init__(self, seed, inr_db=20.0, snr_db=0.0, gains=None, noise=scenarios.NOISE,
-                 interferer=scenarios.SIDELOBE):
+                 interferer=scenarios.SIDELOBE, lanes=STUDY_LANES):
         rng = numpy.random.default_rng(seed)
-        self.x = scenarios.scene(rng, 4 // params.L, inr_db=inr_db, snr_db=snr_db,
+        self.lanes = lanes
+        self.x = scenarios.scene(rng, params.window_blocks(lanes), inr_db=inr_db, snr_db=snr_db,
                                  interferer=interferer, gains=gains, noise=noise)
         gain = numpy.diag(gains if gains is not None else numpy.ones(8))
         desired_power = 10 ** ((snr_db or 0.0) / 10) * 2 * noise ** 2
@@ -87,7 +89,7 @@ class Case:
         self.interference = gain @ interference @ gain
 
     def entries(self, **options):
-        return window_entries(self.x, **options)
+        return window_entries(self.x, self.lanes, **options)
 
     def optimum(self):
         return sinr(numpy.linalg.solve(self.interference, self.signal), self.signal, self.interference)

@@ -1,3 +1,7 @@
+import argparse
+import contextlib
+import inspect
+import io
 import json
 import math
 import os
@@ -16,7 +20,8 @@ from engine import Engine, beam, covariance_update, decode_sample
 from fixed import ExponentOverflow, bitlen, normalize, rsr, sat
 from solver import load, solve
 
-DESIGN = os.path.join(gen_cases.ROOT, "design.json")
+DESIGNS = {2: os.path.join(gen_cases.ROOT, "design.json"),
+           1: os.path.join(gen_cases.ROOT, "designs", "mvdr_engine_l1.json")}
 
 
 def expect_failure(function, error=AssertionError):
@@ -60,8 +65,8 @@ def test_full_scale_covariance():
     assert single[0] == [65504, 0] and 2 * 4095 ** 2 == 33538050
 
 
-def test_full_scale_run():
-    engine, _, _ = gen_cases.simulate(scenarios.full_scale())
+def test_full_scale_run(lanes):
+    engine, _, _ = gen_cases.simulate(scenarios.full_scale(lanes), lanes)
     record = engine.events.solves[0]
     assert record.dmax == 4192256
     assert all(value == (4192256, 0) for value in record.entries)
@@ -69,13 +74,25 @@ def test_full_scale_run():
 
 
 # SCHEDULE
-def test_schedule_dependencies():
+def test_schedule_dependencies(lanes):
     for lane_depth, recip_latency in ((6, 12), (8, 12), (8, 14), (3, 5), (1, 1)):
         ops, issue, end = schedule.schedule(lane_depth, recip_latency)
         schedule.check(ops, issue, lane_depth, recip_latency)
         assert len(ops) == 209
     _, _, end = schedule.schedule(params.P, params.R)
-    assert end <= params.WEIGHT_BUDGET - params.LOAD - params.OUT - params.COV_TAIL - params.PIN
+    assert end <= params.WEIGHT_BUDGET - params.LOAD - params.OUT - params.cov_tail(lanes) - params.PIN
+
+
+# The covariance tail and the weight latency at each lane count, as the RTL gives them
+WEIGHT_LATENCY = {1: 361, 2: 343}
+COV_TAIL = {1: 42, 2: 24}
+
+
+def test_weight_latency(lanes):
+    _, _, end = schedule.schedule(params.P, params.R)
+    assert params.cov_tail(lanes) == COV_TAIL[lanes]
+    assert params.weight_latency(end, lanes) == Engine(lanes).weight_latency == WEIGHT_LATENCY[lanes]
+    assert WEIGHT_LATENCY[lanes] <= params.WEIGHT_BUDGET
 
 
 def test_schedule_check_fails_on_bad_schedule():
@@ -173,16 +190,16 @@ def test_r2_multiplier_format_cut():
     assert note.startswith("rejected") or cut_loss > 3.0
 
 
-def test_weak_half_largest_diagonal():
-    engine, _, _ = gen_cases.simulate(scenarios.weak_element())
+def test_weak_half_largest_diagonal(lanes):
+    engine, _, _ = gen_cases.simulate(scenarios.weak_element(lanes), lanes)
     record = engine.events.solves[1]
     diagonal = [record.entries[schedule.entry(i, i)][0] for i in range(8)]
     assert record.dmax == max(diagonal[:3])
     assert bitlen(max(diagonal[3:]) + record.loading) < bitlen(record.dmax + record.loading)
 
 
-def test_singular_alignment_corners():
-    engine, _, _ = gen_cases.simulate(scenarios.singular())
+def test_singular_alignment_corners(lanes):
+    engine, _, _ = gen_cases.simulate(scenarios.singular(lanes), lanes)
     diagonal, collinear = engine.events.solves[2:4]
     assert not diagonal.rejected and not collinear.rejected
 
@@ -204,38 +221,39 @@ def test_singular_alignment_corners():
 
 
 # OPERATING LIMITS
-def test_r10_floor_loading():
+def test_r10_floor_loading(lanes):
     scene = dict(inr_db=40.0, noise=8.0)
     unloaded = study.spread_row("", **scene)
     loaded = study.spread_row("", scenarios.floor_loading(8.0), **scene)
     assert unloaded[4] > 3.0
     assert loaded[4] < 0.5 and loaded[5] == 0
-    engine, _, _ = gen_cases.simulate(scenarios.inr_sweep())
+    engine, _, _ = gen_cases.simulate(scenarios.inr_sweep(lanes), lanes)
     assert [s.loading for s in engine.events.solves] == [0] * 4 + [scenarios.floor_loading()]
+    assert not any(s.rejected or s.aborted for s in engine.events.solves)
 
 
-def test_r11_near_look_weights():
+def test_r11_near_look_weights(lanes):
     row = study.spread_row("", inr_db=30.0, interferer=scenarios.NEAR_LOOK)
     assert row[4] < 0.5 and row[5] == 0 and row[6] == 0 and row[7] > 1.0
-    engine, _, _ = gen_cases.simulate(scenarios.near_look())
+    engine, _, _ = gen_cases.simulate(scenarios.near_look(lanes), lanes)
     record = engine.events.solves[0]
     largest = max(abs(part) for weight in record.weights for part in weight)
     assert 2 ** 14 < largest < study.WEIGHT_RAIL - 1, largest
-    case = study.Case(scenarios.NEAR_LOOK_SEED, inr_db=30.0, interferer=scenarios.NEAR_LOOK)
+    case = study.Case(scenarios.NEAR_LOOK_SEED, inr_db=30.0, interferer=scenarios.NEAR_LOOK, lanes=lanes)
     assert record.entries == case.entries()
     _, _, model_loss, _ = study.loss_row("", case)
     assert model_loss < 0.1
 
 
 # ENGINE
-def test_reset_acceptance():
+def test_reset_acceptance(lanes):
     stream = scenarios.Stream()
     stream.reset(5)
     x = numpy.zeros((256, 8), dtype=complex)
     stream.idle(1)
     stream.put((1, 1, params.TYPE_START, 0))
     stream.block(x, frames=130)
-    engine = Engine()
+    engine = Engine(lanes)
     rows = engine.run(stream.cycles, len(stream) + 40)
     start = 5 + 2
     assert engine.events.frame_errors[-1][0] == start + 130 * 8
@@ -244,31 +262,34 @@ def test_reset_acceptance():
     assert not any(row[4] for row in rows[:start + 130 * 8 + params.FERR_LATENCY])
 
 
-def test_frame_error_latency():
+def test_frame_error_latency(lanes):
     stream = scenarios.Stream()
     stream.reset(3)
     stream.idle(4)
     start = stream.block(numpy.zeros((256, 8), dtype=complex), frames=3)
     stream.cycles[stream.at(start, 1, 5)] = (1, 1, params.TYPE_SAMPLE, 0)
-    rows = Engine().run(stream.cycles, len(stream) + 10)
+    rows = Engine(lanes).run(stream.cycles, len(stream) + 10)
     pulses = [c for c, row in enumerate(rows) if row[4]]
     assert pulses == [stream.at(start, 1, 5) + params.FERR_LATENCY]
 
 
-def test_idle_slot_sample_in_second_half():
-    engine, _, _ = gen_cases.simulate(scenarios.frame_err())
+def test_idle_slot_sample_in_second_half(lanes):
+    engine, _, _ = gen_cases.simulate(scenarios.frame_err(lanes), lanes)
     late = [cycle for cycle, kind in engine.events.frame_errors if kind == "b"][1]
     assert any(word == late - 1 and n == 2 for word, _, n in engine.events.beams)
 
 
-def test_errors_around_close():
-    engine, _, _ = gen_cases.simulate(scenarios.frame_err())
+def test_errors_around_close(lanes):
+    stream = scenarios.frame_err(lanes)
+    engine, _, _ = gen_cases.simulate(stream, lanes)
     trials = len(scenarios.CLOSE_ERRORS)
-    errors = [cycle for cycle, _ in engine.events.frame_errors][-trials - 1:-1]
+    errors = stream.close_errors
     assert len(errors) == trials
+    assert set(errors) <= {cycle for cycle, _ in engine.events.frame_errors}
     solves = {record.close: record for record in engine.events.solves}
     for (frame, slot, _), error in zip(scenarios.CLOSE_ERRORS, errors):
-        close = error - (frame - scenarios.CLOSE_FRAME) * params.FRAME_SLOTS - (slot - 3)
+        frame = scenarios.close_error_frame(lanes, frame)
+        close = error - (frame - params.close_frame(lanes)) * params.FRAME_SLOTS - (slot - 3)
         if close < error:
             record = solves[close]
             assert not record.aborted and record.report == close + engine.weight_latency
@@ -280,11 +301,11 @@ def test_errors_around_close():
         assert before[-1][2] == min(last, params.HALF_FRAMES - 1) and not after
 
 
-def test_configuration_around_close():
-    engine, _, _ = gen_cases.simulate(scenarios.freeze())
+def test_configuration_around_close(lanes):
+    engine, rows, _ = gen_cases.simulate(scenarios.freeze(lanes), lanes)
     outcome = [(record.frozen, record.loading) for record in engine.events.solves[-4:]]
     assert outcome == [(False, 0), (False, 1500), (False, 15000), (True, 15000)], outcome
-    engine, _, _ = gen_cases.simulate(scenarios.steer_tear())
+    engine, _, _ = gen_cases.simulate(scenarios.steer_tear(lanes), lanes)
     steer = [scenarios.steering(math.radians(angle)) for angle in (30.0, 10.0)]
     for record, vector in zip(engine.events.solves[-2:], steer):
         expected = [(round(value.real * 65536), round(value.imag * 65536)) for value in vector]
@@ -292,8 +313,6 @@ def test_configuration_around_close():
 
 
 # BROADSIDE WEIGHTS FROM RESET
-# Output shift of each run until its first swap, where it is not the reset value
-FIRST_SHIFT = {"full_scale": 0, "low_noise": 6, "shift_change": 10}
 
 
 def rounded(value, shift):
@@ -316,11 +335,11 @@ def element_sums(words, word3):
     return sum(part[0] for part in y), sum(part[1] for part in y)
 
 
-def run_beams(name):
+def run_beams(name, lanes):
     """Each beam sample of a run with its element sums and whether a swap came between the
     last reset and the sample's word 3."""
-    stream = scenarios.RUNS[name]()
-    engine, rows, _ = gen_cases.simulate(stream)
+    stream = scenarios.RUNS[name](lanes)
+    engine, rows, _ = gen_cases.simulate(stream, lanes)
     swaps = [record.report for record in engine.events.solves
              if not (record.rejected or record.frozen or record.aborted)]
     releases = [k for _, k in engine.events.resets if k is not None]
@@ -337,17 +356,17 @@ def broadside(beam, shift=params.SHIFT_RESET):
     return row[5:7] == tuple(rounded(part * params.WEIGHT_RESET[0], shift) for part in sums)
 
 
-def test_broadside_until_first_swap():
+def test_broadside_until_first_swap(lanes):
     assert params.WEIGHT_RESET == (2 ** -params.WEIGHT_EXPONENT // params.ELEMENTS, 0)
-    assert Engine().active == [params.WEIGHT_RESET] * 8
+    assert Engine(lanes).active == [params.WEIGHT_RESET] * 8
     ties = set()
     saturated = 0
     for name in scenarios.RUNS:
-        shift = FIRST_SHIFT.get(name, params.SHIFT_RESET)
-        _, beams = run_beams(name)
+        engine, beams = run_beams(name, lanes)
         unadapted = [beam for beam in beams if not beam[3]]
         assert len(unadapted) >= 2 * params.HALF_FRAMES, name
         for (word3, out, n, _, sums, row), previous in zip(unadapted, [None] + unadapted):
+            shift = engine.beam_shifts[word3]
             assert out - word3 == params.BEAM_LATENCY and row[:2] == (1, int(n == 0)), (name, word3)
             if previous is not None and previous[2] == n - 1:
                 assert out - previous[1] == params.FRAME_SLOTS, (name, word3)
@@ -365,8 +384,8 @@ def first_solve_after_reset(engine, reset):
     return min((record for record in engine.events.solves if record.close > release), key=lambda r: r.close)
 
 
-def test_frozen_first_solve_keeps_broadside():
-    engine, beams = run_beams("freeze")
+def test_frozen_first_solve_keeps_broadside(lanes):
+    engine, beams = run_beams("freeze", lanes)
     record = first_solve_after_reset(engine, 0)
     assert record.frozen and not record.rejected and record.weights != [params.WEIGHT_RESET] * 8
     after = [beam for beam in beams if record.report < beam[0] < engine.events.resets[1][0]]
@@ -374,8 +393,8 @@ def test_frozen_first_solve_keeps_broadside():
     assert any(row[5:7] != (0, 0) for *_, row in after)
 
 
-def test_rejected_first_solve_keeps_broadside():
-    engine, beams = run_beams("singular")
+def test_rejected_first_solve_keeps_broadside(lanes):
+    engine, beams = run_beams("singular", lanes)
     record = first_solve_after_reset(engine, len(engine.events.resets) - 1)
     assert record.rejected and not record.frozen and record.weights != [params.WEIGHT_RESET] * 8
     after = [beam for beam in beams if beam[0] > record.report]
@@ -383,8 +402,8 @@ def test_rejected_first_solve_keeps_broadside():
     assert any(row[5:7] != (0, 0) for *_, row in after)
 
 
-def test_reset_restores_broadside():
-    engine, beams = run_beams("reset_mid")
+def test_reset_restores_broadside(lanes):
+    engine, beams = run_beams("reset_mid", lanes)
     j, k = engine.events.resets[-1]
     before = [beam for beam in beams if beam[1] < j]
     assert before[-1][3] and before[-1][2] > 64
@@ -396,29 +415,41 @@ def test_reset_restores_broadside():
 
 
 # TAGGED CONFIGURATION WORDS
-TAGGED_BLOCK_SHIFTS = (scenarios.TAGGED_SHIFT, scenarios.TAGGED_SHIFT, 12, 9, 11)
 TAG_FIELD = params.TAG_MASK << params.TAG_SHIFT
+
+
+def tagged_block_shifts(lanes):
+    """Shift of each block of a tagged trial: the block after block 1 takes 12, the last block
+    of the second window 9 and the block after it 11."""
+    window = params.window_blocks(lanes)
+    shifts = [scenarios.TAGGED_SHIFT] * 2 + [12] * (2 * window - 3) + [9, 11]
+    return shifts
 
 
 def quantized(vector):
     return [(round(value.real * 65536), round(value.imag * 65536)) for value in vector]
 
 
-def trial(number):
+def trial(number, lanes):
     stream = scenarios.Stream()
-    pairs = scenarios.tagged_trial(stream, number)
+    pairs = scenarios.tagged_trial(stream, number, lanes)
     return stream, pairs
 
 
-def model_rows(cycles, length):
-    return Engine().run(cycles, length + params.WEIGHT_BUDGET + 64)
+def model_rows(cycles, length, lanes):
+    return Engine(lanes).run(cycles, length + params.WEIGHT_BUDGET + 64)
 
 
-def test_tagged_words_ignored():
+def untagged(word):
+    return word[:3] + (word[3] & ~TAG_FIELD,)
+
+
+def test_tagged_words_ignored(lanes):
     look = quantized(0.75 * scenarios.steering(math.radians(20.0)))
     other = quantized(0.75 * scenarios.steering(math.radians(-25.0)))
+    window = params.window_blocks(lanes)
     for number, tag in enumerate(scenarios.TAGS):
-        stream, pairs = trial(number)
+        stream, pairs = trial(number, lanes)
         assert all(scenarios.tag_of(stream.cycles[tagged]) == tag for tagged, _ in pairs), number
 
         # every kind of address, first while unsynchronised and then while synchronised
@@ -427,7 +458,7 @@ def test_tagged_words_ignored():
         assert sorted(kinds[:5]) == sorted(kinds[5:]) == every_kind, kinds
         first_start = next(c for c in range(pairs[0][0], len(stream)) if stream.cycles[c][2] == params.TYPE_START)
         assert pairs[4][0] < first_start < pairs[5][0], number
-        engine, rows, _ = gen_cases.simulate(stream)
+        engine, rows, _ = gen_cases.simulate(stream, lanes)
 
         # both closes use the untagged words alone, and neither is frozen
         odd = (2 * number + 1) % 8
@@ -445,34 +476,35 @@ def test_tagged_words_ignored():
         assert pulses == [first.report, second.report], number
 
         # every beam sample with the weights in use and the shift of its block
-        weights = [[params.WEIGHT_RESET] * 8] * 2 + [first.weights] * 2 + [second.weights]
-        assert len(engine.events.beams) == 4 * params.HALF_FRAMES + 64, number
+        weights = [[params.WEIGHT_RESET] * 8] * window + [first.weights] * window + [second.weights]
+        shifts = tagged_block_shifts(lanes)
+        assert len(engine.events.beams) == 2 * window * params.HALF_FRAMES + 64, number
         for index, (word3, out, n) in enumerate(engine.events.beams):
             block = index // params.HALF_FRAMES
             elements = zip(frame_elements(stream.cycles, word3 - params.HALF_FRAMES * params.FRAME_SLOTS),
                            frame_elements(stream.cycles, word3))
             snapshot = [(a[0] - b[0], a[1] - b[1]) for a, b in elements]
-            expected = beam(weights[block], snapshot, TAGGED_BLOCK_SHIFTS[block])
+            expected = beam(weights[block], snapshot, shifts[block])
             assert rows[out][:2] == (1, int(n == 0)) and rows[out][5:7] == expected, (number, word3)
 
 
-def test_tagged_words_observable():
+def test_tagged_words_observable(lanes):
     # Each tagged word taken as untagged, and each untagged word after one lost, must change
     # the outputs. Otherwise the trial could not tell a design that gets the tag wrong.
     for number in range(len(scenarios.TAGS)):
-        stream, pairs = trial(number)
-        rows = model_rows(stream.cycles, len(stream))
+        stream, pairs = trial(number, lanes)
+        rows = model_rows(stream.cycles, len(stream), lanes)
         for tagged, following in pairs:
-            untagged = list(stream.cycles)
-            untagged[tagged] = stream.cycles[tagged][:3] + (stream.cycles[tagged][3] & ~TAG_FIELD,)
-            assert model_rows(untagged, len(stream)) != rows, (number, tagged)
+            changed = list(stream.cycles)
+            changed[tagged] = untagged(stream.cycles[tagged])
+            assert model_rows(changed, len(stream), lanes) != rows, (number, tagged)
             lost = list(stream.cycles)
             assert lost[following][2] == params.TYPE_CONFIG and not scenarios.tag_of(lost[following])
             lost[following] = scenarios.IDLE
-            assert model_rows(lost, len(stream)) != rows, (number, following)
+            assert model_rows(lost, len(stream), lanes) != rows, (number, following)
 
 
-def test_tagged_word_in_sample_slot():
+def test_tagged_word_in_sample_slot(lanes):
     stream = scenarios.Stream()
     stream.reset()
     stream.idle(4)
@@ -480,14 +512,14 @@ def test_tagged_word_in_sample_slot():
     scenarios.tagged_errors(stream, x)
     offending = [c for c, word in enumerate(stream.cycles) if scenarios.tag_of(word)]
     assert [scenarios.tag_of(stream.cycles[c]) for c in offending] == list(scenarios.TAGS)
-    engine, rows, _ = gen_cases.simulate(stream)
+    engine, rows, _ = gen_cases.simulate(stream, lanes)
     kinds = dict(engine.events.frame_errors)
     assert [kinds.get(cycle) for cycle in offending] == ["a"] * params.SAMPLE_SLOTS + ["d"], kinds
 
     # the same as an empty slot there
     empty = scenarios.Stream()
     empty.cycles = [scenarios.IDLE if c in offending else word for c, word in enumerate(stream.cycles)]
-    assert gen_cases.simulate(empty)[1] == rows
+    assert gen_cases.simulate(empty, lanes)[1] == rows
 
 
 # CONFIGURATION PAYLOADS IN OTHER WORD TYPES
@@ -498,8 +530,8 @@ class TypeBlindEngine(Engine):
     """Also takes the valid words at the given cycles (every cycle for None) as configuration
     words wherever configuration is accepted, as a framer that looked at no type would."""
 
-    def __init__(self, cycles=None):
-        super().__init__()
+    def __init__(self, lanes, cycles=None):
+        super().__init__(lanes)
         self.blind = cycles
         self.states = {}
 
@@ -516,12 +548,12 @@ class TypeBlindEngine(Engine):
             self.configure(data)
 
 
-def payload_streams():
+def payload_streams(lanes):
     """Yields each stream with payload words, their positions, and the state and framing error
     expected at each."""
     states = ["unsynchronised"] * 2 + ["idle slot"] * 2
     for number in range(len(scenarios.TAGS)):
-        stream, _ = trial(number)
+        stream, _ = trial(number, lanes)
         words = scenarios.UNSYNCHRONISED_PAYLOADS + scenarios.SYNCHRONISED_PAYLOADS
         positions = [c for c, word in enumerate(stream.cycles) if word in words]
         yield f"trial {number}", stream, positions, states, [None] * 4
@@ -534,13 +566,13 @@ def payload_streams():
     yield "errors", stream, positions, ["idle slot"] * 2 + ["unsynchronised"] * 3, ["b", "c", None, None, None]
 
 
-def test_payload_words_ignored():
-    for name, stream, positions, states, errors in payload_streams():
+def test_payload_words_ignored(lanes):
+    for name, stream, positions, states, errors in payload_streams(lanes):
         assert all(stream.cycles[c][2] != params.TYPE_CONFIG for c in positions), name
-        engine, rows, _ = gen_cases.simulate(stream)
+        engine, rows, _ = gen_cases.simulate(stream, lanes)
         kinds = dict(engine.events.frame_errors)
         assert [kinds.get(c) for c in positions] == errors, (name, kinds)
-        blind = TypeBlindEngine(set())
+        blind = TypeBlindEngine(lanes, set())
         assert blind.run(stream.cycles, len(rows)) == rows, name
         assert [blind.states[c] for c in positions] == states, (name, positions)
 
@@ -550,58 +582,131 @@ def test_payload_words_ignored():
         for c in positions:
             rst_n, valid, kind, data = stream.cycles[c]
             neutral.cycles[c] = (rst_n, valid, kind, data | NO_ADDRESS << 40)
-        assert gen_cases.simulate(neutral)[1] == rows, name
+        assert gen_cases.simulate(neutral, lanes)[1] == rows, name
 
 
-def test_payload_words_observable():
+def test_payload_words_observable(lanes):
     # Each payload word taken as a configuration word must change the outputs, alone in its
     # trial and together with every other valid word in the whole run. Otherwise the runs could
     # not tell a framer that ignores the type.
-    for name, stream, positions, _, _ in payload_streams():
-        rows = model_rows(stream.cycles, len(stream))
+    for name, stream, positions, _, _ in payload_streams(lanes):
+        rows = model_rows(stream.cycles, len(stream), lanes)
         for c in positions:
-            assert TypeBlindEngine({c}).run(stream.cycles, len(rows)) != rows, (name, c)
+            assert TypeBlindEngine(lanes, {c}).run(stream.cycles, len(rows)) != rows, (name, c)
 
     for name in ("frame_err", "shift_change"):
-        stream = scenarios.RUNS[name]()
-        rows = model_rows(stream.cycles, len(stream))
-        assert TypeBlindEngine().run(stream.cycles, len(rows)) != rows, name
+        stream = scenarios.RUNS[name](lanes)
+        rows = model_rows(stream.cycles, len(stream), lanes)
+        assert TypeBlindEngine(lanes).run(stream.cycles, len(rows)) != rows, name
 
 
-def test_cases_reproducible():
-    with tempfile.TemporaryDirectory() as folder:
-        for name, build in scenarios.RUNS.items():
-            first, _, _ = gen_cases.case_files(build())
-            second, _, _ = gen_cases.case_files(build())
-            assert first == second, name
-            for file_name, lines in first.items():
-                path = os.path.join(gen_cases.CASES, name, file_name)
-                committed = open(path).read()
-                assert committed == "".join(line + "\n" for line in lines), f"{path} is stale"
+# CASE SETS
+def case_folders(lanes):
+    root = gen_cases.LANE_FOLDERS[lanes]
+    others = {os.path.realpath(folder) for folder in gen_cases.LANE_FOLDERS.values()}
+    return {name for name in os.listdir(root) if os.path.isdir(os.path.join(root, name))
+            and os.path.realpath(os.path.join(root, name)) not in others}
 
 
-def test_runs_listed():
-    folders = {name for name in os.listdir(gen_cases.CASES) if os.path.isdir(os.path.join(gen_cases.CASES, name))}
+def test_every_run_solves(lanes):
+    # Every run reaches at least one window close whose solve is answered within the run.
+    for name, build in scenarios.RUNS.items():
+        engine, rows, _ = gen_cases.simulate(build(lanes), lanes)
+        answered = [record for record in engine.events.solves if not record.aborted and record.report < len(rows)]
+        assert answered, name
+
+
+def test_cases_reproducible(lanes):
+    for name, build in scenarios.RUNS.items():
+        first, _, _ = gen_cases.case_files(build(lanes), lanes)
+        second, _, _ = gen_cases.case_files(build(lanes), lanes)
+        assert first == second, name
+        for file_name, lines in first.items():
+            path = os.path.join(gen_cases.LANE_FOLDERS[lanes], name, file_name)
+            committed = open(path).read()
+            assert committed == "".join(line + "\n" for line in lines), f"{path} is stale"
+
+
+def test_runs_listed(lanes):
+    folders = case_folders(lanes)
     assert folders == set(scenarios.RUNS), folders ^ set(scenarios.RUNS)
-    with open(DESIGN) as handle:
-        plusargs = json.load(handle)["bench"]["plusargs"]
+    with open(DESIGNS[lanes]) as handle:
+        design = json.load(handle)
+    bench = design["bench"]
+    plusargs = bench["plusargs"]
     tests = [word for run in plusargs for word in run.split() if word.startswith("+test=")]
     assert len(tests) == len(plusargs), plusargs
     assert sorted(tests) == sorted(f"+test={name}" for name in scenarios.RUNS), plusargs
     assert len(plusargs) <= 12
+    define = f"MVDR_LANES={lanes}"
+    assert design["defines"] == [define] and bench["defines"] == [define], (design["defines"], bench["defines"])
+    folder = os.path.relpath(gen_cases.LANE_FOLDERS[lanes], gen_cases.ROOT)
+    assert bench["data"] == [folder], bench["data"]
+
+
+def test_generator_stops_on_unreached_word():
+    x = numpy.zeros((512, 8), dtype=complex)
+    word = scenarios.config_word(params.ADDRESS_SHIFT, 5)
+    expect_failure(lambda: scenarios.Stream().blocks(x, {2: {10: [word]}}), scenarios.CaseError)
+    expect_failure(lambda: scenarios.Stream().block(x, {3: [word]}, frames=3), scenarios.CaseError)
+    expect_failure(lambda: scenarios.merged({0: {5: [word]}}, {0: {5: [word]}}), scenarios.CaseError)
+
+    # a word in a frame that a later cut removes
+    stream = scenarios.Stream()
+    start = stream.block(x[:256], {200: [word]})
+    del stream.cycles[stream.at(start, 150, 0):]
+    expect_failure(stream.verify, scenarios.CaseError)
+
+    # the generator itself exits with a message and writes nothing
+    def unreached(lanes):
+        stream = scenarios.Stream()
+        stream.reset()
+        stream.blocks(x, scenarios.at_close(lanes, -1, [word]))
+        return stream
+
+    with tempfile.TemporaryDirectory() as folder:
+        runs = dict(scenarios.RUNS)
+        scenarios.RUNS["unreached"] = unreached
+        argv = sys.argv
+        sys.argv = ["gen_cases.py", "--lanes", "1", "--out", folder, "unreached"]
+        try:
+            with contextlib.redirect_stdout(io.StringIO()):
+                gen_cases.main()
+        except SystemExit as stop:
+            assert stop.code and "blocks [3]" in str(stop.code), stop.code
+        else:
+            raise AssertionError("the generator accepted a word past the scene's last block")
+        finally:
+            sys.argv = argv
+            scenarios.RUNS.clear()
+            scenarios.RUNS.update(runs)
+        assert os.listdir(folder) == []
 
 
 def main():
-    tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, choices=params.LANE_COUNTS, action="append",
+                        help="lane count of the tests that depend on it; every count if none")
+    arguments = parser.parse_args()
+    lane_counts = arguments.lanes or list(params.LANE_COUNTS)
+
+    runs = []
+    for name, function in globals().items():
+        if not name.startswith("test_"):
+            continue
+        if inspect.signature(function).parameters:
+            runs += [(f"{name} L={lanes}", function, (lanes,)) for lanes in lane_counts]
+        else:
+            runs.append((name, function, ()))
     failed = 0
-    for name, function in tests:
+    for name, function, arguments in runs:
         try:
-            function()
+            function(*arguments)
             print(f"PASS {name}")
         except Exception as error:
             failed += 1
             print(f"FAIL {name}: {type(error).__name__}: {error}")
-    print(f"{len(tests) - failed} passed, {failed} failed")
+    print(f"{len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

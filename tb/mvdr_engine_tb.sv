@@ -12,6 +12,12 @@ module mvdr_engine_tb;
   localparam int FRAMES_PER_BLOCK = 256;
   localparam int HALF_FRAMES = 128;
 
+  // BUILD
+  // The level's design file sets the lane count for the design and the bench alike, and each
+  // lane count has its own vectors.
+  localparam int LANES = `MVDR_LANES;
+  localparam string CASE_ROOT = LANES == 1 ? "tests/cases/l1" : "tests/cases";
+
   // BENCH LIMITS
   localparam int INPUT_DEPTH = 1 << 19;
   localparam int OUTPUT_DEPTH = 1 << 17;
@@ -681,18 +687,17 @@ module mvdr_engine_tb;
   task automatic read_settings();
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.01725;
-    if (!$value$plusargs("lanes=%d", lanes))
-      lanes = 2;
+    lanes = LANES;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
       vector_error("no +test=NAME given");
     end
     if (lanes != 1 && lanes != 2)
-      vector_error($sformatf("+lanes=%0d, the design has 1 or 2", lanes));
+      vector_error($sformatf("MVDR_LANES is %0d, the design has 1 or 2", lanes));
     if (!(period_ns > 0.0))
       vector_error("+period_ns must be positive");
     if (!$value$plusargs("cases=%s", case_root))
-      case_root = "tests/cases";
+      case_root = CASE_ROOT;
     case_dir = {case_root, "/", test_name};
   endtask
 
