@@ -218,6 +218,7 @@ NEAR_LOOK_SEED = 310
 FROZEN_FIRST_SEED = 320
 REJECTED_FIRST_SEED = 330
 TAGS = (0x1, 0x2, 0x4, 0x8, 0xF)   # bits 36 to 39 alone, then all four
+MIXED_TAGS = (0x3, 0x5, 0xA, 0xC)  # two bits each
 TAGGED_SEED = 340
 
 
@@ -321,6 +322,7 @@ def frame_err(lanes):
     tagged_errors(stream, x)
     payload_errors(stream, x)
     stream.close_errors = close_errors(stream, rng, lanes)
+    tagged_entries(stream, x)
     return stream
 
 
@@ -433,6 +435,53 @@ def close_errors(stream, rng, lanes):
     return offending
 
 
+# TAGGED WORDS AROUND FRAMING ERRORS
+# Entry into errors (b), (c) and (d) with tagged shift words in the idle slots on both sides of
+# the offending slot, each with its own value. A block cut after eight second-half frames then
+# shows the shift in use, which is the untagged one written before them.
+def tagged_shift(value, tag):
+    return tagged(config_word(params.ADDRESS_SHIFT, value), tag)
+
+
+def tagged_entries(stream, x):
+    a, b, c, d = MIXED_TAGS
+
+    # (b) sample word in slot 6, tagged words before it and in the first unsynchronised slots
+    start = stream.block(x[:256], {1: [config_word(params.ADDRESS_SHIFT, 11)],
+                                   2: [tagged_shift(5, a), tagged_shift(6, b)]}, frames=3)
+    offending = stream.at(start, 2, 6)
+    del stream.cycles[offending:]
+    stream.put((1, 1, params.TYPE_SAMPLE, sample_data(x[2], 0)))
+    stream.put(tagged_shift(7, c))
+    stream.put(tagged_shift(8, d))
+    stream.idle(4)
+    start = stream.block(x[256:512])
+    del stream.cycles[stream.at(start, 136, 0):]
+    stream.idle(6)
+
+    # (c) block start in slot 6, tagged words before it and in frame 0 of the new block
+    start = stream.block(x[:256], {1: [config_word(params.ADDRESS_SHIFT, 12)],
+                                   2: [tagged_shift(4, d), tagged_shift(5, c)]}, frames=3)
+    del stream.cycles[stream.at(start, 2, 6):]
+    start = stream.block(x[256:512], {0: [tagged_shift(6, b), tagged_shift(7, a), tagged_shift(8, c),
+                                          tagged_shift(10, d)]})
+    del stream.cycles[stream.at(start, 136, 0):]
+    stream.idle(6)
+
+    # (d) no block start after a full block whose last idle slots and the slot after it carry
+    # tagged words
+    stream.block(x[256:512], {1: [config_word(params.ADDRESS_SHIFT, 9)],
+                              255: [tagged_shift(5, b), tagged_shift(6, a), tagged_shift(7, d),
+                                    tagged_shift(8, c)]})
+    stream.idle(1)
+    stream.put(tagged_shift(4, a))
+    stream.put(tagged_shift(10, b))
+    stream.idle(4)
+    start = stream.block(x[:256])
+    del stream.cycles[stream.at(start, 136, 0):]
+    stream.idle(6)
+
+
 def inr_sweep(lanes):
     rng = numpy.random.default_rng(104)
     stream = Stream()
@@ -498,6 +547,11 @@ def freeze(lanes):
         before = at_close(lanes, -1, [IDLE, IDLE, IDLE, word])
         stream.blocks(scene(rng, window, inr_db=30.0, interferer=INTERFERER), before)
 
+    # tagged clears while frozen, early in the window and in the last slot before its close
+    clear = config_word(params.ADDRESS_FREEZE, 0)
+    tagged_clears = merged({0: {10: [tagged(clear, MIXED_TAGS[1])]}},
+                           at_close(lanes, -1, [IDLE, IDLE, IDLE, tagged(clear, MIXED_TAGS[2])]))
+    stream.blocks(scene(rng, window, inr_db=30.0, interferer=INTERFERER), tagged_clears)
     start = stream.block(scene(rng, 1, inr_db=30.0, interferer=INTERFERER))
     del stream.cycles[stream.at(start, 160, 0):]
     return stream

@@ -303,8 +303,9 @@ def test_errors_around_close(lanes):
 
 def test_configuration_around_close(lanes):
     engine, rows, _ = gen_cases.simulate(scenarios.freeze(lanes), lanes)
-    outcome = [(record.frozen, record.loading) for record in engine.events.solves[-4:]]
-    assert outcome == [(False, 0), (False, 1500), (False, 15000), (True, 15000)], outcome
+    outcome = [(record.frozen, record.loading) for record in engine.events.solves[-5:]]
+    assert outcome == [(False, 0), (False, 1500), (False, 15000), (True, 15000), (True, 15000)], outcome
+    assert not any(row[2] for row in rows[engine.events.solves[-2].close:])
     engine, _, _ = gen_cases.simulate(scenarios.steer_tear(lanes), lanes)
     steer = [scenarios.steering(math.radians(angle)) for angle in (30.0, 10.0)]
     for record, vector in zip(engine.events.solves[-2:], steer):
@@ -520,6 +521,51 @@ def test_tagged_word_in_sample_slot(lanes):
     empty = scenarios.Stream()
     empty.cycles = [scenarios.IDLE if c in offending else word for c, word in enumerate(stream.cycles)]
     assert gen_cases.simulate(empty, lanes)[1] == rows
+
+
+def tagged_entry_stream():
+    stream = scenarios.Stream()
+    stream.reset()
+    stream.idle(4)
+    scenarios.tagged_entries(stream, scenarios.scene(numpy.random.default_rng(103), 2, inr_db=20.0))
+    return stream
+
+
+def test_tagged_words_around_errors(lanes):
+    # Errors (b), (c) and (d), each with two-bit tags in the idle slots before and after the
+    # offending slot; every tagged word taken as untagged changes the outputs.
+    stream = tagged_entry_stream()
+    engine, rows, _ = gen_cases.simulate(stream, lanes)
+    kinds = dict(engine.events.frame_errors)
+    tagged = [c for c, word in enumerate(stream.cycles) if scenarios.tag_of(word)]
+    assert {scenarios.tag_of(stream.cycles[c]) for c in tagged} == set(scenarios.MIXED_TAGS)
+    entries = [kinds[c] for c in sorted(kinds) if kinds[c] in "bcd"]
+    assert entries == ["b", "c", "d"], kinds
+    for kind in "bcd":
+        error = next(c for c in sorted(kinds) if kinds[c] == kind)
+        assert any(c < error for c in tagged if error - c < params.FRAME_SLOTS), kind
+        assert any(c > error for c in tagged if c - error < params.FRAME_SLOTS), kind
+    adjacent = [c for c in tagged if kinds.get(c - 1) in ("b", "d")]
+    assert len(adjacent) == 2, adjacent
+    for c in tagged:
+        changed = list(stream.cycles)
+        changed[c] = untagged(stream.cycles[c])
+        assert model_rows(changed, len(stream), lanes)[:len(rows)] != rows, c
+
+
+def test_tagged_clear_while_frozen(lanes):
+    stream = scenarios.freeze(lanes)
+    engine, rows, _ = gen_cases.simulate(stream, lanes)
+    record = engine.events.solves[-1]
+    assert record.frozen and not record.rejected
+    clears = [c for c, word in enumerate(stream.cycles)
+              if scenarios.tag_of(word) and word[3] >> 40 == params.ADDRESS_FREEZE]
+    assert len(clears) == 2 and {scenarios.tag_of(stream.cycles[c]) for c in clears} <= set(scenarios.MIXED_TAGS)
+    assert all(engine.events.solves[-2].close < c < record.close for c in clears)
+    for c in clears:
+        changed = list(stream.cycles)
+        changed[c] = untagged(stream.cycles[c])
+        assert model_rows(changed, len(stream), lanes)[:len(rows)] != rows, c
 
 
 # CONFIGURATION PAYLOADS IN OTHER WORD TYPES
