@@ -314,6 +314,8 @@ def test_configuration_around_close(lanes):
 
 
 # BROADSIDE WEIGHTS FROM RESET
+# Output shift of each run's first block, where it is not the reset value
+FIRST_SHIFT = {"full_scale": 0, "low_noise": 6, "shift_change": 10}
 
 
 def rounded(value, shift):
@@ -366,6 +368,7 @@ def test_broadside_until_first_swap(lanes):
         engine, beams = run_beams(name, lanes)
         unadapted = [beam for beam in beams if not beam[3]]
         assert len(unadapted) >= 2 * params.HALF_FRAMES, name
+        assert engine.beam_shifts[unadapted[0][0]] == FIRST_SHIFT.get(name, params.SHIFT_RESET), name
         for (word3, out, n, _, sums, row), previous in zip(unadapted, [None] + unadapted):
             shift = engine.beam_shifts[word3]
             assert out - word3 == params.BEAM_LATENCY and row[:2] == (1, int(n == 0)), (name, word3)
