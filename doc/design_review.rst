@@ -295,7 +295,8 @@ before the work started, against the requirements, the locked limits and the
 project as released in 1.3, and the findings that asked for a change were
 folded into the plan (R20 to R25). Findings R26 to R30 are faults in the
 documents, checks and tests of release 1.3 that came up while this release
-was prepared.
+was prepared. Findings R31 to R33 from the same reading asked for no change
+to the design, and the table gives the reason for each.
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +423,8 @@ was prepared.
      - The tag cases in the bench of both blocks.
    * - R30
      - moderate
-     - Base B's pin placer put 64 west pins up to 4.7 um further along the
-       edge than release 1.2, because the synthesized netlist changed with
+     - Base B's pin placer put 64 pins (57 west, 7 east) up to 4.7 um
+       further along the edge than release 1.2, because the synthesized netlist changed with
        ECO 1 taken in. Pins were placed from the netlist in every run, so a
        later change of the sources could move them again under the chip's
        routing.
@@ -431,3 +432,34 @@ was prepared.
        table of R23, and a layout check compares the routed pins with it.
      - The pin check on revision C's layout, which must fail on a copy with
        one pin moved.
+   * - R31
+     - moderate
+     - The lock check needs every locked limits file in the checkout. Once
+       the derivative's limits are locked, ``make release`` on the commit of
+       release 1.0, 1.1, 1.2 or 1.3 beside the present lock fails at the
+       lock check, although nothing in that release changed.
+     - None in the design. A rebuild of an earlier release beside the
+       present lock first copies the later blocks' locked limits files into
+       its checkout. A rebuild without the lock is not affected.
+     - None. Recorded so that the failure is not taken for a fault of the
+       earlier release.
+   * - R32
+     - not taken
+     - The requirements ask for one design and no comparison study, so a
+       second block in the repository and a table comparing the two blocks
+       would break them.
+     - The derivative is the same design, one RTL and one specification, at
+       the other lane count that the specification allows, and is signed
+       off as a product of its own. It has its own targets table. Only its
+       plan sets its cells by unit beside those at L = 2, because the
+       trial synthesis sizes its outline.
+     - The derivative's sign-off and its targets table in the README.
+   * - R33
+     - not taken
+     - The derivative's locked planned size of 60,000 cells is not its
+       synthesized size.
+     - The locked figure is a ceiling at twice the derivative's own
+       estimate, as for ``mvdr_engine``, because synthesis settings alone
+       move the count by half. The specification's planned size is the
+       synthesized one, 28,301 cells.
+     - The sign-off's size check against the ceiling.

@@ -651,7 +651,7 @@ The floorplan script places the macro groups in them and measures the
 utilisation that the netlist gives, and the floorplan check fails on any other
 outline. Revision C's netlist gives 5,416.0 um\ :sup:`2` of cells as scan
 flops (7,171 scan flops), which fills 54.0% of the locked core. This figure
-comes from the one-lane trial synthesis (run s21), which synthesized both
+comes from the one-lane trial synthesis (run s2), which synthesized both
 blocks.
 
 The RTL was frozen at the commit that adds the memories' clock gates (run r3).
@@ -991,7 +991,7 @@ Trial synthesis
 ---------------
 
 We synthesized the frozen RTL (commit 32c97fb) at both lane counts with the
-same script and settings (the one-lane trial synthesis, run s21). A cell is
+same script and settings (the one-lane trial synthesis, run s2). A cell is
 counted in the unit of the register that it feeds, the cells are counted
 before the scan swap, and the areas include the unit's macros.
 
