@@ -249,6 +249,86 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 5,975 (35,499 cells, 844 spares)
      - `release 1.3 <release.rst>`_, `ECO 2 <eco2.rst>`_
+   * - s2
+     - 32c97fb, one lane
+     - synthesis
+     - n/a
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 28,301 cells (30,682 at two lanes)
+     - `one lane <one_lane.rst>`_
+   * - r21
+     - d3ac379, mvdr_engine_l1
+     - GDS
+     - +22.6 (flow)
+     - 0
+     - +9.8 (flow)
+     - 13 tracks, 1 after incremental passes
+     - 0
+     - 5,568 (32,673 cells, 862 spares)
+     - `one lane <one_lane.rst>`_
+   * - r22
+     - d3ac379, mvdr_engine revision C
+     - GDS
+     - +21.6 (flow)
+     - 0
+     - +9.7 (flow)
+     - 18 tracks, 6 after incremental passes
+     - 0
+     - 5,981 (35,635 cells, 844 spares)
+     - `revision C <revision_c.rst>`_
+   * - r23
+     - 1c21847, r22's layout
+     - sign-off, PASS, recorded
+     - +29.5
+     - 0
+     - +9.5
+     - as r22
+     - 0
+     - as r22
+     - `revision C <revision_c.rst>`_
+   * - r24
+     - 1c21847, r21's layout
+     - sign-off, PASS, recorded
+     - +31.0
+     - 0
+     - +9.4
+     - as r21
+     - 0
+     - as r21
+     - `one lane <one_lane.rst>`_
+   * - r25
+     - r22 from legalization, hold margin 4 ps after the tree
+     - GDS (trial, not kept)
+     - +19.6 (flow)
+     - 0
+     - +9.1 (flow)
+     - not read
+     - not read
+     - 35,541 cells, 1,686 hold buffers
+     - `revision C <revision_c.rst>`_
+   * - r26
+     - r22 from legalization, copy gates one tree buffer earlier
+     - GDS (trial, not kept)
+     - +18.3 (flow)
+     - 0
+     - +8.6 (flow)
+     - not read
+     - not read
+     - 35,676 cells, 1,730 hold buffers
+     - `revision C <revision_c.rst>`_
+   * - r27
+     - r25 and r26 together
+     - GDS (trial, not kept)
+     - +19.1 (flow)
+     - 0
+     - +9.6 (flow)
+     - not read
+     - not read
+     - 35,672 cells, 1,726 hold buffers
+     - `revision C <revision_c.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

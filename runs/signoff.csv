@@ -4,32 +4,32 @@ mvdr_engine,bench_beam_interval_cycles,8
 mvdr_engine,bench_beam_latency_cycles,14
 mvdr_engine,bench_beam_latency_min_cycles,14
 mvdr_engine,bench_weight_latency_cycles,343
-mvdr_engine,cell_area_um2,5975.35
+mvdr_engine,cell_area_um2,5981.12
 mvdr_engine,core_area_um2,13617.4
 mvdr_engine,die_area_um2,14140.8
 mvdr_engine,excepted_endpoints,0
 mvdr_engine,exceptions,2
-mvdr_engine,hold_slack_ns,0.008732
+mvdr_engine,hold_slack_ns,0.009484
 mvdr_engine,period_ns,1.01725
-mvdr_engine,power_mw,24.2665
-mvdr_engine,setup_slack_ns,0.027956
-mvdr_engine,synth_cells,30743
+mvdr_engine,power_mw,24.179
+mvdr_engine,setup_slack_ns,0.029537
+mvdr_engine,synth_cells,30674
 mvdr_engine,timed_endpoints,30240
-mvdr_engine,wire_length_um,264048
-mvdr_engine_eco2,beam_latency_spread_cycles,0
-mvdr_engine_eco2,bench_beam_interval_cycles,8
-mvdr_engine_eco2,bench_beam_latency_cycles,14
-mvdr_engine_eco2,bench_beam_latency_min_cycles,14
-mvdr_engine_eco2,bench_weight_latency_cycles,343
-mvdr_engine_eco2,cell_area_um2,5975.35
-mvdr_engine_eco2,core_area_um2,13617.4
-mvdr_engine_eco2,die_area_um2,14140.8
-mvdr_engine_eco2,excepted_endpoints,0
-mvdr_engine_eco2,exceptions,2
-mvdr_engine_eco2,hold_slack_ns,0.008732
-mvdr_engine_eco2,period_ns,1.01725
-mvdr_engine_eco2,power_mw,24.2681
-mvdr_engine_eco2,setup_slack_ns,0.027949
-mvdr_engine_eco2,synth_cells,30674
-mvdr_engine_eco2,timed_endpoints,30240
-mvdr_engine_eco2,wire_length_um,264124
+mvdr_engine,wire_length_um,264742
+mvdr_engine_l1,beam_latency_spread_cycles,0
+mvdr_engine_l1,bench_beam_interval_cycles,8
+mvdr_engine_l1,bench_beam_latency_cycles,14
+mvdr_engine_l1,bench_beam_latency_min_cycles,14
+mvdr_engine_l1,bench_weight_latency_cycles,361
+mvdr_engine_l1,cell_area_um2,5568.29
+mvdr_engine_l1,core_area_um2,12895
+mvdr_engine_l1,die_area_um2,13404.4
+mvdr_engine_l1,excepted_endpoints,0
+mvdr_engine_l1,exceptions,2
+mvdr_engine_l1,hold_slack_ns,0.009412
+mvdr_engine_l1,period_ns,1.01725
+mvdr_engine_l1,power_mw,21.9354
+mvdr_engine_l1,setup_slack_ns,0.030997
+mvdr_engine_l1,synth_cells,28293
+mvdr_engine_l1,timed_endpoints,28902
+mvdr_engine_l1,wire_length_um,253836

@@ -5,143 +5,145 @@
 transform to the element streams, accumulates the 8x8 covariance of the transformed snapshots in
 two MAC lanes, solves for distortionless minimum-variance weights once per window with Gaussian
 elimination in a standard-cell register file, and applies them to every transformed snapshot.
-It holds 35,499 standard cells after routing, of them 844 spare cells, and eight SRAM macros.
-From reset until its first accepted solve it applies broadside weights, so it never gives a silent
-subarray.
+It holds 35,635 standard cells after routing, of them 844 spare cells, and eight SRAM macros.
+From reset until its first accepted solve it applies broadside weights, and it ignores
+configuration words tagged for other receivers.
 
-![Routed layout of ECO 2 on base revision B, run r19](runs/eco2_routed.png)
+`mvdr_engine_l1` is the same design at one covariance lane, for a lower-cost panel whose weights
+may refresh half as often: the window closes every 8,192 cycles in place of 4,096, with the same
+ports, clocks, modes, function and targets. It holds 32,673 standard cells, 862 of them spares,
+and the same eight macros, at its own outline of 146.448 x 91.53 um.
 
-**Release 1.3** is commit 41cc8c1. Its hand-off is ECO 2's layout on base revision B. Base B
-takes ECO 1 into the sources and carries spare cells designed into the layout, 42 grid clusters
-and 16 port groups (`runs/base_b_spares.png`), so that every later fix can be made in metal alone.
-ECO 2, the first such fix, makes the engine ignore configuration words tagged for other receivers:
-it rewired four spare gates and routed 10 nets again, with no cell added, removed, resized or
-moved. `make release` from a fresh clone of it gave **SIGNOFF PASS** with the release bars for both
-configurations in one run (run r20, 61 minutes): `signoff/mvdr_engine.toml` on base B's layout
-(30 passed) and `signoff/mvdr_engine_eco2.toml` on ECO 2's (31 passed, frozen and goals among
-them), each with its own checks and layout check. Runs r17 and r19 are the recorded sign-offs of
-the same two layouts. The records are `runs/base_b.rst`, `runs/eco2.rst` and `runs/release.rst`.
+![Routed layout of mvdr_engine revision C, run r22](runs/revision_c_routed.png)
 
-**Release 1.2** is commit 3d669e3. Its hand-off is ECO 1's layout on release 1.1's base: the
-weights in use reset to broadside weights, made as a functional ECO on release 1.1's routed
-database (run r12). **Release 1.1** is commit d5d2cde (run r10), which orders the scan chains on
-the clock tree. **Release 1.0** is commit 0eb2550 (run r6). Each of them is rebuilt by `make
-release` on its own commit; main no longer holds ECO 1's make targets, since ECO 1 is part of the
-sources from base B on.
+**Release 1.4** builds and signs off both blocks from one set of sources. Its hand-off is
+revision C's layout of `mvdr_engine` and the layout of `mvdr_engine_l1`, each with its views
+under `build/LEVEL/handoff/`. Revision C takes ECO 2 into the sources, and the RTL froze again at
+commit 32c97fb, whose only other change is the lane-count macro that each block's design file
+sets (`design.json`, `designs/mvdr_engine_l1.json`). Revision C keeps every pin at base B's
+place, from the table `flow/mvdr_engine_pins.tsv`. Runs r23 and r24 are the recorded sign-offs
+of the two layouts, both **SIGNOFF PASS** (29 passed each). The records are
+`runs/revision_c.rst`, `runs/one_lane.rst` and `runs/release.rst`. Revision C misses one
+target of this release, its hold buffers (below).
 
-The RTL is frozen at commit d9e8c70, where ECO 1's patch set was taken in, and the outline at the
-figures below.
+**Release 1.3** is commit 41cc8c1. Its hand-off is ECO 2's layout on base revision B (runs r17,
+r19 and r20). **Release 1.2** is commit 3d669e3 (run r12), with ECO 1's layout on release 1.1's
+base. **Release 1.1** is commit d5d2cde (run r10), which orders the scan chains on the clock
+tree. **Release 1.0** is commit 0eb2550 (run r6). Each of them is rebuilt by `make release` on
+its own commit. The sign-off's lock check asks for every locked limits file, so beside the
+present lock such a rebuild first needs `signoff/mvdr_engine_l1.limits.toml` copied into its
+checkout (design review R31). ECO 1 and ECO 2 are part of the sources from revisions B and C on,
+so main holds neither's make targets.
 
-## Targets
+## Targets of mvdr_engine
 
-Every figure is of ECO 2's layout, from its whole sign-off run r19, the
-sign-off's unless the run column says own check. The release run r20 gave the same figures on the
-same layout. Base B's layout meets every one of them too
-(table "Base B against ECO 2" and `runs/base_b.rst`).
+Every figure is of revision C's layout, from its whole sign-off run r23, the sign-off's unless
+the run column says own check.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns | +27.9 ps (func), +5.64 ns (shift) | r19 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +8.7 ps (FF), +15.1 ps (TT), +25.4 ps (SS) | r19 |
-| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r19 |
-| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r19 |
-| SLVT share of standard cells | at most 25% | 4.9% | r19, own check |
-| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan, 57.9% routed | r19 |
-| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r19 |
-| Static IR drop per rail | at most 3% | 1.31% VDD, 1.85% VSS (estimate: memories' views are abstract) | r19 |
-| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0 | r19 |
-| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | r19 |
-| New weights in use after a window close | within 512 cycles | 343 cycles | r19 |
-| Register-file read paths | one cycle, no exception | one cycle, worst slack 119 ps | r19, own check |
-| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r19, own check |
-| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 195-230 ps, skew 35.6 ps, slew 57.4 ps; FF 111-136 ps, skew 24.6 ps | r19, own check |
-| Size | about 50,000 cells, ceiling 100,000 | 30,743 after synthesis (30,674 for ECO 2's patched copy), 34,655 after routing without the 844 spares | r19 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns, at least +20 ps | +29.5 ps (func), +5.73 ns (shift) | r23 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.5 ps (FF), +14.3 ps (TT), +24.2 ps (SS) | r23 |
+| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r23 |
+| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r23 |
+| SLVT share of standard cells | at most 25% | 6.1% | r23, own check |
+| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan | r23 |
+| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r23 |
+| Static IR drop per rail | at most 3% | 1.25% VDD, 1.83% VSS (estimate: memories' views are abstract) | r23 |
+| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0, equal in both blocks | r23, r24, own check |
+| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | r23 |
+| New weights in use after a window close | within 512 cycles | 343 cycles | r23 |
+| Register-file read paths | one cycle, no exception | one cycle, worst slack 74.9 ps | r22, own check |
+| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r22, own check |
+| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 196-238 ps, skew 41.5 ps, slew 54.5 ps; FF 112-140 ps, skew 28.0 ps | r22, own check |
+| Size | about 50,000 cells, ceiling 100,000 | 30,674 after synthesis, 35,635 after routing with 844 spares | r23 |
+| Pins | at base B's places | 127 of 127, by the pin check | r22, own check |
 
-Power in the workload run is 24.27 mW, of it 19.3 mW in the memories (estimate). The run table
+Power in the workload run is 24.18 mW, of it most in the memories (estimate). The run table
 and the records of each run that decided something are in `runs/`, and `runs/signoff.csv` holds
-the recorded figures of both configurations.
+the recorded figures of both blocks.
+
+## Targets of mvdr_engine_l1
+
+Every figure is of the one-lane layout, from its whole sign-off run r24, the sign-off's unless
+the run column says own check. The targets are those of `mvdr_engine`.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns, at least +20 ps | +31.0 ps (func) | r24 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.4 ps (FF), +15.2 ps (TT), +25.1 ps (SS) | r24 |
+| Input and output delays | 661 ps, 407 ps | met in sign-off's port budgets | r24 |
+| SLVT share of standard cells | at most 25% | 3.9% | r24, own check |
+| Outline, starting utilization | about 1.6:1, 54%, fixed with the plan | 146.448 x 91.53 um die (1.60:1, 13,404 um2), 54.0% at floorplan | r24, floorplan check |
+| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r24 |
+| Static IR drop per rail | at most 3% | 1.86% VDD, 1.83% VSS (estimate) | r24 |
+| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0, equal to mvdr_engine's | r24, own check |
+| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | r24 |
+| New weights in use after a window close | within 512 cycles | 361 cycles | r24 |
+| Register-file read paths | one cycle, no exception | one cycle, worst slack 115.0 ps | r21, own check |
+| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r21, own check |
+| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 186-226 ps, skew 40.4 ps, slew 51.0 ps; FF 108-134 ps, skew 26.8 ps | r21, own check |
+| Spare cells | reach at most 20 um, about 1 to 2% of the area | 862 cells, 107.79 um2 (1.97%), 16.42 um | r21, own check |
+| Size | 28,301 planned, ceiling 60,000 | 28,293 after synthesis, 32,673 after routing with 862 spares | r24 |
+
+Power in the workload run is 21.94 mW (estimate). The bench has twelve runs with their own cases
+(`tests/cases/l1`), coverage 100% of lines and 97.8% of branches, and 29 of 30 mutants caught, 19
+of 20 in control logic (`runs/one_lane.rst` on the survivor).
 
 ## Spare cells
 
-Base B's own check counts the spares apart from the design's cells (r16, and every later run of
-the layout).
+The own check counts the spares apart from the design's cells.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | mvdr_engine (r22) | mvdr_engine_l1 (r21) |
 |---|---|---|---|
-| Largest distance from a row site to a grid cluster | at most 20 um (Manhattan) | 17.09 um | r16, own check |
-| Spare area | about 1 to 2% of the standard-cell area | 105.65 um2, 1.8% of the design's own 5,869.7 um2 | r16, own check |
-| Each spare unused in base B | inputs on ties, outputs free, flops' D on a tie | 844 of 844 | r16, own check |
-| Spare flops on the clock tree and the scan chains | all | 116 of 116 | r16, own check |
-| Hold buffers | within 5% of release 1.1's 1,778 | 1,483 | r16, own check |
-| Power in the workload run | within 5% of release 1.1's 24.29 mW | 24.27 mW (estimate) | r17 |
+| Largest distance from a row site to a grid cluster | at most 20 um (Manhattan) | 16.66 um | 16.42 um |
+| Spare area | about 1 to 2% of the standard-cell area | 105.65 um2, 1.80% of 5,875.5 um2 | 107.79 um2, 1.97% of 5,460.5 um2 |
+| Each spare unused | inputs on ties, outputs free, flops' D on a tie | 844 of 844 | 862 of 862 |
+| Spare flops on the scan chains and the tree | all | 116 of 116 | 118 of 118 |
 
-| Spare kind | Grid cluster | West group | East group | In all |
-|---|---|---|---|---|
-| SDFHx1 | 2 | 2 | 2 | 116 |
-| INVx1, INVx3 | 2, 1 | | | 84, 42 |
-| BUFx2, BUFx4f | 1, 1 | 3, 0 | 1, 1 | 74, 50 |
-| NAND2x1, NOR2x1 | 2, 2 | | | 84, 84 |
-| AND2x2, OR2x2, XOR2x2, AOI22x1, OAI22x1 | 1 each | | | 42 each |
-| TIELOx1 | 2 | 1 | 1 | 100 |
+| Spare kind | Grid cluster | West group | East group | mvdr_engine | mvdr_engine_l1 |
+|---|---|---|---|---|---|
+| SDFHx1 | 2 | 2 | 2 | 116 | 118 |
+| INVx1, INVx3 | 2, 1 | | | 84, 42 | 86, 43 |
+| BUFx2, BUFx4f | 1, 1 | 3, 0 | 1, 1 | 74, 50 | 75, 51 |
+| NAND2x1, NOR2x1 | 2, 2 | | | 84, 84 | 86, 86 |
+| AND2x2, OR2x2, XOR2x2, AOI22x1, OAI22x1 | 1 each | | | 42 each | 43 each |
+| TIELOx1 | 2 | 1 | 1 | 100 | 102 |
 
-What they cost, measured against the same commit built without them (r18): 605 cells and 74 um2
-more in all (844 spare cells, with the design's own cells 239 fewer from the repair's spread),
-0.28 mW more clock power and 0.01 mW more leakage at TT with default activity, 0.168 mW of it in
-the spares themselves. `runs/base_b.rst` gives the table.
+## Base B against revision C
 
-## ECO 2 targets
-
-The ECO's goals were derived from the plan, which reads only the two synthesized netlists, the
-routed one and the spare table, and were committed before the stage's first run.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Cells added, removed, resized, moved (fill included) | none | 0, 0, 0, 0 | r19 |
-| Nets routed again | at most 12 (the plan's 10 and 2) | 10 | r19 |
-| Ports, pins, pin order, outline, clock tree, base layers | as base B | unchanged | r19 |
-| Setup at SS | at least +20 ps | +27.9 ps | r19 |
-| Slew of a touched net at SS | at most base B's worst, 238.9 ps | 75.2 ps | r19, stage report |
-| Spares used | exactly the mapped ones | 4 (two NAND2x1, NOR2x1, AND2x2 of cluster g15), 840 unused | r19, own check |
-| LEF abstract and timing models | equal to base B's in `views/`, 1% or 0.5 ps | LEF equal, 0 Liberty entries outside | r19 |
-
-## Release 1.2 against base B
-
-| Figure | Release 1.2 (r12) | Base B (r17) |
+| Figure | Base B (r17) | Revision C (r23) |
 |---|---|---|
-| Cells after synthesis | 30,726 (30,743 for ECO 1's copy) | 30,743 |
-| Standard cells after routing, of them spares | 34,928, none | 35,499, 844 |
-| Standard-cell area, of it spares | 5,925.7 um2 | 5,975.4 um2, 105.65 um2 |
-| Hold buffers (scan, memory, ports, other) | 1,778 (63, 275, 159, 1,281) | 1,483 (60, 311, 112, 1,000) |
-| Setup slack, func, SS / TT / FF | +27.7 / +171.0 / +211.3 ps | +28.0 / +183.6 / +218.7 ps |
-| Hold slack, FF / TT / SS | +9.7 / +14.6 / +25.9 ps | +8.7 / +15.1 / +25.4 ps |
-| Power in the workload run (estimate) | 24.34 mW | 24.27 mW |
-| Wire length | 263,383 um | 264,048 um |
+| Cells after synthesis | 30,743 | 30,674 |
+| Standard cells after routing, of them spares | 35,499, 844 | 35,635, 844 |
+| Standard-cell area, of it spares | 5,975.4 um2, 105.65 um2 | 5,981.1 um2, 105.65 um2 |
+| Hold buffers (scan, memory, ports, other) | 1,483 (60, 311, 112, 1,000) | 1,780 (62, 357, 216, 1,145) |
+| Setup slack, func, SS / TT / FF | +28.0 / +183.6 / +218.7 ps | +29.5 / +165.8 / +209.2 ps |
+| Hold slack, FF / TT / SS | +8.7 / +15.1 / +25.4 ps | +9.5 / +14.3 / +24.2 ps |
+| Power in the workload run (estimate) | 24.27 mW | 24.18 mW |
+| Wire length | 264,048 um | 264,742 um |
+| Pins (layer, edge, position) | | unchanged, 127 of 127 |
 
-## Base B against ECO 2
-
-| Figure | Base B (r17) | ECO 2 (r19) |
-|---|---|---|
-| Spares used | none | 4 of cluster g15: spare_g15_nand2_0, spare_g15_nand2_1, spare_g15_nor2_1, spare_g15_and2_0 |
-| Nets routed again | | 10 |
-| Wire length by layer, M2 / M3 / M4 / M5 / M6 / M7 | 38,202 / 70,344 / 55,277 / 43,680 / 35,907 / 20,637 um | 38,205 / 70,360 / 55,313 / 43,693 / 35,916 / 20,637 um |
-| Wire length | 264,048 um | 264,124 um |
-| Setup slack, func, SS / TT / FF | +28.0 / +183.6 / +218.7 ps | +27.9 / +183.6 / +218.6 ps |
-| Hold slack, FF / TT / SS | +8.7 / +15.1 / +25.4 ps | +8.7 / +15.1 / +25.4 ps |
-| Power in the workload run (estimate) | 24.27 mW | 24.27 mW |
+Targets of this release against base B: hold buffers within 5% of 1,483 are **missed** (1,780,
+20% more; best trial 1,686 in r25, not kept), and workload power within 5% of 24.27 mW is met.
+The hold buffers follow clock arrivals that moved by 2 to 7 ps at a few leaves when synthesis
+gave 69 cells fewer: the port flops, the weight copy `u_beamformer.active` and two banks came out
+clocked later against their sources. Three trials at these causes did not reach the target
+(`runs/revision_c.rst`).
 
 ## Status
 
 | Item | State |
 |---|---|
 | Specification, interface, design review, integration notes | `doc/` |
-| Reference model and its study | `model/`, 29 tests pass; ECO 2's copy's model, 34 |
-| RTL | frozen at d9e8c70, two covariance lanes; ECO 2 as a patch set in `eco/eco2/` |
-| Testbench | twelve runs, all pass on the RTL and on both netlists, for base B and for ECO 2's copy; lines 100%, branches 97.8% |
-| Mutants | 29 of 30 caught over all modules, 20 of 20 in control logic, for both (r20; ECO 2's control survivor of r19 got a test) |
-| Layout | base B: routed GDS at the frozen outline with 844 spare cells; ECO 2 on it in metal only, handed off |
-| Hand-off views | GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | base B PASS (r17), ECO 2 PASS (r19), release 1.3 PASS for both (r20) |
-| Open | nothing in `signoff/pending` |
+| Reference model and its study | `model/`, 65 tests pass at both lane counts (39 at each) |
+| RTL | frozen at 32c97fb; lane count by the macro `MVDR_LANES` of each design file |
+| Testbench | twelve runs for each block with its own cases, all pass on the RTL and on both netlists of each; lines 100%, branches 97.8% |
+| Mutants | mvdr_engine 29 of 30 and 20 of 20 in control logic; mvdr_engine_l1 29 of 30 and 19 of 20 |
+| Layout | revision C of mvdr_engine and mvdr_engine_l1, routed GDS at their outlines with spare cells |
+| Hand-off views | for each block under its own name: GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
+| Sign-off | mvdr_engine PASS (r23), mvdr_engine_l1 PASS (r24) |
+| Open | nothing in `signoff/pending`; the hold-buffer target of this release is missed |
 
 ## Known limitations
 
@@ -165,34 +167,40 @@ routed one and the spare table, and were committed before the stage's first run.
   memories' timing at SS and FF, the power and the IR drop are estimates.
 - **One SPEF for every corner.** The kit has one set of extraction rules, so SS, TT and FF are
   timed on the same wires.
-- **Pins of base B.** Base B keeps release 1.2's pin edges and order, but the pin placer put 64
-  west pins up to 4.7 um further along the edge, since the synthesized netlist changed with ECO 1
-  taken in. The chip's routing to them must follow the new abstract.
-- **Clock margins.** On base B a covariance bank is clocked 0.7 ps ahead of the latest flop at SS,
-  and the worst clock-pin slew is 57.4 ps against 60 ps, the smallest margins of the clock check.
+- **Pins.** Base B put 64 pins (57 west, 7 east) up to 4.7 um from their places in release 1.2.
+  From base B on they stay: revision C places every pin from base B's table, and a layout check
+  holds it there. The one-lane block places its pins by group on its own die.
+- **Hold buffers of revision C.** 1,780 against base B's 1,483, 20% more where this release asked
+  for at most 5%; see the section above and `runs/revision_c.rst`.
+- **Clock margins.** The smallest margins of the clock check are the gated flops' skew at SS,
+  41.5 ps against 50.9 ps in revision C, and its worst clock-pin slew, 54.5 ps against 60 ps.
+- **A control mutant of the one-lane block.** Mutant 91 of `mvdr_engine_l1` (the covariance
+  unit's last-entry term stuck at 0) survives its bench. We found no input that shows it at one
+  lane and did not prove that none exists.
 - **Spare flops and dont_touch.** The spare flops are free while the tree is built and dont_touch
   after it, so that repair leaves them at SDFHx1. An ECO clears dont_touch on the spares it maps.
-- **ECO 2's plan and stage.** The plan's slew and wire figures are estimates; the stage measured
-  them after routing. The stage's repair with spares and a splice for nets that the router
-  disturbs outside the plan were not needed and are not written.
+- **The spare-cell ECO scripts.** `flow/eco_spares.py` and `flow/eco_spares.tcl` stay for the next
+  change in metal. Their slew and wire figures are estimates, and their repair with spares and a
+  splice for nets that the router disturbs outside the plan were never needed and are not written.
 - The scan check shifts at zero delay, and the reset simulation of the netlist covers one reset
-  pulse. The window-end tests of framing errors and configuration words run at L = 2 only.
+  pulse. The sign-off's RTL check rests a few hundred compare points of each block on random
+  simulation, and the equivalence check of the routed netlist proves them.
 
 ## Use
 
-    make test          # what CI runs: model tests, function checks, flow to placement, checks
+Each target works on one block, `LEVEL=mvdr_engine` (the default) or `LEVEL=mvdr_engine_l1`,
+under `build/LEVEL/`, except `test`, `signoff`, `handoff` and `release`, which do both.
+
+    make test          # what CI runs, for both blocks: model tests, function checks, flow to placement, checks
     make place         # synthesis, floorplan, scan, power grid, global placement
     make final         # clock tree, repair, routing, ECO, GDS
-    make signoff       # views, the whole sign-off runs, own checks and layout checks of base B and ECO 2
-    make handoff       # GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner, chains, register-file report
+    make signoff       # views, the whole sign-off runs, own checks and layout checks of both blocks
+    make handoff       # both blocks' GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner, chains, register-file report
     make update-views  # copies a new layout's LEF and Liberty into views/
-    make release       # from an empty build folder: flow, views, sign-off with the release bars, checks, for both layouts
-    make eco2-src      # the patched copy of the sources for ECO 2, with its own test vectors
-    make eco2-plan     # ECO 2 mapped onto base B's spare cells, and the mapped netlist proved
-    make eco2-final    # ECO 2 on base B's routed database, in metal only, to GDS
-    make eco2-handoff  # ECO 2's hand-off views, own checks and register-file report
+    make release       # from empty build folders: both flows, views, sign-off with the release bars, checks
     make prove-mutant-miter      # proof of the surviving mutant with the open tools (make prove-mutant: the equivalence checker)
-    python3 model/gen_cases.py   # regenerates tests/cases/ from the model
+    python3 model/gen_cases.py   # regenerates tests/cases/ (two lanes) and tests/cases/l1/ (one lane) from the model
+    python3 flow/floorplan.py --derive ...   # the outline that a trial netlist gives by the specification's rule
 
 Everything is built under `build/`. The tools the project needs are the installed sign-off
 command `signoff` (only its SIGNOFF PASS is a sign-off), OpenROAD-flow-scripts with the ASAP7
