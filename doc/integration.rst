@@ -15,11 +15,10 @@ refresh every 8,192 cycles instead of 4,096. It has the same ports, clocks,
 modes, budgets and pin edges, and a panel uses eight copies of one of the two
 blocks. Section "The one-lane derivative" gives where it differs.
 
-Figures of ``mvdr_engine`` come from run r17 in ``runs/``, the sign-off of
-base revision B, unless another run is named. Revision C is laid out again
-from the same outline, floorplan and pins, and no sign-off of its layout is
-recorded yet. The figures of ``mvdr_engine_l1`` are planned, since it has no
-layout yet.
+Figures of ``mvdr_engine`` are those of revision C, from its layout (run
+r22) and its recorded sign-off (run r23) in ``runs/``. Figures of
+``mvdr_engine_l1`` come from its layout (run r21) and its recorded sign-off
+(run r24).
 
 Outline and pins
 ================
@@ -40,31 +39,33 @@ south edge).
    * - west
      - ``clk``
      - M4
-     - 47.05, the middle of the edge
+     - 47.05, at the middle of the edge
    * - west
-     - ``in_data[23:0]``, ``in_type[1:0]``, ``in_valid``, ``scan_en``,
-       ``rst_n`` (from south to north)
+     - ``in_data[23]`` down to ``in_data[0]``, ``in_type[0]``,
+       ``in_type[1]``, ``in_valid``, ``scan_en``, ``rst_n`` (from south to
+       north)
      - M4
-     - 41.1 to 46.6
+     - 43.79 to 46.48
    * - west
-     - ``in_data[47:24]``
+     - ``in_data[24]`` up to ``in_data[47]`` (from south to north)
      - M4
-     - 47.6 to 59.9
+     - 53.00 to 55.21
    * - west
      - ``scan_in[15:0]``, in sixteen bands from the south, chain c in the
        c-th
      - M4
-     - 5.6 to 88.3
+     - 5.58 to 88.72
    * - east
      - ``beam_valid``, ``beam_first``, ``stat_frame_err``,
-       ``stat_solve_fail``, ``stat_weights``, ``beam_i[17:0]``,
-       ``beam_q[17:0]``
+       ``stat_solve_fail``, ``stat_weights``, ``beam_i[0]`` up to
+       ``beam_i[17]``, ``beam_q[0]`` up to ``beam_q[17]`` (from south to
+       north)
      - M4
-     - 34.8 to 38.6
+     - 34.76 to 38.60
    * - east
      - ``scan_out[15:0]``, beside the band of their chain
      - M4
-     - 5.6 to 88.3
+     - 3.37 to 88.33
    * - north, south
      - none
      -
@@ -74,9 +75,11 @@ south edge).
      - M9
      - straps 1.6 um wide over the full height, 21.6 um apart per net
 
-From revision C every pin stands exactly at base B's place. The pin step
-reads a pin table generated once from base B's abstract, and a layout check
-fails on any pin that moved, so routing made for release 1.3 stays valid.
+Each pin is 0.084 x 0.024 um, on a pitch of 0.096 um within a group. From
+revision C every pin stands at base B's place. The pin step reads a pin
+table generated once from base B's abstract (``flow/mvdr_engine_pins.tsv``),
+and a layout check fails on any pin that moved, so routing made for release
+1.3 stays valid. Revision C's abstract equals base B's byte for byte.
 
 Signals route inside the block on M2 to M7 and never above. M8 and M9 carry
 the block's own supply mesh, so the chip routes nothing over the block on M8
@@ -103,8 +106,8 @@ Clock
 shift. It enters at the middle of the west edge and feeds one tree of BUFx12
 buffers, routed on M4 and above. The memories' clock pins hang on that tree next to
 their registers. The chip's tree balances against the block's insertion delay,
-the arrival at the block's sinks from its ``clk`` pin, measured on base B's
-routed layout with extracted wires (without derates, run r16):
+the arrival at the block's sinks from its ``clk`` pin, measured on revision
+C's routed layout with extracted wires (without derates, run r22):
 
 .. list-table::
    :header-rows: 1
@@ -113,26 +116,26 @@ routed layout with extracted wires (without derates, run r16):
      - SS (ps)
      - FF (ps)
    * - plain flops (408, the 116 spare flops among them)
-     - 194.6 to 227.2
-     - 113.7 to 133.7
+     - 197.3 to 234.5
+     - 116.9 to 140.2
    * - gated flops (5,231)
-     - 196.8 to 230.2
-     - 111.4 to 136.0
+     - 196.4 to 237.9
+     - 112.2 to 140.2
    * - register-file flops (1,648)
-     - 206.1 to 226.9
-     - 119.7 to 132.5
+     - 209.6 to 232.2
+     - 120.3 to 135.3
    * - transform SRAM clock pins (4)
-     - 202.8 to 222.8
-     - 113.2 to 131.1
+     - 200.4 to 231.8
+     - 113.8 to 133.4
    * - bank clock pins (8)
-     - 203.1 to 229.5
-     - 113.5 to 132.3
+     - 203.6 to 228.9
+     - 116.9 to 132.2
    * - skew over all flops
-     - 35.6
-     - 24.6
+     - 41.5
+     - 28.0
    * - worst slew at a clock pin
-     - 57.4
-     - 39.3
+     - 54.5
+     - 41.4
 
 The Liberty models carry this delay in their arcs. The input and output
 budgets below are taken at each copy's ``clk`` pin and count from the mean
@@ -155,8 +158,8 @@ windows in the same cycle.
 Scan
 ====
 
-The block has full scan in sixteen chains, in base B of 455 or 456 flops,
-the 116 spare flops among them. Chain c runs
+The block has full scan in sixteen chains, in revision C (run r22) of 455
+or 456 flops, the 116 spare flops among them. Chain c runs
 from ``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge,
 and every chain has the same length within one flop. The chains follow the
 clock tree, leaf by leaf, and are numbered from south to north by the mean
@@ -197,7 +200,8 @@ Latency is identical in all eight engines. A beam sample leaves 14 cycles
 after the last input word of its second-half snapshot in both blocks. New
 weights are reported 343 cycles after a window closes in ``mvdr_engine`` and
 361 cycles after it in ``mvdr_engine_l1``, whose single lane ends the window's
-last update 18 cycles later. Both come from fixed schedules that depend
+last update 18 cycles later. The testbench measured these in the sign-off
+runs r23 and r24. Both come from fixed schedules that depend
 neither on data nor on placement. Eight copies fed the same stream
 from the same reset therefore emit their beam samples and status pulses in
 the same cycles.
@@ -226,8 +230,8 @@ M9 strap under it:
      - 16.6 to 27.4 and 66.6 to 77.4
 
 That is three bump columns a rail with the two rails' columns interleaved,
-two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.31%
-on VDD and 1.85% on VSS (an estimate). A chip that feeds the block more
+two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.25%
+on VDD and 1.83% on VSS (run r23, an estimate). A chip that feeds the block more
 sparsely, or through a grid of its own, must add its drop to the block's
 figure within the same 3%.
 
@@ -235,8 +239,8 @@ The grid has M1/M2 rails, M5/M6 straps, M7 straps joined to the M8/M9 mesh,
 and a macro grid of M5 straps 0.54 um apart down to the memories' M4 bars.
 The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
 32x46 macro (14 mW a copy), added by sign-off to what their Liberty views
-give. The block draws 24.3 mW in the sustained workload (an estimate, of
-which 19.3 mW in the memories).
+give. The block draws 24.18 mW in the sustained workload (run r23, an
+estimate, of which 19.28 mW in the memories).
 
 The one-lane derivative
 =======================
@@ -248,19 +252,85 @@ differs in these points:
 * The window is four blocks and closes every 8,192 cycles, and new weights
   are reported 361 cycles after a close (the interface specification,
   Section "Copy points").
-* The outline is planned as 146.448 x 91.53 um (1.60:1), with a core of
-  144.288 x 89.37 um inset by 1.08 um, from its trial synthesis of 28,301
-  cells.
-* The pins keep the edges, layer and groups of ``mvdr_engine`` and are placed
-  by the same script on the smaller die, so their heights come from its own
-  abstract and differ from the table above.
-* Its bumps sit on its M9 pin straps in the same way as those of
-  ``mvdr_engine``.
+* The outline is 146.448 x 91.53 um (1.60:1), with a core of 144.288 x
+  89.37 um inset by 1.08 um. It was derived from the trial synthesis of
+  28,301 cells (run s2) and is fixed in the block's settings file.
+* The pins keep the edges, layer, groups and order of ``mvdr_engine`` and
+  are placed by the same script on the smaller die, so their heights differ
+  (table below, from the block's abstract).
+* Its bumps sit on the same M9 strap columns as those of ``mvdr_engine``, in
+  two rows 50 um apart about the middle of its shorter edge. The feed points
+  are at y = 15.4, 20.8 and 26.2 um and at y = 65.4, 70.8 and 76.2 um.
 * It carries all eight macros, so the memory power for the drop is the same
   14 mW a copy.
 
-Its clock insertion delay, chain lengths, drop and power will come from its
-own routed layout. None of them has been measured yet.
+.. list-table:: Pins of ``mvdr_engine_l1``, all on M4
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - y (um)
+   * - west
+     - ``clk``
+     - 45.80, at the middle of the edge
+   * - west
+     - ``in_data[23]`` down to ``in_data[0]``, ``in_type[0]``,
+       ``in_type[1]``, ``in_valid``, ``scan_en``, ``rst_n``
+     - 42.54 to 45.23
+   * - west
+     - ``in_data[24]`` up to ``in_data[47]``
+     - 54.73 to 56.94
+   * - west
+     - ``scan_in[15:0]``
+     - 5.48 to 86.03
+   * - east
+     - ``beam_*``, ``stat_*``, in the order of ``mvdr_engine``
+     - 33.52 to 37.36
+   * - east
+     - ``scan_out[15:0]``
+     - 5.48 to 86.03
+
+The M9 supply straps stand at the same x as those of ``mvdr_engine`` and run
+over the shorter core.
+
+Its clock tree was measured on its routed layout in the same way (without
+derates, run r21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - plain flops (410, the 118 spare flops among them)
+     - 185.9 to 217.9
+     - 107.5 to 129.0
+   * - gated flops (4,899)
+     - 189.1 to 225.9
+     - 107.9 to 134.3
+   * - register-file flops (1,648)
+     - 201.7 to 226.3
+     - 115.6 to 133.7
+   * - transform SRAM clock pins (4)
+     - 193.4 to 210.3
+     - 109.9 to 120.3
+   * - bank clock pins (8)
+     - 193.3 to 209.6
+     - 109.5 to 119.2
+   * - skew over all flops
+     - 40.4
+     - 26.8
+   * - worst slew at a clock pin
+     - 51.0
+     - 37.5
+
+Scan has sixteen chains of 434 or 435 flops, the 118 spare flops among them,
+ordered and numbered as in ``mvdr_engine`` (run r21). ``make handoff`` writes
+their order to ``mvdr_engine_l1_scan_chains.tsv``.
+
+With the bumps above, the static drop is 1.86% on VDD and 1.83% on VSS (run
+r24, an estimate). The block draws 21.94 mW in the sustained workload (run
+r24, an estimate, of which 17.82 mW in the memories).
 
 Hand-off views
 ==============
@@ -273,10 +343,10 @@ below. The abstract and the three timing models of each block are also
 committed in ``views/``, and every sign-off run checks that they equal the
 ones just built.
 
-Base B's pins kept release 1.2's edges and order, but the pin placer put 64
-west pins (the ``in_data`` groups and their neighbours) up to 4.7 um further
-along the edge. From revision C the pins of ``mvdr_engine`` stand at base B's
-places (Section "Outline and pins").
+Base B's pins kept release 1.2's edges and order, but the pin placer moved
+64 of them (57 west, 7 east) up to 4.7 um along their edges. From revision C
+the pins of ``mvdr_engine`` stand at base B's places (Section "Outline and
+pins").
 
 .. list-table::
    :header-rows: 1
@@ -336,14 +406,22 @@ words tagged for other receivers (the interface specification, Section
 "Tagged configuration words"), which release 1.3 did through ECO 2 in metal
 on base revision B. ``mvdr_engine`` is laid out again from these sources at
 the locked outline, with its spare cells and with every pin at base B's
-place, and ``mvdr_engine_l1`` is laid out for the first time. Neither layout
-has a recorded sign-off yet.
+place (run r22), and ``mvdr_engine_l1`` is laid out for the first time (run
+r21). The whole sign-off passed on both layouts and is recorded (runs r23
+and r24).
+
+Revision C misses one target of this release. Its hold buffers should stay
+within 5% of base B's 1,483, and the layout has 1,780 (run r22). Three flow
+trials at the causes gave 1,686 at best (runs r25 to r27) and were not kept.
+Every other target holds, and the workload power stays within 5% of base B's
+(24.18 against 24.27 mW).
 
 Base B rolls ECO 1 into the sources, so the weights in use reset to broadside
 weights, and carries 844 spare cells in 42 grid clusters and 16 port groups,
 so that a later fix can be made in metal alone (the specification, Section
-"Spare cells"). Both blocks of revision C keep the spare cells. The whole
-sign-off passed on base B and on ECO 2 (runs r17 and r19).
+"Spare cells"). Both blocks of revision C keep the spare cells, 844 in
+``mvdr_engine`` and 862 in ``mvdr_engine_l1`` (43 grid clusters and 16 port
+groups). The whole sign-off passed on base B and on ECO 2 (runs r17 and r19).
 
 Releases 1.0 (commit 0eb2550), 1.1 (commit d5d2cde) and 1.2 (commit 3d669e3)
 are rebuilt by ``make release`` on their commits, and release 1.3 (ECO 2 on
