@@ -81,7 +81,7 @@ Data flows west to east through these units:
 The covariance has L lanes, and the same sources build two blocks. The
 ``mvdr_engine`` block has L = 2 (one snapshot in four accepted, a window of
 two blocks). The derivative ``mvdr_engine_l1`` has L = 1 (one snapshot in
-eight, a window of four blocks) and is planned in Section "The one-lane
+eight, a window of four blocks) and is described in Section "The one-lane
 derivative". Where a figure depends on L, both values are given, the one for
 L = 1 in parentheses. The sections on size, floorplan and clocking describe
 ``mvdr_engine``.
@@ -1097,7 +1097,8 @@ settings file, as the outline of ``mvdr_engine`` is.
      - 146.448 x 91.53 um (13,404.4 um\ :sup:`2`, 1.600:1)
 
 Beside the macros and their halos the cells fill 50.7% of the core. The die
-is 736.6 um\ :sup:`2` (5.2%) smaller than that of ``mvdr_engine``.
+is 736.6 um\ :sup:`2` (5.2%) smaller than that of ``mvdr_engine``. The
+layout of run r21 was built at this outline, and its floorplan check passed.
 
 Floorplan at L = 1
 ------------------
@@ -1106,7 +1107,8 @@ The derivative keeps the west-to-east order of ``mvdr_engine``. The west
 strip is followed by the transform SRAMs as a 2x2 cluster, the covariance
 unit, the solver, and the beamformer with the output flops along the east
 edge. The floorplan script places every macro by query in the smaller core.
-The planned sites are these (lower-left corner, um from the die's origin):
+The planned sites are these (lower-left corner, um from the die's origin).
+The layout of run r21 holds every macro at its planned site and orientation.
 
 .. list-table::
    :header-rows: 1
@@ -1157,6 +1159,16 @@ therefore face each other, the west column mirrored (MY) and the east column
 in R0, across a channel of 14.926 um that holds the lane. The channel is the
 covariance unit's 528 um\ :sup:`2` of cells at the target utilization over
 the core height, about 10.9 um of rows, plus the two halos.
+
+The floorplan script (``flow/floorplan.py``) sizes the covariance unit's
+share of the core width as it does for two lanes. The share is the unit's
+cells at the target utilization plus the bank group, and the group stands in
+the middle of it. At L = 1 the group's width already contains the channel
+with the lane, so the share counts the lane's width twice, once beside the
+group and once in the channel. The bank group therefore stands half the
+lane's width further east, and 5.47 um of rows lie between the SRAM group's
+halo and the bank group's. These rows are open to any cell. Run r21 was laid
+out with this floorplan, and we keep it in this release.
 
 Every macro keeps the 2 um halo of ``mvdr_engine`` with no rows in it, and
 the SRAM cluster keeps its macros backs together. Unlike in ``mvdr_engine``,
@@ -1211,5 +1223,49 @@ scripts:
      - base B's places, from the pin table
      - placed by the pin script
 
-Every figure of this section after the trial synthesis is planned. None has
-been measured on a layout of the derivative yet.
+Layout results
+--------------
+
+The derivative was laid out at this plan (run r21) and passed the whole
+sign-off (run r24). The plan's figures held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Measured
+   * - Cells after synthesis
+     - 28,301 (run s2)
+     - 28,293 by sign-off's count (run r24), 28,275 with buffers and ties
+       aside in its size check
+   * - Outline, starting utilization
+     - 146.448 x 91.53 um, 54.0%
+     - the same, 55.3% after global placement and 58.1% after routing
+       (run r21)
+   * - Macro sites and orientations
+     - the table above
+     - the same (run r21)
+   * - Clock tree at SS
+     - within the bounds of Section "Clock tree"
+     - 185.9 to 226.3 ps with 40.4 ps of skew, worst clock-pin slew 51.0 ps
+       (run r21)
+   * - Clock tree at FF
+     - within the same bounds
+     - 107.5 to 134.3 ps with 26.8 ps of skew (run r21)
+   * - Scan chains
+     - sixteen, equal within one flop
+     - sixteen of 434 or 435 flops (run r21)
+   * - Spare cells, reach to a grid cluster
+     - at most 20 um
+     - 862 spares in 43 grid clusters and 16 port groups, 16.42 um (run r21)
+   * - Weight latency
+     - 361 cycles
+     - 361 cycles (run r24)
+   * - Static IR drop, VDD and VSS
+     - at most 3%
+     - 1.86% and 1.83% (run r24, an estimate)
+
+The clock figures are taken without derates, as in ``mvdr_engine``. The
+pin heights and the feed points of the derivative are given in the
+integration notes, Section "The one-lane derivative".
