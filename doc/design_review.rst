@@ -319,9 +319,9 @@ to the design, and the table gives the reason for each.
      - The model gives the tail for each L (24 at L = 2, 42 at L = 1), and
        so do the specification's weight-latency derivation and the
        interface. 361 cycles is within the 512-cycle limit.
-     - Model tests of the weight latency at L = 1 and L = 2, and
+     - The model test ``test_weight_latency`` at L = 1 and L = 2, and
        ``weight_latency_cycles`` in the derivative's bench runs that reach
-       a solve.
+       a solve (361 cycles in run r24).
    * - R21
      - serious
      - At L = 1 the window is four blocks and the first close comes 8,131
@@ -338,8 +338,9 @@ to the design, and the table gives the reason for each.
        never reaches. Each block has its own case set, and every finding
        covered at L = 2 is covered at L = 1 by a run that reaches a solve.
        The bench time is measured against the sign-off's bound.
-     - The derivative's bench runs, and the case generator stopping on a
-       stream with a key past its last block.
+     - The derivative's bench runs in run r24, and the model test
+       ``test_generator_stops_on_unreached_word``, in which the case
+       generator stops on a stream with a key past its last block.
    * - R22
      - serious
      - The testbench and the own-check benches instantiate the top by name,
@@ -352,7 +353,8 @@ to the design, and the table gives the reason for each.
        design file, read as the default of the top's ``LANES`` parameter.
        The top and all instance names stay, and only the hand-off views are
        renamed ``mvdr_engine_l1``.
-     - Every own check and damaged copy, run on the derivative.
+     - Every own check and its damaged copy, run on the derivative's
+       layout of run r21 (``runs/one_lane.rst``).
    * - R23
      - moderate
      - The plan read base B's pins from the committed abstract, which is
@@ -362,8 +364,9 @@ to the design, and the table gives the reason for each.
      - Base B's pin places are committed once as a table of their own,
        generated from base B's abstract by a committed script. The pin step
        and the pin check read that table.
-     - The pin check on revision C's layout, and on a copy with one pin
-       moved.
+     - The pin check on revision C's layout of run r22, which passed, and
+       on its two damaged copies (``in_data[0]`` two tracks along its edge,
+       ``beam_valid`` on M6), which both failed.
    * - R24
      - moderate
      - The plan ran lock, design and bench for both blocks in CI. CI already
@@ -372,7 +375,7 @@ to the design, and the table gives the reason for each.
      - CI runs lock, design, bench, coverage and mutants on both blocks,
        side by side where the cores allow, with its time measured from a
        fresh clone.
-     - CI's run time from a fresh clone, in the run records.
+     - CI's run time from a fresh clone, in ``runs/release.rst``.
    * - R25
      - moderate
      - The floorplan faces banks 0 and 2 to one lane and banks 1 and 3 to
@@ -382,8 +385,9 @@ to the design, and the table gives the reason for each.
      - At L = 1 the bank columns face each other across a channel that
        holds the lane, set in the block's settings file (specification,
        Section "Floorplan at L = 1").
-     - The derivative's placed timing and congestion map, and the floorplan
-       check on bank orientation.
+     - The floorplan check on the placement of run r21, bank orientation
+       included, and r21's placed timing and global route (1 track over
+       after the incremental passes).
    * - R26
      - minor
      - Row R16 of this table named the equivalence tool by its own name
@@ -408,8 +412,11 @@ to the design, and the table gives the reason for each.
        not seen to fail.
      - The damaged copy moves an input of a spare that the mapping leaves
        unused (``flow/check_spares.py``).
-     - Own check ``spares`` on the damaged copy of a layout whose mapping
-       uses ``spare_g00_nand2_0``.
+     - Own check ``spares``, run by hand on the routed DEF of run r21 with
+       a mapping that names ``spare_g00_nand2_0``. The damaged copy then
+       moves an input of ``spare_g00_nand2_1``, and the check fails on it.
+       Because r21 uses no spare, the check also reports the mapped spare as
+       unused, on the damaged copy and on the layout itself.
    * - R29
      - moderate
      - Release 1.3's tests of the tag rule covered single tag bits and all
@@ -420,7 +427,8 @@ to the design, and the table gives the reason for each.
      - Bench cases for tag values 0x3, 0x5, 0xA and 0xC, a tagged freeze
        while freeze is set (freeze stays set), and entry into each of
        framing errors (b), (c) and (d) with tagged words around it.
-     - The tag cases in the bench of both blocks.
+     - The tag cases in the bench of both blocks, in the ``frame_err`` and
+       ``freeze`` runs of runs r23 and r24.
    * - R30
      - moderate
      - Base B's pin placer put 64 pins (57 west, 7 east) up to 4.7 um
@@ -430,8 +438,7 @@ to the design, and the table gives the reason for each.
        routing.
      - From revision C the pins stand at base B's places, read from the pin
        table of R23, and a layout check compares the routed pins with it.
-     - The pin check on revision C's layout, which must fail on a copy with
-       one pin moved.
+     - The pin check of R23 on run r22, with its damaged copies.
    * - R31
      - moderate
      - The lock check needs every locked limits file in the checkout. Once
@@ -453,7 +460,8 @@ to the design, and the table gives the reason for each.
        off as a product of its own. It has its own targets table. Only its
        plan sets its cells by unit beside those at L = 2, because the
        trial synthesis sizes its outline.
-     - The derivative's sign-off and its targets table in the README.
+     - The derivative's sign-off (run r24) and its targets table in the
+       README.
    * - R33
      - not taken
      - The derivative's locked planned size of 60,000 cells is not its
@@ -462,4 +470,6 @@ to the design, and the table gives the reason for each.
        estimate, as for ``mvdr_engine``, because synthesis settings alone
        move the count by half. The specification's planned size is the
        synthesized one, 28,301 cells.
-     - The sign-off's size check against the ceiling.
+     - The sign-off's size check against the ceiling. In run r24 it
+       counted 28,275 cells, buffers and ties aside, against the 60,000
+       planned.
