@@ -180,5 +180,5 @@ Not checked
   resized flops, the tie-net name clash and both ways of a wrong mapping, in the trial builds.
 - The covariance bank's lead over the latest flop at SS, 0.7 ps on r16, is the smallest margin of
   the clock figures.
-- 64 west pins of base B stand up to 4.7 um further along the edge than release 1.2's, in the same
-  order. The pin placer places each group within its span from the netlist, which ECO 1 changed.
+- 64 pins of base B (57 west, 7 east) stand up to 4.7 um further along the edge than release
+  1.2's, in the same order. The pin placer places each group within its span from the netlist, which ECO 1 changed.

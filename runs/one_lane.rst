@@ -12,7 +12,7 @@ Plan
 ----
 
 Run s2 synthesized the frozen RTL (commit 32c97fb) at both lane counts with the same script and
-settings. One lane removes 2,498 cells of the covariance unit (5,488 to 2,990 with its banks'
+settings. The sign-off counts 28,293 cells in the same netlist by its own rules. One lane removes 2,498 cells of the covariance unit (5,488 to 2,990 with its banks'
 ports), so the block has 28,301 cells against 30,682. The specification's Section "The one-lane
 derivative" gives the cells by unit. The planned size is the synthesized one.
 
@@ -33,8 +33,9 @@ Layout
 ------
 
 r21 is the flow on commit d3ac379 to GDS. The first build, on 87edb1b, gave the same figures
-before the pin step took its table branch. At global placement the floorplan check passed with
-54.0% starting and 55.3% placed utilization. Global route left 13 tracks over after its first
+before the pin step took its table branch. At global placement the worst setup slack was +8.8 ps
+by the placement estimate, and the floorplan check passed with 54.0% starting and 55.3% placed
+utilization. Global route left 13 tracks over after its first
 pass and 1 after the incremental passes, detailed routing none. The one-lane picture with the
 spares marked is ``runs/mvdr_engine_l1_spares.png``.
 

@@ -59,7 +59,7 @@ the run column says own check.
 | Size | about 50,000 cells, ceiling 100,000 | 30,674 after synthesis, 35,635 after routing with 844 spares | r23 |
 | Pins | at base B's places | 127 of 127, by the pin check | r22, own check |
 
-Power in the workload run is 24.18 mW, of it most in the memories (estimate). The run table
+Power in the workload run is 24.18 mW, 19.28 mW of it in the memories (estimate). The run table
 and the records of each run that decided something are in `runs/`, and `runs/signoff.csv` holds
 the recorded figures of both blocks.
 
@@ -86,7 +86,7 @@ the run column says own check. The targets are those of `mvdr_engine`.
 | Spare cells | reach at most 20 um, about 1 to 2% of the area | 862 cells, 107.79 um2 (1.97%), 16.42 um | r21, own check |
 | Size | 28,301 planned, ceiling 60,000 | 28,293 after synthesis, 32,673 after routing with 862 spares | r24 |
 
-Power in the workload run is 21.94 mW (estimate). The bench has twelve runs with their own cases
+Power in the workload run is 21.94 mW, 17.82 mW of it in the memories (estimate). The bench has twelve runs with their own cases
 (`tests/cases/l1`), coverage 100% of lines and 97.8% of branches, and 29 of 30 mutants caught, 19
 of 20 in control logic (`runs/one_lane.rst` on the survivor).
 
