@@ -186,3 +186,68 @@ control logic, as base B's did.
      - 1.85%
 
 Nothing is open and ``signoff/pending`` lists nothing.
+
+Release 1.4 (r28)
+=================
+
+Release 1.4 is commit 314976b. Its hand-off is revision C's layout of ``mvdr_engine`` and the
+layout of ``mvdr_engine_l1``, each with its views under its own name. We ran ``make release``
+from a fresh clone of that commit. Both blocks went from synthesis to GDS side by side at eight
+threads each, and then each got its views with the own checks, the sign-off run with
+``--release`` and the layout check, one block after the other. The whole run took 65 minutes,
+the sign-offs at four jobs. From the two reports::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Both routed DEFs are identical to r22's and r21's, and every figure of both reports equals r23's
+and r24's apart from the simulator's own run time. The views were renamed after each block, and
+the rename failed on each damaged view as it should. The own checks passed on both blocks: the
+spare check, the scan shift through all sixteen chains (1,024 and 982 shift cycles), the reset
+checks on the RTL and the routed netlist, the broadside weights, the register-file report and the
+clock figures. The floorplan check passed on the legalized and routed layouts of both, with the
+pin check of ``mvdr_engine`` (127 of 127 pins at base B's places). Both engines give a beam
+latency of 14 cycles, and the check of that failed first on its damaged report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mvdr_engine (r28)
+     - mvdr_engine_l1 (r28)
+   * - Setup slack, func, SS
+     - +29.5 ps
+     - +31.0 ps
+   * - Hold slack, FF
+     - +9.5 ps
+     - +9.4 ps
+   * - Standard cells (spares), area
+     - 35,635 (844), 5,981 um\ :sup:`2`
+     - 32,673 (862), 5,568 um\ :sup:`2`
+   * - Hold buffers
+     - 1,780
+     - 1,202
+   * - Power in the workload run (estimate)
+     - 24.18 mW
+     - 21.94 mW
+   * - Weight latency
+     - 343 cycles
+     - 361 cycles
+
+The continuous integration script passed from a fresh clone of commit 4eff657 with an empty
+HOME in 406 s (6.8 minutes). It runs both blocks side by side: the model's tests at each lane
+count, lock, design, bench, coverage and mutants, the flow through global placement with its
+floorplan check, the equivalence proof and the early sign-off, and then the latency check across
+the two blocks.
+
+Nothing is open and ``signoff/pending`` lists nothing. The hold-buffer target of this release is
+missed on ``mvdr_engine`` (1,780 against base B's 1,483, ``runs/revision_c.rst``). The memories'
+timing at SS and FF, the power and the drop rest on typical-only abstract views and are
+estimates.
