@@ -114,7 +114,8 @@ picture: $(REPORTS)/3_3_place_gp.png
 # Once legalized, a cell in a halo fails. A level whose settings name a pin table has each pin held to it.
 # $(1) DEF, $(2) chains, $(3) options
 check_floorplan = python3 flow/check_floorplan.py $(3) --def $(1) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
-  --chains $(2) --config $(LEVEL_SETTINGS) --lef $(CELL_LEF) $(MACRO_LEF) $(if $(PIN_TABLE),--pins $(PIN_TABLE))
+  --chains $(2) --config $(LEVEL_SETTINGS) --level $(LEVEL) --lef $(CELL_LEF) $(MACRO_LEF) \
+  $(if $(PIN_TABLE),--pins $(PIN_TABLE))
 
 check-floorplan: $(RESULTS)/3_3_place_gp.def
 	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,--selftest)

@@ -20,6 +20,9 @@ CLOCK_OFF_CENTRE = 2.0           # um from the middle of the west edge
 POSITION_TOLERANCE = 0.5         # um between a macro and its planned site
 CHAINS = 16
 PIN_TOLERANCE = 0.0005           # um, half a database unit
+# Each block's die as fixed: mvdr_engine's at RTL freeze, mvdr_engine_l1's by its plan from the
+# one-lane trial synthesis. The level's settings must give the same.
+OUTLINES = {"mvdr_engine": (150.498, 93.96), "mvdr_engine_l1": (146.448, 91.53)}
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -138,7 +141,7 @@ def read_chains(path):
 
 
 # CHECKS
-def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table):
+def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table, outline):
     faults = []
     notes = []
     die = design["die"]
@@ -147,9 +150,12 @@ def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table):
     # outline and utilization
     if not ASPECT[0] <= width / height <= ASPECT[1]:
         faults.append(f"outline {width:.2f} x {height:.2f} um is {width / height:.3f}:1, not about 1.6:1 west to east")
-    frozen = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    frozen = [0.0, 0.0, *outline]
     if [round(v, 3) for v in frozen] != [round(v, 3) for v in die]:
         faults.append(f"die {die} is not the frozen outline {frozen}")
+    settled = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    if [round(v, 3) for v in settled] != [round(v, 3) for v in frozen]:
+        faults.append(f"the settings' die {settled} is not the frozen outline {frozen}")
     if [round(v, 3) for v in plan["die"]] != [round(v, 3) for v in die]:
         faults.append(f"die {die} differs from the plan's {plan['die']}")
     if not START_UTILIZATION[0] <= plan["start_utilization"] <= START_UTILIZATION[1]:
@@ -331,6 +337,9 @@ def damaged_copies(design, chains, settings, legal, pin_table):
     broken = copy.deepcopy(design)
     broken["die"] = [0.0, 0.0, design["die"][2] + 0.216, design["die"][3]]
     yield "a die 0.216 um wider than the frozen outline", "not the frozen outline", broken, chains, settings
+
+    wider = dict(settings, DIE_AREA=" ".join(f"{value:g}" for value in broken["die"]))
+    yield "the settings and the die 0.216 um wider together", "the settings' die", broken, chains, wider
     if pin_table is not None:
         broken = copy.deepcopy(design)
         pin = broken["pins"]["in_data[0]"]
@@ -358,7 +367,9 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="damage the inputs and expect each to fail")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized: no cell in a halo")
     parser.add_argument("--pins", help="pin table that every pin must match")
+    parser.add_argument("--level", required=True, choices=sorted(OUTLINES))
     args = parser.parse_args()
+    outline = OUTLINES[args.level]
 
     design = read_def(args.def_file)
     plan = json.loads(Path(args.plan).read_text())
@@ -376,13 +387,15 @@ def main():
         missed = 0
         for what, reason, broken, broken_chains, broken_settings in damaged_copies(design, chains, settings, args.legal,
                                                                                    pin_table):
-            faults, _, _ = check(broken, plan, broken_chains, broken_settings, sizes, macro_pins, args.legal, pin_table)
+            faults, _, _ = check(broken, plan, broken_chains, broken_settings, sizes, macro_pins, args.legal, pin_table,
+                                 outline)
             caught = [fault for fault in faults if reason in fault]
             print(f"self-test, {what}: {'caught: ' + caught[0] if caught else 'MISSED'}")
             missed += not caught
         sys.exit(1 if missed else 0)
 
-    faults, notes, placed_utilization = check(design, plan, chains, settings, sizes, macro_pins, args.legal, pin_table)
+    faults, notes, placed_utilization = check(design, plan, chains, settings, sizes, macro_pins, args.legal, pin_table,
+                                              outline)
     print(f"floorplan: die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, start utilization "
           f"{plan['start_utilization']:.3f}, placed {placed_utilization:.3f}, {len(chains)} scan chains")
     if pin_table is not None:
