@@ -330,7 +330,17 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 35,672 cells, 1,726 hold buffers
      - `revision C <revision_c.rst>`_
    * - r28
-     - 314976b (release 1.4)
+     - 314976b
+     - release, PASS for both blocks
+     - +29.5 and +31.0
+     - 0
+     - +9.5 and +9.4
+     - as r22 and r21
+     - 0
+     - as r22 and r21
+     - `release 1.4 <release.rst>`_
+   * - r29
+     - af3acd8 (release 1.4)
      - release, PASS for both blocks
      - +29.5 and +31.0
      - 0

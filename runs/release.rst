@@ -187,12 +187,21 @@ control logic, as base B's did.
 
 Nothing is open and ``signoff/pending`` lists nothing.
 
-Release 1.4 (r28)
-=================
+Release 1.4 (r28, r29)
+======================
 
-Release 1.4 is commit 314976b. Its hand-off is revision C's layout of ``mvdr_engine`` and the
-layout of ``mvdr_engine_l1``, each with its views under its own name. We ran ``make release``
-from a fresh clone of that commit. Both blocks went from synthesis to GDS side by side at eight
+Release 1.4 is commit af3acd8. Its hand-off is revision C's layout of ``mvdr_engine`` and the
+layout of ``mvdr_engine_l1``, each with its views under its own name.
+
+Run r28 was ``make release`` from a fresh clone of commit 314976b, and it passed for both blocks
+as below. The floorplan check then got each block's fixed outline in its own table (af3acd8),
+because it had compared the die only with the level's settings. Run r29 repeated ``make release``
+from a fresh clone of af3acd8 in 70 minutes and gave the same result: both routed DEFs equal
+r28's, both reports give 30 passed with the same figures, and the floorplan check's new damaged
+copy, with the settings and the die widened together, failed on both blocks before the check
+passed. The rest of this section describes r28.
+
+We ran ``make release`` from a fresh clone of commit 314976b. Both blocks went from synthesis to GDS side by side at eight
 threads each, and then each got its views with the own checks, the sign-off run with
 ``--release`` and the layout check, one block after the other. The whole run took 65 minutes,
 the sign-offs at four jobs. From the two reports::
@@ -241,8 +250,8 @@ latency of 14 cycles, and the check of that failed first on its damaged report.
      - 343 cycles
      - 361 cycles
 
-The continuous integration script passed from a fresh clone of commit 4eff657 with an empty
-HOME in 406 s (6.8 minutes). It runs both blocks side by side: the model's tests at each lane
+The continuous integration script passed from fresh clones with an empty HOME, of commit 4eff657
+in 406 s (6.8 minutes) and of b522f03 in 420 s. It runs both blocks side by side: the model's tests at each lane
 count, lock, design, bench, coverage and mutants, the flow through global placement with its
 floorplan check, the equivalence proof and the early sign-off, and then the latency check across
 the two blocks.

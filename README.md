@@ -16,9 +16,9 @@ and the same eight macros, at its own outline of 146.448 x 91.53 um.
 
 ![Routed layout of mvdr_engine revision C, run r22](runs/revision_c_routed.png)
 
-**Release 1.4** is commit 314976b. It builds and signs off both blocks from one set of sources,
+**Release 1.4** is commit af3acd8. It builds and signs off both blocks from one set of sources,
 and `make release` from a fresh clone of it gave **SIGNOFF PASS** with the release bars for both
-(run r28, 65 minutes, 30 passed each), with every own check and layout check. Its hand-off is
+(run r29, 70 minutes, 30 passed each), with every own check and layout check. Its hand-off is
 revision C's layout of `mvdr_engine` and the layout of `mvdr_engine_l1`, each with its views
 under `build/LEVEL/handoff/`. Revision C takes ECO 2 into the sources, and the RTL froze again at
 commit 32c97fb, whose only other change is the lane-count macro that each block's design file
@@ -144,7 +144,7 @@ clocked later against their sources. Three trials at these causes did not reach 
 | Mutants | mvdr_engine 29 of 30 and 20 of 20 in control logic; mvdr_engine_l1 29 of 30 and 19 of 20 |
 | Layout | revision C of mvdr_engine and mvdr_engine_l1, routed GDS at their outlines with spare cells |
 | Hand-off views | for each block under its own name: GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | mvdr_engine PASS (r23), mvdr_engine_l1 PASS (r24), release 1.4 PASS for both (r28) |
+| Sign-off | mvdr_engine PASS (r23), mvdr_engine_l1 PASS (r24), release 1.4 PASS for both (r29) |
 | Open | nothing in `signoff/pending`; the hold-buffer target of this release is missed |
 
 ## Known limitations
