@@ -16,6 +16,7 @@ sources.VSS = [["M9", 48.28, 16.6], ["M9", 48.28, 22.0], ["M9", 48.28, 27.4], ["
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "983" }
 
 [[mode]]
 name = "shift"

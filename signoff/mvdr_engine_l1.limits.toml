@@ -67,3 +67,9 @@ max = 0
 [[goal]]
 figure = "bench_max_weight_latency_cycles"
 max = 512
+
+# Outline fixed with the derivative's plan: die 146.448 x 91.53 um (1.60:1), 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 13404.0
+max = 13405.0

@@ -17,6 +17,7 @@ sources.VSS = [["M9", 48.28, 15.4], ["M9", 48.28, 20.8], ["M9", 48.28, 26.2], ["
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "983" }
 
 [[mode]]
 name = "shift"
