@@ -19,6 +19,20 @@ RESULTS = $(FLOW_BUILD)/results
 REPORTS = $(FLOW_BUILD)/reports
 STAMPS = $(FLOW_BUILD)/stamps
 
+# LEVEL SETTINGS
+# A setting of the level's file is read by make from the flow's settings, so that it has the value
+# that the flow sees.
+level_setting = $(shell env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -f flow/print_setting.mk \
+  LEVEL=$(LEVEL) print-$(1))
+
+# The speed grade at which the layout is closed selects the period and port budgets of the functional
+# constraints for synthesis and the flow.
+SPEED_GRADE := $(call level_setting,SPEED_GRADE)
+ifeq ($(strip $(SPEED_GRADE)),)
+  $(error flow/$(LEVEL).mk names no speed grade)
+endif
+export SPEED_GRADE
+
 # SOURCES
 # The RTL files come from the design file; the memories are library cells, so their models stay out.
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))' 2>/dev/null)
@@ -54,7 +68,7 @@ endef
 SYNTH_INPUTS = $(SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
 $(STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SOURCES) $(SYNTH_SETTINGS))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SOURCES) $(SYNTH_SETTINGS) $(SPEED_GRADE))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
   FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
@@ -71,7 +85,7 @@ synth: $(RESULTS)/1_synth.v
 
 # FLOORPLAN
 LEVEL_SETTINGS = flow/config.mk flow/$(LEVEL).mk
-PIN_TABLE := $(shell sed -n 's|^export PIN_TABLE = $$(FLOW_DIR)/|flow/|p' flow/$(LEVEL).mk 2>/dev/null)
+PIN_TABLE := $(patsubst $(CURDIR)/%,%,$(call level_setting,PIN_TABLE))
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan.py $(LEVEL_SETTINGS) flow/pins.tcl flow/macros.tcl \
   flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl flow/checks.tcl tools/tools.mk $(PIN_TABLE)
 

@@ -11,3 +11,7 @@ export BANK_FACES = outward
 # PINS
 # Every pin keeps its place of base revision B, so the chip's routing to the eight engines stays as it is.
 export PIN_TABLE = $(FLOW_DIR)/mvdr_engine_pins.tsv
+
+# SPEED GRADE
+# The layout is closed at the faster grade, 1,081.344 MHz, and signed off at both grades.
+export SPEED_GRADE = 1081

@@ -8,3 +8,6 @@ export CORE_AREA = 1.08 1.08 145.368 90.45
 # COVARIANCE BANKS
 # The one lane reads and writes both banks of a pair, so the bank columns face each other across it.
 export BANK_FACES = inward
+
+# SPEED GRADE
+export SPEED_GRADE = 983

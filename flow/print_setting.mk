@@ -1,0 +1,4 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+print-%:
+	@echo '$($*)'
