@@ -22,8 +22,9 @@ STAMPS = $(FLOW_BUILD)/stamps
 # LEVEL SETTINGS
 # A setting of the level's file is read by make from the flow's settings, so that it has the value
 # that the flow sees.
+# $(1) setting, $(2) level if not LEVEL
 level_setting = $(shell env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -f flow/print_setting.mk \
-  LEVEL=$(LEVEL) print-$(1))
+  LEVEL=$(or $(2),$(LEVEL)) print-$(1))
 
 # The speed grade at which the layout is closed selects the period and port budgets of the functional
 # constraints for synthesis and the flow.
@@ -32,6 +33,19 @@ ifeq ($(strip $(SPEED_GRADE)),)
   $(error flow/$(LEVEL).mk names no speed grade)
 endif
 export SPEED_GRADE
+
+# Each sign-off configuration of the level times the same layout at one grade, named as NAME:GRADE.
+# The configurations of every level are read only where they are used.
+CONFIGURATIONS := $(call level_setting,SIGNOFF_CONFIGURATIONS)
+ifeq ($(strip $(CONFIGURATIONS)),)
+  $(error flow/$(LEVEL).mk names no sign-off configuration)
+endif
+configuration_name = $(firstword $(subst :, ,$(1)))
+configuration_grade = $(word 2,$(subst :, ,$(1)))
+CONFIGURATION_NAMES = $(foreach configuration,$(CONFIGURATIONS),$(call configuration_name,$(configuration)))
+GRADES = $(foreach configuration,$(CONFIGURATIONS),$(call configuration_grade,$(configuration)))
+ALL_CONFIGURATION_NAMES = $(foreach level,$(LEVELS),$(foreach configuration,\
+  $(call level_setting,SIGNOFF_CONFIGURATIONS,$(level)),$(call configuration_name,$(configuration))))
 
 # SOURCES
 # The RTL files come from the design file; the memories are library cells, so their models stay out.
@@ -144,7 +158,7 @@ equivalence: $(RESULTS)/3_3_place_gp.def
 	$(call equivalence,$(FLOW_BUILD)/equivalence,$(addprefix $(CURDIR)/,$(SOURCES)),$(RESULTS)/3_3_place_gp.v,$(FLOW_BUILD)/synth_stages)
 
 early: $(RESULTS)/3_3_place_gp.def
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $< --out $(BUILD)/signoff-early
+	$(foreach name,$(CONFIGURATION_NAMES),signoff run signoff/$(name).toml -j $(THREADS) --early $< --out build/$(name)/signoff-early &&) true
 
 # BACK END
 # The stages after global placement read flow/backend.mk, which takes in flow/config.mk.
@@ -237,7 +251,9 @@ final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.p
 # Each corner's timing model is written in a session that has loaded that corner alone, from the
 # functional constraints without the input drivers, which the block's user supplies, and without the
 # case analysis, so that scan_en gets its arcs too. The kit has one set of extraction rules, so every
-# corner's parasitics are the same file.
+# corner's parasitics are the same file. The timing models are written at the grade at which the
+# layout is closed and serve every grade, while the functional constraints are written once for each
+# configuration at its grade, as NAME_func.sdc. The shift mode has one period at every grade.
 # The layout scripts write their views under the design's name into $(DESIGN_VIEWS). Every view is
 # then copied under the level's name, with the block renamed to the level in it (GDS top cell, LEF
 # macro, Liberty library and cell, netlist module, SPEF and SDC design), so that one library can hold
@@ -246,13 +262,12 @@ final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.p
 HANDOFF = $(BUILD)/handoff
 DESIGN_VIEWS = $(HANDOFF)/design
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_MODES = func shift
 HANDOFF_VIEWS = $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib $(HANDOFF)/$(LEVEL)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc)
+  $(foreach name,$(CONFIGURATION_NAMES),$(HANDOFF)/$(name)_func.sdc) $(HANDOFF)/$(LEVEL)_shift.sdc
 VIEW_SETTINGS = VIEW_DIR=$(DESIGN_VIEWS) RESULTS_DIR=$(RESULTS) DESIGN_NAME=$(DESIGN)
 DESIGN_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_VIEWS)/$(DESIGN)_$(corner).lib)
-DESIGN_SDC = $(foreach mode,$(HANDOFF_MODES),$(DESIGN_VIEWS)/$(DESIGN)_$(mode).sdc)
+DESIGN_SDC = $(foreach grade,$(GRADES),$(DESIGN_VIEWS)/$(grade)/$(DESIGN)_func.sdc) $(DESIGN_VIEWS)/$(DESIGN)_shift.sdc
 
 # $(1) kind of view, $(2) view under the design's name, $(3) view under the level's name
 rename_block = python3 flow/rename_block.py --kind $(1) --old $(DESIGN) --new $(LEVEL) $(2) $(3)
@@ -263,10 +278,15 @@ $(DESIGN_LIBERTY): $(DESIGN_VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def flow/
 	$(VIEW_SETTINGS) VIEW_CORNER=$* VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_SDC=$(CURDIR)/constraints/func.sdc \
 	  $(call layout_script,flow/timing_model.tcl,$(HANDOFF)/logs/model_$*.log)
 
-$(DESIGN_SDC): $(DESIGN_VIEWS)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.def flow/mode_constraints.tcl constraints/%.sdc
+$(DESIGN_VIEWS)/%/$(DESIGN)_func.sdc: $(RESULTS)/6_final.def flow/mode_constraints.tcl constraints/func.sdc
+	mkdir -p $(HANDOFF)/logs $(@D)
+	$(VIEW_SETTINGS) VIEW_DIR=$(@D) SPEED_GRADE=$* VIEW_MODE=func VIEW_LIBERTY="$(VIEW_LIBERTY_SS)" \
+	  VIEW_SDC=$(CURDIR)/constraints/func.sdc $(call layout_script,flow/mode_constraints.tcl,$(HANDOFF)/logs/constraints_func_$*.log)
+
+$(DESIGN_VIEWS)/$(DESIGN)_shift.sdc: $(RESULTS)/6_final.def flow/mode_constraints.tcl constraints/shift.sdc
 	mkdir -p $(HANDOFF)/logs $(DESIGN_VIEWS)
-	$(VIEW_SETTINGS) VIEW_MODE=$* VIEW_LIBERTY="$(VIEW_LIBERTY_SS)" VIEW_SDC=$(CURDIR)/constraints/$*.sdc \
-	  $(call layout_script,flow/mode_constraints.tcl,$(HANDOFF)/logs/constraints_$*.log)
+	$(VIEW_SETTINGS) VIEW_MODE=shift VIEW_LIBERTY="$(VIEW_LIBERTY_SS)" VIEW_SDC=$(CURDIR)/constraints/shift.sdc \
+	  $(call layout_script,flow/mode_constraints.tcl,$(HANDOFF)/logs/constraints_shift.log)
 
 $(DESIGN_VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/abstract.tcl
 	mkdir -p $(HANDOFF)/logs $(DESIGN_VIEWS)
@@ -276,8 +296,16 @@ $(DESIGN_VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/abstract.tcl
 $(HANDOFF)/$(LEVEL)_%.lib: $(DESIGN_VIEWS)/$(DESIGN)_%.lib flow/rename_block.py
 	$(call rename_block,lib,$<,$@)
 
-$(HANDOFF)/$(LEVEL)_%.sdc: $(DESIGN_VIEWS)/$(DESIGN)_%.sdc flow/rename_block.py
+$(HANDOFF)/$(LEVEL)_shift.sdc: $(DESIGN_VIEWS)/$(DESIGN)_shift.sdc flow/rename_block.py
 	$(call rename_block,sdc,$<,$@)
+
+# $(1) configuration, $(2) its grade
+define configuration_constraints
+$(HANDOFF)/$(1)_func.sdc: $(DESIGN_VIEWS)/$(2)/$(DESIGN)_func.sdc flow/rename_block.py
+	$$(call rename_block,sdc,$$<,$$@)
+endef
+$(foreach configuration,$(CONFIGURATIONS),$(eval $(call configuration_constraints,$(call \
+  configuration_name,$(configuration)),$(call configuration_grade,$(configuration)))))
 
 $(HANDOFF)/$(LEVEL).lef: $(DESIGN_VIEWS)/$(DESIGN).lef flow/rename_block.py
 	$(call rename_block,lef,$<,$@)
@@ -318,15 +346,16 @@ check-rename: $(DESIGN_VIEWS)/$(DESIGN).lef $(DESIGN_LIBERTY) $(DESIGN_SDC)
 	  rm -f $$damaged; \
 	done
 
-# The register-file report comes from the own checks on the routed layout. The chains' order goes
-# with the views, for the chip's scan patterns.
+# The register-file report of each configuration comes from the own checks on the routed layout at
+# its grade. The chains' order goes with the views, for the chip's scan patterns.
 handoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-handoff &&) true
 
 .PHONY: level-handoff
 level-handoff: views check-rename
 	$(MAKE) own-checks $(ROUTED_LAYOUT)
-	$(call rename_block,regfile,$(BUILD)/reports/regfile.txt,$(HANDOFF)/$(LEVEL)_regfile_report.txt)
+	$(foreach configuration,$(CONFIGURATIONS),$(call rename_block,regfile,$(BUILD)/reports/$(call \
+	  configuration_grade,$(configuration))/regfile.txt,$(HANDOFF)/$(call configuration_name,$(configuration))_regfile_report.txt) &&) true
 	$(call rename_block,chains,$(REPORTS)/scan_chains.tsv,$(HANDOFF)/$(LEVEL)_scan_chains.tsv)
 
 # The abstract and the timing models are also committed in views/, and sign-off compares them with
@@ -341,8 +370,8 @@ update-views: $(COMMITTED_VIEWS)
 # The project's own checks run after the sign-off run, whatever its verdict, where the makefile has
 # them, on the routed netlist and layout; the target fails if either fails. The run stays on a line
 # of its own, so that make -n only prints it. The views are built first, because the run compares
-# the committed ones with them. The two blocks are signed off in turn, each with its own
-# configuration, own checks and layout check.
+# the committed ones with them. The two blocks are signed off in turn, each with the configuration
+# of every grade, own checks and layout check. A configuration's runs go to build/NAME/.
 ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
   SCAN_CHAINS=$(REPORTS)/scan_chains.tsv
 
@@ -355,7 +384,7 @@ signoff:
 
 level-signoff: final views $(REPORTS)/hold_buffers.tsv
 	rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed
+	$(foreach name,$(CONFIGURATION_NAMES),signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS) --out build/$(name)/signoff || touch $(BUILD)/signoff.failed;)
 	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed
 	$(MAKE) check-layout || touch $(BUILD)/signoff.failed
 	@! test -f $(BUILD)/signoff.failed
@@ -369,11 +398,11 @@ $(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
 
 # RELEASE
 # From empty build folders: both blocks' flows to GDS side by side, then for each block the views
-# with the register-file report, the sign-off run with the release bars, in which nothing may be
-# open, and the layout check. The sign-off runs take turns, because each holds the layout in
-# every job.
+# with the register-file reports, the sign-off run of every configuration with the release bars, in
+# which nothing may be open, and the layout check. The sign-off runs take turns, because each holds
+# the layout in every job.
 release:
-	rm -rf $(addprefix build/,$(LEVELS)) build/release.failed
+	rm -rf $(addprefix build/,$(ALL_CONFIGURATION_NAMES)) build/release.failed
 	$(MAKE) -j 2 $(addprefix level-build-,$(LEVELS))
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-release || touch build/release.failed;)
 	$(MAKE) check-latency LATENCY_RUN=release || touch build/release.failed
@@ -385,16 +414,17 @@ level-build-%:
 level-release:
 	rm -f $(BUILD)/release.failed
 	$(MAKE) level-handoff || touch $(BUILD)/release.failed
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/release || touch $(BUILD)/release.failed
+	$(foreach name,$(CONFIGURATION_NAMES),signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS) --release --out build/$(name)/release || touch $(BUILD)/release.failed;)
 	$(MAKE) check-layout || touch $(BUILD)/release.failed
 	@! test -f $(BUILD)/release.failed
 
 # LATENCY ACROSS ENGINES
 # A beam sample must leave every engine of the panel the same number of cycles after its input, at
-# either lane count, so both blocks' sign-off reports of one kind of run (LATENCY_RUN) must give the
+# either lane count and grade, so the sign-off reports of one kind of run (LATENCY_RUN) must give the
 # same beam latency with no spread. The damaged copy has one report's greatest latency a cycle longer.
 LATENCY_RUN ?= signoff
-LATENCY_REPORTS = $(foreach level,$(LEVELS),build/$(level)/$(LATENCY_RUN)/report.json)
+LATENCY_CONFIGURATIONS ?= $(ALL_CONFIGURATION_NAMES)
+LATENCY_REPORTS = $(foreach name,$(LATENCY_CONFIGURATIONS),build/$(name)/$(LATENCY_RUN)/report.json)
 
 .PHONY: check-latency
 check-latency:
@@ -429,7 +459,8 @@ KIT_MODELS = $(ASAP7)/verilog/stdcell
 own-checks:
 	rm -rf $(CHECKS) && mkdir -p $(CHECKS) $(CHECK_REPORTS)
 	$(MAKE) --no-print-directory -k $(CHECKS)/spares.pass $(CHECKS)/scan_shift.pass $(CHECKS)/reset_x.pass \
-	  $(CHECKS)/reset_x_gates.pass $(CHECKS)/reset_weights.pass $(CHECKS)/regfile.pass $(CHECKS)/clock.pass
+	  $(CHECKS)/reset_x_gates.pass $(CHECKS)/reset_weights.pass \
+	  $(foreach grade,$(GRADES),$(CHECKS)/regfile_$(grade).pass $(CHECKS)/clock_$(grade).pass)
 
 # The kit's models carry the regular threshold's suffix, so the copy repeats them for LVT and SLVT.
 $(CHECKS)/cells.v:
@@ -546,50 +577,53 @@ $(CHECKS)/reset_weights.pass: $(CHECKS)/cells.v
 	touch $@
 
 # REGISTER-FILE REPORT
-# The damaged copy of the functional constraints adds a multicycle path to the x operand.
-# $(1) constraints timed, $(2) constraints searched for exceptions, $(3) folder
-regfile_report = { LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(DEF) TIMING_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
+# The report is made at each grade of the level, into reports/GRADE/. The damaged copy of the
+# functional constraints adds a multicycle path to the x operand.
+# $(1) constraints timed, $(2) constraints searched for exceptions, $(3) folder, $(4) grade
+regfile_report = { SPEED_GRADE=$(4) LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(DEF) TIMING_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
   TIMING_SDC="$(1)" TIMING_SPEF="$(SPEF)" REGFILE_TIMING=$(3)/regfile_timing.tsv REGFILE_PATHS=$(3)/regfile_paths.txt \
   $(call timing_script,flow/regfile_timing.tcl,$(3)/regfile_timing.log) && \
   python3 flow/regfile_report.py --synth $(CHECK_SYNTH) --netlist $(NETLIST) --def $(DEF) --lef $(CHECK_LEF) \
   --timing $(3)/regfile_timing.tsv --paths $(3)/regfile_paths.txt --sdc $(2) --out $(3)/regfile.txt; }
 
-$(CHECKS)/regfile.pass:
-	mkdir -p $(CHECKS)/regfile_damaged
+$(CHECKS)/regfile_%.pass:
+	mkdir -p $(CHECKS)/regfile_damaged_$* $(CHECK_REPORTS)/$*
 	{ cat constraints/func.sdc; echo 'set_multicycle_path 2 -setup -to [get_cells u_solver.u_lane.x_re*]'; } \
-	  > $(CHECKS)/regfile_damaged/func.sdc
-	@echo "register-file report with damaged constraints, which must fail"
-	@! $(call regfile_report,$(CHECKS)/regfile_damaged/func.sdc,$(CHECKS)/regfile_damaged/func.sdc,$(CHECKS)/regfile_damaged) \
-	  > $(CHECKS)/regfile_damaged/report.log 2>&1
-	grep -E "^FAIL|REGFILE FAIL" $(CHECKS)/regfile_damaged/regfile.txt
-	@echo "register-file report of $(NETLIST) and $(DEF)"
-	@$(call regfile_report,constraints/func.sdc,$(wildcard constraints/*.sdc),$(CHECK_REPORTS)) || \
-	  { tail -30 $(CHECK_REPORTS)/regfile_timing.log; exit 1; }
+	  > $(CHECKS)/regfile_damaged_$*/func.sdc
+	@echo "register-file report at grade $* with damaged constraints, which must fail"
+	@! $(call regfile_report,$(CHECKS)/regfile_damaged_$*/func.sdc,$(CHECKS)/regfile_damaged_$*/func.sdc,$(CHECKS)/regfile_damaged_$*,$*) \
+	  > $(CHECKS)/regfile_damaged_$*/report.log 2>&1
+	grep -E "^FAIL|REGFILE FAIL" $(CHECKS)/regfile_damaged_$*/regfile.txt
+	@echo "register-file report at grade $* of $(NETLIST) and $(DEF)"
+	@$(call regfile_report,constraints/func.sdc,$(wildcard constraints/*.sdc),$(CHECK_REPORTS)/$*,$*) || \
+	  { tail -30 $(CHECK_REPORTS)/$*/regfile_timing.log; exit 1; }
 	touch $@
 
 # CLOCK FIGURES
 # Insertion delay, skew and clock-pin slew of the routed tree at SS and FF, one corner in each
-# session, because a session with both loaded mixes their latencies. The figures need extracted
-# wires, so the check fails without SPEF. The damaged copy of the SPEF has the capacitance of one
-# transform SRAM's clock net multiplied by 100.
-# $(1) SPEF, $(2) folder
+# session, because a session with both loaded mixes their latencies. The skew bound follows the
+# period, so the figures are judged at each grade of the level, into reports/GRADE/. The figures need
+# extracted wires, so the check fails without SPEF. The damaged copy of the SPEF has the capacitance
+# of one transform SRAM's clock net multiplied by 100.
+# $(1) SPEF, $(2) folder, $(3) grade
 CLOCK_CORNERS = SS FF
-clock_report = { $(foreach corner,$(CLOCK_CORNERS),LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(DEF) \
+clock_report = { $(foreach corner,$(CLOCK_CORNERS),SPEED_GRADE=$(3) LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(DEF) \
   TIMING_LIBERTY="$(VIEW_LIBERTY_$(corner))" TIMING_SDC=constraints/func.sdc TIMING_SPEF=$(1) CLOCK_CORNER=$(corner) \
   CLOCK_TABLE=$(2)/clock_$(corner).tsv $(call timing_script,flow/clock_report.tcl,$(2)/clock_$(corner).log) &&) \
   python3 flow/clock_report.py --table $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(2)/clock_$(corner).tsv) \
   --out $(2)/clock.txt; }
 
-$(CHECKS)/clock.pass:
+$(CHECKS)/clock_%.pass:
 	@test -s "$(SPEF)" || { echo "clock figures need the extracted parasitics, and SPEF names no file with content"; exit 1; }
-	rm -rf $(CHECKS)/clock_damaged $(CHECK_REPORTS)/clock.txt && mkdir -p $(CHECKS)/clock_damaged $(CHECK_REPORTS)
+	rm -rf $(CHECKS)/clock_damaged_$* $(CHECK_REPORTS)/$*/clock.txt && mkdir -p $(CHECKS)/clock_damaged_$* $(CHECK_REPORTS)/$*
 	python3 flow/clock_report.py --damage $(SPEF) --pin 'u_transform.g_sram[0].u_sram.u_macro:clk' --factor 100 \
-	  --out $(CHECKS)/clock_damaged/damaged.spef
-	@echo "clock figures with a damaged SPEF, which must fail"
-	@! $(call clock_report,$(CHECKS)/clock_damaged/damaged.spef,$(CHECKS)/clock_damaged) > $(CHECKS)/clock_damaged/report.log 2>&1
-	grep -E "^FAIL|CLOCK FAIL" $(CHECKS)/clock_damaged/clock.txt
-	@echo "clock figures of $(DEF) and $(SPEF)"
-	@$(call clock_report,$(SPEF),$(CHECK_REPORTS)) || { tail -5 $(CHECK_REPORTS)/clock_*.log; exit 1; }
+	  --out $(CHECKS)/clock_damaged_$*/damaged.spef
+	@echo "clock figures at grade $* with a damaged SPEF, which must fail"
+	@! $(call clock_report,$(CHECKS)/clock_damaged_$*/damaged.spef,$(CHECKS)/clock_damaged_$*,$*) \
+	  > $(CHECKS)/clock_damaged_$*/report.log 2>&1
+	grep -E "^FAIL|CLOCK FAIL" $(CHECKS)/clock_damaged_$*/clock.txt
+	@echo "clock figures at grade $* of $(DEF) and $(SPEF)"
+	@$(call clock_report,$(SPEF),$(CHECK_REPORTS)/$*,$*) || { tail -5 $(CHECK_REPORTS)/$*/clock_*.log; exit 1; }
 	touch $@
 
 # SPARE-CELL ECO
@@ -598,12 +632,13 @@ $(CHECKS)/clock.pass:
 include tools/eco.mk
 
 # CONTINUOUS INTEGRATION
-# For each block: the model's own tests at its lane count, the function checks of sign-off, then
-# the flow through global placement with its floorplan check, the equivalence proof and the early
-# sign-off of the placed design. The two blocks run side by side.
+# For each block: the model's own tests at its lane count, the function checks of sign-off and the
+# lock check of its other configurations, then the flow through global placement with its floorplan
+# check, the equivalence proof and the early sign-off of the placed design in every configuration.
+# The two blocks run side by side.
 test:
 	$(MAKE) -j 2 $(addprefix level-test-,$(LEVELS))
-	$(MAKE) check-latency LATENCY_RUN=signoff-function
+	$(MAKE) check-latency LATENCY_RUN=signoff-function LATENCY_CONFIGURATIONS="$(LEVELS)"
 
 level-test-%:
 	$(MAKE) LEVEL=$* level-test
@@ -612,6 +647,7 @@ level-test-%:
 level-test:
 	python3 model/test_model.py --lanes $(LANES)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+	$(foreach name,$(filter-out $(LEVEL),$(CONFIGURATION_NAMES)),signoff run signoff/$(name).toml --only lock --out build/$(name)/signoff-lock &&) true
 	$(MAKE) place picture
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence

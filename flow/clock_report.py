@@ -5,10 +5,10 @@ import sys
 from pathlib import Path
 
 # BOUNDS
-PERIOD_PS = 1017.25
+# Skew is held to 5% of the period that each corner's table gives from the constraints.
 SLEW_PS = 60.0
 LATEST_PS = 300.0
-SKEW_PS = round(0.05 * PERIOD_PS, 1)
+SKEW_SHARE = 0.05
 
 # CLASSES
 CORNERS = ("SS", "FF")
@@ -27,7 +27,15 @@ def read_table(path, faults):
     if not Path(path).is_file():
         faults.append(f"no table {path}")
         return rows
-    lines = [line for line in Path(path).read_text().splitlines() if line and not line.startswith("#")]
+    text = Path(path).read_text().splitlines()
+    periods = [line.split()[2] for line in text if line.startswith("# period_ps ")]
+    try:
+        if len(periods) != 1:
+            raise ValueError
+        rows["period_ps"] = float(periods[0])
+    except ValueError:
+        faults.append(f"{path}: no single period line")
+    lines = [line for line in text if line and not line.startswith("#")]
     if not lines or lines[0].split("\t") != COLUMNS:
         faults.append(f"{path}: header missing or changed")
         return rows
@@ -53,6 +61,12 @@ def judge(corner, rows, faults):
              f"{'class':<30}{'pins':>6}{'earliest':>10}{'latest':>10}{'skew':>8}{'slew':>8}"]
     checks = []
     slowest = None
+    period = rows.pop("period_ps", None)
+    skew_bound = round(SKEW_SHARE * period, 1) if period else 0.0
+    if period:
+        lines[1:1] = ["", f"period {period:.2f} ps, skew bound {skew_bound:.1f} ps"]
+    else:
+        faults.append(f"{corner}: no period, so no skew bound")
 
     def hold(figure, value, bound, where=""):
         verdict = "pass" if value <= bound else "FAIL"
@@ -81,7 +95,7 @@ def judge(corner, rows, faults):
         if name == "clock_gates":
             continue
         hold(f"latest arrival, {label}", row["latest_ps"], LATEST_PS, row["latest_pin"])
-        hold(f"skew, {label}", skew, SKEW_PS)
+        hold(f"skew, {label}", skew, skew_bound)
 
     if slowest is not None:
         hold("slew at any clock pin", slowest["worst_slew_ps"], SLEW_PS, slowest["slowest_pin"])
@@ -91,7 +105,7 @@ def judge(corner, rows, faults):
         latest = max(row["latest_ps"] for row in flops)
         lines.append(f"{'all flops':<30}{sum(row['pins'] for row in flops):>6}{earliest:>10.1f}{latest:>10.1f}"
                      f"{latest - earliest:>8.1f}")
-        hold("skew, all flops", latest - earliest, SKEW_PS)
+        hold("skew, all flops", latest - earliest, skew_bound)
         for name, (_, short, _) in MEMORIES.items():
             row = rows.get(name)
             if row and row["earliest_ps"] is not None:

@@ -63,6 +63,7 @@ foreach {class master pins} {
 unset_timing_derate
 set table [open $::env(CLOCK_TABLE) w]
 puts $table "# flow/clock_report.tcl, corner $::env(CLOCK_CORNER)"
+puts $table "# period_ps [format %.2f [get_property [get_clocks clk] period]]"
 puts $table "class\tpins\tunclocked\tearliest_ps\tlatest_ps\tworst_slew_ps\tearliest_pin\tlatest_pin\tslowest_pin"
 dict for {class pins} $classes {
   set clocked [lmap pin $pins { if {[llength [get_property $pin clocks]]} { set pin } else continue }]

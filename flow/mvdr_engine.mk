@@ -13,5 +13,7 @@ export BANK_FACES = outward
 export PIN_TABLE = $(FLOW_DIR)/mvdr_engine_pins.tsv
 
 # SPEED GRADE
-# The layout is closed at the faster grade, 1,081.344 MHz, and signed off at both grades.
+# The layout is closed at the faster grade, 1,081.344 MHz, and signed off at both grades, each by its
+# own configuration (NAME:GRADE).
 export SPEED_GRADE = 1081
+SIGNOFF_CONFIGURATIONS = mvdr_engine:983 mvdr_engine_1081:1081

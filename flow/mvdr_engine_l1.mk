@@ -11,3 +11,4 @@ export BANK_FACES = inward
 
 # SPEED GRADE
 export SPEED_GRADE = 983
+SIGNOFF_CONFIGURATIONS = mvdr_engine_l1:983
