@@ -592,6 +592,35 @@ $(CHECKS)/clock.pass:
 	@$(call clock_report,$(SPEF),$(CHECK_REPORTS)) || { tail -5 $(CHECK_REPORTS)/clock_*.log; exit 1; }
 	touch $@
 
+# SETUP GAP REPORT
+# The failing setup endpoints of a routed layout at a speed grade, by unit and cause, with the worst
+# path of each class. GAP_LAYOUT is an ODB or a DEF. GAP_REFERENCE names a sign-off slack table of
+# the same layout to compare with, and GAP_BEFORE the report folder of an earlier layout whose failing
+# endpoints are looked up in this one. The damaged copy is the path table cut in half.
+GAP_LAYOUT ?= $(RESULTS)/6_final.odb
+GAP_SPEF ?= $(RESULTS)/6_final.spef
+GAP_GRADE ?= $(SPEED_GRADE)
+GAP_OUT ?= $(BUILD)/gap-$(GAP_GRADE)
+GAP_REFERENCE ?=
+GAP_BEFORE ?=
+gap_report = python3 flow/gap_report.py --paths $(1) --endpoints $(GAP_OUT)/endpoints.tsv --out $(2) \
+  $(if $(GAP_REFERENCE),--reference $(GAP_REFERENCE)) \
+  $(if $(GAP_BEFORE),--before $(GAP_BEFORE)/paths.tsv --listing $(GAP_OUT)/before.tsv)
+
+.PHONY: gap-report
+gap-report:
+	rm -rf $(GAP_OUT) && mkdir -p $(GAP_OUT)
+	$(if $(filter %.odb,$(GAP_LAYOUT)),LAYOUT_ODB=$(GAP_LAYOUT),LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(GAP_LAYOUT)) \
+	  TIMING_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" TIMING_SDC=constraints/func.sdc TIMING_SPEF=$(GAP_SPEF) \
+	  SPEED_GRADE=$(GAP_GRADE) GAP_PATHS=$(GAP_OUT)/paths.tsv GAP_ENDPOINTS=$(GAP_OUT)/endpoints.tsv \
+	  $(call plain_timing_script,flow/gap_report.tcl,$(GAP_OUT)/timing.log) || { tail -5 $(GAP_OUT)/timing.log; exit 1; }
+	head -c $$(( $$(wc -c < $(GAP_OUT)/paths.tsv) / 2 )) $(GAP_OUT)/paths.tsv > $(GAP_OUT)/damaged.tsv
+	@echo "gap report of a path table cut in half, which must fail"
+	@! $(call gap_report,$(GAP_OUT)/damaged.tsv,$(GAP_OUT)/damaged.txt) > $(GAP_OUT)/damaged.log
+	grep "^GAP FAIL" $(GAP_OUT)/damaged.log
+	@echo "gap report of $(GAP_LAYOUT) at grade $(GAP_GRADE)"
+	$(call gap_report,$(GAP_OUT)/paths.tsv,$(GAP_OUT)/gap.txt)
+
 # SPARE-CELL ECO
 # The proof of a netlist mapped onto the spare cells against a patched synthesis, for the next
 # change in metal alone (flow/eco_spares.py and flow/eco_spares.tcl).
