@@ -28,6 +28,10 @@ level_setting = $(shell env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directo
 
 # The speed grade at which the layout is closed selects the period and port budgets of the functional
 # constraints for synthesis and the flow.
+# A grade given on the command line would close the layout at another grade under the same stamps.
+ifeq ($(origin SPEED_GRADE),command line)
+  $(error the speed grade is the level's setting, not a command-line variable)
+endif
 SPEED_GRADE := $(call level_setting,SPEED_GRADE)
 ifeq ($(strip $(SPEED_GRADE)),)
   $(error flow/$(LEVEL).mk names no speed grade)
