@@ -34,7 +34,8 @@ subarray. Each copy takes the eight element streams (12-bit I/Q at
 of the transformed snapshots, solves for new weights once per window and
 applies the weights in use to each transformed snapshot. It is one flat
 block on ASAP7, clocked at 983.04 MHz (period 1.01725 ns, eight cycles per
-element sample).
+element sample). One layout also serves a panel whose channelizer runs at
+135.168 MS/s, at 1,081.344 MHz (Section "Speed grades").
 
 The transform is the reduced mapped real transform at frequency index 1
 (the reference thesis on computationally efficient antenna beamforming,
@@ -679,13 +680,13 @@ Memories
      - ``fakeram7_128x64``
      - 16.72 x 21.6
      - ``sram_128x64``
-     - 2.0 mW each
+     - 2.0 mW each (2.2 mW at 1,081.344 MHz)
    * - Covariance banks
      - 4
      - ``fakeregfile_32x46``
      - 6.08 x 16.8
      - ``bank_32x46``
-     - 1.5 mW each
+     - 1.5 mW each (1.65 mW at 1,081.344 MHz)
 
 The kit ships no usable simulation model for either macro, so ``macros/``
 holds our behavioural models with the LEF's pins. Writes replace the word
@@ -872,14 +873,16 @@ layout it reads the ECO's mapping: exactly the mapped spares are used.
 Clocking
 ========
 
-* **Clock.** One clock, ``clk``, at 983.04 MHz in the ``func`` mode. Setup
+* **Clock.** One clock, ``clk``, at 983.04 MHz or 1,081.344 MHz in the
+  ``func`` mode (Section "Speed grades"). Setup
   uncertainty is 30 ps and hold 8 ps, with 5% OCV. Setup and hold are timed
   at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C). Setup binds at SS and hold
   at FF. There are no clock-domain
   crossings.
-* **Ports.** Inputs carry 661 ps of external delay, which leaves 356 ps to
-  the port flops beside the west pins. Nothing else is in that cycle. Outputs
-  carry 407 ps and leave from flops beside the east pins.
+* **Ports.** Inputs carry 65% of the period as external delay (661 ps at
+  983.04 MHz), which leaves 356 ps to the port flops beside the west pins
+  (323.67 ps at 1,081.344 MHz). Nothing else is in that cycle. Outputs carry
+  40% (407 ps) and leave from flops beside the east pins.
 * **Clock gating.** Register groups with an enable sit behind the
   ``clock_gate`` wrapper around the kit's ICG cell, with its test enable on
   ``scan_en``. Where the gated registers have a reset value, the gate's enable
@@ -943,18 +946,76 @@ and ``wclk``).
        that cost stays within the 30 ps setup uncertainty. FF is faster, so
        the bound holds there too.
    * - Skew in every group, and over all flops together
-     - 50.9 ps
-     - The port budgets (661 ps in, 407 ps out) count from the mean flop
-       arrival, and sign-off holds every register on a port path within 5%
-       of the 1017.25 ps period of that mean, at every corner. With all flops
-       inside one window of that width, every port register meets it
-       wherever it sits.
+     - 5% of the period, 50.9 ps at 983.04 MHz and 46.2 ps at 1,081.344 MHz
+     - The port budgets count from the mean flop arrival, and sign-off holds
+       every register on a port path within 5% of the period of that mean,
+       at every corner. With all flops inside one window of that width,
+       every port register meets it wherever it sits.
    * - Memory clock pins against the flops
      - between the earliest and the latest flop
      - A memory clocked after every flop adds its lag to the 50 ps hold and
        the 8 ps hold uncertainty that its inputs must cover at FF. A memory
        clocked before every flop loses its lead from the setup of its
        address and data.
+
+Speed grades
+============
+
+A second panel's channelizer runs 10% faster, at 135.168 MS/s per element.
+The frame stays eight cycles per element sample, so ``mvdr_engine`` runs at
+1,081.344 MHz there and every figure in cycles holds unchanged. One layout
+of ``mvdr_engine`` serves both grades. It is closed at 1,081.344 MHz and
+signed off at each grade with a configuration of its own
+(``mvdr_engine`` and ``mvdr_engine_1081``). ``mvdr_engine_l1`` has only the
+983.04 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 983.04 MHz
+     - 1,081.344 MHz
+     - Derivation
+   * - Period
+     - 1,017.25 ps
+     - 924.77 ps
+     - Eight cycles per element sample, rounded down to 10 fs.
+   * - Input delay on ``in_*``
+     - 661 ps
+     - 601.1 ps
+     - 65% of the period, as the limits state it.
+   * - Output delay on ``beam_*``, ``stat_*``
+     - 407 ps
+     - 370.0 ps
+     - 40% of the period, as the limits state it.
+   * - Memory power for the IR drop
+     - 2.0 and 1.5 mW
+     - 2.2 and 1.65 mW
+     - Each 128x64 SRAM and 32x46 bank, scaled with the clock.
+   * - Clock skew bound
+     - 50.9 ps
+     - 46.2 ps
+     - 5% of the period (Section "Clock tree").
+   * - Workload power
+     - at most 10% above revision C
+     - given
+     - The sign-off runs the workload at the period of each configuration.
+
+The constraints of both grades come from one file. It holds each grade's
+period and port budgets once, with the values above, and the name of the
+grade selects them. The budgets are not computed from the period in the
+constraints, because a share of the rounded period falls under the limit
+(40% of 924.77 ps is 369.9 ps). The shift mode keeps 100 MHz at both grades.
+The level's settings name the grade at which the layout is closed, and each
+sign-off configuration names the grade that it times. The own checks that
+depend on the clock, the register-file report and the clock figures, run
+once for each grade.
+
+Every other target of ``mvdr_engine`` holds at both grades: setup at SS at
+or above 0 after the 30 ps uncertainty and 5% OCV, and at least +20 ps at
+983.04 MHz, hold at SS, TT and FF, the port budgets, IR drop of at most 3%
+with the grade's memory power, at most 25% SLVT, register-file reads in one
+cycle with at least 90% of its flops gated, and the clock tree's bounds.
 
 The one-lane derivative
 =======================
