@@ -346,6 +346,51 @@ check-rename: $(DESIGN_VIEWS)/$(DESIGN).lef $(DESIGN_LIBERTY) $(DESIGN_SDC)
 	  rm -f $$damaged; \
 	done
 
+# MODELS ACROSS GRADES
+# The timing models written at the layout's grade serve every grade of the level. Each corner's model
+# is written again at every grade into a folder of its own and compared with the one written at
+# SPEED_GRADE, each table at the other's breakpoints. The damaged copies of the SS model have one
+# arc's delays 10 ps later or one setup arc removed. MODEL_RESULTS names the routed layout, which the
+# target reads but never builds.
+# The tolerance of 1 ps lies above the 0.8 ps that interpolation alone gives where one model's table
+# lacks the other's slew breakpoint at 20 ps, and well below the damaged copy's 10 ps.
+MODEL_CHECK = $(BUILD)/model_check
+MODEL_RESULTS ?= $(RESULTS)
+MODEL_GRADES = $(GRADES) $(filter-out $(GRADES),$(SPEED_GRADE))
+MODEL_FILES = $(foreach grade,$(MODEL_GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(MODEL_CHECK)/$(grade)/$(DESIGN)_$(corner).lib))
+MODEL_REFERENCE = $(MODEL_CHECK)/$(SPEED_GRADE)/$(DESIGN)
+compare_models = python3 flow/compare_models.py --tolerance 1 --capacitance-tolerance 0.01
+
+# $(1) grade
+define grade_models
+$(MODEL_CHECK)/$(1)/$(DESIGN)_%.lib: FORCE
+	rm -f $$@ && mkdir -p $$(@D)/logs
+	VIEW_DIR=$$(@D) RESULTS_DIR=$(MODEL_RESULTS) DESIGN_NAME=$(DESIGN) SPEED_GRADE=$(1) VIEW_CORNER=$$* \
+	  VIEW_LIBERTY="$$(VIEW_LIBERTY_$$*)" VIEW_SDC=$(CURDIR)/constraints/func.sdc \
+	  $$(call layout_script,flow/timing_model.tcl,$$(@D)/logs/model_$$*.log)
+endef
+$(foreach grade,$(MODEL_GRADES),$(eval $(call grade_models,$(grade))))
+
+# $(1) kind of damage, $(2) failure that it must give
+define damaged_model
+	python3 flow/compare_models.py --damage $(1) $(MODEL_REFERENCE)_SS.lib $(MODEL_CHECK)/damaged_$(1).lib
+	@echo "comparison with the damaged model, which must fail"
+	@! $(compare_models) $(MODEL_REFERENCE)_SS.lib $(MODEL_CHECK)/damaged_$(1).lib > $(MODEL_CHECK)/damaged_$(1).log
+	grep "^FAIL .*$(2)" $(MODEL_CHECK)/damaged_$(1).log
+endef
+
+.PHONY: check-models
+check-models: $(MODEL_FILES)
+	$(call damaged_model,shift,cell_rise differs by 10.0000 ps)
+	$(call damaged_model,remove,setup_rising\] missing in)
+	@status=0; for grade in $(MODEL_GRADES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "models at corner $$corner, grade $$grade against $(SPEED_GRADE)"; \
+	  $(compare_models) $(MODEL_REFERENCE)_$$corner.lib $(MODEL_CHECK)/$$grade/$(DESIGN)_$$corner.lib \
+	    > $(MODEL_CHECK)/$${corner}_$$grade.txt || status=1; \
+	  cat $(MODEL_CHECK)/$${corner}_$$grade.txt; \
+	done; done; exit $$status
+
 # The register-file report of each configuration comes from the own checks on the routed layout at
 # its grade. The chains' order goes with the views, for the chip's scan patterns.
 handoff:
