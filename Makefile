@@ -401,7 +401,7 @@ handoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-handoff &&) true
 
 .PHONY: level-handoff
-level-handoff: views check-rename
+level-handoff: views check-rename check-models
 	$(MAKE) own-checks $(ROUTED_LAYOUT)
 	$(foreach configuration,$(CONFIGURATIONS),$(call rename_block,regfile,$(BUILD)/reports/$(call \
 	  configuration_grade,$(configuration))/regfile.txt,$(HANDOFF)/$(call configuration_name,$(configuration))_regfile_report.txt) &&) true
