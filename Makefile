@@ -653,7 +653,8 @@ $(CHECKS)/regfile_%.pass:
 # session, because a session with both loaded mixes their latencies. The skew bound follows the
 # period, so the figures are judged at each grade of the level, into reports/GRADE/. The figures need
 # extracted wires, so the check fails without SPEF. The damaged copy of the SPEF has the capacitance
-# of one transform SRAM's clock net multiplied by 100.
+# of one transform SRAM's clock net multiplied by 1,000. A factor of 100 left the one-lane layout of
+# the moved bank group inside the bounds (slew 55.5 ps), so that damage no longer showed.
 # $(1) SPEF, $(2) folder, $(3) grade
 CLOCK_CORNERS = SS FF
 clock_report = { $(foreach corner,$(CLOCK_CORNERS),SPEED_GRADE=$(3) LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(DEF) \
@@ -665,7 +666,7 @@ clock_report = { $(foreach corner,$(CLOCK_CORNERS),SPEED_GRADE=$(3) LAYOUT_LEF="
 $(CHECKS)/clock_%.pass:
 	@test -s "$(SPEF)" || { echo "clock figures need the extracted parasitics, and SPEF names no file with content"; exit 1; }
 	rm -rf $(CHECKS)/clock_damaged_$* $(CHECK_REPORTS)/$*/clock.txt && mkdir -p $(CHECKS)/clock_damaged_$* $(CHECK_REPORTS)/$*
-	python3 flow/clock_report.py --damage $(SPEF) --pin 'u_transform.g_sram[0].u_sram.u_macro:clk' --factor 100 \
+	python3 flow/clock_report.py --damage $(SPEF) --pin 'u_transform.g_sram[0].u_sram.u_macro:clk' --factor 1000 \
 	  --out $(CHECKS)/clock_damaged_$*/damaged.spef
 	@echo "clock figures at grade $* with a damaged SPEF, which must fail"
 	@! $(call clock_report,$(CHECKS)/clock_damaged_$*/damaged.spef,$(CHECKS)/clock_damaged_$*,$*) \
