@@ -1,14 +1,23 @@
 # MUTANT PROOF
-# A copy of the RTL with one register bit forced is compared from reset with the RTL as written. The
-# mutated file is made at run time in the work folder. The netlist that synthesis makes of the mutant
-# is proved equal to the mutant's own RTL and then to the original RTL, so the two RTL designs are
-# equal. Before that, a mutant that an output shows must come out not equivalent.
+# A copy of the RTL with one register bit or one condition term forced is compared from reset with the RTL
+# as written. The mutated file is made at run time in the work folder. The netlist that synthesis makes
+# of the mutant is proved equal to the mutant's own RTL and then to the original RTL, so the two RTL
+# designs are equal. Before that, a mutant that an output shows must come out not equivalent.
 MUTANT_ENTRY = 26
 MUTANT_BIT = 17
 MUTANT_STUCK = 0
 MUTANT_WALL = 3600
 MUTANT_WORK = $(CURDIR)/$(BUILD)/mutant_proof
 MUTANT_LIBERTY = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+
+# Mutant 91 of the one-lane block holds the covariance unit's last-entry term at 0, as the sign-off's
+# mutation test does. Its number belongs to the draw at one lane, so its targets refuse another level.
+CONTROL_MUTANT_FILE = rtl/mvdr_covariance.sv
+CONTROL_MUTANT_LINE = 174
+CONTROL_MUTANT_FROM = (a_entry == LAST_ENTRY)
+CONTROL_MUTANT_TO = 1'b0
+CONTROL_MUTANT_LANES = 1
+CONTROL_MUTANT_WALL = 1800
 
 # The self-test mutant holds the framing error flop at 0, which stat_frame_err shows a few cycles
 # after reset. A register-file mutant is no use here, because no solve starts before the first
@@ -60,6 +69,26 @@ prove-mutant: mutant-selftest
 	$(call mutant_job,$(MUTANT_WORK)/proof,golden,original,$(MUTANT_WALL))
 	$(call mutant_check,$(MUTANT_WORK)/proof,synthesis,0)
 	$(call mutant_check,$(MUTANT_WORK)/proof,original,0)
+
+# $(1) work folder
+define control_mutant
+	rm -rf $(1) && mkdir -p $(addprefix $(1)/,sources golden mutant netlist)
+	python3 tests/mutant_proof/line_mutant.py --line $(CONTROL_MUTANT_LINE) --from "$(CONTROL_MUTANT_FROM)" \
+	  --to "$(CONTROL_MUTANT_TO)" $(CONTROL_MUTANT_FILE) $(1)/sources/$(notdir $(CONTROL_MUTANT_FILE))
+endef
+
+.PHONY: prove-mutant91 control-mutant-level
+control-mutant-level:
+	@test "$(LANES)" = "$(CONTROL_MUTANT_LANES)" || { echo "mutant 91 is drawn at one lane: LEVEL=mvdr_engine_l1"; exit 1; }
+
+prove-mutant91: control-mutant-level mutant-selftest
+	$(call control_mutant,$(MUTANT_WORK)/proof91)
+	$(call mutant_references,$(MUTANT_WORK)/proof91,$(CONTROL_MUTANT_FILE))
+	$(call mutant_synthesis,$(MUTANT_WORK)/proof91,$(CONTROL_MUTANT_FILE))
+	$(call mutant_job,$(MUTANT_WORK)/proof91,mutant,synthesis,$(CONTROL_MUTANT_WALL))
+	$(call mutant_job,$(MUTANT_WORK)/proof91,golden,original,$(CONTROL_MUTANT_WALL))
+	$(call mutant_check,$(MUTANT_WORK)/proof91,synthesis,0)
+	$(call mutant_check,$(MUTANT_WORK)/proof91,original,0)
 
 mutant-selftest:
 	rm -rf $(MUTANT_WORK)/selftest && mkdir -p $(addprefix $(MUTANT_WORK)/selftest/,sources golden mutant netlist)
