@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--module", required=True)
     parser.add_argument("--probes", action="store_true")
     parser.add_argument("--follow", metavar="INVARIANTS")
+    parser.add_argument("--open-start", action="store_true")
     parser.add_argument("reference")
     parser.add_argument("output")
     parser.add_argument("ports")
@@ -113,6 +114,11 @@ def main():
             ports.append(("input", ranges[q], f"follow_{port_name(q)}"))
             if port_name(q) not in separate:
                 return lines + f"  assign {spaced(q)} = follow_{port_name(q)};\n"
+            # With --open-start the named registers hold any value when the settled flag rises,
+            # which covers whatever the reset left in them.
+            if args.open_start:
+                ports.append(("input", ranges[q], f"open_{port_name(q)}"))
+                data = f"settled ? ({data}) : open_{port_name(q)}"
             return (f"  \\$dff  #(\n{parameters}\n  ) {cell} (\n    .CLK(clk),\n    .D({data}),\n    .Q({state})\n  );\n"
                     f"  wire {ranges[q]} {state};\n  assign {spaced(q)} = settled ? {state} : follow_{port_name(q)};\n" + lines)
         ports.append(("input", ranges[q], start))

@@ -26,6 +26,7 @@ def main():
     reset, level = args.reset.split("=")
     constants = dict(item.split("=") for item in args.constant)
     inputs = [(bits, name) for direction, bits, name in golden if direction == "input" and name not in constants and name not in ("first", "settled")]
+    inputs += [(bits, name) for direction, bits, name in mutant if direction == "input" and name.startswith("open_")]
     outputs = [(bits, name) for direction, bits, name in golden if direction == "output"]
     followed = {name[7:] for direction, _, name in mutant if name.startswith("follow_")}
     if [p for p in golden if p[0] == "output"] != [p for p in mutant if p[0] == "output"]:
