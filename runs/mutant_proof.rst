@@ -1,5 +1,5 @@
-Surviving mutant 24 (m1, m2)
-============================
+Surviving mutants 24 and 91 (m1, m2, k2a to k2c)
+================================================
 
 The sign-off's mutation test leaves one survivor, mutant 24: register-file entry 26
 (``g_entry[26].stored_value``), bit 17 stuck at 0. Entry 26 is the diagonal q(4,4), and bit 17 is
@@ -46,3 +46,77 @@ registers behind valid bits that the reset clears, and these are loaded again be
 is an argument, and a model that leaves power-up free was clean only for 97 cycles of bounded
 search. Mutant 24 therefore stays listed as unproved: the equivalence checker gives no answer, and
 the open tools prove it only from the end of the reset.
+
+Mutant 91 of the one-lane block
+-------------------------------
+
+The sign-off's mutation test of ``mvdr_engine_l1`` leaves one control survivor, mutant 91::
+
+    rtl/mvdr_covariance.sv:174: 'a_entry == LAST_ENTRY' stuck at 0 in 'rst | (a_entry == LAST_ENTRY)', in the logic of u_covariance.a_column
+
+The term is the condition that restarts the lane's row and column pair, and the mutated netlist
+of the sign-off drives both ``a_row`` and ``a_column`` from it. At L = 1 the pair steps along
+all 36 entries of the upper triangle, so where the RTL restarts it at (7, 7) the mutant's step
+gives (0, 0) as well. The two differ only if an update starts while another one runs, which
+would leave the pair away from (7, 7) at the last entry. A snapshot is accepted once in eight
+frames, so starts come at least 64 cycles apart against 36 cycles of update, and a framing error
+or a block restart sets the frame to 0, from which no start comes for 1,024 cycles. The mutated
+copy of ``rtl/mvdr_covariance.sv`` holds the term at ``1'b0`` and is made at run time by
+``tests/mutant_proof/line_mutant.py``.
+
+Run k2a (``make prove-mutant91 LEVEL=mvdr_engine_l1``, commit de8b116) asked the equivalence
+checker in reset mode, as in m1, with 1,800 s for each job and four threads. Its self-test came
+out not equivalent at ``stat_frame_err`` in about two minutes, and the mutant's netlist
+equivalent to the mutant's RTL in about a minute. The comparison with the RTL as written ended
+without an answer (exit 2) when its search for a relation between the registers ran out of its
+share, after 1,312 s. It had found runs in which the data inputs of ``a_row`` and ``a_column``
+differ while no port showed it, and 4,990 registers of the reference stayed unknown. The log
+lines stand in the notes of ``tools/``. The whole target took 25.3 minutes of wall time and
+fails, as m1 does.
+
+Run k2b (``make prove-mutant91-miter LEVEL=mvdr_engine_l1``, commit a8a36e5) builds the miter of
+m2 for mutant 91 with ``tests/mutant_proof/mutant91_invariants.txt``. The row and column pair is
+not named, so the mutant's step of it is compared with the RTL's restart in every cycle after the
+reset. The lane's product registers may differ while ``b_valid`` is low and its combine registers
+while ``c_valid`` is low, and both hold any value when the comparison starts, because a step of
+the pair before the reset can leave them different. The facts of the golden design state that
+the pair is the triangle entry of the count, that no start comes while ``busy`` is high, and
+where the framer stands while an update runs. PDR proved them together with every output and
+every clocked macro input, in 82 s of wall time::
+
+    Verification of invariant with 780 clauses was successful.  Time =     1.17 sec
+    Property proved.  Time =    44.83 sec
+
+The self-test mutant, built with the same invariants, fails a bounded search in frame 5, and so
+does m2's own self-test at L = 1. Before the facts were written, two tries by hand on the same
+references gave no answer. With the pair alone compared and no facts, PDR was undecided at frame
+87 after 1,200 s, and with the lane stages running on the mutant's own logic from power-up it had
+reached frame 2 after 16 minutes.
+
+Run k2c (``make prove-mutant-miter``, commit a8a36e5) repeated m2 at L = 2 after the miter
+scripts took their new options. PDR proved it in 16.8 s, and its self-test failed in frame 5.
+
+.. list-table:: Mutant 91 at L = 1
+   :header-rows: 1
+
+   * - Method
+     - Before
+     - After
+   * - Equivalence checker, reset mode
+     - not run
+     - no answer, exit 2 after 1,312 s of search (k2a)
+   * - Open tools, miter and PDR
+     - not run
+     - proved from the end of the reset in 44.8 s (k2b)
+   * - Self-tests at L = 1
+     - not run
+     - not equivalent at ``stat_frame_err`` (k2a), frame 5 (k2b)
+
+The open tools' proof starts once the internal reset has acted, in the fourth cycle, as m2 does.
+It rests on the assumptions of m2 but one: the lane stages that the pair feeds may hold anything
+then. That the reset leaves every other register pair equal is argued, not proved. The mutated
+term reaches only the pair, and the reset clears the pair at the end of the third cycle in both
+designs. In the cycles before that, the pair reaches only the product stage, and that stage only
+the combine stage. A bounded search of the two whole designs from one power-up state up to that cycle was
+tried by hand and had not finished its last frame after 15 minutes. Mutant 91 therefore stays
+listed as unproved, and the bench and ``tests/cases`` are unchanged.
