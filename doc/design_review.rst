@@ -296,7 +296,8 @@ project as released in 1.3, and the findings that asked for a change were
 folded into the plan (R20 to R25). Findings R26 to R30 are faults in the
 documents, checks and tests of release 1.3 that came up while this release
 was prepared. Findings R31 to R33 from the same reading asked for no change
-to the design, and the table gives the reason for each.
+to the design, and the table gives the reason for each. Finding K2 is a
+survivor of the one-lane block's mutation test, for which a proof was sought.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +474,20 @@ to the design, and the table gives the reason for each.
      - The sign-off's size check against the ceiling. In run r24 it
        counted 28,275 cells, buffers and ties aside, against the 60,000
        planned.
+   * - K2
+     - minor
+     - Mutant 91 at one lane. Mutant 91 of ``mvdr_engine_l1`` holds the
+       covariance unit's last-entry term at 0 (line 174), so the row and
+       column pair steps on from (7, 7) where the RTL restarts it. It
+       passes all twelve one-lane bench runs, and no test or proof showed
+       whether any input can tell it apart.
+     - None in the design, and the bench and cases are unchanged. At L = 1
+       the step from (7, 7) also gives (0, 0), and the two differ only if
+       an update starts while another runs, which snapshots 64 cycles apart
+       rule out. The equivalence checker's reset-mode proof ends without an
+       answer. The open tools prove the mutant equivalent from the end of
+       the reset, with the lane stages that the pair feeds free at that
+       point. The reset cycles are argued, not proved, so the mutant stays
+       listed as unproved.
+     - Runs k2a (no answer after 1,312 s of search) and k2b (proved in
+       44.8 s, self-test failing in frame 5), ``runs/mutant_proof.rst``.

@@ -176,9 +176,14 @@ clocked later against their sources. Three trials at these causes did not reach 
   for at most 5%; see the section above and `runs/revision_c.rst`.
 - **Clock margins.** The smallest margins of the clock check are the gated flops' skew at SS,
   41.5 ps against 50.9 ps in revision C, and its worst clock-pin slew, 54.5 ps against 60 ps.
-- **A control mutant of the one-lane block.** Mutant 91 of `mvdr_engine_l1` (the covariance
-  unit's last-entry term stuck at 0) survives its bench. We found no input that shows it at one
-  lane and did not prove that none exists.
+- **Surviving mutant 91 of the one-lane block, unproved.** It holds the covariance unit's
+  last-entry term at 0 (`a_entry == LAST_ENTRY`, line 174), so the row and column pair steps on
+  from (7, 7) where the RTL restarts it, which also gives (0, 0). It survives the bench of
+  `mvdr_engine_l1`. With `LEVEL=mvdr_engine_l1`, the equivalence checker's reset-mode proof
+  (`make prove-mutant91`) ends without an answer after 22 minutes of search (run k2a). The open
+  tools (`make prove-mutant91-miter`) prove it from the end of the reset in 45 s, with the lane
+  stages that the pair feeds free at that point (run k2b). That the reset leaves every other
+  register pair equal is argued in `runs/mutant_proof.rst`, not proved.
 - **Spare flops and dont_touch.** The spare flops are free while the tree is built and dont_touch
   after it, so that repair leaves them at SDFHx1. An ECO clears dont_touch on the spares it maps.
 - **The spare-cell ECO scripts.** `flow/eco_spares.py` and `flow/eco_spares.tcl` stay for the next
