@@ -88,10 +88,11 @@ every clocked macro input, in 82 s of wall time::
     Property proved.  Time =    44.83 sec
 
 The self-test mutant, built with the same invariants, fails a bounded search in frame 5, and so
-does m2's own self-test at L = 1. Before the facts were written, two tries by hand on the same
-references gave no answer. With the pair alone compared and no facts, PDR was undecided at frame
-87 after 1,200 s, and with the lane stages running on the mutant's own logic from power-up it had
-reached frame 2 after 16 minutes.
+does m2's own self-test at L = 1. A damaged copy of the invariants, in which the framer waits
+unsynchronised at frame 1, fails in frame 3. Before the facts were written, two tries by hand on
+the same references gave no answer. With the pair alone compared and no facts, PDR was undecided
+at frame 87 after 1,200 s, and with the lane stages running on the mutant's own logic from
+power-up it had reached frame 2 after 16 minutes.
 
 Run k2c (``make prove-mutant-miter``, commit a8a36e5) repeated m2 at L = 2 after the miter
 scripts took their new options. PDR proved it in 16.8 s, and its self-test failed in frame 5.
@@ -117,6 +118,8 @@ It rests on the assumptions of m2 but one: the lane stages that the pair feeds m
 then. That the reset leaves every other register pair equal is argued, not proved. The mutated
 term reaches only the pair, and the reset clears the pair at the end of the third cycle in both
 designs. In the cycles before that, the pair reaches only the product stage, and that stage only
-the combine stage. A bounded search of the two whole designs from one power-up state up to that cycle was
-tried by hand and had not finished its last frame after 15 minutes. Mutant 91 therefore stays
+the combine stage. We tried to check this by hand with a bounded search of the two whole designs,
+each on its own logic from one power-up state. The outputs and clocked macro inputs agree in the
+first four cycles (2 s), but the comparison of every other register pair in the fourth cycle had
+not finished after 15 minutes, nor with the facts left out after 10. Mutant 91 therefore stays
 listed as unproved, and the bench and ``tests/cases`` are unchanged.
