@@ -443,7 +443,8 @@ level-signoff: final views $(REPORTS)/hold_buffers.tsv
 hold-buffers: $(REPORTS)/hold_buffers.tsv
 
 $(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
-	python3 flow/hold_buffers.py --netlist $(RESULTS)/6_final.v --lef $(CELL_LEF) $(MACRO_LEF) --out $@
+	python3 flow/hold_buffers.py --netlist $(RESULTS)/6_final.v --lef $(CELL_LEF) $(MACRO_LEF) --out $@ \
+	  --units $(REPORTS)/hold_buffers_units.tsv
 
 # RELEASE
 # From empty build folders: both blocks' flows to GDS side by side, then for each block the views

@@ -56,11 +56,25 @@ def classify(netlist, load, pin, source):
     return "other functional"
 
 
+def unit_of(load):
+    """The unit of an endpoint: the solver's, covariance's, beamformer's and transform's second level
+    of hierarchy with its index dropped, the first level elsewhere, and 'other' for cells of no unit."""
+    if load == "PORT":
+        return "output port"
+    parts = load.split(".")
+    if len(parts) == 1:
+        return "other"
+    if parts[0] in ("u_solver", "u_covariance", "u_beamformer", "u_transform") and len(parts) > 2:
+        return f"{parts[0]}.{parts[1].split('[')[0]}"
+    return parts[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--units", help="table of the buffers by class and by the unit of the string's first endpoint")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -69,6 +83,7 @@ def main():
     count = Counter()
     buffer_area = Counter()
     strings = Counter()
+    units = Counter()
 
     # A buffer that feeds endpoints of several classes counts once, under the first class in CLASSES.
     for name in buffers:
@@ -81,6 +96,7 @@ def main():
         classes = {classify(netlist, load, pin, source) for load, pin in pins}
         kind = next(kind for kind in CLASSES if kind in classes)
         count[kind] += 1
+        units[kind, unit_of(pins[0][0])] += 1
         buffer_area[kind] += area(masters, netlist.cells[name][0])
         driver = netlist.drivers.get(netlist.input_nets(name)[0], ("PORT", ""))[0]
         if driver == "PORT" or not HOLD_BUFFER.match(driver):
@@ -96,6 +112,11 @@ def main():
     lines.append(f"standard cells\t{cells}\t\t")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if args.units:
+        rows = ["class\tunit\tbuffers"]
+        rows += [f"{kind}\t{unit}\t{number}" for (kind, unit), number in
+                 sorted(units.items(), key=lambda item: (CLASSES.index(item[0][0]), -item[1], item[0][1]))]
+        Path(args.units).write_text("\n".join(rows) + "\n")
 
 
 if __name__ == "__main__":
