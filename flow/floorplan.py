@@ -31,6 +31,10 @@ UNIT_ORDER = ["strip", "u_transform", "u_covariance", "u_solver", "u_beamformer"
 STRIP_UNITS = {"u_reset", "u_input", "u_framer", "u_config"}
 EAST_UNITS = {"u_output"}
 
+# The covariance lanes by instance name, and the bank faces that each lane count takes.
+LANE_INSTANCE = re.compile(r"^u_covariance\.g_lane\[(\d+)\]\.")
+LANE_FACES = {1: "inward", 2: "outward"}
+
 
 def read_lef_sizes(paths):
     sizes = {}
@@ -90,6 +94,17 @@ def unit_of(instance):
     if head in EAST_UNITS:
         return "u_beamformer"
     return head if head in UNIT_ORDER else "strip"
+
+
+def count_lanes(cells):
+    """The number of covariance lanes that the netlist holds, from its cells' instance names."""
+    lanes = {int(match.group(1)) for _, name, _ in cells for match in [LANE_INSTANCE.match(name)] if match}
+    if not lanes:
+        sys.exit("floorplan: the netlist holds no cell of a covariance lane (u_covariance.g_lane[N])")
+    if lanes != set(range(len(lanes))) or len(lanes) not in LANE_FACES:
+        sys.exit(f"floorplan: the netlist holds covariance lanes {sorted(lanes)}, "
+                 "where one or two lanes numbered from 0 are expected")
+    return len(lanes)
 
 
 def read_settings(paths):
@@ -213,30 +228,34 @@ def main():
 
     # COVARIANCE BANKS
     # The transform's few gates fit beside its SRAMs, so the covariance unit's share of the core width
-    # starts at the SRAM group's halo: its cells at the target utilization plus the bank group, which
-    # stands in the middle of that share. With two lanes, lane 0 owns banks 0 and 2 (west column, R0)
-    # and lane 1 banks 1 and 3 (east column, MY), so the columns stand back to back and each lane sits
-    # beside the pins of its own banks. With one lane, that lane reads and writes both banks of a
-    # pair, so the columns face each other across a channel that holds the lane at the target
-    # utilization: the west column MY, the east column R0.
-    ram_east = ram_x[1] + ram_w + HALO
-    lane_share = unit_area["u_covariance"] / (UTILIZATION * core_h)
+    # starts at the SRAM group's halo. It holds the bank group with its halos and the unit's cells at
+    # the target utilization, and the lane count decides where those cells stand. With two lanes,
+    # lane 0 owns banks 0 and 2 (west column, R0) and lane 1 banks 1 and 3 (east column, MY), so the
+    # columns stand back to back in the middle of the share and each lane sits beside the pins of its
+    # own banks. With one lane, that lane reads and writes both banks of a pair, so the columns face
+    # each other (west column MY, east column R0) across a channel that holds the unit's cells, and
+    # the share is the bank group alone.
+    lanes = count_lanes(cells)
     faces = settings.get("BANK_FACES", "")
-    if faces == "outward":
+    if faces != LANE_FACES[lanes]:
+        sys.exit(f"floorplan: BANK_FACES is '{faces}', but a netlist with L = {lanes} needs '{LANE_FACES[lanes]}'")
+    ram_east = ram_x[1] + ram_w + HALO
+    unit_width = unit_area["u_covariance"] / (UTILIZATION * core_h)
+    if lanes == 2:
         gap = MACRO_GAP
+        beside = unit_width
         orientations = ["R0", "MY"]
-    elif faces == "inward":
-        gap = snap_up(max(lane_share, MACRO_GAP) + 2 * HALO, SITE_WIDTH)
-        orientations = ["MY", "R0"]
     else:
-        sys.exit(f"floorplan: BANK_FACES is '{faces}', not outward or inward")
+        gap = snap_up(max(unit_width, MACRO_GAP) + 2 * HALO, SITE_WIDTH)
+        beside = 0.0
+        orientations = ["MY", "R0"]
     bank_span = 2 * bank_w + gap
     bank_group = (bank_span, bank_group[1])
     blocked_area = sum((w + 2 * HALO) * (h + 2 * HALO) for w, h in (ram_group, bank_group))
-    if faces == "inward":
+    if lanes == 1:
         blocked_area -= (gap - 2 * HALO) * (bank_group[1] + 2 * HALO)
     free_density = cell_area / (core_w * core_h - blocked_area)
-    covariance_w = lane_share + bank_span + 2 * HALO
+    covariance_w = beside + bank_span + 2 * HALO
     bank_x0 = ram_east + (covariance_w - bank_span) / 2
     bank_x = [bank_x0, bank_x0 + bank_w + gap]
     bank_y = macro_rows(centre_y, bank_h)
