@@ -349,6 +349,36 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - as r22 and r21
      - `release 1.4 <release.rst>`_
+   * - l1a
+     - ce45fd0, mvdr_engine_l1 with the covariance share sized from L
+     - GDS
+     - +21.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0 tracks
+     - 0
+     - 5,567 (32,891 cells, 826 spares)
+     - `one lane <one_lane.rst>`_
+   * - l1b
+     - f0c9f9a, l1a's layout
+     - sign-off, PASS, recorded
+     - +28.9
+     - 0
+     - +9.6
+     - as l1a
+     - 0
+     - as l1a
+     - `one lane <one_lane.rst>`_
+   * - l1c
+     - 7eadbff, mvdr_engine_l1 before that fix
+     - GDS (control, not kept)
+     - +22.6 (flow)
+     - 0
+     - +9.8 (flow)
+     - 13 tracks, 1 after incremental passes
+     - 0
+     - 5,568 (32,673 cells, 862 spares), as r21
+     - `one lane <one_lane.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

@@ -1,5 +1,5 @@
-The one-lane derivative mvdr_engine_l1 (s2, r21, r24)
-=====================================================
+The one-lane derivative mvdr_engine_l1 (s2, r21, r24, l1a to l1c)
+=================================================================
 
 The radio unit's lower-cost panel can take weights that refresh half as often, so it gets the
 same engine at one covariance lane, which the specification allows. Both blocks come from the
@@ -107,6 +107,144 @@ which at one lane comes 64 cycles apart at the least. A copy with the mutant pas
 one-lane runs and failed eleven of the twelve two-lane runs. We found no input that shows it at
 one lane and did not prove that none exists. The survivor of all modules is mutant 23, the
 register-file bit that stays mutant 24 at two lanes (``runs/mutant_proof.rst``).
+
+Covariance share at L = 1 (finding K1; l1a, l1b, l1c)
+-----------------------------------------------------
+
+The floorplan script sized the covariance unit's share of the core width as for two lanes. The
+share was the unit's cells at 54% over the core height (528.2 um\ :sup:`2`, 10.95 um) plus the
+bank group, with the group in its middle. At L = 1 the group's width already holds the channel
+with those cells, so the share counted the lane twice, and the group stood half of it, 5.47 um,
+east of the SRAM group's halo. In r21 the rows there took the lane's accumulators (``sum``, median
+x = 61.1 um), which belong between the banks' pins.
+
+``flow/floorplan.py`` now takes L from the netlist, as the number of covariance lanes
+(``u_covariance.g_lane[N]``) among its cells. It stops on a netlist with no lane or with more
+than two, and on ``BANK_FACES`` other than the count's (outward at L = 2, inward at L = 1). At
+L = 1 nothing is added beside the bank group, so its west halo meets the SRAM group's. The west
+bank column moves from x = 65.016 to 59.508 um and the east column from 86.022 to 80.568 um. Each
+is snapped to the site grid by itself, so the channel between them is 14.98 um (14.926 um before).
+
+At L = 2 the arithmetic is the same as before. We ran the script of 7eadbff and the fixed one for
+``LEVEL=mvdr_engine`` on one synthesized netlist (built on ce45fd0) and again on release 1.4's
+netlist. Both pairs of files were identical byte for byte::
+
+    4e6b76fe3db5e0fb9721e6fadc69ac69d7e3df4023446f98505f2d961c3bac66  before/mvdr_engine.floorplan.json
+    77487402b2b8d3b812d0777b2dc8a55a08a866cc532af4460fe05ab53e3e681e  before/mvdr_engine.floorplan.tcl
+    4e6b76fe3db5e0fb9721e6fadc69ac69d7e3df4023446f98505f2d961c3bac66  after/mvdr_engine.floorplan.json
+    77487402b2b8d3b812d0777b2dc8a55a08a866cc532af4460fe05ab53e3e681e  after/mvdr_engine.floorplan.tcl
+
+A one-lane netlist with the lanes renamed, the one-lane netlist with mvdr_engine's settings and
+the one-lane settings without ``BANK_FACES`` each stopped the script::
+
+    floorplan: the netlist holds no cell of a covariance lane (u_covariance.g_lane[N])
+    floorplan: BANK_FACES is 'outward', but a netlist with L = 1 needs 'inward'
+    floorplan: BANK_FACES is '', but a netlist with L = 1 needs 'inward'
+
+Run l1c is the flow of 7eadbff, before the fix. It repeats r21 exactly (32,673 cells, 1,202 hold
+buffers, +22.6 ps in the flow), so every change below comes from the floorplan. l1a is the flow
+of ce45fd0 to GDS (3 minutes at eight threads), and l1b the whole sign-off with ``--record`` on
+f0c9f9a, which holds l1a's views::
+
+    PASS  slack        36 of 36 items passed, 763 s
+    PASS  ir           2 of 2 items passed, 1796 s
+    PASS  mutants      2 of 2 items passed, 1948 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The floorplan check passed on the legalized placement and the routed DEF, with the outline goal
+of the locked limits met (13,404 um\ :sup:`2`). The lane's accumulate stage (``read_word``,
+``sum``, ``g_max``) now stands between the bank columns, with ``sum`` at a median x of 68.5 um in
+a channel from 67.6 to 78.6 um. Its multiplier stage stays in the west strip beside the snapshot
+buffers, at x = 2 to 22 um, in both layouts. The picture is ``runs/mvdr_engine_l1_routed.png``.
+
+.. list-table:: mvdr_engine_l1 before and after the fix
+   :header-rows: 1
+
+   * - Figure
+     - r21, r24
+     - l1a, l1b
+   * - Bank columns (x of the lower-left corner)
+     - 65.016, 86.022 um
+     - 59.508, 80.568 um
+   * - Rows between the SRAM group's halo and the bank group's
+     - 5.47 um
+     - none
+   * - Setup slack at global placement (estimate), half-perimeter wire length there
+     - +8.8 ps, 190,433 um
+     - +19.4 ps, 183,769 um
+   * - Global route overflow after the first pass, after the incremental passes
+     - 13, 1 tracks
+     - 0, 0 tracks
+   * - Cells after routing, of them spares
+     - 32,673, 862
+     - 32,891, 826
+   * - Standard-cell area, utilization of the core after routing
+     - 5,568.3 um\ :sup:`2`, 58.1%
+     - 5,567.1 um\ :sup:`2`, 58.0%
+   * - Setup slack, func, SS / TT / FF
+     - +31.0 / +179.8 / +218.7 ps
+     - +28.9 / +166.8 / +208.3 ps
+   * - Hold slack, FF / TT / SS
+     - +9.4 / +15.2 / +25.1 ps
+     - +9.6 / +15.2 / +25.7 ps
+   * - Hold buffers (scan, memory, ports, other)
+     - 1,202 (51, 144, 149, 858)
+     - 1,498 (68, 183, 219, 1,028)
+   * - Power in the workload run (estimate)
+     - 21.94 mW
+     - 21.81 mW
+   * - Static IR drop, VDD / VSS (estimate)
+     - 1.86% / 1.83%
+     - 1.61% / 1.79%
+   * - SLVT share
+     - 3.9%
+     - 3.5%
+   * - Beam latency, interval, weight latency
+     - 14 cycles with spread 0, 8 cycles, 361 cycles
+     - the same
+   * - Register file
+     - one cycle, worst read +115.0 ps, 1,648 of 1,648 flops gated
+     - one cycle, worst read +110.0 ps, 1,648 of 1,648 flops gated
+   * - Clock at SS: flops' arrival, skew, worst clock-pin slew
+     - 186 to 226 ps, 40.4 ps, 51.0 ps
+     - 192 to 232 ps, 40.0 ps, 57.1 ps
+   * - Clock at FF: flops' arrival, skew
+     - 108 to 134 ps, 26.8 ps
+     - 112 to 135 ps, 23.8 ps
+   * - Spare cells, area, largest distance to a grid cluster
+     - 862 (43 grid clusters, 16 port groups), 107.79 um\ :sup:`2` (1.97%), 16.42 um
+     - 826 (41 grid clusters, 16 port groups), 103.50 um\ :sup:`2` (1.89%), 16.55 um
+   * - Scan chains
+     - 16, of 434 or 435 flops
+     - the same
+   * - Wire length after routing
+     - 253,836 um
+     - 246,811 um
+
+Every target of release 1.4 holds except the hold buffers. The tree of l1a came out with 452
+leaf buffers against 521 in l1c, later (216.5 to 242.9 ps against 210.2 to 234.1 ps in the tree
+builder's estimate) and with slower leaves (51.4 ps against 38.6 ps). After the tree, repair found
+515 hold-failing endpoints against 368. The added buffers stand where revision C's did, ahead of
+the weight copy ``u_beamformer.active`` (312 against 209), the port flops ``u_input.port_data``
+(184 against 117) and the banks' inputs (137 against 98). The plain flops, the port flops among
+them, are clocked 8.7 ps later at SS (earliest 194.6 ps against 185.9 ps), while the input ports
+keep their budget. We did not tune the tree for it.
+
+Other changes that the record should keep:
+
+- The own check ``clock`` fails on l1a, so ``make own-checks`` fails. Its figures pass (table
+  above, run by hand with the make rule's commands), but its damaged copy, which multiplies the
+  capacitance of transform SRAM 0's clock net by 100, passes too: that SRAM's clock-pin slew
+  rises to 55.5 ps and its arrival stays 8.4 ps ahead of the latest flop. On r21's layout the
+  same damage just failed (62.0 ps, 4.4 ps behind). With a factor of 1,000, run by hand, the
+  check fails as it must (171.0 ps at FF). The damage lives in the makefile and was not changed
+  here.
+- The worst clock-pin slew at SS is 57.1 ps, at the clock gate of ``u_config.g_staging[0]``,
+  against a bound of 60 ps.
+- The pin script places the derivative's pins within their bands from the placement, so 32 pins
+  (27 west, 5 east) moved, by 3.26 um at most. The bands and their order are unchanged, and the
+  abstract in ``views/`` holds the new places.
 
 Not checked
 -----------
