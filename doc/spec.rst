@@ -1098,7 +1098,8 @@ settings file, as the outline of ``mvdr_engine`` is.
 
 Beside the macros and their halos the cells fill 50.7% of the core. The die
 is 736.6 um\ :sup:`2` (5.2%) smaller than that of ``mvdr_engine``. The
-layout of run r21 was built at this outline, and its floorplan check passed.
+layouts of runs r21 and l1a were built at this outline, and the floorplan
+check passed on both.
 
 Floorplan at L = 1
 ------------------
@@ -1108,7 +1109,7 @@ strip is followed by the transform SRAMs as a 2x2 cluster, the covariance
 unit, the solver, and the beamformer with the output flops along the east
 edge. The floorplan script places every macro by query in the smaller core.
 The planned sites are these (lower-left corner, um from the die's origin).
-The layout of run r21 holds every macro at its planned site and orientation.
+The layout of run l1a holds every macro at its planned site and orientation.
 
 .. list-table::
    :header-rows: 1
@@ -1134,19 +1135,19 @@ The layout of run r21 holds every macro at its planned site and orientation.
      - 47.52
      - MY
    * - bank 0
-     - 65.016
+     - 59.508
      - 25.92
      - MY
    * - bank 1
-     - 86.022
+     - 80.568
      - 25.92
      - R0
    * - bank 2
-     - 65.016
+     - 59.508
      - 47.52
      - MY
    * - bank 3
-     - 86.022
+     - 80.568
      - 47.52
      - R0
 
@@ -1156,19 +1157,23 @@ every snapshot (entries 0 to 17 in one, 18 to 35 in the other). With the
 columns facing outward, half of its 46-bit read and write traffic would cross
 the bank group and its halos (design review, finding R25). The columns
 therefore face each other, the west column mirrored (MY) and the east column
-in R0, across a channel of 14.926 um that holds the lane. The channel is the
+in R0, across a channel of 14.98 um that holds the lane. The channel is the
 covariance unit's 528 um\ :sup:`2` of cells at the target utilization over
 the core height, about 10.9 um of rows, plus the two halos.
 
-The floorplan script (``flow/floorplan.py``) sizes the covariance unit's
-share of the core width as it does for two lanes. The share is the unit's
-cells at the target utilization plus the bank group, and the group stands in
-the middle of it. At L = 1 the group's width already contains the channel
-with the lane, so the share counts the lane's width twice, once beside the
-group and once in the channel. The bank group therefore stands half the
-lane's width further east, and 5.47 um of rows lie between the SRAM group's
-halo and the bank group's. These rows are open to any cell. Run r21 was laid
-out with this floorplan, and we keep it in this release.
+The floorplan script (``flow/floorplan.py``) takes L from the number of
+covariance lanes in the synthesized netlist, and it stops on a netlist
+without a lane or on bank faces that do not suit the count. The covariance
+unit's share of the core width starts at the SRAM group's halo and holds the
+bank group with its halos. At L = 2 it also holds the unit's cells at the
+target utilization, half beside each bank column. At L = 1 the group's width
+already contains the channel with those cells, so nothing is added beside
+it, and the bank group's halo meets the SRAM group's with no rows between
+them. Release 1.4 (runs r21 and r24) sized the share at L = 1 as for two
+lanes. It counted the lane's width twice, once beside the group and once in
+the channel, so the bank group stood 5.47 um further east, with open rows
+west of it (design review, finding K1). The floorplan of ``mvdr_engine`` is
+the same with either script.
 
 Every macro keeps the 2 um halo of ``mvdr_engine`` with no rows in it, and
 the SRAM cluster keeps its macros backs together. Unlike in ``mvdr_engine``,
@@ -1226,8 +1231,9 @@ scripts:
 Layout results
 --------------
 
-The derivative was laid out at this plan (run r21) and passed the whole
-sign-off (run r24). The plan's figures held:
+The derivative was laid out at this plan (run l1a) and passed the whole
+sign-off (run l1b). Release 1.4's layout (runs r21 and r24) stood at the
+earlier bank sites. The plan's figures held:
 
 .. list-table::
    :header-rows: 1
@@ -1237,34 +1243,34 @@ sign-off (run r24). The plan's figures held:
      - Measured
    * - Cells after synthesis
      - 28,301 (run s2)
-     - 28,293 by sign-off's count (run r24), 28,275 with buffers and ties
+     - 28,293 by sign-off's count (run l1b), 28,275 with buffers and ties
        aside in its size check
    * - Outline, starting utilization
      - 146.448 x 91.53 um, 54.0%
-     - the same, 55.3% after global placement and 58.1% after routing
-       (run r21)
+     - the same, 56.0% after global placement and 58.0% after routing
+       (run l1a)
    * - Macro sites and orientations
      - the table above
-     - the same (run r21)
+     - the same (run l1a)
    * - Clock tree at SS
      - within the bounds of Section "Clock tree"
-     - 185.9 to 226.3 ps with 40.4 ps of skew, worst clock-pin slew 51.0 ps
-       (run r21)
+     - 192.1 to 232.1 ps with 40.0 ps of skew, worst clock-pin slew 57.1 ps
+       (run l1a)
    * - Clock tree at FF
      - within the same bounds
-     - 107.5 to 134.3 ps with 26.8 ps of skew (run r21)
+     - 111.5 to 135.3 ps with 23.8 ps of skew (run l1a)
    * - Scan chains
      - sixteen, equal within one flop
-     - sixteen of 434 or 435 flops (run r21)
+     - sixteen of 434 or 435 flops (run l1a)
    * - Spare cells, reach to a grid cluster
      - at most 20 um
-     - 862 spares in 43 grid clusters and 16 port groups, 16.42 um (run r21)
+     - 826 spares in 41 grid clusters and 16 port groups, 16.55 um (run l1a)
    * - Weight latency
      - 361 cycles
-     - 361 cycles (run r24)
+     - 361 cycles (run l1b)
    * - Static IR drop, VDD and VSS
      - at most 3%
-     - 1.86% and 1.83% (run r24, an estimate)
+     - 1.61% and 1.79% (run l1b, an estimate)
 
 The clock figures are taken without derates, as in ``mvdr_engine``. The
 pin heights and the feed points of the derivative are given in the
