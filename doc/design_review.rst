@@ -473,3 +473,35 @@ to the design, and the table gives the reason for each.
      - The sign-off's size check against the ceiling. In run r24 it
        counted 28,275 cells, buffers and ties aside, against the 60,000
        planned.
+
+After release 1.4
+=================
+
+Finding K1 came up in the floorplan script of the one-lane derivative after
+release 1.4. It changes the derivative's floorplan alone, and the floorplan
+of ``mvdr_engine`` stays as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - moderate
+     - At L = 1 the floorplan script sized the covariance unit's share of
+       the core width as for two lanes. The lane's width counted twice,
+       beside the bank group and in the channel between its columns, so
+       the group stood 5.47 um east of the SRAM group's halo. In run r21
+       the lane's accumulators sat in the rows west of the bank columns,
+       not between their pins.
+     - The script takes L from the covariance lanes in the netlist and stops
+       without one or on bank faces that do not suit L. At L = 1 nothing is
+       added beside the bank group, which meets the SRAM group's halo
+       (specification, Section "Floorplan at L = 1").
+     - Layout l1a and its sign-off l1b (SIGNOFF PASS, 2.8% less wire than
+       r21), and the floorplan of ``mvdr_engine``, identical with the script
+       before and after the fix on the same netlist.
