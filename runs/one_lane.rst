@@ -153,7 +153,9 @@ f0c9f9a, which holds l1a's views::
     SIGNOFF PASS mvdr_engine_l1: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The floorplan check passed on the legalized placement and the routed DEF, with the outline goal
-of the locked limits met (13,404 um\ :sup:`2`). The lane's accumulate stage (``read_word``,
+of the locked limits met (13,404 um\ :sup:`2`). Every other own check passed on l1a but the
+clock check (below), and the check that both engines give the same beam latency passed on r23's
+and l1b's reports (14 cycles in both), each after its damaged copy failed. The lane's accumulate stage (``read_word``,
 ``sum``, ``g_max``) now stands between the bank columns, with ``sum`` at a median x of 68.5 um in
 a channel from 67.6 to 78.6 um. Its multiplier stage stays in the west strip beside the snapshot
 buffers, at x = 2 to 22 um, in both layouts. The picture is ``runs/mvdr_engine_l1_routed.png``.

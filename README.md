@@ -11,7 +11,7 @@ configuration words tagged for other receivers.
 
 `mvdr_engine_l1` is the same design at one covariance lane, for a lower-cost panel whose weights
 may refresh half as often: the window closes every 8,192 cycles in place of 4,096, with the same
-ports, clocks, modes, function and targets. It holds 32,673 standard cells, 862 of them spares,
+ports, clocks, modes, function and targets. It holds 32,891 standard cells, 826 of them spares,
 and the same eight macros, at its own outline of 146.448 x 91.53 um.
 
 ![Routed layout of mvdr_engine revision C, run r22](runs/revision_c_routed.png)
@@ -27,6 +27,14 @@ place, from the table `flow/mvdr_engine_pins.tsv`. Runs r23 and r24 are the reco
 of the two layouts, both SIGNOFF PASS (29 passed each). The records are
 `runs/revision_c.rst`, `runs/one_lane.rst` and `runs/release.rst`. Revision C misses one
 target of this release, its hold buffers (below).
+
+**After release 1.4** the floorplan sizes the covariance share of `mvdr_engine_l1` from its lane
+count (design review K1). Its bank group now meets the SRAM group's halo, 5.5 um further west
+than in release 1.4, and its routed wire is 2.8% shorter. The new layout l1a gave **SIGNOFF
+PASS** in its recorded sign-off l1b (29 passed). Its hold buffers rose to 1,498 from release
+1.4's 1,202, and the damaged copy of the clock own check no longer fails on it, so `make
+own-checks` fails for this block (`runs/one_lane.rst`). The floorplan of `mvdr_engine` is
+unchanged.
 
 **Release 1.3** is commit 41cc8c1. Its hand-off is ECO 2's layout on base revision B (runs r17,
 r19 and r20). **Release 1.2** is commit 3d669e3 (run r12), with ECO 1's layout on release 1.1's
@@ -67,28 +75,31 @@ the recorded figures of both blocks.
 
 ## Targets of mvdr_engine_l1
 
-Every figure is of the one-lane layout, from its whole sign-off run r24, the sign-off's unless
+Every figure is of the one-lane layout l1a, from its whole sign-off run l1b, the sign-off's unless
 the run column says own check. The targets are those of `mvdr_engine`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns, at least +20 ps | +31.0 ps (func) | r24 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.4 ps (FF), +15.2 ps (TT), +25.1 ps (SS) | r24 |
-| Input and output delays | 661 ps, 407 ps | met in sign-off's port budgets | r24 |
-| SLVT share of standard cells | at most 25% | 3.9% | r24, own check |
-| Outline, starting utilization | about 1.6:1, 54%, fixed with the plan | 146.448 x 91.53 um die (1.60:1, 13,404 um2), 54.0% at floorplan | r24, floorplan check |
-| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r24 |
-| Static IR drop per rail | at most 3% | 1.86% VDD, 1.83% VSS (estimate) | r24 |
-| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0, equal to mvdr_engine's | r24, own check |
-| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | r24 |
-| New weights in use after a window close | within 512 cycles | 361 cycles | r24 |
-| Register-file read paths | one cycle, no exception | one cycle, worst slack 115.0 ps | r21, own check |
-| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r21, own check |
-| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 186-226 ps, skew 40.4 ps, slew 51.0 ps; FF 108-134 ps, skew 26.8 ps | r21, own check |
-| Spare cells | reach at most 20 um, about 1 to 2% of the area | 862 cells, 107.79 um2 (1.97%), 16.42 um | r21, own check |
-| Size | 28,301 planned, ceiling 60,000 | 28,293 after synthesis, 32,673 after routing with 862 spares | r24 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns, at least +20 ps | +28.9 ps (func) | l1b |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.6 ps (FF), +15.2 ps (TT), +25.7 ps (SS) | l1b |
+| Input and output delays | 661 ps, 407 ps | met in sign-off's port budgets | l1b |
+| SLVT share of standard cells | at most 25% | 3.5% | l1a, own check |
+| Outline, starting utilization | about 1.6:1, 54%, fixed with the plan | 146.448 x 91.53 um die (1.60:1, 13,404 um2), 54.0% at floorplan | l1b, floorplan check |
+| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | l1b |
+| Static IR drop per rail | at most 3% | 1.61% VDD, 1.79% VSS (estimate) | l1b |
+| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0, equal to mvdr_engine's | l1b, own check with r23 |
+| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | l1b |
+| New weights in use after a window close | within 512 cycles | 361 cycles | l1b |
+| Register-file read paths | one cycle, no exception | one cycle, worst slack 110.0 ps | l1a, own check |
+| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | l1a, own check |
+| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 192-232 ps, skew 40.0 ps, slew 57.1 ps; FF 112-135 ps, skew 23.8 ps | l1a, own check (by hand) |
+| Spare cells | reach at most 20 um, about 1 to 2% of the area | 826 cells, 103.50 um2 (1.89%), 16.55 um | l1a, own check |
+| Size | 28,301 planned, ceiling 60,000 | 28,293 after synthesis, 32,891 after routing with 826 spares | l1b |
 
-Power in the workload run is 21.94 mW, 17.82 mW of it in the memories (estimate). The bench has twelve runs with their own cases
+Power in the workload run is 21.81 mW, 17.82 mW of it in the memories (estimate). The clock
+figures passed when run by hand, while the own check itself fails because its damaged copy
+passes on this layout. Layout l1a has 1,498 hold buffers (68 scan, 183 memory, 219 ports, 1,028
+other) against 1,202 in release 1.4. The bench has twelve runs with their own cases
 (`tests/cases/l1`), coverage 100% of lines and 97.8% of branches, and 29 of 30 mutants caught, 19
 of 20 in control logic (`runs/one_lane.rst` on the survivor).
 
@@ -96,21 +107,21 @@ of 20 in control logic (`runs/one_lane.rst` on the survivor).
 
 The own check counts the spares apart from the design's cells.
 
-| Target (specification) | Limit | mvdr_engine (r22) | mvdr_engine_l1 (r21) |
+| Target (specification) | Limit | mvdr_engine (r22) | mvdr_engine_l1 (l1a) |
 |---|---|---|---|
-| Largest distance from a row site to a grid cluster | at most 20 um (Manhattan) | 16.66 um | 16.42 um |
-| Spare area | about 1 to 2% of the standard-cell area | 105.65 um2, 1.80% of 5,875.5 um2 | 107.79 um2, 1.97% of 5,460.5 um2 |
-| Each spare unused | inputs on ties, outputs free, flops' D on a tie | 844 of 844 | 862 of 862 |
-| Spare flops on the scan chains and the tree | all | 116 of 116 | 118 of 118 |
+| Largest distance from a row site to a grid cluster | at most 20 um (Manhattan) | 16.66 um | 16.55 um |
+| Spare area | about 1 to 2% of the standard-cell area | 105.65 um2, 1.80% of 5,875.5 um2 | 103.50 um2, 1.89% of 5,463.6 um2 |
+| Each spare unused | inputs on ties, outputs free, flops' D on a tie | 844 of 844 | 826 of 826 |
+| Spare flops on the scan chains and the tree | all | 116 of 116 | 114 of 114 |
 
 | Spare kind | Grid cluster | West group | East group | mvdr_engine | mvdr_engine_l1 |
 |---|---|---|---|---|---|
-| SDFHx1 | 2 | 2 | 2 | 116 | 118 |
-| INVx1, INVx3 | 2, 1 | | | 84, 42 | 86, 43 |
-| BUFx2, BUFx4f | 1, 1 | 3, 0 | 1, 1 | 74, 50 | 75, 51 |
-| NAND2x1, NOR2x1 | 2, 2 | | | 84, 84 | 86, 86 |
-| AND2x2, OR2x2, XOR2x2, AOI22x1, OAI22x1 | 1 each | | | 42 each | 43 each |
-| TIELOx1 | 2 | 1 | 1 | 100 | 102 |
+| SDFHx1 | 2 | 2 | 2 | 116 | 114 |
+| INVx1, INVx3 | 2, 1 | | | 84, 42 | 82, 41 |
+| BUFx2, BUFx4f | 1, 1 | 3, 0 | 1, 1 | 74, 50 | 73, 49 |
+| NAND2x1, NOR2x1 | 2, 2 | | | 84, 84 | 82, 82 |
+| AND2x2, OR2x2, XOR2x2, AOI22x1, OAI22x1 | 1 each | | | 42 each | 41 each |
+| TIELOx1 | 2 | 1 | 1 | 100 | 98 |
 
 ## Base B against revision C
 
@@ -144,8 +155,8 @@ clocked later against their sources. Three trials at these causes did not reach 
 | Mutants | mvdr_engine 29 of 30 and 20 of 20 in control logic; mvdr_engine_l1 29 of 30 and 19 of 20 |
 | Layout | revision C of mvdr_engine and mvdr_engine_l1, routed GDS at their outlines with spare cells |
 | Hand-off views | for each block under its own name: GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | mvdr_engine PASS (r23), mvdr_engine_l1 PASS (r24), release 1.4 PASS for both (r29) |
-| Open | nothing in `signoff/pending`; the hold-buffer target of this release is missed |
+| Sign-off | mvdr_engine PASS (r23), mvdr_engine_l1 PASS (r24, and l1b on layout l1a), release 1.4 PASS for both (r29) |
+| Open | nothing in `signoff/pending`; the hold-buffer target of this release is missed; on layout l1a the clock own check's damaged copy passes, so its own checks fail, and its hold buffers rose to 1,498 |
 
 ## Known limitations
 
@@ -176,6 +187,12 @@ clocked later against their sources. Three trials at these causes did not reach 
   for at most 5%; see the section above and `runs/revision_c.rst`.
 - **Clock margins.** The smallest margins of the clock check are the gated flops' skew at SS,
   41.5 ps against 50.9 ps in revision C, and its worst clock-pin slew, 54.5 ps against 60 ps.
+- **Hold buffers and the clock own check of layout l1a.** With the bank group moved west, the
+  one-lane block's tree came out with fewer, slower leaf buffers and its plain flops clocked
+  8.7 ps later at SS, and its hold buffers rose from 1,202 to 1,498. On this layout the clock
+  check's damaged copy (one transform SRAM's clock net at 100 times its capacitance) stays
+  within the bounds, so the check is not seen to fail; at 1,000 times it fails as it must.
+  Its worst clock-pin slew is 57.1 ps against 60 ps.
 - **A control mutant of the one-lane block.** Mutant 91 of `mvdr_engine_l1` (the covariance
   unit's last-entry term stuck at 0) survives its bench. We found no input that shows it at one
   lane and did not prove that none exists.
