@@ -17,8 +17,8 @@ blocks. Section "The one-lane derivative" gives where it differs.
 
 Figures of ``mvdr_engine`` are those of revision C, from its layout (run
 r22) and its recorded sign-off (run r23) in ``runs/``. Figures of
-``mvdr_engine_l1`` come from its layout (run r21) and its recorded sign-off
-(run r24).
+``mvdr_engine_l1`` come from its layout (run l1a) and its recorded sign-off
+(run l1b).
 
 Outline and pins
 ================
@@ -201,7 +201,7 @@ after the last input word of its second-half snapshot in both blocks. New
 weights are reported 343 cycles after a window closes in ``mvdr_engine`` and
 361 cycles after it in ``mvdr_engine_l1``, whose single lane ends the window's
 last update 18 cycles later. The testbench measured these in the sign-off
-runs r23 and r24. Both come from fixed schedules that depend
+runs r23, r24 and l1b. Both come from fixed schedules that depend
 neither on data nor on placement. Eight copies fed the same stream
 from the same reset therefore emit their beam samples and status pulses in
 the same cycles.
@@ -279,10 +279,10 @@ differs in these points:
      - 42.54 to 45.23
    * - west
      - ``in_data[24]`` up to ``in_data[47]``
-     - 54.73 to 56.94
+     - 55.12 to 57.32
    * - west
      - ``scan_in[15:0]``
-     - 5.48 to 86.03
+     - 5.48 to 87.85
    * - east
      - ``beam_*``, ``stat_*``, in the order of ``mvdr_engine``
      - 33.52 to 37.36
@@ -294,7 +294,7 @@ The M9 supply straps stand at the same x as those of ``mvdr_engine`` and run
 over the shorter core.
 
 Its clock tree was measured on its routed layout in the same way (without
-derates, run r21):
+derates, run l1a):
 
 .. list-table::
    :header-rows: 1
@@ -302,35 +302,35 @@ derates, run r21):
    * - Sinks
      - SS (ps)
      - FF (ps)
-   * - plain flops (410, the 118 spare flops among them)
-     - 185.9 to 217.9
-     - 107.5 to 129.0
+   * - plain flops (406, the 114 spare flops among them)
+     - 194.6 to 229.2
+     - 115.3 to 134.5
    * - gated flops (4,899)
-     - 189.1 to 225.9
-     - 107.9 to 134.3
+     - 192.1 to 232.1
+     - 111.5 to 135.3
    * - register-file flops (1,648)
-     - 201.7 to 226.3
-     - 115.6 to 133.7
+     - 204.4 to 227.5
+     - 117.0 to 132.3
    * - transform SRAM clock pins (4)
-     - 193.4 to 210.3
-     - 109.9 to 120.3
+     - 197.4 to 219.2
+     - 112.7 to 124.6
    * - bank clock pins (8)
-     - 193.3 to 209.6
-     - 109.5 to 119.2
+     - 195.9 to 217.5
+     - 113.6 to 123.1
    * - skew over all flops
-     - 40.4
-     - 26.8
+     - 40.0
+     - 23.8
    * - worst slew at a clock pin
-     - 51.0
-     - 37.5
+     - 57.1
+     - 41.0
 
-Scan has sixteen chains of 434 or 435 flops, the 118 spare flops among them,
-ordered and numbered as in ``mvdr_engine`` (run r21). ``make handoff`` writes
+Scan has sixteen chains of 434 or 435 flops, the 114 spare flops among them,
+ordered and numbered as in ``mvdr_engine`` (run l1a). ``make handoff`` writes
 their order to ``mvdr_engine_l1_scan_chains.tsv``.
 
-With the bumps above, the static drop is 1.86% on VDD and 1.83% on VSS (run
-r24, an estimate). The block draws 21.94 mW in the sustained workload (run
-r24, an estimate, of which 17.82 mW in the memories).
+With the bumps above, the static drop is 1.61% on VDD and 1.79% on VSS (run
+l1b, an estimate). The block draws 21.81 mW in the sustained workload (run
+l1b, an estimate, of which 17.82 mW in the memories).
 
 Hand-off views
 ==============
@@ -409,6 +409,13 @@ the locked outline, with its spare cells and with every pin at base B's
 place (run r22), and ``mvdr_engine_l1`` is laid out for the first time (run
 r21). The whole sign-off passed on both layouts and is recorded (runs r23
 and r24).
+
+After the release the derivative's covariance share is sized from its lane
+count (design review, finding K1), so its bank group stands 5.5 um further
+west. Its new layout (run l1a) passed the recorded sign-off (run l1b), and
+32 of its pins moved within their bands by up to 3.3 um (table above). Its
+hold buffers rose from 1,202 to 1,498, and its clock own check fails because
+the check's damaged copy passes on this layout.
 
 Revision C misses one target of this release. Its hold buffers should stay
 within 5% of base B's 1,483, and the layout has 1,780 (run r22). Three flow
