@@ -229,9 +229,9 @@ leaf buffers against 521 in l1c, later (216.5 to 242.9 ps against 210.2 to 234.1
 builder's estimate) and with slower leaves (51.4 ps against 38.6 ps). After the tree, repair found
 515 hold-failing endpoints against 368. The added buffers stand where revision C's did, ahead of
 the weight copy ``u_beamformer.active`` (312 against 209), the port flops ``u_input.port_data``
-(184 against 117) and the banks' inputs (137 against 98). The plain flops, the port flops among
-them, are clocked 8.7 ps later at SS (earliest 194.6 ps against 185.9 ps), while the input ports
-keep their budget. We did not tune the tree for it.
+(184 against 117) and the banks' inputs (137 against 98). The earliest plain flop, the class
+of the port flops, is clocked 8.7 ps later at SS (194.6 ps against 185.9 ps), while the input
+ports keep their budget. We did not tune the tree for it.
 
 Other changes that the record should keep:
 

@@ -188,8 +188,8 @@ clocked later against their sources. Three trials at these causes did not reach 
 - **Clock margins.** The smallest margins of the clock check are the gated flops' skew at SS,
   41.5 ps against 50.9 ps in revision C, and its worst clock-pin slew, 54.5 ps against 60 ps.
 - **Hold buffers and the clock own check of layout l1a.** With the bank group moved west, the
-  one-lane block's tree came out with fewer, slower leaf buffers and its plain flops clocked
-  8.7 ps later at SS, and its hold buffers rose from 1,202 to 1,498. On this layout the clock
+  one-lane block's tree came out with fewer, slower leaf buffers and its earliest plain flop
+  clocked 8.7 ps later at SS, and its hold buffers rose from 1,202 to 1,498. On this layout the clock
   check's damaged copy (one transform SRAM's clock net at 100 times its capacitance) stays
   within the bounds, so the check is not seen to fail; at 1,000 times it fails as it must.
   Its worst clock-pin slew is 57.1 ps against 60 ps.
