@@ -119,7 +119,10 @@ proc stitch_chains {block table_path} {
 # their flops' mean early arrival, and cut into equal chains. The flops of one leaf follow each other
 # by the shortest next step.
 # A chain whose first flop would lie east of its last has the upper levels of its part of the tree
-# taken west to east instead, from the top down to the first depth that turns it round.
+# taken west to east instead, from the top down to the first depth that turns it round. The upper
+# levels are taken by the x of their drivers, and where no depth turns the chain round, by the mean
+# x of the chain's flops below them. A trunk buffer near the west edge can clock flops far east of
+# it, so its own place may not tell where its branch lies.
 
 # The clock drivers from a flop's clock pin back to the port, the port's side first.
 proc clock_drivers {inst} {
@@ -137,14 +140,20 @@ proc clock_drivers {inst} {
 }
 
 # The groups of flops that share a leaf, in depth-first order below a node of the tree. A branch whose
-# depth is at most west_depth is ordered by its x, a deeper one by its mean arrival, latest first.
-# A driver's own flops count as a branch one level below it.
-proc tree_order {node west_depth} {
+# depth is at most west_depth is ordered by its x (west_key driver or flops), a deeper one by its
+# mean arrival, latest first. A driver's own flops count as a branch one level below it.
+proc tree_order {node west_depth {west_key driver}} {
   global scan_tree
   set branches {}
   foreach child [dict get $scan_tree children $node] {
     if {[dict get $scan_tree depth $child] <= $west_depth} {
-      lappend branches [list $child [dict get $scan_tree x $child]]
+      if {$west_key eq "driver"} {
+        lappend branches [list $child [dict get $scan_tree x $child]]
+      } else {
+        set below [flops_below $child]
+        if {![llength $below]} continue
+        lappend branches [list $child [expr {[tcl::mathop::+ {*}[lmap flop $below {lindex $flop 1}]] / [llength $below]}]]
+      }
     } else {
       lappend branches [list $child [expr {-[dict get $scan_tree arrival $child]}]]
     }
@@ -164,10 +173,19 @@ proc tree_order {node west_depth} {
     if {$child eq ""} {
       lappend order $flops
     } else {
-      lappend order {*}[tree_order $child $west_depth]
+      lappend order {*}[tree_order $child $west_depth $west_key]
     }
   }
   return $order
+}
+
+proc flops_below {node} {
+  global scan_tree
+  set flops [dict get $scan_tree flops $node]
+  foreach child [dict get $scan_tree children $node] {
+    lappend flops {*}[flops_below $child]
+  }
+  return $flops
 }
 
 # Flops of the groups in turn. Within a group each next flop is the nearest one left, starting from
@@ -243,6 +261,13 @@ proc tree_chains {block chains} {
       set order [run_order $run $depth]
     }
     if {[east_to_west $order]} {
+      set depth 0
+      while {[east_to_west $order] && $depth < $deepest} {
+        incr depth
+        set order [run_order $run $depth flops]
+      }
+    }
+    if {[east_to_west $order]} {
       puts "scan: a chain of [llength $order] flops still runs east to west"
     } elseif {$depth} {
       incr turned
@@ -261,7 +286,7 @@ proc east_to_west {flops} {
 }
 
 # The order of one chain's flops alone, with the branches at depth west_depth and above west to east.
-proc run_order {run west_depth} {
+proc run_order {run west_depth {west_key driver}} {
   global scan_tree
   set kept $scan_tree
   set members {}
@@ -277,7 +302,7 @@ proc run_order {run west_depth} {
     }
     dict set scan_tree flops $node $inside
   }
-  set order [walk_groups [tree_order "" $west_depth]]
+  set order [walk_groups [tree_order "" $west_depth $west_key]]
   set scan_tree $kept
   return $order
 }
