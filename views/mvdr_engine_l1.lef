@@ -455,7 +455,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.104 0.084 55.128 ;
+        RECT  0 54.72 0.084 54.744 ;
     END
   END in_data[24]
   PIN in_data[25]
@@ -463,7 +463,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.2 0.084 55.224 ;
+        RECT  0 54.816 0.084 54.84 ;
     END
   END in_data[25]
   PIN in_data[26]
@@ -471,7 +471,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.296 0.084 55.32 ;
+        RECT  0 54.912 0.084 54.936 ;
     END
   END in_data[26]
   PIN in_data[27]
@@ -479,7 +479,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.392 0.084 55.416 ;
+        RECT  0 55.008 0.084 55.032 ;
     END
   END in_data[27]
   PIN in_data[28]
@@ -487,7 +487,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.488 0.084 55.512 ;
+        RECT  0 55.104 0.084 55.128 ;
     END
   END in_data[28]
   PIN in_data[29]
@@ -495,7 +495,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.584 0.084 55.608 ;
+        RECT  0 55.2 0.084 55.224 ;
     END
   END in_data[29]
   PIN in_data[2]
@@ -511,7 +511,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.68 0.084 55.704 ;
+        RECT  0 55.296 0.084 55.32 ;
     END
   END in_data[30]
   PIN in_data[31]
@@ -519,7 +519,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.776 0.084 55.8 ;
+        RECT  0 55.392 0.084 55.416 ;
     END
   END in_data[31]
   PIN in_data[32]
@@ -527,7 +527,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.872 0.084 55.896 ;
+        RECT  0 55.488 0.084 55.512 ;
     END
   END in_data[32]
   PIN in_data[33]
@@ -535,7 +535,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.968 0.084 55.992 ;
+        RECT  0 55.584 0.084 55.608 ;
     END
   END in_data[33]
   PIN in_data[34]
@@ -543,7 +543,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.064 0.084 56.088 ;
+        RECT  0 55.68 0.084 55.704 ;
     END
   END in_data[34]
   PIN in_data[35]
@@ -551,7 +551,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.16 0.084 56.184 ;
+        RECT  0 55.776 0.084 55.8 ;
     END
   END in_data[35]
   PIN in_data[36]
@@ -559,7 +559,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.256 0.084 56.28 ;
+        RECT  0 55.872 0.084 55.896 ;
     END
   END in_data[36]
   PIN in_data[37]
@@ -567,7 +567,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.352 0.084 56.376 ;
+        RECT  0 55.968 0.084 55.992 ;
     END
   END in_data[37]
   PIN in_data[38]
@@ -575,7 +575,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.448 0.084 56.472 ;
+        RECT  0 56.064 0.084 56.088 ;
     END
   END in_data[38]
   PIN in_data[39]
@@ -583,7 +583,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.544 0.084 56.568 ;
+        RECT  0 56.16 0.084 56.184 ;
     END
   END in_data[39]
   PIN in_data[3]
@@ -599,7 +599,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.64 0.084 56.664 ;
+        RECT  0 56.256 0.084 56.28 ;
     END
   END in_data[40]
   PIN in_data[41]
@@ -607,7 +607,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.736 0.084 56.76 ;
+        RECT  0 56.352 0.084 56.376 ;
     END
   END in_data[41]
   PIN in_data[42]
@@ -615,7 +615,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.832 0.084 56.856 ;
+        RECT  0 56.448 0.084 56.472 ;
     END
   END in_data[42]
   PIN in_data[43]
@@ -623,7 +623,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.928 0.084 56.952 ;
+        RECT  0 56.544 0.084 56.568 ;
     END
   END in_data[43]
   PIN in_data[44]
@@ -631,7 +631,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.024 0.084 57.048 ;
+        RECT  0 56.64 0.084 56.664 ;
     END
   END in_data[44]
   PIN in_data[45]
@@ -639,7 +639,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.12 0.084 57.144 ;
+        RECT  0 56.736 0.084 56.76 ;
     END
   END in_data[45]
   PIN in_data[46]
@@ -647,7 +647,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.216 0.084 57.24 ;
+        RECT  0 56.832 0.084 56.856 ;
     END
   END in_data[46]
   PIN in_data[47]
@@ -655,7 +655,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.312 0.084 57.336 ;
+        RECT  0 56.928 0.084 56.952 ;
     END
   END in_data[47]
   PIN in_data[4]
@@ -783,7 +783,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 78.144 0.084 78.168 ;
+        RECT  0 77.376 0.084 77.4 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -791,7 +791,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 83.52 0.084 83.544 ;
+        RECT  0 81.12 0.084 81.144 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -799,7 +799,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 87.84 0.084 87.864 ;
+        RECT  0 86.016 0.084 86.04 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -887,7 +887,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  146.364 61.248 146.448 61.272 ;
+        RECT  146.364 60.672 146.448 60.696 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -903,7 +903,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  146.364 72.48 146.448 72.504 ;
+        RECT  146.364 69.216 146.448 69.24 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -911,7 +911,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  146.364 75.264 146.448 75.288 ;
+        RECT  146.364 74.88 146.448 74.904 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -959,7 +959,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  146.364 27.552 146.448 27.576 ;
+        RECT  146.364 27.072 146.448 27.096 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -967,7 +967,7 @@ MACRO mvdr_engine_l1
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  146.364 30.816 146.448 30.84 ;
+        RECT  146.364 30.336 146.448 30.36 ;
     END
   END scan_out[5]
   PIN scan_out[6]
