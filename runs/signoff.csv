@@ -21,15 +21,15 @@ mvdr_engine_l1,bench_beam_interval_cycles,8
 mvdr_engine_l1,bench_beam_latency_cycles,14
 mvdr_engine_l1,bench_beam_latency_min_cycles,14
 mvdr_engine_l1,bench_weight_latency_cycles,361
-mvdr_engine_l1,cell_area_um2,5567.08
+mvdr_engine_l1,cell_area_um2,5577.4
 mvdr_engine_l1,core_area_um2,12895
 mvdr_engine_l1,die_area_um2,13404.4
 mvdr_engine_l1,excepted_endpoints,0
 mvdr_engine_l1,exceptions,2
-mvdr_engine_l1,hold_slack_ns,0.009638
+mvdr_engine_l1,hold_slack_ns,0.009044
 mvdr_engine_l1,period_ns,1.01725
-mvdr_engine_l1,power_mw,21.8127
-mvdr_engine_l1,setup_slack_ns,0.028877
+mvdr_engine_l1,power_mw,21.846
+mvdr_engine_l1,setup_slack_ns,0.030252
 mvdr_engine_l1,synth_cells,28293
 mvdr_engine_l1,timed_endpoints,28894
-mvdr_engine_l1,wire_length_um,246811
+mvdr_engine_l1,wire_length_um,252382
