@@ -379,6 +379,26 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - 5,568 (32,673 cells, 862 spares), as r21
      - `one lane <one_lane.rst>`_
+   * - l1d
+     - 909c159, mvdr_engine_l1 with every pin at release 1.4's place
+     - GDS
+     - +19.6 (flow)
+     - 0
+     - +6.3 (flow)
+     - 3 tracks, 1 after incremental passes
+     - 0
+     - 5,577 (32,783 cells, 826 spares)
+     - `one lane <one_lane.rst>`_
+   * - l1e
+     - 1f1678e, l1d's layout
+     - sign-off, PASS, recorded
+     - +30.3
+     - 0
+     - +9.0
+     - as l1d
+     - 0
+     - as l1d
+     - `one lane <one_lane.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

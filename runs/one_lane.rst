@@ -1,4 +1,4 @@
-The one-lane derivative mvdr_engine_l1 (s2, r21, r24, l1a to l1c)
+The one-lane derivative mvdr_engine_l1 (s2, r21, r24, l1a to l1e)
 =================================================================
 
 The radio unit's lower-cost panel can take weights that refresh half as often, so it gets the
@@ -240,19 +240,138 @@ Other changes that the record should keep:
   capacitance of transform SRAM 0's clock net by 100, passes too: that SRAM's clock-pin slew
   rises to 55.5 ps and its arrival stays 8.4 ps ahead of the latest flop. On r21's layout the
   same damage just failed (62.0 ps, 4.4 ps behind). With a factor of 1,000, run by hand, the
-  check fails as it must (171.0 ps at FF). The damage lives in the makefile and was not changed
-  here.
+  check fails as it must (171.0 ps at FF). The makefile's damage has since become that factor
+  of 1,000, and the check passes on l1d (below).
 - The worst clock-pin slew at SS is 57.1 ps, at the clock gate of ``u_config.g_staging[0]``,
   against a bound of 60 ps.
 - The pin script places the derivative's pins within their bands from the placement, so 32 pins
-  (27 west, 5 east) moved, by 3.26 um at most. The bands and their order are unchanged, and the
-  abstract in ``views/`` holds the new places.
+  (27 west, 5 east) moved, by 3.26 um at most. The bands and their order are unchanged. Layout
+  l1d puts them back at release 1.4's places (below).
+
+Pins at release 1.4's places (l1d, l1e)
+---------------------------------------
+
+The chip routes to eight copies of the block, so its pins must stay where release 1.4 put them.
+Layout l1a placed them by group within their bands from the netlist and the placement, as r21
+had, and 32 of them (27 west, 5 east) moved by up to 3.26 um. The derivative now keeps its pins
+as ``mvdr_engine`` keeps base B's. ``flow/mvdr_engine_l1_pins.tsv`` was written once by
+``flow/pin_table.py`` from the abstract of release 1.4 (commit af3acd8), and the level's settings
+name it as ``PIN_TABLE``. The pin step places every port from it, and the floorplan check holds
+every placed and routed pin to it. The check needed no change for the second level. On l1a's
+routed DEF it fails the 32 moved pins::
+
+    FAIL pin scan_in[15] at (0.042, 87.852) um, the pin table has (0.042, 86.028)
+    FAIL pin scan_out[12] at (146.406, 72.492) um, the pin table has (146.406, 69.228)
+
+Its damaged copies (``in_data[0]`` two tracks along the edge, ``beam_valid`` on M6) fail at this
+level too.
+
+The first build with the table (on 6f290fb, 32,800 cells, 1,370 hold buffers, +21.1 ps in the
+flow) put every pin in place but failed the layout check::
+
+    scan: a chain of 434 flops still runs east to west
+    FAIL chain 12 runs east to west
+
+The tree builder had made a tree in which chain 12's upper levels, ordered by the x of their
+drivers, gave no order that started west of its end, because a trunk buffer near the west edge
+clocks flops far to the east. Where that happens, ``flow/scan_chains.tcl`` now orders the chain
+again with the branches taken by the mean x of the chain's flops below them. That turned chain
+12 at depth 2. A Python model of the ordering, run first on the routed DEF of that build, had
+shown the same order at every depth by the drivers' x and the turn at depth 2. A chain that the
+drivers' x turns keeps its order, so the chains of ``mvdr_engine`` do not change.
+
+l1d is the flow of 909c159 to GDS (2.6 minutes at eight threads from global placement on). Seven chains were turned and
+none runs east to west. The layout check passed on the legalized placement and the routed DEF,
+with 127 of 127 pins at the table's places, and the abstract that ``make update-views`` wrote
+equals release 1.4's byte for byte. l1e is the whole sign-off with ``--record`` on 1f1678e, which
+holds l1d's views::
+
+    PASS  slack        36 of 36 items passed, 551 s
+    PASS  ir           2 of 2 items passed, 1258 s
+    PASS  gatesim      24 of 24 items passed, 1348 s
+    PASS  mutants      2 of 2 items passed, 1492 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own check passed on l1d with ``make own-checks``, each after its damaged copy failed, the
+clock check included, whose damage now multiplies the SRAM clock net's capacitance by 1,000
+(slew 327.0 ps at SS). The layout check passed after the sign-off, and the check that both
+engines give the same beam latency passed on r23's and l1e's reports (14 cycles in both).
+
+.. list-table:: mvdr_engine_l1 with the pins from the table
+   :header-rows: 1
+
+   * - Figure
+     - l1a, l1b
+     - l1d, l1e
+   * - Pins at release 1.4's places
+     - 95 of 127 (32 moved, by up to 3.26 um)
+     - 127 of 127
+   * - Setup slack at global placement (estimate), half-perimeter wire length there
+     - +19.4 ps, 183,769 um
+     - +20.4 ps, 189,389 um
+   * - Global route overflow after the first pass, after the incremental passes
+     - 0, 0 tracks
+     - 3, 1 tracks
+   * - Cells after routing, of them spares
+     - 32,891, 826
+     - 32,783, 826
+   * - Standard-cell area, utilization of the core after routing
+     - 5,567.1 um\ :sup:`2`, 58.0%
+     - 5,577.4 um\ :sup:`2`, 58.1%
+   * - Setup slack, func, SS / TT / FF
+     - +28.9 / +166.8 / +208.3 ps
+     - +30.3 / +197.9 / +229.0 ps
+   * - Hold slack, FF / TT / SS
+     - +9.6 / +15.2 / +25.7 ps
+     - +9.0 / +14.4 / +17.6 ps
+   * - Hold buffers (scan, memory, ports, other)
+     - 1,498 (68, 183, 219, 1,028)
+     - 1,386 (58, 276, 138, 914)
+   * - Power in the workload run (estimate)
+     - 21.81 mW
+     - 21.85 mW
+   * - Static IR drop, VDD / VSS (estimate)
+     - 1.61% / 1.79%
+     - 1.70% / 2.00%
+   * - SLVT share
+     - 3.5%
+     - 3.9%
+   * - Beam latency, interval, weight latency
+     - 14 cycles with spread 0, 8 cycles, 361 cycles
+     - the same
+   * - Register file
+     - one cycle, worst read +110.0 ps, 1,648 of 1,648 flops gated
+     - one cycle, worst read +88.3 ps, 1,648 of 1,648 flops gated
+   * - Clock at SS: flops' arrival, skew, worst clock-pin slew
+     - 192 to 232 ps, 40.0 ps, 57.1 ps
+     - 196 to 237 ps, 41.5 ps, 49.3 ps
+   * - Clock at FF: flops' arrival, skew
+     - 112 to 135 ps, 23.8 ps
+     - 114 to 140 ps, 26.0 ps
+   * - Spare cells, area, largest distance to a grid cluster
+     - 826, 103.50 um\ :sup:`2` (1.89%), 16.55 um
+     - 826, 103.50 um\ :sup:`2` (1.89%), 16.77 um
+   * - Scan chains, turned west to east on the tree
+     - 16 of 434 or 435 flops, 8 turned
+     - 16 of 434 or 435 flops, 7 turned
+   * - Wire length after routing
+     - 246,811 um
+     - 252,382 um (+2.3%)
+
+With the pins fixed, the wire grows by 2.3%, and global routing ends with a few tracks over, all
+with free tracks beside them. Detailed routing leaves no violation. The hold buffers fall to 1,386 but stay above release 1.4's 1,202. Fewer stand at
+the port flops (138 against 219 in l1a and 149 in r21, whose pin places these are), and more at
+the memories' inputs (276 against 183 in l1a and 144 in r21). We did not look further into the hold
+buffers, and the clock tree was not tuned.
 
 Not checked
 -----------
 
-- The sign-off's RTL check rested 493 of 21,313 compare points on 20,000 random cycles rather than
-  a proof. The equivalence check of the routed netlist passed.
+- The sign-off's RTL check rested 493 of 21,313 compare points (l1b) and 492 of 21,316 (l1e) on
+  20,000 random cycles rather than a proof. The equivalence check of the routed netlist passed.
 - The power, IR drop and memory timing rest on the memories' abstract and typical-only views, so
   they are estimates. One SPEF serves every corner.
 - The bench time of the gate simulations at L = 1 was not measured by itself.
+- The second ordering of the scan chains was not run on ``mvdr_engine``. It applies only where the
+  first leaves a chain running east to west, which the layout check of r22 rules out there.
