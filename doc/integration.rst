@@ -17,8 +17,8 @@ blocks. Section "The one-lane derivative" gives where it differs.
 
 Figures of ``mvdr_engine`` are those of revision C, from its layout (run
 r22) and its recorded sign-off (run r23) in ``runs/``. Figures of
-``mvdr_engine_l1`` come from its layout (run l1a) and its recorded sign-off
-(run l1b).
+``mvdr_engine_l1`` come from its layout (run l1d) and its recorded sign-off
+(run l1e).
 
 Outline and pins
 ================
@@ -255,9 +255,13 @@ differs in these points:
 * The outline is 146.448 x 91.53 um (1.60:1), with a core of 144.288 x
   89.37 um inset by 1.08 um. It was derived from the trial synthesis of
   28,301 cells (run s2) and is fixed in the block's settings file.
-* The pins keep the edges, layer, groups and order of ``mvdr_engine`` and
-  are placed by the same script on the smaller die, so their heights differ
-  (table below, from the block's abstract).
+* The pins keep the edges, layer, groups and order of ``mvdr_engine`` on the
+  smaller die, so their heights differ (table below). Every pin stands at its
+  place of release 1.4. The table gives these places again, after layout l1a
+  had moved 32 pins by up to 3.3 um. The pin step reads the places from a table generated
+  once from release 1.4's abstract (``flow/mvdr_engine_l1_pins.tsv``), and
+  the layout check fails on any pin that moved, so routing made for release
+  1.4 stays valid.
 * Its bumps sit on the same M9 strap columns as those of ``mvdr_engine``, in
   two rows 50 um apart about the middle of its shorter edge. The feed points
   are at y = 15.4, 20.8 and 26.2 um and at y = 65.4, 70.8 and 76.2 um.
@@ -279,10 +283,10 @@ differs in these points:
      - 42.54 to 45.23
    * - west
      - ``in_data[24]`` up to ``in_data[47]``
-     - 55.12 to 57.32
+     - 54.73 to 56.94
    * - west
      - ``scan_in[15:0]``
-     - 5.48 to 87.85
+     - 5.48 to 86.03
    * - east
      - ``beam_*``, ``stat_*``, in the order of ``mvdr_engine``
      - 33.52 to 37.36
@@ -294,7 +298,7 @@ The M9 supply straps stand at the same x as those of ``mvdr_engine`` and run
 over the shorter core.
 
 Its clock tree was measured on its routed layout in the same way (without
-derates, run l1a):
+derates, run l1d):
 
 .. list-table::
    :header-rows: 1
@@ -303,34 +307,34 @@ derates, run l1a):
      - SS (ps)
      - FF (ps)
    * - plain flops (406, the 114 spare flops among them)
-     - 194.6 to 229.2
-     - 115.3 to 134.5
+     - 195.9 to 225.7
+     - 116.4 to 134.6
    * - gated flops (4,899)
-     - 192.1 to 232.1
-     - 111.5 to 135.3
+     - 198.0 to 237.4
+     - 113.5 to 139.5
    * - register-file flops (1,648)
-     - 204.4 to 227.5
-     - 117.0 to 132.3
+     - 206.5 to 233.4
+     - 117.6 to 134.0
    * - transform SRAM clock pins (4)
-     - 197.4 to 219.2
-     - 112.7 to 124.6
+     - 199.4 to 222.7
+     - 114.4 to 127.7
    * - bank clock pins (8)
-     - 195.9 to 217.5
-     - 113.6 to 123.1
+     - 203.5 to 222.8
+     - 115.3 to 126.8
    * - skew over all flops
-     - 40.0
-     - 23.8
+     - 41.5
+     - 26.0
    * - worst slew at a clock pin
-     - 57.1
-     - 41.0
+     - 49.3
+     - 35.9
 
 Scan has sixteen chains of 434 or 435 flops, the 114 spare flops among them,
-ordered and numbered as in ``mvdr_engine`` (run l1a). ``make handoff`` writes
+ordered and numbered as in ``mvdr_engine`` (run l1d). ``make handoff`` writes
 their order to ``mvdr_engine_l1_scan_chains.tsv``.
 
-With the bumps above, the static drop is 1.61% on VDD and 1.79% on VSS (run
-l1b, an estimate). The block draws 21.81 mW in the sustained workload (run
-l1b, an estimate, of which 17.82 mW in the memories).
+With the bumps above, the static drop is 1.70% on VDD and 2.00% on VSS (run
+l1e, an estimate). The block draws 21.85 mW in the sustained workload (run
+l1e, an estimate, of which 17.82 mW in the memories).
 
 Hand-off views
 ==============
@@ -412,10 +416,12 @@ and r24).
 
 After the release the derivative's covariance share is sized from its lane
 count (design review, finding K1), so its bank group stands 5.5 um further
-west. Its new layout (run l1a) passed the recorded sign-off (run l1b), and
-32 of its pins moved within their bands by up to 3.3 um (table above). Its
-hold buffers rose from 1,202 to 1,498, and its clock own check fails because
-the check's damaged copy passes on this layout.
+west. Its layout after the fix (run l1a) moved 32 of its pins within their
+bands by up to 3.3 um. The derivative therefore reads its pins from a table
+of release 1.4's places, as ``mvdr_engine`` reads base B's, so the pin table
+above is release 1.4's again and routing made for release 1.4 stays valid.
+The layout with the table (run l1d) passed the recorded sign-off (run l1e)
+and every own check. Its hold buffers are 1,386 against release 1.4's 1,202.
 
 Revision C misses one target of this release. Its hold buffers should stay
 within 5% of base B's 1,483, and the layout has 1,780 (run r22). Three flow
