@@ -1159,8 +1159,8 @@ settings file, as the outline of ``mvdr_engine`` is.
 
 Beside the macros and their halos the cells fill 50.7% of the core. The die
 is 736.6 um\ :sup:`2` (5.2%) smaller than that of ``mvdr_engine``. The
-layouts of runs r21 and l1a were built at this outline, and the floorplan
-check passed on both.
+layouts of runs r21, l1a and l1d were built at this outline, and the
+floorplan check passed on each.
 
 Floorplan at L = 1
 ------------------
@@ -1170,7 +1170,8 @@ strip is followed by the transform SRAMs as a 2x2 cluster, the covariance
 unit, the solver, and the beamformer with the output flops along the east
 edge. The floorplan script places every macro by query in the smaller core.
 The planned sites are these (lower-left corner, um from the die's origin).
-The layout of run l1a holds every macro at its planned site and orientation.
+The layouts of runs l1a and l1d hold every macro at its planned site and
+orientation.
 
 .. list-table::
    :header-rows: 1
@@ -1243,12 +1244,16 @@ the bank group has rows between its columns, in the channel.
 The pin groups and edges are those of ``mvdr_engine``. ``clk`` stands at the
 middle of the west edge, the low half of ``in_data`` with the controls below
 it and the high half above it, the beam and status group at the middle of
-the east edge, and the scan ports in sixteen bands. The same pin script
-places them on the derivative's own die, so their heights follow its
-91.53 um edge, about 1.31 um per west pin. The derivative has no earlier
-layout whose pins it must keep, so it reads no pin table. The north and
-south edges carry no signal pin, and the copies stack like those of
-``mvdr_engine``.
+the east edge, and the scan ports in sixteen bands. Their heights follow
+the derivative's own 91.53 um edge, about 1.31 um per west pin. Every pin
+stands at its place of release 1.4, as every pin of ``mvdr_engine`` stands
+at base revision B's. The pin step reads the places from a committed pin
+table, generated once from release 1.4's abstract of the derivative, and the
+layout check compares the routed pins with the same table. Without the
+table the pin script places each group within its band from the netlist and
+the placement, and the layout after finding K1 (run l1a) moved 32 pins by
+up to 3.26 um that way. The north and south edges carry no signal pin, and
+the copies stack like those of ``mvdr_engine``.
 
 The power grid is built by the same script, with the same layers and
 pitches, on the derivative's outline. For the IR drop, the bumps sit on its
@@ -1287,14 +1292,16 @@ scripts:
      - inward
    * - Pins
      - base B's places, from the pin table
-     - placed by the pin script
+     - release 1.4's places, from the pin table
 
 Layout results
 --------------
 
 The derivative was laid out at this plan (run l1a) and passed the whole
-sign-off (run l1b). Release 1.4's layout (runs r21 and r24) stood at the
-earlier bank sites. The plan's figures held:
+sign-off (run l1b). It was laid out again with its pins from the table (run
+l1d) and passed the whole sign-off again (run l1e). Release 1.4's layout
+(runs r21 and r24) stood at the earlier bank sites. The plan's figures held
+in l1d and l1e:
 
 .. list-table::
    :header-rows: 1
@@ -1304,34 +1311,37 @@ earlier bank sites. The plan's figures held:
      - Measured
    * - Cells after synthesis
      - 28,301 (run s2)
-     - 28,293 by sign-off's count (run l1b), 28,275 with buffers and ties
+     - 28,293 by sign-off's count (run l1e), 28,275 with buffers and ties
        aside in its size check
    * - Outline, starting utilization
      - 146.448 x 91.53 um, 54.0%
-     - the same, 56.0% after global placement and 58.0% after routing
-       (run l1a)
+     - the same, 56.0% after legalization and 58.1% after routing
+       (run l1d)
    * - Macro sites and orientations
      - the table above
-     - the same (run l1a)
+     - the same (run l1d)
+   * - Pins
+     - release 1.4's places
+     - 127 of 127 (run l1d)
    * - Clock tree at SS
      - within the bounds of Section "Clock tree"
-     - 192.1 to 232.1 ps with 40.0 ps of skew, worst clock-pin slew 57.1 ps
-       (run l1a)
+     - 195.9 to 237.4 ps with 41.5 ps of skew, worst clock-pin slew 49.3 ps
+       (run l1d)
    * - Clock tree at FF
      - within the same bounds
-     - 111.5 to 135.3 ps with 23.8 ps of skew (run l1a)
+     - 113.5 to 139.5 ps with 26.0 ps of skew (run l1d)
    * - Scan chains
      - sixteen, equal within one flop
-     - sixteen of 434 or 435 flops (run l1a)
+     - sixteen of 434 or 435 flops (run l1d)
    * - Spare cells, reach to a grid cluster
      - at most 20 um
-     - 826 spares in 41 grid clusters and 16 port groups, 16.55 um (run l1a)
+     - 826 spares in 41 grid clusters and 16 port groups, 16.77 um (run l1d)
    * - Weight latency
      - 361 cycles
-     - 361 cycles (run l1b)
+     - 361 cycles (run l1e)
    * - Static IR drop, VDD and VSS
      - at most 3%
-     - 1.61% and 1.79% (run l1b, an estimate)
+     - 1.70% and 2.00% (run l1e, an estimate)
 
 The clock figures are taken without derates, as in ``mvdr_engine``. The
 pin heights and the feed points of the derivative are given in the
