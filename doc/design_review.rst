@@ -503,5 +503,7 @@ of ``mvdr_engine`` stays as it was.
        added beside the bank group, which meets the SRAM group's halo
        (specification, Section "Floorplan at L = 1").
      - Layout l1a and its sign-off l1b (SIGNOFF PASS, 2.8% less wire than
-       r21), and the floorplan of ``mvdr_engine``, identical with the script
-       before and after the fix on the same netlist.
+       r21), layout l1d with every pin at release 1.4's place and its
+       sign-off l1e (SIGNOFF PASS, 0.6% less wire than r21), and the
+       floorplan of ``mvdr_engine``, identical with the script before and
+       after the fix on the same netlist.
