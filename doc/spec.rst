@@ -1159,7 +1159,8 @@ settings file, as the outline of ``mvdr_engine`` is.
 
 Beside the macros and their halos the cells fill 50.7% of the core. The die
 is 736.6 um\ :sup:`2` (5.2%) smaller than that of ``mvdr_engine``. The
-layout of run r21 was built at this outline, and its floorplan check passed.
+layouts of runs r21, l1a and l1d were built at this outline, and the
+floorplan check passed on each.
 
 Floorplan at L = 1
 ------------------
@@ -1169,7 +1170,8 @@ strip is followed by the transform SRAMs as a 2x2 cluster, the covariance
 unit, the solver, and the beamformer with the output flops along the east
 edge. The floorplan script places every macro by query in the smaller core.
 The planned sites are these (lower-left corner, um from the die's origin).
-The layout of run r21 holds every macro at its planned site and orientation.
+The layouts of runs l1a and l1d hold every macro at its planned site and
+orientation.
 
 .. list-table::
    :header-rows: 1
@@ -1195,19 +1197,19 @@ The layout of run r21 holds every macro at its planned site and orientation.
      - 47.52
      - MY
    * - bank 0
-     - 65.016
+     - 59.508
      - 25.92
      - MY
    * - bank 1
-     - 86.022
+     - 80.568
      - 25.92
      - R0
    * - bank 2
-     - 65.016
+     - 59.508
      - 47.52
      - MY
    * - bank 3
-     - 86.022
+     - 80.568
      - 47.52
      - R0
 
@@ -1217,19 +1219,23 @@ every snapshot (entries 0 to 17 in one, 18 to 35 in the other). With the
 columns facing outward, half of its 46-bit read and write traffic would cross
 the bank group and its halos (design review, finding R25). The columns
 therefore face each other, the west column mirrored (MY) and the east column
-in R0, across a channel of 14.926 um that holds the lane. The channel is the
+in R0, across a channel of 14.98 um that holds the lane. The channel is the
 covariance unit's 528 um\ :sup:`2` of cells at the target utilization over
 the core height, about 10.9 um of rows, plus the two halos.
 
-The floorplan script (``flow/floorplan.py``) sizes the covariance unit's
-share of the core width as it does for two lanes. The share is the unit's
-cells at the target utilization plus the bank group, and the group stands in
-the middle of it. At L = 1 the group's width already contains the channel
-with the lane, so the share counts the lane's width twice, once beside the
-group and once in the channel. The bank group therefore stands half the
-lane's width further east, and 5.47 um of rows lie between the SRAM group's
-halo and the bank group's. These rows are open to any cell. Run r21 was laid
-out with this floorplan, and we keep it in this release.
+The floorplan script (``flow/floorplan.py``) takes L from the number of
+covariance lanes in the synthesized netlist, and it stops on a netlist
+without a lane or on bank faces that do not suit the count. The covariance
+unit's share of the core width starts at the SRAM group's halo and holds the
+bank group with its halos. At L = 2 it also holds the unit's cells at the
+target utilization, half beside each bank column. At L = 1 the group's width
+already contains the channel with those cells, so nothing is added beside
+it, and the bank group's halo meets the SRAM group's with no rows between
+them. Release 1.4 (runs r21 and r24) sized the share at L = 1 as for two
+lanes. It counted the lane's width twice, once beside the group and once in
+the channel, so the bank group stood 5.47 um further east, with open rows
+west of it (design review, finding K1). The floorplan of ``mvdr_engine`` is
+the same with either script.
 
 Every macro keeps the 2 um halo of ``mvdr_engine`` with no rows in it, and
 the SRAM cluster keeps its macros backs together. Unlike in ``mvdr_engine``,
@@ -1238,12 +1244,16 @@ the bank group has rows between its columns, in the channel.
 The pin groups and edges are those of ``mvdr_engine``. ``clk`` stands at the
 middle of the west edge, the low half of ``in_data`` with the controls below
 it and the high half above it, the beam and status group at the middle of
-the east edge, and the scan ports in sixteen bands. The same pin script
-places them on the derivative's own die, so their heights follow its
-91.53 um edge, about 1.31 um per west pin. The derivative has no earlier
-layout whose pins it must keep, so it reads no pin table. The north and
-south edges carry no signal pin, and the copies stack like those of
-``mvdr_engine``.
+the east edge, and the scan ports in sixteen bands. Their heights follow
+the derivative's own 91.53 um edge, about 1.31 um per west pin. Every pin
+stands at its place of release 1.4, as every pin of ``mvdr_engine`` stands
+at base revision B's. The pin step reads the places from a committed pin
+table, generated once from release 1.4's abstract of the derivative, and the
+layout check compares the routed pins with the same table. Without the
+table the pin script places each group within its band from the netlist and
+the placement, and the layout after finding K1 (run l1a) moved 32 pins by
+up to 3.26 um that way. The north and south edges carry no signal pin, and
+the copies stack like those of ``mvdr_engine``.
 
 The power grid is built by the same script, with the same layers and
 pitches, on the derivative's outline. For the IR drop, the bumps sit on its
@@ -1282,13 +1292,16 @@ scripts:
      - inward
    * - Pins
      - base B's places, from the pin table
-     - placed by the pin script
+     - release 1.4's places, from the pin table
 
 Layout results
 --------------
 
-The derivative was laid out at this plan (run r21) and passed the whole
-sign-off (run r24). The plan's figures held:
+The derivative was laid out at this plan (run l1a) and passed the whole
+sign-off (run l1b). It was laid out again with its pins from the table (run
+l1d) and passed the whole sign-off again (run l1e). Release 1.4's layout
+(runs r21 and r24) stood at the earlier bank sites. The plan's figures held
+in l1d and l1e:
 
 .. list-table::
    :header-rows: 1
@@ -1298,34 +1311,37 @@ sign-off (run r24). The plan's figures held:
      - Measured
    * - Cells after synthesis
      - 28,301 (run s2)
-     - 28,293 by sign-off's count (run r24), 28,275 with buffers and ties
+     - 28,293 by sign-off's count (run l1e), 28,275 with buffers and ties
        aside in its size check
    * - Outline, starting utilization
      - 146.448 x 91.53 um, 54.0%
-     - the same, 55.3% after global placement and 58.1% after routing
-       (run r21)
+     - the same, 56.0% after legalization and 58.1% after routing
+       (run l1d)
    * - Macro sites and orientations
      - the table above
-     - the same (run r21)
+     - the same (run l1d)
+   * - Pins
+     - release 1.4's places
+     - 127 of 127 (run l1d)
    * - Clock tree at SS
      - within the bounds of Section "Clock tree"
-     - 185.9 to 226.3 ps with 40.4 ps of skew, worst clock-pin slew 51.0 ps
-       (run r21)
+     - 195.9 to 237.4 ps with 41.5 ps of skew, worst clock-pin slew 49.3 ps
+       (run l1d)
    * - Clock tree at FF
      - within the same bounds
-     - 107.5 to 134.3 ps with 26.8 ps of skew (run r21)
+     - 113.5 to 139.5 ps with 26.0 ps of skew (run l1d)
    * - Scan chains
      - sixteen, equal within one flop
-     - sixteen of 434 or 435 flops (run r21)
+     - sixteen of 434 or 435 flops (run l1d)
    * - Spare cells, reach to a grid cluster
      - at most 20 um
-     - 862 spares in 43 grid clusters and 16 port groups, 16.42 um (run r21)
+     - 826 spares in 41 grid clusters and 16 port groups, 16.77 um (run l1d)
    * - Weight latency
      - 361 cycles
-     - 361 cycles (run r24)
+     - 361 cycles (run l1e)
    * - Static IR drop, VDD and VSS
      - at most 3%
-     - 1.86% and 1.83% (run r24, an estimate)
+     - 1.70% and 2.00% (run l1e, an estimate)
 
 The clock figures are taken without derates, as in ``mvdr_engine``. The
 pin heights and the feed points of the derivative are given in the
