@@ -296,8 +296,7 @@ project as released in 1.3, and the findings that asked for a change were
 folded into the plan (R20 to R25). Findings R26 to R30 are faults in the
 documents, checks and tests of release 1.3 that came up while this release
 was prepared. Findings R31 to R33 from the same reading asked for no change
-to the design, and the table gives the reason for each. Finding K2 is a
-survivor of the one-lane block's mutation test, for which a proof was sought.
+to the design, and the table gives the reason for each.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +473,45 @@ survivor of the one-lane block's mutation test, for which a proof was sought.
      - The sign-off's size check against the ceiling. In run r24 it
        counted 28,275 cells, buffers and ties aside, against the 60,000
        planned.
+
+Release 1.4 and the plan of release 1.5
+=======================================
+
+Release 1.5 adds the 1,081.344 MHz speed grade of ``mvdr_engine`` on one
+layout (revision D). Findings K1 to K4 are faults and open points of release
+1.4, fixed or settled in this release. Findings R34 to R39 came from reading
+the plan of release 1.5 against the requirements and the locked limits, and
+were folded into it before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - moderate
+     - At L = 1 the floorplan script sized the covariance unit's share of
+       the core width as for two lanes. The lane's width counted twice,
+       beside the bank group and in the channel between its columns, so
+       the group stood 5.47 um east of the SRAM group's halo. In run r21
+       the lane's accumulators sat in the rows west of the bank columns,
+       not between their pins.
+     - The script takes L from the covariance lanes in the netlist and stops
+       without one or on bank faces that do not suit L. At L = 1 nothing is
+       added beside the bank group, which meets the SRAM group's halo
+       (specification, Section "Floorplan at L = 1"). The layout with the
+       pins at release 1.4's places then ordered one scan chain east to
+       west, so the chain script orders a chain again by the mean place of
+       its own flops under each branch where the first pass cannot turn it.
+     - Layout l1a and its sign-off l1b (SIGNOFF PASS, 2.8% less wire than
+       r21), layout l1d with every pin at release 1.4's place and its
+       sign-off l1e (SIGNOFF PASS, 0.6% less wire than r21), and the
+       floorplan of ``mvdr_engine``, identical with the script before and
+       after the fix on the same netlist.
    * - K2
      - minor
      - Mutant 91 at one lane. Mutant 91 of ``mvdr_engine_l1`` holds the
@@ -491,3 +529,87 @@ survivor of the one-lane block's mutation test, for which a proof was sought.
        listed as unproved.
      - Runs k2a (no answer after 1,312 s of search) and k2b (proved in
        44.8 s, self-test failing in frame 5), ``runs/mutant_proof.rst``.
+   * - K3
+     - minor
+     - The makefile read the pin table's place in the floorplan stamp from
+       the level's settings with a sed that knew one form of the line. A
+       setting written another way would have left the table out of the
+       stamp, so a changed table would not have laid the block out again.
+     - The makefile asks make for the setting, with the flow's settings
+       loaded, as it now does for the speed grade and the sign-off
+       configurations.
+     - Runs r32 and r33, whose floorplan stamps hold the table
+       (``flow/mvdr_engine_pins.tsv`` for ``mvdr_engine``) and whose pin
+       check compares 127 of 127 pins with it.
+   * - K4
+     - minor
+     - Revision C's hold buffers missed their target (1,780 against base
+       B's 1,483 within 5%).
+     - Counted by class for revision D against revision C, with the
+       causes, in the run record. Revision D has 1,483: fewer at the
+       memories and in other logic, as many at the ports, more at the scan
+       inputs.
+     - Runs r30 and r32, ``runs/revision_d.rst``.
+   * - R34
+     - serious
+     - The grade's sign-off with the base's design file (period
+       1.01725 ns) fails the power check, which runs the workload at the
+       SDC's period within 1%, and its IR drop would rest on 983.04 MHz
+       activity.
+     - ``signoff/mvdr_engine_1081.toml`` has its own design file
+       (``designs/mvdr_engine_1081.json``) with the same sources, defines
+       and bench and the clock at 0.92477 ns, and the grade's memory power
+       (2.2 and 1.65 mW).
+     - Run r34: power at 1,081.344 MHz and IR drop with the grade's memory
+       power.
+   * - R35
+     - serious
+     - Grade settings in what both blocks share (the common settings, the
+       constraints selection or the scripts) would move or close
+       ``mvdr_engine_l1`` at the wrong clock.
+     - The grade at which a layout is closed and its sign-off
+       configurations stand in each level's own settings file. The
+       constraints select the grade by name and stop on a missing one.
+       A grade given on make's command line is refused.
+     - The one-lane sign-off at 983.04 MHz with its layout closed at that
+       grade (its record), and the makefile's refusal, tried by hand.
+   * - R36
+     - moderate
+     - A fallback that gave up any target missed at the grade would let a
+       weak layout through.
+     - Only a sign-off bar or a target of the specification at the grade
+       that three attempts have missed may stand in the pending list, and
+       revision D stays the hand-off only if it meets every target of
+       release 1.4 at 983.04 MHz.
+     - Not used: revision D passes at both grades (runs r33 and r34).
+   * - R37
+     - moderate
+     - Port budgets computed from the period in the constraints fail the
+       limits by rounding (40% of 924.77 ps is 369.9 ps, under 370.0 ps).
+     - The constraints hold each grade's period and budgets once, with the
+       values of the limits: 924.77, 601.1 and 370.0 ps, and 1,017.25, 661
+       and 407 ps.
+     - The sign-off's port and SDC checks in runs r33 and r34.
+   * - R38
+     - moderate
+     - The register-file report and the clock figures read the clock, and
+       the clock check held skew to 5% of a fixed 1,017.25 ps, so at
+       1,081.344 MHz it would pass 4.7 ps too much skew.
+     - Both run once per grade, each with its damaged copy, and the clock
+       check takes the period from the constraints (46.2 ps at
+       1,081.344 MHz).
+     - The own checks of run r33 at grades 983 and 1081.
+   * - R39
+     - minor
+     - Beside the present lock, which holds release 1.4's testbench and
+       cases, releases 1.0 to 1.3 fail the lock check however the limits
+       files are copied, and release 1.4 fails it until the grade's limits
+       and the derivative's new outline goal are copied in.
+     - None in the design. The README says how each release is rebuilt:
+       1.0 to 1.3 without the lock, 1.4 with
+       ``signoff/mvdr_engine_1081.limits.toml`` and the present
+       ``signoff/mvdr_engine_l1.limits.toml`` copied into its checkout.
+     - The lock check tried by hand beside the present lock: release 1.4's
+       checkout with the three limits files copied passes it, and release
+       1.3's fails with 60 of 101 locked files missing or changed (the bench
+       and the cases). Without a lock the check does not apply.

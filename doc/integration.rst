@@ -15,8 +15,15 @@ refresh every 8,192 cycles instead of 4,096. It has the same ports, clocks,
 modes, budgets and pin edges, and a panel uses eight copies of one of the two
 blocks. Section "The one-lane derivative" gives where it differs.
 
-Figures of ``mvdr_engine`` are those of revision C, from its layout (run
-r22) and its recorded sign-off (run r23) in ``runs/``. Figures of
+From release 1.5 one layout of ``mvdr_engine`` serves two speed grades,
+983.04 MHz and 1,081.344 MHz, for a panel whose channelizer runs at
+135.168 MS/s. The frame stays eight cycles per element sample, so every
+figure in cycles is the same at both grades. ``mvdr_engine_l1`` has only the
+983.04 MHz grade.
+
+Figures of ``mvdr_engine`` are those of revision D, from its layout (run
+r32) and its recorded sign-offs (run r33 at 983.04 MHz, run r34 at
+1,081.344 MHz) in ``runs/``. Figures of
 ``mvdr_engine_l1`` come from its layout (run l1d) and its recorded sign-off
 (run l1e).
 
@@ -102,12 +109,13 @@ adjacent combiner.
 Clock
 =====
 
-``clk`` is the only clock, 983.04 MHz in functional use and 100 MHz in scan
-shift. It enters at the middle of the west edge and feeds one tree of BUFx12
+``clk`` is the only clock, 983.04 MHz or 1,081.344 MHz in functional use and
+100 MHz in scan shift. It enters at the middle of the west edge and feeds one tree of BUFx12
 buffers, routed on M4 and above. The memories' clock pins hang on that tree next to
 their registers. The chip's tree balances against the block's insertion delay,
 the arrival at the block's sinks from its ``clk`` pin, measured on revision
-C's routed layout with extracted wires (without derates, run r22):
+D's routed layout with extracted wires (without derates, run r32). The tree
+is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -116,26 +124,26 @@ C's routed layout with extracted wires (without derates, run r22):
      - SS (ps)
      - FF (ps)
    * - plain flops (408, the 116 spare flops among them)
-     - 197.3 to 234.5
-     - 116.9 to 140.2
+     - 203.0 to 234.3
+     - 119.1 to 138.2
    * - gated flops (5,231)
-     - 196.4 to 237.9
-     - 112.2 to 140.2
+     - 199.2 to 234.8
+     - 115.4 to 140.1
    * - register-file flops (1,648)
-     - 209.6 to 232.2
-     - 120.3 to 135.3
+     - 209.8 to 231.3
+     - 123.2 to 136.4
    * - transform SRAM clock pins (4)
-     - 200.4 to 231.8
-     - 113.8 to 133.4
+     - 207.2 to 222.0
+     - 119.2 to 128.3
    * - bank clock pins (8)
-     - 203.6 to 228.9
-     - 116.9 to 132.2
+     - 200.3 to 222.7
+     - 116.3 to 128.0
    * - skew over all flops
-     - 41.5
-     - 28.0
+     - 35.6
+     - 24.7
    * - worst slew at a clock pin
-     - 54.5
-     - 41.4
+     - 56.0
+     - 38.7
 
 The Liberty models carry this delay in their arcs. The input and output
 budgets below are taken at each copy's ``clk`` pin and count from the mean
@@ -158,7 +166,7 @@ windows in the same cycle.
 Scan
 ====
 
-The block has full scan in sixteen chains, in revision C (run r22) of 455
+The block has full scan in sixteen chains, in revision D (run r32) of 455
 or 456 flops, the 116 spare flops among them. Chain c runs
 from ``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge,
 and every chain has the same length within one flop. The chains follow the
@@ -181,16 +189,23 @@ Timing at the boundary
 
    * - Interface
      - Mode
-     - Budget outside the block
+     - Budget at 983.04 MHz
+     - Budget at 1,081.344 MHz
    * - ``in_*``, ``rst_n``
      - ``func``
-     - 661 ps input delay (65% of the period)
+     - 661 ps input delay
+     - 601.1 ps input delay
    * - ``beam_*``, ``stat_*``
      - ``func``
-     - 407 ps output delay (40% of the period)
+     - 407 ps output delay
+     - 370.0 ps output delay
    * - all ports
      - ``shift``
      - 4 ns input and output delay at 10 ns
+     - the same
+
+The functional budgets are 65% and 40% of the period. A copy of the block is
+timed at one grade, with that grade's SDC from the hand-off.
 
 Setup uncertainty is 30 ps and hold 8 ps, with 5% OCV. Setup and hold are
 timed at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C). Setup binds at SS and
@@ -201,7 +216,7 @@ after the last input word of its second-half snapshot in both blocks. New
 weights are reported 343 cycles after a window closes in ``mvdr_engine`` and
 361 cycles after it in ``mvdr_engine_l1``, whose single lane ends the window's
 last update 18 cycles later. The testbench measured these in the sign-off
-runs r23, r24 and l1b. Both come from fixed schedules that depend
+runs r33, r34 and l1e. Both come from fixed schedules that depend
 neither on data nor on placement. Eight copies fed the same stream
 from the same reset therefore emit their beam samples and status pulses in
 the same cycles.
@@ -230,17 +245,20 @@ M9 strap under it:
      - 16.6 to 27.4 and 66.6 to 77.4
 
 That is three bump columns a rail with the two rails' columns interleaved,
-two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.25%
-on VDD and 1.83% on VSS (run r23, an estimate). A chip that feeds the block more
+two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.28%
+on VDD and 1.82% on VSS at 983.04 MHz (run r33, an estimate), and 1.40% and 2.00%
+at 1,081.344 MHz (run r34). A chip that feeds the block more
 sparsely, or through a grid of its own, must add its drop to the block's
 figure within the same 3%.
 
 The grid has M1/M2 rails, M5/M6 straps, M7 straps joined to the M8/M9 mesh,
 and a macro grid of M5 straps 0.54 um apart down to the memories' M4 bars.
 The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
-32x46 macro (14 mW a copy), added by sign-off to what their Liberty views
-give. The block draws 24.18 mW in the sustained workload (run r23, an
-estimate, of which 19.28 mW in the memories).
+32x46 macro (14 mW a copy) at 983.04 MHz, and 2.2 and 1.65 mW (15.4 mW) at
+1,081.344 MHz, added by sign-off to what their Liberty views give. The block
+draws 24.16 mW in the sustained workload at 983.04 MHz (run r33, an
+estimate, of which 19.28 mW in the memories) and 26.48 mW at 1,081.344 MHz
+(run r34).
 
 The one-lane derivative
 =======================
@@ -339,7 +357,8 @@ l1e, an estimate, of which 17.82 mW in the memories).
 Hand-off views
 ==============
 
-Release 1.4 hands off two blocks, each laid out from sources revision C.
+Release 1.5 hands off two blocks, each laid out from sources revision C:
+revision D's layout of ``mvdr_engine`` and the layout of ``mvdr_engine_l1``.
 ``make handoff`` builds the views of each into ``build/LEVEL/handoff/``, with
 LEVEL ``mvdr_engine`` or ``mvdr_engine_l1``. The views of the derivative
 carry the name ``mvdr_engine_l1`` in place of ``mvdr_engine`` in the files
@@ -368,8 +387,9 @@ pins").
      - ``mvdr_engine.v``
      - the routed netlist, scan chains stitched
    * - Constraints
-     - ``mvdr_engine_func.sdc``, ``mvdr_engine_shift.sdc``
-     - one per mode
+     - ``mvdr_engine_func.sdc`` (983.04 MHz), ``mvdr_engine_1081_func.sdc``
+       (1,081.344 MHz), ``mvdr_engine_shift.sdc``
+     - one per mode, the functional mode once per grade
    * - Liberty
      - ``mvdr_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C), both modes
@@ -380,8 +400,15 @@ pins").
      - ``mvdr_engine_scan_chains.tsv``
      - order of the flops in each chain
    * - Register-file report
-     - ``mvdr_engine_regfile_report.txt``
-     - read paths, gated-flop share, instance count and area
+     - ``mvdr_engine_regfile_report.txt``, ``mvdr_engine_1081_regfile_report.txt``
+     - read paths at each grade, gated-flop share, instance count and area
+
+A copy of ``mvdr_engine`` is timed at one grade, with the SDC of that grade.
+Every other view serves both grades. The timing models hold the block's
+delays, setup and hold arcs, which do not depend on the period: written from
+each grade's constraints, the models of every corner agree within 0.0001 ps
+(``make check-models``, on run r32's layout). The one-lane block has one
+grade, so its views carry one functional SDC.
 
 Each timing model is written in a session that has loaded its corner alone,
 so the FF model carries the fast delays. The models are written without
@@ -405,16 +432,16 @@ holds them as empty cells, and every figure that rests on their views
 Status
 ======
 
-Release 1.4 brings sources revision C. The engine ignores configuration
-words tagged for other receivers (the interface specification, Section
-"Tagged configuration words"), which release 1.3 did through ECO 2 in metal
-on base revision B. ``mvdr_engine`` is laid out again from these sources at
-the locked outline, with its spare cells and with every pin at base B's
-place (run r22), and ``mvdr_engine_l1`` is laid out for the first time (run
-r21). The whole sign-off passed on both layouts and is recorded (runs r23
-and r24).
+Release 1.5 adds the 1,081.344 MHz grade of ``mvdr_engine``. Revision D is
+the sources of revision C laid out again with the constraints of the faster
+grade from synthesis on, at the locked outline, with its spare cells and
+every pin at base B's place (run r32). Its whole sign-off passed at both
+grades and is recorded (runs r33 and r34). Revision D's hold buffers are
+1,483 against revision C's 1,780. ``mvdr_engine_l1`` is laid out again with
+its bank group beside the SRAM group (the specification, Section "Floorplan
+at L = 1"), with every pin at its release 1.4 place.
 
-After the release the derivative's covariance share is sized from its lane
+The derivative's covariance share is sized from its lane
 count (design review, finding K1), so its bank group stands 5.5 um further
 west. Its layout after the fix (run l1a) moved 32 of its pins within their
 bands by up to 3.3 um. The derivative therefore reads its pins from a table
@@ -423,20 +450,16 @@ above is release 1.4's again and routing made for release 1.4 stays valid.
 The layout with the table (run l1d) passed the recorded sign-off (run l1e)
 and every own check. Its hold buffers are 1,386 against release 1.4's 1,202.
 
-Revision C misses one target of this release. Its hold buffers should stay
-within 5% of base B's 1,483, and the layout has 1,780 (run r22). Three flow
-trials at the causes gave 1,686 at best (runs r25 to r27) and were not kept.
-Every other target holds, and the workload power stays within 5% of base B's
-(24.18 against 24.27 mW).
+Release 1.4 (commit af3acd8) brought sources revision C, in which the
+engine ignores configuration words tagged for other receivers (the
+interface specification, Section "Tagged configuration words"), and the
+one-lane block. Base B rolls ECO 1 into the sources, so the weights in use
+reset to broadside weights, and carries the spare cells, so that a later fix
+can be made in metal alone (the specification, Section "Spare cells"):
+844 in ``mvdr_engine`` and 826 in ``mvdr_engine_l1``.
 
-Base B rolls ECO 1 into the sources, so the weights in use reset to broadside
-weights, and carries 844 spare cells in 42 grid clusters and 16 port groups,
-so that a later fix can be made in metal alone (the specification, Section
-"Spare cells"). Both blocks of revision C keep the spare cells, 844 in
-``mvdr_engine`` and 862 in ``mvdr_engine_l1`` (43 grid clusters and 16 port
-groups). The whole sign-off passed on base B and on ECO 2 (runs r17 and r19).
-
-Releases 1.0 (commit 0eb2550), 1.1 (commit d5d2cde) and 1.2 (commit 3d669e3)
-are rebuilt by ``make release`` on their commits, and release 1.3 (ECO 2 on
-base B) on commit 41cc8c1. The memories' timing and power rest on their
-typical-only abstract views, so those figures are estimates.
+Releases 1.0 (commit 0eb2550), 1.1 (commit d5d2cde), 1.2 (commit 3d669e3),
+1.3 (commit 41cc8c1) and 1.4 (commit af3acd8) are rebuilt by
+``make release`` on their commits, as the README describes. The memories'
+timing and power rest on their typical-only abstract views, so those figures
+are estimates.

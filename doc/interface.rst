@@ -31,7 +31,8 @@ Ports
      - 1
      - west
      -
-     - the only clock, 983.04 MHz
+     - the only clock, 983.04 MHz, or 1,081.344 MHz at the faster grade of
+       ``mvdr_engine``
    * - ``rst_n``
      - in
      - 1

@@ -1017,6 +1017,14 @@ or above 0 after the 30 ps uncertainty and 5% OCV, and at least +20 ps at
 with the grade's memory power, at most 25% SLVT, register-file reads in one
 cycle with at least 90% of its flops gated, and the clock tree's bounds.
 
+The layout is closed at the faster grade from synthesis on, so the 983.04 MHz
+grade keeps the difference of the periods, 92.5 ps, as margin. The RTL and
+every cycle count are those of revision C. Timed at 924.77 ps, revision C's
+layout missed setup by 62.9 ps at 2,194 endpoints, spread over every unit,
+because synthesis had built its logic for the longer period and traded the
+time left over for area. Built for 924.77 ps the same RTL closes with 326
+more cells and 7.8% SLVT (revision D, run r32).
+
 The one-lane derivative
 =======================
 

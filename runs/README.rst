@@ -349,6 +349,56 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - as r22 and r21
      - `release 1.4 <release.rst>`_
+   * - r30
+     - dda082f, mvdr_engine revision C rebuilt
+     - GDS
+     - +21.6 (flow)
+     - 0
+     - +9.7 (flow)
+     - as r22
+     - 0
+     - 5,981 (35,635 cells, 844 spares)
+     - `revision D <revision_d.rst>`_
+   * - r31
+     - 7eadbff, r30's layout at 1,081.344 MHz
+     - sign-off, slack only
+     - -62.9
+     - -55,280 (2,194 endpoints)
+     - +9.5
+     - as r22
+     - 0
+     - as r30
+     - `revision D <revision_d.rst>`_
+   * - r32
+     - 7eadbff, mvdr_engine revision D, closed at 1,081.344 MHz
+     - GDS
+     - +19.9 (flow, at 924.77 ps)
+     - 0
+     - +9.8 (flow)
+     - 2 tracks after the passes
+     - 0
+     - 5,991 (35,915 cells, 844 spares)
+     - `revision D <revision_d.rst>`_
+   * - r33
+     - 158a55c, r32's layout at 983.04 MHz
+     - sign-off, PASS, recorded
+     - +104.8
+     - 0
+     - +9.7
+     - as r32
+     - 0
+     - as r32
+     - `revision D <revision_d.rst>`_
+   * - r34
+     - 16ad619, r32's layout at 1,081.344 MHz
+     - sign-off, PASS, recorded
+     - +28.4
+     - 0
+     - +9.7
+     - as r32
+     - 0
+     - as r32
+     - `revision D <revision_d.rst>`_
    * - l1a
      - ce45fd0, mvdr_engine_l1 with the covariance share sized from L
      - GDS

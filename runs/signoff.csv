@@ -4,18 +4,35 @@ mvdr_engine,bench_beam_interval_cycles,8
 mvdr_engine,bench_beam_latency_cycles,14
 mvdr_engine,bench_beam_latency_min_cycles,14
 mvdr_engine,bench_weight_latency_cycles,343
-mvdr_engine,cell_area_um2,5981.12
+mvdr_engine,cell_area_um2,5991.48
 mvdr_engine,core_area_um2,13617.4
 mvdr_engine,die_area_um2,14140.8
 mvdr_engine,excepted_endpoints,0
 mvdr_engine,exceptions,2
-mvdr_engine,hold_slack_ns,0.009484
+mvdr_engine,hold_slack_ns,0.009673
 mvdr_engine,period_ns,1.01725
-mvdr_engine,power_mw,24.179
-mvdr_engine,setup_slack_ns,0.029537
-mvdr_engine,synth_cells,30674
+mvdr_engine,power_mw,24.1611
+mvdr_engine,setup_slack_ns,0.10479
+mvdr_engine,synth_cells,31000
 mvdr_engine,timed_endpoints,30240
-mvdr_engine,wire_length_um,264742
+mvdr_engine,wire_length_um,266364
+mvdr_engine_1081,beam_latency_spread_cycles,0
+mvdr_engine_1081,bench_beam_interval_cycles,8
+mvdr_engine_1081,bench_beam_latency_cycles,14
+mvdr_engine_1081,bench_beam_latency_min_cycles,14
+mvdr_engine_1081,bench_weight_latency_cycles,343
+mvdr_engine_1081,cell_area_um2,5991.48
+mvdr_engine_1081,core_area_um2,13617.4
+mvdr_engine_1081,die_area_um2,14140.8
+mvdr_engine_1081,excepted_endpoints,0
+mvdr_engine_1081,exceptions,2
+mvdr_engine_1081,hold_slack_ns,0.009673
+mvdr_engine_1081,period_ns,0.92477
+mvdr_engine_1081,power_mw,26.4805
+mvdr_engine_1081,setup_slack_ns,0.028416
+mvdr_engine_1081,synth_cells,31000
+mvdr_engine_1081,timed_endpoints,30240
+mvdr_engine_1081,wire_length_um,266364
 mvdr_engine_l1,beam_latency_spread_cycles,0
 mvdr_engine_l1,bench_beam_interval_cycles,8
 mvdr_engine_l1,bench_beam_latency_cycles,14

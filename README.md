@@ -1,20 +1,32 @@
 # mvdr_engine
 
 `mvdr_engine` is an eight-element adaptive MVDR beamforming engine for one subarray of a
-64-element mmWave receive panel, as a flat ASAP7 block at 983.04 MHz. It applies the half-block
+64-element mmWave receive panel, as a flat ASAP7 block. One layout serves two speed grades,
+983.04 MHz and 1,081.344 MHz, for channelizers at 122.88 and 135.168 MS/s. It applies the half-block
 transform to the element streams, accumulates the 8x8 covariance of the transformed snapshots in
 two MAC lanes, solves for distortionless minimum-variance weights once per window with Gaussian
 elimination in a standard-cell register file, and applies them to every transformed snapshot.
-It holds 35,635 standard cells after routing, of them 844 spare cells, and eight SRAM macros.
+It holds 35,915 standard cells after routing, of them 844 spare cells, and eight SRAM macros.
 From reset until its first accepted solve it applies broadside weights, and it ignores
 configuration words tagged for other receivers.
 
 `mvdr_engine_l1` is the same design at one covariance lane, for a lower-cost panel whose weights
 may refresh half as often: the window closes every 8,192 cycles in place of 4,096, with the same
-ports, clocks, modes, function and targets. It holds 32,783 standard cells, 826 of them spares,
-and the same eight macros, at its own outline of 146.448 x 91.53 um.
+ports, clocks, modes, function and targets at 983.04 MHz. It holds 32,783 standard cells,
+826 of them spares, and the same eight macros, at its own outline of 146.448 x 91.53 um.
 
-![Routed layout of mvdr_engine revision C, run r22](runs/revision_c_routed.png)
+![Routed layout of mvdr_engine revision D, run r32](runs/revision_d_routed.png)
+
+**Release 1.5** adds the 1,081.344 MHz grade. Its hand-off is revision D of `mvdr_engine`, one
+layout closed at 1,081.344 MHz and signed off at both grades, by `signoff/mvdr_engine.toml` at
+983.04 MHz (run r33, SIGNOFF PASS, 29 passed, setup +104.8 ps) and `signoff/mvdr_engine_1081.toml`
+at 1,081.344 MHz (run r34, SIGNOFF PASS, 29 passed, setup +28.4 ps), and `mvdr_engine_l1` laid out again with its bank group
+beside the SRAM group and every pin at its release 1.4 place (runs l1d and l1e). Revision D is
+the sources of revision C (RTL frozen at 32c97fb) with the constraints of the faster grade from
+synthesis on: revision C timed at that grade missed by 62.9 ps at 2,194 endpoints (run r31), all
+from logic that synthesis had built for the longer period, and revision D meets it with 7.8%
+SLVT. The constraints hold both grades' period and port budgets once, and each level's settings
+name the grade at which it is closed. The record is `runs/revision_d.rst`.
 
 **Release 1.4** is commit af3acd8. It builds and signs off both blocks from one set of sources,
 and `make release` from a fresh clone of it gave **SIGNOFF PASS** with the release bars for both
@@ -40,38 +52,62 @@ release 1.4's (`runs/one_lane.rst`). The floorplan of `mvdr_engine` is unchanged
 r19 and r20). **Release 1.2** is commit 3d669e3 (run r12), with ECO 1's layout on release 1.1's
 base. **Release 1.1** is commit d5d2cde (run r10), which orders the scan chains on the clock
 tree. **Release 1.0** is commit 0eb2550 (run r6). Each of them is rebuilt by `make release` on
-its own commit. The sign-off's lock check asks for every locked limits file, so beside the
-present lock such a rebuild first needs `signoff/mvdr_engine_l1.limits.toml` copied into its
-checkout (design review R31). ECO 1 and ECO 2 are part of the sources from revisions B and C on,
-so main holds neither's make targets.
+its own commit. The lock beside the present project holds release 1.4's testbench and cases and
+the limits of all three configurations, so a rebuild of an earlier release differs from it
+(design review R39). Releases 1.0 to 1.3 fail the lock check however the limits files are copied,
+so they are rebuilt without the lock. Release 1.4 passes it once `signoff/mvdr_engine_1081.limits.toml`
+and the present `signoff/mvdr_engine_l1.limits.toml`, with the one-lane outline goal, are copied
+into its checkout. ECO 1 and ECO 2 are part of the sources from revisions B and C on, so main
+holds neither's make targets.
 
-## Targets of mvdr_engine
+## Targets of mvdr_engine at 1,081.344 MHz
 
-Every figure is of revision C's layout, from its whole sign-off run r23, the sign-off's unless
-the run column says own check.
+Every figure is of revision D's layout, from its whole sign-off run r34 with
+`signoff/mvdr_engine_1081.toml`, the sign-off's unless the run column says own check.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns, at least +20 ps | +29.5 ps (func), +5.73 ns (shift) | r23 |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.5 ps (FF), +14.3 ps (TT), +24.2 ps (SS) | r23 |
-| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r23 |
-| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r23 |
-| SLVT share of standard cells | at most 25% | 6.1% | r23, own check |
-| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.0% at floorplan | r23 |
-| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r23 |
-| Static IR drop per rail | at most 3% | 1.25% VDD, 1.83% VSS (estimate: memories' views are abstract) | r23 |
-| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0, equal in both blocks | r23, r24, own check |
-| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | r23 |
-| New weights in use after a window close | within 512 cycles | 343 cycles | r23 |
-| Register-file read paths | one cycle, no exception | one cycle, worst slack 74.9 ps | r22, own check |
-| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r22, own check |
-| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree" | SS 196-238 ps, skew 41.5 ps, slew 54.5 ps; FF 112-140 ps, skew 28.0 ps | r22, own check |
-| Size | about 50,000 cells, ceiling 100,000 | 30,674 after synthesis, 35,635 after routing with 844 spares | r23 |
-| Pins | at base B's places | 127 of 127, by the pin check | r22, own check |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.92477 ns, at least 0 | +28.4 ps (func) | r34 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.7 ps (FF), +15.0 ps (TT), +23.7 ps (SS) | r34 |
+| Input delay on `in_*` | 601.1 ps | met in sign-off's port budgets | r34 |
+| Output delay on `beam_*`, `stat_*` | 370.0 ps | met in sign-off's port budgets | r34 |
+| Static IR drop per rail, memories at 2.2 and 1.65 mW | at most 3% | 1.40% VDD, 2.00% VSS (estimate) | r34 |
+| SLVT share of standard cells | at most 25% | 7.8% | r32, own check |
+| Register-file read paths | one cycle, no exception | one cycle, worst slack 74.5 ps | r32, own check |
+| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r32, own check |
+| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree", skew 46.2 ps | SS 199-235 ps, skew 35.6 ps, slew 56.0 ps; FF 115-140 ps, skew 24.7 ps | r32, own check |
+| Beam latency, interval, weight latency | 20, 8, 512 cycles | 14 with spread 0, 8, 343 | r34 |
+| Workload power, leakage | given | 26.48 mW, 21.11 mW of it in the memories (estimate), leakage 1.123 mW at TT | r34 |
 
-Power in the workload run is 24.18 mW, 19.28 mW of it in the memories (estimate). The run table
-and the records of each run that decided something are in `runs/`, and `runs/signoff.csv` holds
-the recorded figures of both blocks.
+## Targets of mvdr_engine at 983.04 MHz
+
+Every figure is of the same layout, from its whole sign-off run r33 with `signoff/mvdr_engine.toml`,
+the sign-off's unless the run column says own check.
+
+| Target (specification) | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.01725 ns, at least +20 ps | +104.8 ps (func), +5.64 ns (shift) | r33 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +9.7 ps (FF), +15.0 ps (TT), +23.7 ps (SS) | r33 |
+| Input delay on `in_*` | 661 ps | met in sign-off's port budgets | r33 |
+| Output delay on `beam_*`, `stat_*` | 407 ps | met in sign-off's port budgets | r33 |
+| SLVT share of standard cells | at most 25% | 7.8% | r32, own check |
+| Outline, starting utilization | about 1.6:1, 54%, fixed at RTL freeze | 150.498 x 93.96 um die (1.60:1, 14,141 um2), 54.3% at floorplan | r33 |
+| Signal layers, supply layers | M1-M7, M8-M9 | signals on M2-M7, supplies up to M9; 0 router violations, 0 DRC markers outside the stock rules | r33 |
+| Static IR drop per rail | at most 3% | 1.28% VDD, 1.82% VSS (estimate: memories' views are abstract) | r33 |
+| Beam latency, identical in every engine | at most 20 cycles | 14 in every run, spread 0, equal in both blocks and at both grades | r33, r34, own check |
+| Beam throughput in second halves | one sample per 8 cycles | one every 8 cycles in the sustained-workload run | r33 |
+| New weights in use after a window close | within 512 cycles | 343 cycles | r33 |
+| Register-file read paths | one cycle, no exception | one cycle, worst slack 167.0 ps | r32, own check |
+| Register-file flops behind clock gates | at least 90% | 100% (1,648 of 1,648) | r32, own check |
+| Clock insertion delay, skew, clock-pin slew | bounds of the specification's Section "Clock tree", skew 50.9 ps | SS 199-235 ps, skew 35.6 ps, slew 56.0 ps; FF 115-140 ps, skew 24.7 ps | r32, own check |
+| Spare cells | reach at most 20 um | 844 cells, 16.52 um | r32, own check |
+| Size | about 50,000 cells, ceiling 100,000 | 31,000 after synthesis, 35,915 after routing with 844 spares | r33 |
+| Pins | at base B's places | 127 of 127, by the pin check | r32, own check |
+| Hold buffers | at most revision C's 1,780 | 1,483 (109 scan, 140 memory, 216 ports, 1,018 other) | r32, own check |
+| Workload power | at most 10% above revision C's 24.18 mW | 24.16 mW, 19.28 mW of it in the memories (estimate) | r33 |
+
+The run table and the records of each run that decided something are in `runs/`, and
+`runs/signoff.csv` holds the recorded figures of all three configurations.
 
 ## Targets of mvdr_engine_l1
 
@@ -122,26 +158,21 @@ The own check counts the spares apart from the design's cells.
 | AND2x2, OR2x2, XOR2x2, AOI22x1, OAI22x1 | 1 each | | | 42 each | 41 each |
 | TIELOx1 | 2 | 1 | 1 | 100 | 98 |
 
-## Base B against revision C
+## Revision C against revision D
 
-| Figure | Base B (r17) | Revision C (r23) |
+| Figure | Revision C (r30, r23, r31) | Revision D (r32, r33, r34) |
 |---|---|---|
-| Cells after synthesis | 30,743 | 30,674 |
-| Standard cells after routing, of them spares | 35,499, 844 | 35,635, 844 |
-| Standard-cell area, of it spares | 5,975.4 um2, 105.65 um2 | 5,981.1 um2, 105.65 um2 |
-| Hold buffers (scan, memory, ports, other) | 1,483 (60, 311, 112, 1,000) | 1,780 (62, 357, 216, 1,145) |
-| Setup slack, func, SS / TT / FF | +28.0 / +183.6 / +218.7 ps | +29.5 / +165.8 / +209.2 ps |
-| Hold slack, FF / TT / SS | +8.7 / +15.1 / +25.4 ps | +9.5 / +14.3 / +24.2 ps |
-| Power in the workload run (estimate) | 24.27 mW | 24.18 mW |
-| Wire length | 264,048 um | 264,742 um |
-| Pins (layer, edge, position) | | unchanged, 127 of 127 |
-
-Targets of this release against base B: hold buffers within 5% of 1,483 are **missed** (1,780,
-20% more; best trial 1,686 in r25, not kept), and workload power within 5% of 24.27 mW is met.
-The hold buffers follow clock arrivals that moved by 2 to 7 ps at a few leaves when synthesis
-gave 69 cells fewer: the port flops, the weight copy `u_beamformer.active` and two banks came out
-clocked later against their sources. Three trials at these causes did not reach the target
-(`runs/revision_c.rst`).
+| Worst setup slack at SS, 983.04 MHz | +29.5 ps | +104.8 ps |
+| Worst setup slack at SS, 1,081.344 MHz; failing endpoints | -62.9 ps; 2,194 | +28.4 ps; 0 |
+| Cells after synthesis (sign-off's count) | 30,674 | 31,000 |
+| Standard cells after routing, of them spares | 35,635, 844 | 35,915, 844 |
+| Standard-cell area | 5,981.1 um2 | 5,991.5 um2 |
+| SLVT share | 6.1% | 7.8% |
+| Hold buffers (scan, memory, ports, other) | 1,780 (62, 357, 216, 1,145) | 1,483 (109, 140, 216, 1,018) |
+| Leakage at TT (sign-off's power check) | 1.115 mW (r23) | 1.123 mW (r33) |
+| Workload power at 983.04 / 1,081.344 MHz (estimate) | 24.18 mW / not run | 24.16 / 26.48 mW |
+| Wire length | 264,742 um | 266,364 um |
+| Clock at SS: flops' arrival, skew, worst clock-pin slew | 196-238 ps, 41.5 ps, 54.5 ps | 199-235 ps, 35.6 ps, 56.0 ps |
 
 ## Status
 
@@ -152,10 +183,10 @@ clocked later against their sources. Three trials at these causes did not reach 
 | RTL | frozen at 32c97fb; lane count by the macro `MVDR_LANES` of each design file |
 | Testbench | twelve runs for each block with its own cases, all pass on the RTL and on both netlists of each; lines 100%, branches 97.8% |
 | Mutants | mvdr_engine 29 of 30 and 20 of 20 in control logic; mvdr_engine_l1 29 of 30 and 19 of 20 |
-| Layout | revision C of mvdr_engine and mvdr_engine_l1, routed GDS at their outlines with spare cells |
-| Hand-off views | for each block under its own name: GDS, LEF, netlist, SDC by mode, Liberty and SPEF for SS, TT and FF, scan-chain order, register-file report; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | mvdr_engine PASS (r23), mvdr_engine_l1 PASS (r24, l1b on layout l1a, and l1e on layout l1d), release 1.4 PASS for both (r29) |
-| Open | nothing in `signoff/pending`; the hold-buffer target of this release is missed; layout l1d of mvdr_engine_l1 has 1,386 hold buffers against release 1.4's 1,202 |
+| Layout | revision D of mvdr_engine, closed at 1,081.344 MHz, and mvdr_engine_l1, routed GDS at their outlines with spare cells |
+| Hand-off views | for each block under its own name: GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, the shift SDC, a functional SDC and register-file report per grade, scan-chain order; LEF and Liberty committed in `views/` and compared by every sign-off run |
+| Sign-off | mvdr_engine PASS at 983.04 MHz (r33) and PASS at 1,081.344 MHz (r34), mvdr_engine_l1 PASS (l1e on layout l1d) |
+| Open | nothing in `signoff/pending` or `tb/pending` |
 
 ## Known limitations
 
@@ -180,18 +211,17 @@ clocked later against their sources. Three trials at these causes did not reach 
 - **One SPEF for every corner.** The kit has one set of extraction rules, so SS, TT and FF are
   timed on the same wires.
 - **Pins.** Base B put 64 pins (57 west, 7 east) up to 4.7 um from their places in release 1.2.
-  From base B on they stay: revision C places every pin from base B's table, and a layout check
-  holds it there. The one-lane block keeps every pin at its place of release 1.4 in the same way,
-  from its own table (layout l1d on).
-- **Hold buffers of revision C.** 1,780 against base B's 1,483, 20% more where this release asked
-  for at most 5%; see the section above and `runs/revision_c.rst`.
-- **Clock margins.** The smallest margins of the clock check are the gated flops' skew at SS,
-  41.5 ps against 50.9 ps in revision C, and its worst clock-pin slew, 54.5 ps against 60 ps.
-- **Hold buffers of the one-lane block.** With the bank group moved west, the one-lane block's
-  tree came out with fewer, slower leaf buffers in layout l1a, and its hold buffers rose from
-  1,202 to 1,498. With the pins back at release 1.4's places, layout l1d has 1,386. Its worst
-  clock-pin slew is 49.3 ps against 60 ps. The clock check's damaged copy (one transform SRAM's
-  clock net at 1,000 times its capacitance) fails on l1d as it must.
+  From base B on they stay: revisions C and D place every pin from base B's table, and a layout
+  check holds it there. The one-lane block keeps its release 1.4 places from a table of its own.
+- **Hold buffers.** Revision D has 1,483 against revision C's 1,780. Revision C's target of this
+  release 1.4 (within 5% of base B's 1,483) was missed there and is met by revision D, which has
+  more at the scan inputs (109 against 62) and fewer at the memories (140 against 357);
+  `runs/revision_d.rst` gives the causes. The one-lane block has 1,386
+  against release 1.4's 1,202 (layout l1d): with its bank group moved west the tree came out with
+  fewer, slower leaf buffers (`runs/one_lane.rst`).
+- **Clock margins.** The smallest margins of the clock check are the flops' skew at SS, 35.6 ps
+  against 46.2 ps at 1,081.344 MHz, and its worst clock-pin slew, 56.0 ps against 60 ps.
+- **Setup margin at 1,081.344 MHz.** Revision D signs off at 1,081.344 MHz with +28.4 ps of setup at SS (run r34), the 30 ps uncertainty and 5% OCV counted. The flow closed it with +19.9 ps by its own estimate and gives back to LVT only cells whose paths keep 20 ps.
 - **Surviving mutant 91 of the one-lane block, unproved.** It holds the covariance unit's
   last-entry term at 0 (`a_entry == LAST_ENTRY`, line 174), so the row and column pair steps on
   from (7, 7) where the RTL restarts it, which also gives (0, 0). It survives the bench of
@@ -212,15 +242,20 @@ clocked later against their sources. Three trials at these causes did not reach 
 ## Use
 
 Each target works on one block, `LEVEL=mvdr_engine` (the default) or `LEVEL=mvdr_engine_l1`,
-under `build/LEVEL/`, except `test`, `signoff`, `handoff` and `release`, which do both.
+under `build/LEVEL/`, except `test`, `signoff`, `handoff` and `release`, which do both. Each
+block's settings file (`flow/LEVEL.mk`) names the grade at which its layout is closed
+(`SPEED_GRADE`) and its sign-off configurations with their grades; make refuses a grade on its
+command line. The runs of a configuration go to `build/NAME/`.
 
     make test          # what CI runs, for both blocks: model tests, function checks, flow to placement, checks
     make place         # synthesis, floorplan, scan, power grid, global placement
     make final         # clock tree, repair, routing, ECO, GDS
-    make signoff       # views, the whole sign-off runs, own checks and layout checks of both blocks
-    make handoff       # both blocks' GDS, LEF, netlist, SDC by mode, Liberty and SPEF by corner, chains, register-file report
+    make signoff       # views, the whole sign-off runs of all three configurations, own checks and layout checks
+    make handoff       # both blocks' GDS, LEF, netlist, SDC by mode and grade, Liberty and SPEF by corner, chains, register-file reports
+    make check-models  # the timing models written at every grade, compared with those of the layout's grade
+    make gap-report GAP_GRADE=1081   # failing setup endpoints of the routed layout at a grade, by unit and cause
     make update-views  # copies a new layout's LEF and Liberty into views/
-    make release       # from empty build folders: both flows, views, sign-off with the release bars, checks
+    make release       # from empty build folders: both flows, views, every configuration's sign-off with the release bars, checks
     make prove-mutant-miter      # proof of the surviving mutant with the open tools (make prove-mutant: the equivalence checker)
     python3 model/gen_cases.py   # regenerates tests/cases/ (two lanes) and tests/cases/l1/ (one lane) from the model
     python3 flow/floorplan.py --derive ...   # the outline that a trial netlist gives by the specification's rule
