@@ -20,13 +20,21 @@ ports, clocks, modes, function and targets at 983.04 MHz. It holds 32,783 standa
 **Release 1.5** adds the 1,081.344 MHz grade. Its hand-off is revision D of `mvdr_engine`, one
 layout closed at 1,081.344 MHz and signed off at both grades, by `signoff/mvdr_engine.toml` at
 983.04 MHz (run r33, SIGNOFF PASS, 29 passed, setup +104.8 ps) and `signoff/mvdr_engine_1081.toml`
-at 1,081.344 MHz (run r34, SIGNOFF PASS, 29 passed, setup +28.4 ps), and `mvdr_engine_l1` laid out again with its bank group
-beside the SRAM group and every pin at its release 1.4 place (runs l1d and l1e). Revision D is
+at 1,081.344 MHz (run r34, SIGNOFF PASS, 29 passed, setup +28.4 ps), and `mvdr_engine_l1` laid
+out again. Revision D is
 the sources of revision C (RTL frozen at 32c97fb) with the constraints of the faster grade from
 synthesis on: revision C timed at that grade missed by 62.9 ps at 2,194 endpoints (run r31), all
 from logic that synthesis had built for the longer period, and revision D meets it with 7.8%
 SLVT. The constraints hold both grades' period and port budgets once, and each level's settings
 name the grade at which it is closed. The record is `runs/revision_d.rst`.
+
+In `mvdr_engine_l1` the floorplan now sizes the covariance share from the lane count (design
+review K1), so its bank group meets the SRAM group's halo, 5.5 um further west than in release
+1.4. Its pins are held to release 1.4's places by the table `flow/mvdr_engine_l1_pins.tsv`, so
+its abstract equals release 1.4's. Layout l1d gave SIGNOFF PASS in its recorded sign-off l1e (29
+passed). Its hold buffers are 1,386 against release 1.4's 1,202, and its routed wire is 0.6%
+shorter (`runs/one_lane.rst`). The floorplan and routed layout of `mvdr_engine` are unchanged by
+this fix.
 
 **Release 1.4** is commit af3acd8. It builds and signs off both blocks from one set of sources,
 and `make release` from a fresh clone of it gave **SIGNOFF PASS** with the release bars for both
@@ -37,16 +45,8 @@ commit 32c97fb, whose only other change is the lane-count macro that each block'
 sets (`design.json`, `designs/mvdr_engine_l1.json`). Revision C keeps every pin at base B's
 place, from the table `flow/mvdr_engine_pins.tsv`. Runs r23 and r24 are the recorded sign-offs
 of the two layouts, both SIGNOFF PASS (29 passed each). The records are
-`runs/revision_c.rst`, `runs/one_lane.rst` and `runs/release.rst`. Revision C misses one
-target of this release, its hold buffers (below).
-
-**After release 1.4** the floorplan sizes the covariance share of `mvdr_engine_l1` from its lane
-count (design review K1). Its bank group now meets the SRAM group's halo, 5.5 um further west
-than in release 1.4. Its pins are held to release 1.4's places by the table
-`flow/mvdr_engine_l1_pins.tsv`, so its abstract equals release 1.4's. Layout l1d gave **SIGNOFF
-PASS** in its recorded sign-off l1e (29 passed), and every own check and the layout check passed.
-Its hold buffers are 1,386 against release 1.4's 1,202, and its routed wire is 0.6% shorter than
-release 1.4's (`runs/one_lane.rst`). The floorplan of `mvdr_engine` is unchanged.
+`runs/revision_c.rst`, `runs/one_lane.rst` and `runs/release.rst`. Revision C missed one
+target of that release, its hold buffers (1,780 against base B's 1,483 within 5%).
 
 **Release 1.3** is commit 41cc8c1. Its hand-off is ECO 2's layout on base revision B (runs r17,
 r19 and r20). **Release 1.2** is commit 3d669e3 (run r12), with ECO 1's layout on release 1.1's
@@ -142,10 +142,10 @@ of 20 in control logic (`runs/one_lane.rst` on the survivor).
 
 The own check counts the spares apart from the design's cells.
 
-| Target (specification) | Limit | mvdr_engine (r22) | mvdr_engine_l1 (l1d) |
+| Target (specification) | Limit | mvdr_engine (r32) | mvdr_engine_l1 (l1d) |
 |---|---|---|---|
-| Largest distance from a row site to a grid cluster | at most 20 um (Manhattan) | 16.66 um | 16.77 um |
-| Spare area | about 1 to 2% of the standard-cell area | 105.65 um2, 1.80% of 5,875.5 um2 | 103.50 um2, 1.89% of 5,473.9 um2 |
+| Largest distance from a row site to a grid cluster | at most 20 um (Manhattan) | 16.52 um | 16.77 um |
+| Spare area | about 1 to 2% of the standard-cell area | 105.65 um2, 1.79% of 5,885.8 um2 | 103.50 um2, 1.89% of 5,473.9 um2 |
 | Each spare unused | inputs on ties, outputs free, flops' D on a tie | 844 of 844 | 826 of 826 |
 | Spare flops on the scan chains and the tree | all | 116 of 116 | 114 of 114 |
 
