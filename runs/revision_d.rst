@@ -112,10 +112,9 @@ fanout endpoints are all launched from the update lane's shift amount (``output_
 nets of 27 to 33 pins reach across 68 to 75 um into the 44 entries.
 
 The classes share one cause. Synthesis and every repair stage of revision C worked to 1,017.25 ps,
-and synthesis traded the time that the period left for area. Its log said so for r30::
-
-    Note: [FLOW-041] the clock looks loose: by a guess without loads, a build for speed would have
-    some 234 ps to spare, and gatesyn trades spare time for area.
+and synthesis traded the time that the period left for area. Its log for r30 said so, with
+some 234 ps that a build for speed would have had to spare by its own guess (the line is quoted
+in ``tools/README.rst``).
 
 Revision D
 ----------
@@ -123,15 +122,11 @@ Revision D
 The one setting that changes is the grade at which ``mvdr_engine`` is closed: ``SPEED_GRADE =
 1081`` in ``flow/mvdr_engine.mk``, so that synthesis, placement, the tree and every repair see
 the 924.77 ps period and the grade's port budgets (commits 7eadbff and d4513f5). The reason is the
-FLOW-041 line above and the gap report, whose classes all come from logic built for the longer
+synthesis note above and the gap report, whose classes all come from logic built for the longer
 period. ``mvdr_engine_l1`` stays at 983.04 MHz in its own settings file. r32 is the flow to GDS
-with that setting::
-
-    Note: [FLOW-040] 31008 cells, 7171 of them registers, area 6640.1; the clock of 925 ps is met
-    with 2 ps to spare, by an estimate of the layout
-
-against 30,682 cells and 6,598.8 um\ :sup:`2` for 1,017 ps in r30, so the faster build costs 326
-cells and 0.6% of the synthesized area. After routing the flow gave +19.9 ps of setup at SS and
+with that setting. Synthesis met 925 ps by its own estimate with 2 ps to spare, with 31,008 cells
+and 6,640.1 um\ :sup:`2` against 30,682 cells and 6,598.8 um\ :sup:`2` for 1,017 ps in r30, so the
+faster build costs 326 cells and 0.6% of the synthesized area. After routing the flow gave +19.9 ps of setup at SS and
 +9.8 ps of hold at FF at the grade, with 7.8% SLVT.
 
 The gap report of r32 at the grade finds no failing endpoint; its worst is +21.9 ps in the
