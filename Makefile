@@ -88,7 +88,9 @@ SYNTH_INPUTS = $(SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 $(STAMPS)/synth.sha: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SOURCES) $(SYNTH_SETTINGS) $(SPEED_GRADE))
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
+# The stock flow's stages are named in order on one command line and depend on each other only
+# through their files, so its make runs them one at a time even under a parallel make.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk LEVEL=$(LEVEL) \
   FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(FLOW_BUILD) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
   LOG_DIR=$(FLOW_BUILD)/logs OBJECTS_DIR=$(FLOW_BUILD)/objects $(ORFS_TOOLS)
 
