@@ -399,6 +399,16 @@ is not judged. Area is standard cells without taps, from the placed DEF.
      - 0
      - as r32
      - `revision D <revision_d.rst>`_
+   * - r35
+     - 92415e7 (release 1.5)
+     - release, PASS for all three configurations
+     - +104.8, +28.4 and +30.3
+     - 0
+     - +9.7, +9.7 and +9.0
+     - as r32 and l1d
+     - 0
+     - as r32 and l1d
+     - `release 1.5 <release.rst>`_
    * - l1a
      - ce45fd0, mvdr_engine_l1 with the covariance share sized from L
      - GDS

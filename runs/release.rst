@@ -260,3 +260,98 @@ Nothing is open and ``signoff/pending`` lists nothing. The hold-buffer target of
 missed on ``mvdr_engine`` (1,780 against base B's 1,483, ``runs/revision_c.rst``). The memories'
 timing at SS and FF, the power and the drop rest on typical-only abstract views and are
 estimates.
+
+Release 1.5 (r35)
+=================
+
+Release 1.5 is commit 92415e7. Its hand-off is revision D's layout of ``mvdr_engine``, signed off
+at 983.04 MHz and at 1,081.344 MHz, and the layout of ``mvdr_engine_l1`` with its bank group
+beside the SRAM group and its pins at release 1.4's places.
+
+A first attempt on cce084e stopped in the flow of ``mvdr_engine`` before any sign-off: under the
+release's parallel make, the stock flow's own make started the fill stage beside detailed
+routing, before its database existed (ORD-0007). Commit 92415e7 runs the flow's make with
+``-j1``, and changes nothing else.
+
+Run r35 was ``make release`` from a fresh clone of commit 92415e7. Both blocks went from
+synthesis to GDS side by side at eight threads each, and then each block got its views with the
+own checks, the model comparison across grades, the sign-off run of every configuration with
+``--release`` and the layout check. The whole run took 86 minutes, the sign-offs at four
+jobs one after the other. From the three reports::
+
+    signoff/mvdr_engine.toml, 983.04 MHz
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 554 s
+    PASS  mutants      2 of 2 items passed, 1419 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_1081.toml, 1,081.344 MHz
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 484 s
+    PASS  mutants      2 of 2 items passed, 1526 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_1081: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_l1.toml, 983.04 MHz
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 607 s
+    PASS  mutants      2 of 2 items passed, 1510 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Both routed DEFs are identical to r32's and l1d's, so the three reports sign off the layouts of
+r33, r34 and l1e. Every figure of the three reports equals
+the recorded one. The views were renamed after each block, and the rename failed on each damaged
+view as it should. The timing models written at each grade agreed with those of the layout's
+grade at every corner. The own checks passed on both blocks: the spare check, the scan shift
+through all sixteen chains (1,024 and 982 shift cycles), the reset checks on the RTL and the
+routed netlist, the broadside weights, and the register-file report and the clock figures at
+each grade of the block, each after its damaged copy failed. The floorplan check passed on the
+legalized and routed layouts of both, with the pin check (127 of 127 pins at base B's places in
+``mvdr_engine``, and at release 1.4's in ``mvdr_engine_l1``). All three configurations give a
+beam latency of 14 cycles, and the check of that failed first on its damaged report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mvdr_engine at 983.04 MHz
+     - mvdr_engine at 1,081.344 MHz
+     - mvdr_engine_l1
+   * - Setup slack, func, SS
+     - +104.8 ps
+     - +28.4 ps
+     - +30.3 ps
+   * - Hold slack, FF
+     - +9.7 ps
+     - +9.7 ps
+     - +9.0 ps
+   * - Power in the workload run (estimate)
+     - 24.16 mW
+     - 26.48 mW
+     - 21.85 mW
+   * - Static IR drop, worst rail (estimate)
+     - 1.82% (VSS)
+     - 2.00% (VSS)
+     - 2.00% (VSS)
+   * - Standard cells (spares), hold buffers
+     - 35,915 (844), 1,483
+     - the same layout
+     - 32,783 (826), 1,386
+   * - Weight latency, beam latency
+     - 343, 14 cycles
+     - 343, 14 cycles
+     - 361, 14 cycles
+
+The continuous integration script passed from a fresh clone of 92415e7 with an empty HOME in
+592 s (9.9 minutes). Besides what it ran for release 1.4, it runs the lock check of
+``mvdr_engine_1081``, the early sign-off of the placed design in that configuration too, and the
+flow of ``mvdr_engine`` through global placement at the faster grade.
+
+Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The memories'
+timing at SS and FF, the power and the drop rest on typical-only abstract views and are
+estimates.

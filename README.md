@@ -17,7 +17,10 @@ ports, clocks, modes, function and targets at 983.04 MHz. It holds 32,783 standa
 
 ![Routed layout of mvdr_engine revision D, run r32](runs/revision_d_routed.png)
 
-**Release 1.5** adds the 1,081.344 MHz grade. Its hand-off is revision D of `mvdr_engine`, one
+**Release 1.5** is commit 92415e7. `make release` from a fresh clone of it gave **SIGNOFF PASS**
+with the release bars for all three configurations (run r35, 86 minutes, 30 passed each), with
+every own check, the model comparison across grades and the layout checks. It adds the
+1,081.344 MHz grade. Its hand-off is revision D of `mvdr_engine`, one
 layout closed at 1,081.344 MHz and signed off at both grades, by `signoff/mvdr_engine.toml` at
 983.04 MHz (run r33, SIGNOFF PASS, 29 passed, setup +104.8 ps) and `signoff/mvdr_engine_1081.toml`
 at 1,081.344 MHz (run r34, SIGNOFF PASS, 29 passed, setup +28.4 ps), and `mvdr_engine_l1` laid
@@ -185,7 +188,7 @@ The own check counts the spares apart from the design's cells.
 | Mutants | mvdr_engine 29 of 30 and 20 of 20 in control logic; mvdr_engine_l1 29 of 30 and 19 of 20 |
 | Layout | revision D of mvdr_engine, closed at 1,081.344 MHz, and mvdr_engine_l1, routed GDS at their outlines with spare cells |
 | Hand-off views | for each block under its own name: GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, the shift SDC, a functional SDC and register-file report per grade, scan-chain order; LEF and Liberty committed in `views/` and compared by every sign-off run |
-| Sign-off | mvdr_engine PASS at 983.04 MHz (r33) and PASS at 1,081.344 MHz (r34), mvdr_engine_l1 PASS (l1e on layout l1d) |
+| Sign-off | mvdr_engine PASS at 983.04 MHz (r33) and PASS at 1,081.344 MHz (r34), mvdr_engine_l1 PASS (l1e on layout l1d), release 1.5 PASS for all three (r35) |
 | Open | nothing in `signoff/pending` or `tb/pending` |
 
 ## Known limitations
