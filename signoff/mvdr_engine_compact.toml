@@ -1,0 +1,54 @@
+include = "signoff/mvdr_engine_compact.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mvdr_engine_compact/flow/results/1_synth.v"
+def = "build/mvdr_engine_compact/flow/results/6_final.def"
+gds = "build/mvdr_engine_compact/flow/results/6_final.gds"
+
+# The slot is fed by the chip's bump grid as mvdr_engine is (16 um bumps, the rails' columns
+# interleaved, rows 50 um apart), counting only bumps wholly on the block. At the worst row offset the
+# 86.4 um slot holds one row, and the VSS column at 134.68 um lies off its 138.888 um width. Each bump
+# lands on the M9 pin strap under it, taken as three points 5.4 um apart along that strap.
+[power]
+sources.VDD = [["M9", 29.88, 28.0], ["M9", 29.88, 33.4], ["M9", 29.88, 38.8], ["M9", 73.08, 28.0], ["M9", 73.08, 33.4], ["M9", 73.08, 38.8], ["M9", 116.28, 28.0], ["M9", 116.28, 33.4], ["M9", 116.28, 38.8]]
+sources.VSS = [["M9", 48.28, 28.0], ["M9", 48.28, 33.4], ["M9", 48.28, 38.8], ["M9", 91.48, 28.0], ["M9", 91.48, 33.4], ["M9", 91.48, 38.8]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "983" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
+
+[[rebuilt]]
+committed = "views/mvdr_engine_compact.lef"
+built = "build/mvdr_engine_compact/handoff/mvdr_engine_compact.lef"
+
+[[rebuilt]]
+committed = "views/mvdr_engine_compact_SS.lib"
+built = "build/mvdr_engine_compact/handoff/mvdr_engine_compact_SS.lib"
+
+[[rebuilt]]
+committed = "views/mvdr_engine_compact_TT.lib"
+built = "build/mvdr_engine_compact/handoff/mvdr_engine_compact_TT.lib"
+
+[[rebuilt]]
+committed = "views/mvdr_engine_compact_FF.lib"
+built = "build/mvdr_engine_compact/handoff/mvdr_engine_compact_FF.lib"
