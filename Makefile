@@ -103,8 +103,23 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha
 
 synth: $(RESULTS)/1_synth.v
 
-# FLOORPLAN
+# EFFECTIVE SETTINGS
+# The flow's scripts read the level's settings as make gives them, with the level's own values over the
+# shared ones. The file is rewritten only when a value changes; the stages follow their stamps.
 LEVEL_SETTINGS = flow/config.mk flow/$(LEVEL).mk
+EFFECTIVE_SETTINGS = $(FLOW_BUILD)/settings.mk
+
+$(EFFECTIVE_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -f flow/print_setting.mk LEVEL=$(LEVEL) \
+	  FLOW_BUILD=$(FLOW_BUILD) settings > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: settings
+settings: $(EFFECTIVE_SETTINGS)
+	cat $<
+
+# FLOORPLAN
 PIN_TABLE := $(patsubst $(CURDIR)/%,%,$(call level_setting,PIN_TABLE))
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan.py $(LEVEL_SETTINGS) flow/pins.tcl flow/macros.tcl \
   flow/pdn.tcl flow/supplies.tcl flow/scan_swap.tcl flow/checks.tcl tools/tools.mk $(PIN_TABLE)
@@ -112,9 +127,9 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sha flow/floorplan.py $(LEVEL_SETTINGS) flow/
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(PNR_SETTINGS))
 
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.v
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.v | $(EFFECTIVE_SETTINGS)
 	mkdir -p $(FLOW_BUILD)/floorplan
-	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --lef $(CELL_LEF) $(MACRO_LEF) --config $(LEVEL_SETTINGS) \
+	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v --lef $(CELL_LEF) $(MACRO_LEF) --config $(EFFECTIVE_SETTINGS) \
 	  --tcl $(FLOW_BUILD)/floorplan/floorplan.tcl --json $(FLOW_BUILD)/floorplan/floorplan.json
 	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
@@ -148,14 +163,14 @@ picture: $(REPORTS)/3_3_place_gp.png
 # Once legalized, a cell in a halo fails. A level whose settings name a pin table has each pin held to it.
 # $(1) DEF, $(2) chains, $(3) options
 check_floorplan = python3 flow/check_floorplan.py $(3) --def $(1) --plan $(FLOW_BUILD)/floorplan/floorplan.json \
-  --chains $(2) --config $(LEVEL_SETTINGS) --level $(LEVEL) --lef $(CELL_LEF) $(MACRO_LEF) \
+  --chains $(2) --config $(EFFECTIVE_SETTINGS) --level $(LEVEL) --lef $(CELL_LEF) $(MACRO_LEF) \
   $(if $(PIN_TABLE),--pins $(PIN_TABLE))
 
-check-floorplan: $(RESULTS)/3_3_place_gp.def
+check-floorplan: $(RESULTS)/3_3_place_gp.def $(EFFECTIVE_SETTINGS)
 	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,--selftest)
 	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,)
 
-check-layout: $(RESULTS)/6_final.def
+check-layout: $(RESULTS)/6_final.def $(EFFECTIVE_SETTINGS)
 	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains_placed.tsv,--legal --selftest)
 	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains_placed.tsv,--legal)
 	$(call check_floorplan,$(RESULTS)/6_final.def,$(REPORTS)/scan_chains.tsv,--legal)
@@ -181,10 +196,10 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 # The spare cells are planned on the global placement and put in before legalization.
 SPARE_TABLE = $(REPORTS)/spares.tsv
 
-$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_3_place_gp.def
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_3_place_gp.def | $(EFFECTIVE_SETTINGS)
 	rm -f $@
 	python3 flow/spares.py --def $(RESULTS)/3_3_place_gp.def --lef $(CELL_LEF) $(MACRO_LEF) \
-	  --config $(LEVEL_SETTINGS) flow/backend.mk --tcl $(FLOW_BUILD)/spares/spares.tcl --table $(SPARE_TABLE) \
+	  --config $(EFFECTIVE_SETTINGS) --tcl $(FLOW_BUILD)/spares/spares.tcl --table $(SPARE_TABLE) \
 	  --clusters $(REPORTS)/spare_clusters.tsv
 	$(ORFS_BACKEND) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 	$(call unmatched_constraints,$(FLOW_BUILD)/logs/3_4_*.log $(FLOW_BUILD)/logs/3_5_*.log $(FLOW_BUILD)/logs/4_*.log)

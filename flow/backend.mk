@@ -1,7 +1,3 @@
-# The stages after global placement read this file, which takes in the settings up to placement, so
-# that a change here leaves the floorplan and the placement as they are.
-include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
-
 # CONSTRAINTS AFTER THE TREE
 # The stages from the tree on read the layout's own constraints, in which scan_en is free.
 export LAYOUT_SDC = $(FLOW_DIR)/layout.sdc
@@ -43,3 +39,9 @@ export RECOVERY_SETUP_MARGIN = 20
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
+# SHARED AND LEVEL SETTINGS
+# The stages after global placement read this file, so that a change here leaves the floorplan and the
+# placement as they are. The settings up to placement and the level's own come after the ones above,
+# so that the level's file, read last, can set any of them.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk

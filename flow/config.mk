@@ -20,11 +20,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# LEVEL
-# The outline and what else differs between the two blocks stand in the level's own settings.
-export LEVEL ?= mvdr_engine
-include $(FLOW_DIR)/$(LEVEL).mk
-
 # FLOORPLAN
 # flow/floorplan.py writes the macro sites in this outline and measures the starting utilization. The
 # pins are placed with the floorplan, so the flow's own pin step is skipped.
@@ -52,3 +47,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# LEVEL
+# The level's own settings are read last, so that each of its values stands over the shared one above.
+export LEVEL ?= mvdr_engine
+include $(FLOW_DIR)/$(LEVEL).mk
