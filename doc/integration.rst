@@ -460,6 +460,7 @@ can be made in metal alone (the specification, Section "Spare cells"):
 
 Releases 1.0 (commit 0eb2550), 1.1 (commit d5d2cde), 1.2 (commit 3d669e3),
 1.3 (commit 41cc8c1) and 1.4 (commit af3acd8) are rebuilt by
-``make release`` on their commits, as the README describes. The memories'
+``make release`` on their commits, with the files that each needs copied in
+beside the present lock (``runs/releases.rst``). The memories'
 timing and power rest on their typical-only abstract views, so those figures
 are estimates.

@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow on the commit named. Slack is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 30 ps setup uncertainty. Before the clock tree the clock is ideal and hold
-is not judged. Area is standard cells without taps, from the placed DEF.
+is not judged. Area is standard cells without taps, from the placed DEF. The releases, their
+commits and hand-off layouts, and how each is rebuilt beside the present lock are in
+`releases <releases.rst>`_.
 
 .. list-table::
    :header-rows: 1

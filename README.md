@@ -31,37 +31,8 @@ from logic that synthesis had built for the longer period, and revision D meets 
 SLVT. The constraints hold both grades' period and port budgets once, and each level's settings
 name the grade at which it is closed. The record is `runs/revision_d.rst`.
 
-In `mvdr_engine_l1` the floorplan now sizes the covariance share from the lane count (design
-review K1), so its bank group meets the SRAM group's halo, 5.5 um further west than in release
-1.4. Its pins are held to release 1.4's places by the table `flow/mvdr_engine_l1_pins.tsv`, so
-its abstract equals release 1.4's. Layout l1d gave SIGNOFF PASS in its recorded sign-off l1e (29
-passed). Its hold buffers are 1,386 against release 1.4's 1,202, and its routed wire is 0.6%
-shorter (`runs/one_lane.rst`). The floorplan and routed layout of `mvdr_engine` are unchanged by
-this fix.
-
-**Release 1.4** is commit af3acd8. It builds and signs off both blocks from one set of sources,
-and `make release` from a fresh clone of it gave **SIGNOFF PASS** with the release bars for both
-(run r29, 70 minutes, 30 passed each), with every own check and layout check. Its hand-off is
-revision C's layout of `mvdr_engine` and the layout of `mvdr_engine_l1`, each with its views
-under `build/LEVEL/handoff/`. Revision C takes ECO 2 into the sources, and the RTL froze again at
-commit 32c97fb, whose only other change is the lane-count macro that each block's design file
-sets (`design.json`, `designs/mvdr_engine_l1.json`). Revision C keeps every pin at base B's
-place, from the table `flow/mvdr_engine_pins.tsv`. Runs r23 and r24 are the recorded sign-offs
-of the two layouts, both SIGNOFF PASS (29 passed each). The records are
-`runs/revision_c.rst`, `runs/one_lane.rst` and `runs/release.rst`. Revision C missed one
-target of that release, its hold buffers (1,780 against base B's 1,483 within 5%).
-
-**Release 1.3** is commit 41cc8c1. Its hand-off is ECO 2's layout on base revision B (runs r17,
-r19 and r20). **Release 1.2** is commit 3d669e3 (run r12), with ECO 1's layout on release 1.1's
-base. **Release 1.1** is commit d5d2cde (run r10), which orders the scan chains on the clock
-tree. **Release 1.0** is commit 0eb2550 (run r6). Each of them is rebuilt by `make release` on
-its own commit. The lock beside the present project holds release 1.4's testbench and cases and
-the limits of all three configurations, so a rebuild of an earlier release differs from it
-(design review R39). Releases 1.0 to 1.3 fail the lock check however the limits files are copied,
-so they are rebuilt without the lock. Release 1.4 passes it once `signoff/mvdr_engine_1081.limits.toml`
-and the present `signoff/mvdr_engine_l1.limits.toml`, with the one-lane outline goal, are copied
-into its checkout. ECO 1 and ECO 2 are part of the sources from revisions B and C on, so main
-holds neither's make targets.
+Release 1.5 also lays out `mvdr_engine_l1` again. The releases before it, each by its commit, and
+how each is rebuilt beside the present lock are in `runs/releases.rst`.
 
 ## Targets of mvdr_engine at 1,081.344 MHz
 
