@@ -251,6 +251,13 @@ at 1,081.344 MHz (run r34). A chip that feeds the block more
 sparsely, or through a grid of its own, must add its drop to the block's
 figure within the same 3%.
 
+These figures assume two full bump rows per rail on the block, centred at
+y = 22.0 and 72.0 um. With the chip's 16 um bumps in rows 50 um apart, a
+block 93.96 um high gets two full rows only where the lower row's centre
+lies at most about 36 um above its south edge. Where that centre lies
+between about 36 and 58 um, one full row per rail feeds the block. The drop
+with that feed has not been analysed.
+
 The grid has M1/M2 rails, M5/M6 straps, M7 straps joined to the M8/M9 mesh,
 and a macro grid of M5 straps 0.54 um apart down to the memories' M4 bars.
 The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
@@ -259,6 +266,113 @@ The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
 draws 24.16 mW in the sustained workload at 983.04 MHz (run r33, an
 estimate, of which 19.28 mW in the memories) and 26.48 mW at 1,081.344 MHz
 (run r34).
+
+Spare cells
+===========
+
+Both blocks carry spare cells, so that a later fix can be made in metal
+alone once the base layers are ordered (the specification, Section "Spare
+cells"). Grid clusters stand on a staggered lattice over the core, so that
+every row site lies within 20 um of one, and eight port groups stand along
+each of the west and east port columns. Every spare input is tied low
+through a tie cell and every output is free. The spare flops are sinks of
+the clock tree with their D tied low and SE on ``scan_en``, and they sit on
+the scan chains, so an ECO that uses one touches no clock net and no chain.
+
+The spares are dont_touch. The spare flops stay free of it while the tree is
+built and become dont_touch once their chains are stitched on the tree, so
+that repair leaves them at SDFHx1. An ECO clears dont_touch on the spares
+that it maps before it rewires them. The scripts for such a change in metal,
+``flow/eco_spares.py`` and ``flow/eco_spares.tcl``, stay for the next one.
+Their slew and wire figures are estimates, and a repair with spares or a
+splice for nets that the router disturbs outside the plan was never needed
+and is not written.
+
+The own check counts the spares apart from the design's own cells, on
+revision D's layout (run r32) and on layout l1d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``mvdr_engine`` (r32)
+     - ``mvdr_engine_l1`` (l1d)
+   * - Largest distance from a row site to a grid cluster
+     - at most 20 um (Manhattan)
+     - 16.52 um
+     - 16.77 um
+   * - Spare area, share of the design's own standard-cell area
+     - about 1 to 2%
+     - 105.65 um\ :sup:`2`, 1.79% of 5,885.8 um\ :sup:`2`
+     - 103.50 um\ :sup:`2`, 1.89% of 5,473.9 um\ :sup:`2`
+   * - Clusters
+     -
+     - 42 grid, 16 port groups
+     - 41 grid, 16 port groups
+   * - Spares unused (inputs on ties, outputs free, flops' D on a tie)
+     - all
+     - 844 of 844
+     - 826 of 826
+   * - Spare flops on the scan chains and the clock tree
+     - all
+     - 116 of 116
+     - 114 of 114
+
+Every spare is LVT. A grid cluster, a west port group and an east port
+group hold these cells, which give each block's totals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare kind
+     - Grid cluster
+     - West group
+     - East group
+     - ``mvdr_engine``
+     - ``mvdr_engine_l1``
+   * - SDFHx1
+     - 2
+     - 2
+     - 2
+     - 116
+     - 114
+   * - INVx1, INVx3
+     - 2, 1
+     -
+     -
+     - 84, 42
+     - 82, 41
+   * - BUFx2, BUFx4f
+     - 1, 1
+     - 3, 0
+     - 1, 1
+     - 74, 50
+     - 73, 49
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     -
+     -
+     - 84, 84
+     - 82, 82
+   * - AND2x2, OR2x2, XOR2x2, AOI22x1, OAI22x1
+     - 1 each
+     -
+     -
+     - 42 each
+     - 41 each
+   * - TIELOx1
+     - 2
+     - 1
+     - 1
+     - 100
+     - 98
+   * - all
+     - 18
+     - 6
+     - 5
+     - 844
+     - 826
 
 The one-lane derivative
 =======================
@@ -282,7 +396,10 @@ differs in these points:
   1.4 stays valid.
 * Its bumps sit on the same M9 strap columns as those of ``mvdr_engine``, in
   two rows 50 um apart about the middle of its shorter edge. The feed points
-  are at y = 15.4, 20.8 and 26.2 um and at y = 65.4, 70.8 and 76.2 um.
+  are at y = 15.4, 20.8 and 26.2 um and at y = 65.4, 70.8 and 76.2 um. At its
+  height of 91.53 um it gets two full rows only where the lower row's centre
+  lies at most about 33.5 um above its south edge, and the drop with one row
+  has not been analysed either.
 * It carries all eight macros, so the memory power for the drop is the same
   14 mW a copy.
 

@@ -112,41 +112,9 @@ has 1,386 hold buffers (58 scan, 276 memory, 138 ports, 914 other) against 1,202
 (`tests/cases/l1`), coverage 100% of lines and 97.8% of branches, and 29 of 30 mutants caught, 19
 of 20 in control logic (`runs/one_lane.rst` on the survivor).
 
-## Spare cells
-
-The own check counts the spares apart from the design's cells.
-
-| Target (specification) | Limit | mvdr_engine (r32) | mvdr_engine_l1 (l1d) |
-|---|---|---|---|
-| Largest distance from a row site to a grid cluster | at most 20 um (Manhattan) | 16.52 um | 16.77 um |
-| Spare area | about 1 to 2% of the standard-cell area | 105.65 um2, 1.79% of 5,885.8 um2 | 103.50 um2, 1.89% of 5,473.9 um2 |
-| Each spare unused | inputs on ties, outputs free, flops' D on a tie | 844 of 844 | 826 of 826 |
-| Spare flops on the scan chains and the tree | all | 116 of 116 | 114 of 114 |
-
-| Spare kind | Grid cluster | West group | East group | mvdr_engine | mvdr_engine_l1 |
-|---|---|---|---|---|---|
-| SDFHx1 | 2 | 2 | 2 | 116 | 114 |
-| INVx1, INVx3 | 2, 1 | | | 84, 42 | 82, 41 |
-| BUFx2, BUFx4f | 1, 1 | 3, 0 | 1, 1 | 74, 50 | 73, 49 |
-| NAND2x1, NOR2x1 | 2, 2 | | | 84, 84 | 82, 82 |
-| AND2x2, OR2x2, XOR2x2, AOI22x1, OAI22x1 | 1 each | | | 42 each | 41 each |
-| TIELOx1 | 2 | 1 | 1 | 100 | 98 |
-
-## Revision C against revision D
-
-| Figure | Revision C (r30, r23, r31) | Revision D (r32, r33, r34) |
-|---|---|---|
-| Worst setup slack at SS, 983.04 MHz | +29.5 ps | +104.8 ps |
-| Worst setup slack at SS, 1,081.344 MHz; failing endpoints | -62.9 ps; 2,194 | +28.4 ps; 0 |
-| Cells after synthesis (sign-off's count) | 30,674 | 31,000 |
-| Standard cells after routing, of them spares | 35,635, 844 | 35,915, 844 |
-| Standard-cell area | 5,981.1 um2 | 5,991.5 um2 |
-| SLVT share | 6.1% | 7.8% |
-| Hold buffers (scan, memory, ports, other) | 1,780 (62, 357, 216, 1,145) | 1,483 (109, 140, 216, 1,018) |
-| Leakage at TT (sign-off's power check) | 1.115 mW (r23) | 1.123 mW (r33) |
-| Workload power at 983.04 / 1,081.344 MHz (estimate) | 24.18 mW / not run | 24.16 / 26.48 mW |
-| Wire length | 264,742 um | 266,364 um |
-| Clock at SS: flops' arrival, skew, worst clock-pin slew | 196-238 ps, 41.5 ps, 54.5 ps | 199-235 ps, 35.6 ps, 56.0 ps |
+The spare cells by kind and cluster, with their reach and area, are in `doc/integration.rst`,
+Section "Spare cells". Revision C against revision D is in `runs/revision_d.rst`, Section
+"Before and after", and the hand-off layouts of every release side by side in `runs/releases.rst`.
 
 ## Status
 
