@@ -253,7 +253,8 @@ figure within the same 3%.
 
 These figures assume two full bump rows per rail on the block, centred at
 y = 22.0 and 72.0 um. With the chip's 16 um bumps in rows 50 um apart, a
-block 93.96 um high gets two full rows only where the lower row's centre
+block 93.96 um high gets two full rows (bumps wholly on the block) only
+where the lower row's centre
 lies at most about 36 um above its south edge. Where that centre lies
 between about 36 and 58 um, one full row per rail feeds the block. The drop
 with that feed has not been analysed.
@@ -279,9 +280,10 @@ through a tie cell and every output is free. The spare flops are sinks of
 the clock tree with their D tied low and SE on ``scan_en``, and they sit on
 the scan chains, so an ECO that uses one touches no clock net and no chain.
 
-The spares are dont_touch. The spare flops stay free of it while the tree is
-built and become dont_touch once their chains are stitched on the tree, so
-that repair leaves them at SDFHx1. An ECO clears dont_touch on the spares
+Spare gates, buffers, inverters and tie cells, and the tie nets, are
+dont_touch. The spare flops stay free of it while the tree is built and
+become dont_touch once their chains are stitched on the tree, so that repair
+leaves them at SDFHx1. An ECO clears dont_touch on the spares
 that it maps before it rewires them. The scripts for such a change in metal,
 ``flow/eco_spares.py`` and ``flow/eco_spares.tcl``, stay for the next one.
 Their slew and wire figures are estimates, and a repair with spares or a
@@ -294,7 +296,7 @@ revision D's layout (run r32) and on layout l1d:
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Target (specification)
      - Limit
      - ``mvdr_engine`` (r32)
      - ``mvdr_engine_l1`` (l1d)
@@ -306,10 +308,6 @@ revision D's layout (run r32) and on layout l1d:
      - about 1 to 2%
      - 105.65 um\ :sup:`2`, 1.79% of 5,885.8 um\ :sup:`2`
      - 103.50 um\ :sup:`2`, 1.89% of 5,473.9 um\ :sup:`2`
-   * - Clusters
-     -
-     - 42 grid, 16 port groups
-     - 41 grid, 16 port groups
    * - Spares unused (inputs on ties, outputs free, flops' D on a tie)
      - all
      - 844 of 844
@@ -319,8 +317,10 @@ revision D's layout (run r32) and on layout l1d:
      - 116 of 116
      - 114 of 114
 
-Every spare is LVT. A grid cluster, a west port group and an east port
-group hold these cells, which give each block's totals:
+Every spare is LVT. ``mvdr_engine`` has 42 grid clusters and
+``mvdr_engine_l1`` 41, and each has 16 port groups. A grid cluster, a west
+port group and an east port group hold these cells, which give each block's
+totals:
 
 .. list-table::
    :header-rows: 1
