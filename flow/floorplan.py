@@ -131,6 +131,25 @@ def macro_rows(centre, height):
     return [low, snap_up(low + height + MACRO_GAP, MACRO_PITCH_Y)]
 
 
+def merge(boxes):
+    """The boxes with overlaps between them cut away, so that an area is counted once."""
+    merged = []
+    for x0, y0, x1, y1 in boxes:
+        pieces = [(x0, y0, x1, y1)]
+        for m0, n0, m1, n1 in merged:
+            cut = []
+            for a0, b0, a1, b1 in pieces:
+                if a0 >= m1 or m0 >= a1 or b0 >= n1 or n0 >= b1:
+                    cut.append((a0, b0, a1, b1))
+                    continue
+                cut += [piece for piece in ((a0, b0, m0, b1), (m1, b0, a1, b1),
+                                            (max(a0, m0), b0, min(a1, m1), n0), (max(a0, m0), n1, min(a1, m1), b1))
+                        if piece[2] > piece[0] and piece[3] > piece[1]]
+            pieces = cut
+        merged += pieces
+    return merged
+
+
 def derive_outline(cell_area, macro_area):
     """Prints the die and core at which the cells as scan flops, the taps and the macros fill the
     starting utilization, with the die nearest ASPECT:1 and a margin of MARGIN round the core. Among
@@ -219,7 +238,17 @@ def main():
 
     # TRANSFORM SRAMS
     # Words 0 and 1 face west (R0) to the port flops; words 2 and 3 face east (MY) to their subtractors.
-    ram_x = [core[0] + STRIP + HALO, core[0] + STRIP + HALO + ram_w + MACRO_GAP]
+    # UNIT SHARES
+    # A level whose settings ask for derived shares sizes the strip and the covariance unit's share from
+    # their cell areas at the density that its cells give over the rows, so that a smaller outline takes
+    # its lost width from every unit alike. The others keep the strip and share fixed at RTL freeze.
+    derived = settings.get("UNIT_SHARES", "") == "derived"
+    if settings.get("UNIT_SHARES", "") not in ("", "derived"):
+        sys.exit(f"floorplan: UNIT_SHARES is '{settings['UNIT_SHARES']}', not 'derived' or unset")
+    share_density = free_density if derived else UTILIZATION
+    strip = snap_up(unit_area["strip"] / (share_density * core_h), SITE_WIDTH) if derived else STRIP
+
+    ram_x = [core[0] + strip + HALO, core[0] + strip + HALO + ram_w + MACRO_GAP]
     ram_y = macro_rows(centre_y, ram_h)
     ram_slots = []
     for word in range(4):
@@ -240,7 +269,7 @@ def main():
     if faces != LANE_FACES[lanes]:
         sys.exit(f"floorplan: BANK_FACES is '{faces}', but a netlist with L = {lanes} needs '{LANE_FACES[lanes]}'")
     ram_east = ram_x[1] + ram_w + HALO
-    unit_width = unit_area["u_covariance"] / (UTILIZATION * core_h)
+    unit_width = unit_area["u_covariance"] / (share_density * core_h)
     if lanes == 2:
         gap = MACRO_GAP
         beside = unit_width
@@ -264,13 +293,42 @@ def main():
         column, row = bank % 2, bank // 2
         bank_slots.append((snap(bank_x[column], SITE_WIDTH), bank_y[row], orientations[column]))
 
+    # REGION DENSITIES
+    # Each region spans the core's height: the strip, the SRAM group's column with its halos, the
+    # covariance share and the rest east of it. A region's density is the cell area of its units over
+    # its rows outside the macro groups and halos.
+    regions = {
+        "strip": (core[0], ram_x[0] - HALO, ["strip"]),
+        "transform": (ram_x[0] - HALO, ram_east, ["u_transform"]),
+        "covariance": (ram_east, ram_east + covariance_w, ["u_covariance"]),
+        "solver": (ram_east + covariance_w, core[2], ["u_solver", "u_beamformer"]),
+    }
+    keepouts = [(x - HALO, y - HALO, x + w + HALO, y + h + HALO)
+                for slots, (w, h) in ((ram_slots, (ram_w, ram_h)), (bank_slots, (bank_w, bank_h)))
+                for x, y, _ in slots]
+    region_plan = {}
+    for region, (west, east, units) in regions.items():
+        blocked = sum(max(0.0, min(east, x1) - max(west, x0)) * (y1 - y0) for x0, y0, x1, y1 in merge(keepouts))
+        free = (east - west) * core_h - blocked
+        area = sum(unit_area[unit] for unit in units)
+        region_plan[region] = {"west": round(west, 3), "east": round(east, 3), "cell_area_um2": round(area, 3),
+                               "free_area_um2": round(free, 3), "density": round(area / free, 4)}
+    east_units = ["u_covariance", "u_solver", "u_beamformer"]
+    east_free = sum(region_plan[region]["free_area_um2"] for region in ("covariance", "solver"))
+    region_plan["east_of_sram"] = {"west": round(ram_east, 3), "east": round(core[2], 3),
+                                   "cell_area_um2": round(sum(unit_area[unit] for unit in east_units), 3),
+                                   "free_area_um2": round(east_free, 3),
+                                   "density": round(sum(unit_area[unit] for unit in east_units) / east_free, 4)}
+
     plan = {
         "die": die,
         "core": list(core),
         "utilization": UTILIZATION,
         "aspect": round(die_w / die_h, 4),
         "halo": HALO,
-        "strip": STRIP,
+        "strip": strip,
+        "unit_shares": "derived" if derived else "fixed",
+        "share_density": round(share_density, 4),
         "cell_area_um2": round(cell_area, 3),
         "scan_flops": scan_flops,
         "macro_area_um2": round(macro_area, 3),
@@ -280,6 +338,7 @@ def main():
         "start_utilization": round((cell_area + tap_area + macro_area) / (core_w * core_h), 4),
         "free_density": round(free_density, 4),
         "unit_area_um2": {unit: round(area, 3) for unit, area in unit_area.items()},
+        "regions": region_plan,
         "slots": {TRANSFORM_MACRO: ram_slots, BANK_MACRO: bank_slots},
     }
     Path(args.json).write_text(json.dumps(plan, indent=2) + "\n")
@@ -298,6 +357,11 @@ def main():
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     print(f"floorplan: die {die_w:.3f} x {die_h:.3f} um, core {core_w} x {core_h} um, "
           f"start utilization {plan['start_utilization']:.3f}, density beside the macros {free_density:.3f}")
+    print(f"floorplan: strip {strip:.3f} um, shares {plan['unit_shares']} at density {share_density:.3f}")
+    for region, figures in region_plan.items():
+        print(f"floorplan: region {region} x {figures['west']:.3f} to {figures['east']:.3f} um, cells "
+              f"{figures['cell_area_um2']:.1f} um2 in {figures['free_area_um2']:.1f} um2 of rows, "
+              f"density {figures['density']:.3f}")
 
 
 if __name__ == "__main__":
