@@ -13,16 +13,21 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 POWER_PIN_LAYER = "M9"
 MIN_ROUTING_LAYER = "M2"
 MAX_ROUTING_LAYER = "M7"
-START_UTILIZATION = (0.535, 0.545)
-PLACED_UTILIZATION = (0.50, 0.62)
 ASPECT = (1.55, 1.65)
 CLOCK_OFF_CENTRE = 2.0           # um from the middle of the west edge
 POSITION_TOLERANCE = 0.5         # um between a macro and its planned site
 CHAINS = 16
 PIN_TOLERANCE = 0.0005           # um, half a database unit
-# Each block's die as fixed: mvdr_engine's at RTL freeze, mvdr_engine_l1's by its plan from the
-# one-lane trial synthesis. The level's settings must give the same.
-OUTLINES = {"mvdr_engine": (150.498, 93.96), "mvdr_engine_l1": (146.448, 91.53)}
+# Each block's die as fixed, its starting and placed utilization and the greatest planned density of
+# the rows east of the SRAM group. mvdr_engine's die was fixed at RTL freeze, mvdr_engine_l1's by its
+# plan from the one-lane trial synthesis, and mvdr_engine_compact's is the chip's slot, whose bands
+# follow from it. The level's settings must give the same die.
+LEVELS = {
+    "mvdr_engine": {"outline": (150.498, 93.96), "start": (0.535, 0.545), "placed": (0.50, 0.62), "east": 0.70},
+    "mvdr_engine_l1": {"outline": (146.448, 91.53), "start": (0.535, 0.545), "placed": (0.50, 0.62), "east": 0.70},
+    "mvdr_engine_compact": {"outline": (138.888, 86.4), "start": (0.632, 0.642), "placed": (0.60, 0.72),
+                            "east": 0.76},
+}
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -141,7 +146,7 @@ def read_chains(path):
 
 
 # CHECKS
-def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table, outline):
+def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table, bands):
     faults = []
     notes = []
     die = design["die"]
@@ -150,7 +155,7 @@ def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table, o
     # outline and utilization
     if not ASPECT[0] <= width / height <= ASPECT[1]:
         faults.append(f"outline {width:.2f} x {height:.2f} um is {width / height:.3f}:1, not about 1.6:1 west to east")
-    frozen = [0.0, 0.0, *outline]
+    frozen = [0.0, 0.0, *bands["outline"]]
     if [round(v, 3) for v in frozen] != [round(v, 3) for v in die]:
         faults.append(f"die {die} is not the frozen outline {frozen}")
     settled = [float(value) for value in settings.get("DIE_AREA", "").split()]
@@ -158,15 +163,29 @@ def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table, o
         faults.append(f"the settings' die {settled} is not the frozen outline {frozen}")
     if [round(v, 3) for v in plan["die"]] != [round(v, 3) for v in die]:
         faults.append(f"die {die} differs from the plan's {plan['die']}")
-    if not START_UTILIZATION[0] <= plan["start_utilization"] <= START_UTILIZATION[1]:
-        faults.append(f"starting utilization {plan['start_utilization']:.3f} is not 54%")
+    if not bands["start"][0] <= plan["start_utilization"] <= bands["start"][1]:
+        faults.append(f"starting utilization {plan['start_utilization']:.3f} lies outside {bands['start']}")
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values()
                if c["master"] in sizes and not c["master"].startswith(("FILLER", "DECAP")))
     placed_utilization = used / core_area
-    if not PLACED_UTILIZATION[0] <= placed_utilization <= PLACED_UTILIZATION[1]:
-        faults.append(f"placed utilization {placed_utilization:.3f} lies outside {PLACED_UTILIZATION}")
+    if not bands["placed"][0] <= placed_utilization <= bands["placed"][1]:
+        faults.append(f"placed utilization {placed_utilization:.3f} lies outside {bands['placed']}")
+
+    # density east of the SRAM group, as planned and as placed
+    region = plan.get("regions", {}).get("east_of_sram")
+    if region is None:
+        faults.append("the plan gives no density for the region east of the SRAM group")
+    else:
+        if region["density"] > bands["east"]:
+            faults.append(f"planned density east of the SRAM group {region['density']:.3f} exceeds {bands['east']}")
+        placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values()
+                     if c["master"] in sizes and c["master"] not in plan["slots"]
+                     and not c["master"].startswith(("FILLER", "DECAP"))
+                     and region["west"] <= c["x"] + sizes[c["master"]][0] / 2 < region["east"])
+        notes.append(f"density east of the SRAM group: {region['density']:.3f} planned, "
+                     f"{placed / region['free_area_um2']:.3f} placed")
 
     # macros, orientation and the side their pins face
     halo = plan["halo"]
@@ -315,46 +334,52 @@ def natural(name):
 
 
 # SELF-TEST
-def damaged_copies(design, chains, settings, legal, pin_table):
+def damaged_copies(design, chains, settings, legal, pin_table, plan, bands):
     """Yields a description and a damaged copy of the inputs, each of which the check must fail."""
+    crowded = copy.deepcopy(plan)
+    if "east_of_sram" in crowded.get("regions", {}):
+        crowded["regions"]["east_of_sram"]["density"] = bands["east"] + 0.01
+    yield "a plan 0.01 denser east of the SRAM group than allowed", "planned density east", design, chains, settings, crowded
+    fuller = dict(plan, start_utilization=bands["start"][1] + 0.01)
+    yield "a plan 0.01 above the level's starting utilization", "starting utilization", design, chains, settings, fuller
     macro = next(n for n, c in design["components"].items() if c["master"].startswith("fakeram"))
     broken = copy.deepcopy(design)
     broken["components"][macro]["orient"] = "FN" if broken["components"][macro]["orient"] == "N" else "N"
-    yield "a transform SRAM turned the wrong way", "faces", broken, chains, settings
+    yield "a transform SRAM turned the wrong way", "faces", broken, chains, settings, plan
     broken = copy.deepcopy(design)
     broken["pins"]["in_valid"]["y"] = design["die"][3]
     broken["pins"]["in_valid"]["x"] = design["die"][2] / 2
-    yield "an input pin moved to the north edge", "pin in_valid on the north edge", broken, chains, settings
+    yield "an input pin moved to the north edge", "pin in_valid on the north edge", broken, chains, settings, plan
     damaged = copy.deepcopy(chains)
     damaged[0] = damaged[0][1:] + damaged[0][:1]
-    yield "scan chain 0 out of order", "chain 0:", design, damaged, settings
+    yield "scan chain 0 out of order", "chain 0:", design, damaged, settings, plan
     changed = dict(settings, MAX_ROUTING_LAYER="M9")
-    yield "signals allowed on M9", "signal layers", design, chains, changed
+    yield "signals allowed on M9", "signal layers", design, chains, changed, plan
     broken = copy.deepcopy(design)
     bank = next(n for n, c in design["components"].items() if c["master"].startswith("fakeregfile"))
     broken["components"][bank]["y"] += 5
-    yield "a covariance bank off its site", "planned (", broken, chains, settings
+    yield "a covariance bank off its site", "planned (", broken, chains, settings, plan
     broken = copy.deepcopy(design)
     broken["die"] = [0.0, 0.0, design["die"][2] + 0.216, design["die"][3]]
-    yield "a die 0.216 um wider than the frozen outline", "not the frozen outline", broken, chains, settings
+    yield "a die 0.216 um wider than the frozen outline", "not the frozen outline", broken, chains, settings, plan
 
     wider = dict(settings, DIE_AREA=" ".join(f"{value:g}" for value in broken["die"]))
-    yield "the settings and the die 0.216 um wider together", "the settings' die", broken, chains, wider
+    yield "the settings and the die 0.216 um wider together", "the settings' die", broken, chains, wider, plan
     if pin_table is not None:
         broken = copy.deepcopy(design)
         pin = broken["pins"]["in_data[0]"]
         pin["y"] += 0.192
         pin["box"] = (pin["box"][0], pin["box"][1] + 0.192, pin["box"][2], pin["box"][3] + 0.192)
-        yield "in_data[0] moved two tracks along the west edge", "pin in_data[0] at (", broken, chains, settings
+        yield "in_data[0] moved two tracks along the west edge", "pin in_data[0] at (", broken, chains, settings, plan
         broken = copy.deepcopy(design)
         broken["pins"]["beam_valid"]["layers"] = ["M6"]
-        yield "beam_valid on M6", "pin beam_valid on ['M6'], the pin table", broken, chains, settings
+        yield "beam_valid on M6", "pin beam_valid on ['M6'], the pin table", broken, chains, settings, plan
     if legal:
         broken = copy.deepcopy(design)
         cell = next(n for n, c in design["components"].items() if c["master"].startswith("SDFH"))
         broken["components"][cell]["x"] = design["components"][macro]["x"] - 1.0
         broken["components"][cell]["y"] = design["components"][macro]["y"] + 1.0
-        yield "a flop moved into a halo", "inside the halo", broken, chains, settings
+        yield "a flop moved into a halo", "inside the halo", broken, chains, settings, plan
 
 
 def main():
@@ -367,9 +392,9 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="damage the inputs and expect each to fail")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized: no cell in a halo")
     parser.add_argument("--pins", help="pin table that every pin must match")
-    parser.add_argument("--level", required=True, choices=sorted(OUTLINES))
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     args = parser.parse_args()
-    outline = OUTLINES[args.level]
+    bands = LEVELS[args.level]
 
     design = read_def(args.def_file)
     plan = json.loads(Path(args.plan).read_text())
@@ -385,17 +410,17 @@ def main():
 
     if args.selftest:
         missed = 0
-        for what, reason, broken, broken_chains, broken_settings in damaged_copies(design, chains, settings, args.legal,
-                                                                                   pin_table):
-            faults, _, _ = check(broken, plan, broken_chains, broken_settings, sizes, macro_pins, args.legal, pin_table,
-                                 outline)
+        for what, reason, broken, broken_chains, broken_settings, broken_plan in damaged_copies(
+                design, chains, settings, args.legal, pin_table, plan, bands):
+            faults, _, _ = check(broken, broken_plan, broken_chains, broken_settings, sizes, macro_pins, args.legal,
+                                 pin_table, bands)
             caught = [fault for fault in faults if reason in fault]
             print(f"self-test, {what}: {'caught: ' + caught[0] if caught else 'MISSED'}")
             missed += not caught
         sys.exit(1 if missed else 0)
 
     faults, notes, placed_utilization = check(design, plan, chains, settings, sizes, macro_pins, args.legal, pin_table,
-                                              outline)
+                                              bands)
     print(f"floorplan: die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, start utilization "
           f"{plan['start_utilization']:.3f}, placed {placed_utilization:.3f}, {len(chains)} scan chains")
     if pin_table is not None:
