@@ -226,7 +226,8 @@ buffers, at x = 2 to 22 um, in both layouts. The picture is ``runs/mvdr_engine_l
 
 Every target of release 1.4 holds except the hold buffers. The tree of l1a came out with 452
 leaf buffers against 521 in l1c, later (216.5 to 242.9 ps against 210.2 to 234.1 ps in the tree
-builder's estimate) and with slower leaves (51.4 ps against 38.6 ps). After the tree, repair found
+builder's estimate) and with a larger worst register slew in that estimate (51.4 ps against 38.6 ps;
+run m1a in ``runs/one_lane_hold.rst`` found the leaf delays equal at FF). After the tree, repair found
 515 hold-failing endpoints against 368. The added buffers stand where revision C's did, ahead of
 the weight copy ``u_beamformer.active`` (312 against 209), the port flops ``u_input.port_data``
 (184 against 117) and the banks' inputs (137 against 98). The earliest plain flop, the class

@@ -67,7 +67,7 @@ integration notes (hand-off views, spare cells) are in `doc/`.
 - The SRAM views are abstract and typical only, so the memories' timing at SS and FF, the power and the IR drop are estimates. One SPEF serves every corner.
 - The IR figures assume two bump rows per rail. The drop with one row, which some bump offsets give, is not analysed (`doc/integration.rst`).
 - Base B moved 64 pins (57 west, 7 east) by up to 4.7 um from release 1.2's places, and pin tables have held them there since.
-- `mvdr_engine_l1` has 1,386 hold buffers against release 1.4's 1,202 (`runs/one_lane.rst`). Revision D's 1,483 meet the target that revision C missed.
+- `mvdr_engine_l1` has 1,386 hold buffers against release 1.4's 1,202. The rebuilt tree clocks the memories' gates later against their writers, so the memory inputs took 132 more (run m1a, `runs/one_lane_hold.rst`). Revision D's 1,483 meet the target that revision C missed.
 - At 1,081.344 MHz setup is +28.4 ps (r34), closed at +19.9 ps by the flow's estimate, which returns to LVT only cells whose paths keep 20 ps. The smallest clock margins are the skew at SS, 35.6 against 46.2 ps there, and the clock-pin slew, 56.0 against 60 ps (r32).
 - An ECO must clear dont_touch on the spares it maps. The spare ECO scripts' figures are estimates, and their repair and splice are not written.
 - The scan check shifts at zero delay, and the netlist's reset simulation covers one pulse. A few hundred compare points of the sign-off's RTL check rest on random simulation, and the routed netlist's equivalence check proves them.
