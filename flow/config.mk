@@ -32,7 +32,12 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # POWER GRID
+# M8 and M9 carry only the supplies, so their straps may widen or stand closer where a level's feed
+# needs it.
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PDN_TOP_WIDTH = 1.6
+export PDN_TOP_SPACING = 1.6
+export PDN_TOP_PITCH = 21.6
 export POST_PDN_TCL = $(FLOW_DIR)/supplies.tcl
 
 # PLACEMENT
