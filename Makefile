@@ -1,10 +1,9 @@
 # LEVELS
 # Both blocks are built from the same sources under the same top, mvdr_engine. The level's design
 # file sets the lane count, and the level's name is given to the hand-off views.
-LEVELS = mvdr_engine mvdr_engine_l1
+LEVELS = mvdr_engine mvdr_engine_l1 mvdr_engine_compact
 LEVEL ?= mvdr_engine
 DESIGN = mvdr_engine
-DESIGN_FILE = $(if $(filter mvdr_engine,$(LEVEL)),design.json,designs/$(LEVEL).json)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -52,6 +51,7 @@ ALL_CONFIGURATION_NAMES = $(foreach level,$(LEVELS),$(foreach configuration,\
   $(call level_setting,SIGNOFF_CONFIGURATIONS,$(level)),$(call configuration_name,$(configuration))))
 
 # SOURCES
+DESIGN_FILE := $(call level_setting,DESIGN_FILE)
 # The RTL files come from the design file; the memories are library cells, so their models stay out.
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["$(1)"]))' 2>/dev/null)
 SOURCES := $(filter-out macros/%,$(call design_key,files))
@@ -154,6 +154,16 @@ place: $(RESULTS)/3_3_place_gp.def
 $(REPORTS)/3_3_place_gp.png: $(RESULTS)/3_3_place_gp.def flow/picture.tcl
 	cd $(REPORTS) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
 	  openroad -no_init -exit $(CURDIR)/flow/picture.tcl > $(REPORTS)/picture.log 2>&1 || { tail -20 $(REPORTS)/picture.log; exit 1; }
+
+# The estimated routing demand of the legalized placement east of the SRAM group, where the solver's
+# register file and its read multiplexers stand.
+$(REPORTS)/3_5_congestion.png: $(RESULTS)/6_final.def flow/congestion_picture.tcl
+	cd $(REPORTS) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/3_5_place_dp.def LAYOUT_PNG=$@ \
+	  LAYOUT_AREA="$$(python3 -c 'import json; r = json.load(open("$(FLOW_BUILD)/floorplan/floorplan.json"))["regions"]["east_of_sram"]; \
+	  c = json.load(open("$(FLOW_BUILD)/floorplan/floorplan.json"))["core"]; print(r["west"], c[1], r["east"], c[3])')" \
+	  LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" timeout 600 openroad -no_init -gui $(CURDIR)/flow/congestion_picture.tcl \
+	  > $(REPORTS)/congestion_picture.log 2>&1 || { tail -20 $(REPORTS)/congestion_picture.log; exit 1; }
+	test -s $@
 
 picture: $(REPORTS)/3_3_place_gp.png
 
@@ -266,7 +276,7 @@ $(REPORTS)/6_final_spares.png: $(RESULTS)/6_final.def flow/picture.tcl
 	  > $(REPORTS)/final_spares_picture.log 2>&1 || { tail -20 $(REPORTS)/final_spares_picture.log; exit 1; }
 	test -s $@
 
-final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png
+final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png $(REPORTS)/3_5_congestion.png
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session that has loaded that corner alone, from the
@@ -491,7 +501,10 @@ level-release:
 # same beam latency with no spread. The damaged copy has one report's greatest latency a cycle longer.
 LATENCY_RUN ?= signoff
 LATENCY_CONFIGURATIONS ?= $(ALL_CONFIGURATION_NAMES)
-LATENCY_REPORTS = $(foreach name,$(LATENCY_CONFIGURATIONS),build/$(name)/$(LATENCY_RUN)/report.json)
+# In CI a level that names a FUNCTION_LEVEL has that level's function run read for it, since the two
+# share their design file, sources and bench.
+latency_report_level = $(if $(filter signoff-function,$(LATENCY_RUN)),$(or $(call level_setting,FUNCTION_LEVEL,$(1)),$(1)),$(1))
+LATENCY_REPORTS = $(foreach name,$(LATENCY_CONFIGURATIONS),build/$(call latency_report_level,$(name))/$(LATENCY_RUN)/report.json)
 
 .PHONY: check-latency
 check-latency:
@@ -732,18 +745,27 @@ include tools/eco.mk
 # For each block: the model's own tests at its lane count, the function checks of sign-off and the
 # lock check of its other configurations, then the flow through global placement with its floorplan
 # check, the equivalence proof and the early sign-off of the placed design in every configuration.
-# The two blocks run side by side.
+# A block whose FUNCTION_LEVEL shares its design file with another takes that block's function run
+# and has only its lock checked here. The blocks run side by side.
 test:
-	$(MAKE) -j 2 $(addprefix level-test-,$(LEVELS))
+	$(MAKE) -j 3 $(addprefix level-test-,$(LEVELS))
 	$(MAKE) check-latency LATENCY_RUN=signoff-function LATENCY_CONFIGURATIONS="$(LEVELS)"
 
 level-test-%:
 	$(MAKE) LEVEL=$* level-test
 
+FUNCTION_LEVEL := $(call level_setting,FUNCTION_LEVEL)
+
 .PHONY: level-test
 level-test:
+ifeq ($(FUNCTION_LEVEL),)
 	python3 model/test_model.py --lanes $(LANES)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+else
+	@test "$(DESIGN_FILE)" = "$(call level_setting,DESIGN_FILE,$(FUNCTION_LEVEL))" || \
+	  { echo "$(LEVEL) and $(FUNCTION_LEVEL) have different design files"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --only lock --out $(BUILD)/signoff-lock
+endif
 	$(foreach name,$(filter-out $(LEVEL),$(CONFIGURATION_NAMES)),signoff run signoff/$(name).toml --only lock --out build/$(name)/signoff-lock &&) true
 	$(MAKE) place picture
 	$(MAKE) check-floorplan

@@ -1,3 +1,6 @@
+# DESIGN
+DESIGN_FILE = design.json
+
 # OUTLINE
 # The outline was fixed at RTL freeze: the synthesized cells as scan flops, the taps and the macros
 # filled 54% of this core. The die is 1.60:1 with four rows and twenty sites round the core.

@@ -1,3 +1,6 @@
+# DESIGN
+DESIGN_FILE = designs/mvdr_engine_l1.json
+
 # OUTLINE
 # Derived from the one-lane trial synthesis by flow/floorplan.py --derive and fixed here: the cells
 # as scan flops, the taps and the macros fill 54% of this core, and the die is 1.60:1 with four rows
