@@ -13,6 +13,7 @@ ROW_PITCH = 50.0        # um
 COLUMN_PITCH = 43.2     # um between one rail's columns, as on mvdr_engine
 POINT_STEP = 5.4        # um between the three feed points of a bump along its strap
 LAYER = "M9"
+MESH_LAYER = "M8"        # horizontal straps that take the current from the bump straps
 GRID = 0.1              # um, the ends of the one-row range are moved inward to it
 TOLERANCE = 1e-6
 
@@ -25,7 +26,7 @@ def fail(message):
 
 
 # DEF
-def read_def(path, layer):
+def read_def(path):
     text = Path(path).read_text()
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
     die = re.search(r"^DIEAREA\s+(.*?);", text, re.M | re.S)
@@ -52,20 +53,24 @@ def read_def(path, layer):
         if not head or not use:
             continue
         straps = []
+        mesh = set()
         for name, width, _, x1, y1, x2, y2 in segment.findall(statement):
-            if name != layer:
-                continue
             x2 = x1 if x2 == "*" else x2
             y2 = y1 if y2 == "*" else y2
-            if x1 != x2:
-                continue
-            straps.append({
-                "x": float(x1) / scale,
-                "bottom": min(float(y1), float(y2)) / scale,
-                "top": max(float(y1), float(y2)) / scale,
-                "width": float(width) / scale,
-            })
-        rails[head.group(1)] = {"use": use.group(1), "straps": sorted(straps, key=lambda strap: strap["x"])}
+            if name == LAYER and x1 == x2:
+                straps.append({
+                    "x": float(x1) / scale,
+                    "bottom": min(float(y1), float(y2)) / scale,
+                    "top": max(float(y1), float(y2)) / scale,
+                    "width": float(width) / scale,
+                })
+            elif name == MESH_LAYER and y1 == y2 and x1 != x2:
+                mesh.add(float(y1) / scale)
+        rails[head.group(1)] = {
+            "use": use.group(1),
+            "straps": sorted(straps, key=lambda strap: strap["x"]),
+            "mesh": sorted(mesh),
+        }
     return outline, rails
 
 
@@ -113,11 +118,22 @@ def one_row_range(height):
     return low, high
 
 
-def candidates(height):
+def candidates(height, rails, bottom):
     low, high = one_row_range(height)
     lowest = math.floor(low / GRID + TOLERANCE) * GRID + GRID
     highest = math.ceil(high / GRID - TOLERANCE) * GRID - GRID
-    return {"low": round(lowest, 3), "middle": round((low + high) / 2, 3), "high": round(highest, 3)}
+    named = {"low": round(lowest, 3), "middle": round((low + high) / 2, 3), "high": round(highest, 3)}
+
+    # Between two M8 straps of its rail a bump's current runs along the M9 strap first, so the row
+    # whose feed points lie furthest from those straps is a candidate of its own.
+    steps = int(round((highest - lowest) / 0.01))
+    for name, rail in rails.items():
+        if not rail["mesh"]:
+            continue
+        far = max((round(lowest + index * 0.01, 3) for index in range(steps + 1)),
+                  key=lambda row: min(abs(bottom + row + step - y) for step in (-POINT_STEP, 0.0, POINT_STEP) for y in rail["mesh"]))
+        named[f"far-{name}"] = far
+    return named
 
 
 # COLUMNS
@@ -206,18 +222,16 @@ def sources(columns, rows, outline):
     return feed
 
 
-def resolve_rows(requested, height):
-    named = None
+def resolve_rows(requested, height, rails, bottom):
     rows = []
     for item in requested:
-        if item in ("low", "middle", "high"):
-            named = named or candidates(height)
+        try:
+            rows.append(float(item))
+        except ValueError:
+            named = candidates(height, rails, bottom)
+            if item not in named:
+                fail(f"row {item!r} is neither a centre in um nor one of {', '.join(named)}")
             rows.append(named[item])
-        else:
-            try:
-                rows.append(float(item))
-            except ValueError:
-                fail(f"row {item!r} is neither a centre in um nor low, middle or high")
     rows.sort()
     for row in rows:
         if not BUMP / 2 - TOLERANCE <= row <= height - BUMP / 2 + TOLERANCE:
@@ -289,7 +303,7 @@ def interval(low, high, low_closed, high_closed):
     return f"{'[' if low_closed else '('}{low:.2f}, {high:.2f}{']' if high_closed else ')'}"
 
 
-def report(outline, columns, label):
+def report(outline, rails, columns, label):
     left, bottom, right, top = outline
     height = top - bottom
     print(f"die {right - left:g} x {height:g} um, {BUMP:g} um bumps, rows every {ROW_PITCH:g} um")
@@ -303,8 +317,10 @@ def report(outline, columns, label):
     print()
     low, high = one_row_range(height)
     print(f"one full row: centre in ({low:.2f}, {high:.2f})")
-    named = candidates(height)
+    named = candidates(height, rails, bottom)
     print("one-row candidates: " + ", ".join(f"{key} {row:g}" for key, row in named.items()))
+    for name, rail in rails.items():
+        print(f"{MESH_LAYER} straps of {name} at y " + ", ".join(f"{y - bottom:g}" for y in rail["mesh"]))
     print()
     print(f"columns ({label}):")
     for name, straps in columns.items():
@@ -316,13 +332,13 @@ def main():
     parser.add_argument("def_path", metavar="DEF", help="routed DEF whose supply straps the bumps land on")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die in um, in place of the DEF's, with its origin kept")
     parser.add_argument("--columns-from", metavar="CONFIG", help="take each rail's columns from this configuration's power.sources")
-    parser.add_argument("--rows", nargs="+", metavar="ROW", help="row centres in um from the south edge, or low, middle, high of the one-row range")
+    parser.add_argument("--rows", nargs="+", metavar="ROW", help="row centres in um from the south edge, or a one-row candidate: low, middle, high, far-RAIL")
     parser.add_argument("--base", metavar="CONFIG", help="configuration whose limits, modes and macros the analysis keeps")
     parser.add_argument("--files", metavar="DIR", help="folder that holds the analysed layout's files")
     parser.add_argument("--write", metavar="TOML", help="write the analysis configuration here")
     arguments = parser.parse_args()
 
-    outline, rails = read_def(arguments.def_path, LAYER)
+    outline, rails = read_def(arguments.def_path)
     if len(rails) < 2:
         fail(f"{arguments.def_path} has {len(rails)} supply nets; a power and a ground rail are needed")
     for name, rail in rails.items():
@@ -340,10 +356,10 @@ def main():
         label = f"sparsest, at least {COLUMN_PITCH:g} um apart, bumps wholly on the die"
 
     if not arguments.rows:
-        report(outline, columns, label)
+        report(outline, rails, columns, label)
         return
 
-    rows = resolve_rows(arguments.rows, height)
+    rows = resolve_rows(arguments.rows, height, rails, outline[1])
     feed = sources(columns, rows, outline)
     if not arguments.write:
         print("[power]")
