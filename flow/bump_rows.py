@@ -14,6 +14,7 @@ COLUMN_PITCH = 43.2     # um between one rail's columns, as on mvdr_engine
 POINT_STEP = 5.4        # um between the three feed points of a bump along its strap
 LAYER = "M9"
 MESH_LAYER = "M8"        # horizontal straps that take the current from the bump straps
+FEED = 1.6               # um, side of the square that the IR check makes of a feed point
 GRID = 0.1              # um, the ends of the one-row range are moved inward to it
 TOLERANCE = 1e-6
 
@@ -53,7 +54,7 @@ def read_def(path):
         if not head or not use:
             continue
         straps = []
-        mesh = set()
+        mesh = {}
         for name, width, _, x1, y1, x2, y2 in segment.findall(statement):
             x2 = x1 if x2 == "*" else x2
             y2 = y1 if y2 == "*" else y2
@@ -65,11 +66,11 @@ def read_def(path):
                     "width": float(width) / scale,
                 })
             elif name == MESH_LAYER and y1 == y2 and x1 != x2:
-                mesh.add(float(y1) / scale)
+                mesh[float(y1) / scale] = float(width) / scale
         rails[head.group(1)] = {
             "use": use.group(1),
             "straps": sorted(straps, key=lambda strap: strap["x"]),
-            "mesh": sorted(mesh),
+            "mesh": dict(sorted(mesh.items())),
         }
     return outline, rails
 
@@ -127,12 +128,22 @@ def candidates(height, rails, bottom):
     # Between two M8 straps of its rail a bump's current runs along the M9 strap first, so the row
     # whose feed points lie furthest from those straps is a candidate of its own.
     steps = int(round((highest - lowest) / 0.01))
+    rows = [round(lowest + index * 0.01, 3) for index in range(steps + 1)]
     for name, rail in rails.items():
         if not rail["mesh"]:
             continue
-        far = max((round(lowest + index * 0.01, 3) for index in range(steps + 1)),
-                  key=lambda row: min(abs(bottom + row + step - y) for step in (-POINT_STEP, 0.0, POINT_STEP) for y in rail["mesh"]))
-        named[f"far-{name}"] = far
+        points = lambda row: [bottom + row + step for step in (-POINT_STEP, 0.0, POINT_STEP)]
+        named[f"far-{name}"] = max(rows, key=lambda row: min(abs(point - y) for point in points(row) for y in rail["mesh"]))
+
+        # The IR check passes a feed point's current only to the strap north of it, so its worst
+        # row is the one whose points lie furthest below the next M8 strap of the rail. A strap
+        # counts as under a feed square unless the two stand at least GRID apart.
+        def north(row):
+            reach = [max(0.0, y - point) for point in points(row) for y, width in rail["mesh"].items()
+                     if y - point > -(width + FEED) / 2 - GRID]
+            return min(reach) if reach else 0.0
+
+        named[f"north-{name}"] = max(rows, key=north)
     return named
 
 
@@ -332,7 +343,7 @@ def main():
     parser.add_argument("def_path", metavar="DEF", help="routed DEF whose supply straps the bumps land on")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die in um, in place of the DEF's, with its origin kept")
     parser.add_argument("--columns-from", metavar="CONFIG", help="take each rail's columns from this configuration's power.sources")
-    parser.add_argument("--rows", nargs="+", metavar="ROW", help="row centres in um from the south edge, or a one-row candidate: low, middle, high, far-RAIL")
+    parser.add_argument("--rows", nargs="+", metavar="ROW", help="row centres in um from the south edge, or a one-row candidate: low, middle, high, far-RAIL, north-RAIL")
     parser.add_argument("--base", metavar="CONFIG", help="configuration whose limits, modes and macros the analysis keeps")
     parser.add_argument("--files", metavar="DIR", help="folder that holds the analysed layout's files")
     parser.add_argument("--write", metavar="TOML", help="write the analysis configuration here")
