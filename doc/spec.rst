@@ -966,8 +966,8 @@ The frame stays eight cycles per element sample, so ``mvdr_engine`` runs at
 1,081.344 MHz there and every figure in cycles holds unchanged. One layout
 of ``mvdr_engine`` serves both grades. It is closed at 1,081.344 MHz and
 signed off at each grade with a configuration of its own
-(``mvdr_engine`` and ``mvdr_engine_1081``). ``mvdr_engine_l1`` has only the
-983.04 MHz grade.
+(``mvdr_engine`` and ``mvdr_engine_1081``). ``mvdr_engine_l1`` and
+``mvdr_engine_compact`` have only the 983.04 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -1354,3 +1354,224 @@ in l1d and l1e:
 The clock figures are taken without derates, as in ``mvdr_engine``. The
 pin heights and the feed points of the derivative are given in the
 integration notes, Section "The one-lane derivative".
+
+The compact block
+=================
+
+The chip's floorplan for the next panel gives each of its eight engines a
+slot of 138.888 x 86.4 um, 2,572 sites by 320 rows (11,999.9 um\ :sup:`2`,
+1.61:1 with the long side west to east). ``mvdr_engine_compact`` is the
+released design in that slot. It takes the design file, sources and defines
+of ``mvdr_engine`` (L = 2, all eight macros, every unit at its size), keeps
+its ports, clocks, modes, port budgets (661 and 407 ps), SLVT cap, layers,
+spare cells and IR limit with the same memory power, and is signed off at
+983.04 MHz only. The 1,081.344 MHz grade is not offered for it. Its
+hand-off views carry the name ``mvdr_engine_compact``.
+
+The slot is 15.1% smaller than the die of ``mvdr_engine`` (14,140.8
+um\ :sup:`2`). The core keeps the margin of four rows and twenty sites, so it
+is 136.728 x 84.24 um (11,518.0 um\ :sup:`2`). Revision C's netlist gives
+5,416.0 um\ :sup:`2` of cells as scan flops, 72.8 um\ :sup:`2` of taps and
+1,853.2 um\ :sup:`2` of macros, which fill 63.7% of the core. Beside the
+macro groups and their halos (2,960.4 um\ :sup:`2`) the cells fill 0.633 of
+the rows, against 0.512 in ``mvdr_engine``.
+
+Floorplan in the slot
+---------------------
+
+The order west to east is that of ``mvdr_engine``: the input strip with the
+port flops, framer and configuration decoder, the transform SRAM group, the
+covariance lanes with their bank group, the solver with the register file
+beside the update lane and the reciprocal unit, and the beamformer with the
+output flops on the east edge. Keeping the 15 um strip and the SRAM group's
+place of ``mvdr_engine`` would take the whole 11.6 um of lost width out of the
+region east of the SRAM group. By the floorplan script's count for that plan,
+the covariance, solver and beamformer cells would fill 0.823 of the rows
+there, while the strip and the rows beside the SRAM group held 0.21.
+
+The floorplan script therefore sizes the strip and the covariance share from
+their own cells at the density that the slot gives over the rows (0.633). The
+strip is 8.856 um wide in place of 15. The covariance share holds the bank
+group with its halos and the unit's cells beside it, as in
+``mvdr_engine``. The script reads the outline from the block's settings and
+the unit areas from the netlist, and places the macros by query. No
+coordinate is written for this block. It reports each region's cells over its
+rows outside the macro groups and halos:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Cells (um\ :sup:`2`)
+     - Rows (um\ :sup:`2`)
+     - Density, planned
+   * - Strip
+     - 1.08 to 9.936
+     - 471.8
+     - 745.9
+     - 0.632
+   * - SRAM group's column
+     - 9.936 to 51.376
+     - 71.4
+     - 1,370.0
+     - 0.052
+   * - Covariance share
+     - 51.376 to 88.669
+     - 913.4
+     - 2,302.2
+     - 0.397
+   * - Solver and beamformer
+     - 88.669 to 137.808
+     - 3,959.3
+     - 4,139.5
+     - 0.957
+   * - All east of the SRAM group
+     - 51.376 to 137.808
+     - 4,872.8
+     - 6,441.7
+     - 0.756
+
+The placer does not hold a unit to its region, so the solver spreads into the
+covariance share and the rows beside the SRAM group. On the first global
+placement (run c1) the cells east of the SRAM group fill 0.668 of its rows.
+The floorplan check holds the planned density east of the SRAM group to at
+most 0.76, the value at which run c1 placed and routed globally with no edge
+short of tracks. ``mvdr_engine`` and ``mvdr_engine_l1`` are held to at most
+0.70 there (0.647 planned in ``mvdr_engine``).
+
+The macro sites, lower-left corner in um from the die's origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+   * - transform SRAM, words 0 and 1
+     - 11.934
+     - 19.44 and 45.36
+     - R0
+   * - transform SRAM, words 2 and 3
+     - 32.67
+     - 19.44 and 45.36
+     - MY
+   * - banks 0 and 2
+     - 61.938
+     - 23.76 and 45.36
+     - R0
+   * - banks 1 and 3
+     - 72.036
+     - 23.76 and 45.36
+     - MY
+
+The floorplan check takes each level's outline and bands from that level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Starting utilization
+     - Placed utilization
+     - Planned density east of the SRAM group
+   * - ``mvdr_engine``
+     - 150.498 x 93.96
+     - 0.535 to 0.545
+     - at most 0.62
+     - at most 0.70
+   * - ``mvdr_engine_l1``
+     - 146.448 x 91.53
+     - 0.535 to 0.545
+     - at most 0.62
+     - at most 0.70
+   * - ``mvdr_engine_compact``
+     - 138.888 x 86.4
+     - 0.632 to 0.642
+     - 0.60 to 0.72
+     - at most 0.76
+
+The placement density is 0.70, above the 0.633 that the cells fill over the
+rows. The shared setting of 0.62 lies below it.
+
+Pins
+----
+
+The pins take the sides, order and groups of ``mvdr_engine``'s table, 70 on
+the west edge and 57 on the east, on M4. ``clk`` stands at the middle of the
+west edge (43.212 um), where the first layout put it. The data and control
+pins keep their offsets from ``clk``, so their groups about it are those of
+``mvdr_engine``. The scan pins, which are spread along the edges, keep their
+order and close up toward the groups by the ratio of the shorter edge. The
+table (``flow/mvdr_engine_compact_pins.tsv``) was written once from the
+first layout and the pin check holds every layout to it.
+
+Power grid and feed
+-------------------
+
+The grid keeps the layers of ``mvdr_engine``. M8 and M9 carry only the
+supplies, and in this block their straps are 2.0 um wide (the layers'
+widest) every 10.8 um per net, 1.2 um apart between the rails, with their
+centres at the x and y of ``mvdr_engine``'s straps. With the chip's bump grid
+(16 um bumps, the rails' columns interleaved, rows 50 um apart) the slot
+holds one full row where the row's centre lies between 28.4 and 58 um from
+its south edge, and two full rows where the lower row's centre lies between
+8 and 28.4 um. The eight slots take different offsets. The block is signed
+off with the sparsest feed: one full row per rail, bumps wholly on the block
+(VDD columns at 29.88, 73.08 and 116.28 um, VSS at 48.28 and 91.48 um), at
+the offset that gave the largest drop of those measured, a row centred at
+29.38 um. The integration notes list that feed and the drop with two rows.
+
+Targets
+-------
+
+The targets are those of ``mvdr_engine`` at 983.04 MHz, with the slot as the
+outline goal. Figures are from the whole sign-off r36 of layout c2 and from
+our own checks on c2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``mvdr_engine_compact``
+   * - Setup at SS after 30 ps uncertainty and 5% OCV
+     - at least +20 ps
+     - +26.2 ps (r36)
+   * - Hold at SS, TT and FF
+     - at least 0
+     - +25.3, +14.8 and +8.2 ps (r36)
+   * - Input and output delay
+     - 661 and 407 ps
+     - met (r36)
+   * - Die
+     - 11,999 to 12,000 um\ :sup:`2`
+     - 138.888 x 86.4 um (r36)
+   * - Starting and placed utilization
+     - 0.632 to 0.642, 0.60 to 0.72
+     - 0.637 (c2), 0.683 routed (c2)
+   * - Static IR drop, VDD and VSS, one bump row per rail
+     - at most 3%
+     - 1.48% and 2.25% (r36, an estimate)
+   * - Router violations, DRC
+     - 0, no class beyond a stock block's
+     - 0, passed (r36)
+   * - SLVT share
+     - at most 25%
+     - 5.0% (c2)
+   * - Register-file reads, gated flops
+     - one cycle with no exception, at least 90%
+     - +173.4 ps, 100% (c2)
+   * - Clock at SS: skew, clock-pin slew
+     - 50.9 ps, 60 ps
+     - 40.0 ps, 56.3 ps (c2)
+   * - Spare cells, reach
+     - at most 20 um
+     - 736 in 36 grid clusters and 16 port groups, 16.71 um (c2)
+   * - Scan chains on the built tree
+     - sixteen, equal within one flop
+     - sixteen (c2)
+   * - Beam latency and spread, interval, weight latency
+     - 14 and 0, 8, 343 cycles
+     - 14 and 0, 8, 343 (r36)
