@@ -21,6 +21,13 @@ From release 1.5 one layout of ``mvdr_engine`` serves two speed grades,
 figure in cycles is the same at both grades. ``mvdr_engine_l1`` has only the
 983.04 MHz grade.
 
+From release 1.6 ``mvdr_engine_compact`` is the design of ``mvdr_engine`` in
+the chip's 138.888 x 86.4 um slot for each engine, at 983.04 MHz only, with
+the same ports, clocks, modes, budgets and pin edges. Section "The compact
+block" gives where it differs, the pins and the feed that its sign-off
+assumed. Its figures come from its layout (run c2) and its recorded sign-off
+(run r36).
+
 Figures of ``mvdr_engine`` are those of revision D, from its layout (run
 r32) and its recorded sign-offs (run r33 at 983.04 MHz, run r34 at
 1,081.344 MHz) in ``runs/``. Figures of
@@ -98,9 +105,14 @@ Stacking
 The eight engines stack north to south with their west edges aligned, so
 each input pin sits at the same height in all copies and the channelizer's
 broadcast reaches all eight along one vertical trunk. The eight copies of a
-panel are all ``mvdr_engine`` or all ``mvdr_engine_l1``. No signal pin is on
-the north or south edge, so the copies can abut. All eight are placed in the same
-orientation.
+panel are all ``mvdr_engine``, all ``mvdr_engine_l1`` or all
+``mvdr_engine_compact``. No signal pin is on the north or south edge, so the
+copies could abut as far as the signals go. Copies of ``mvdr_engine`` must
+instead stand at a pitch that is a multiple of 50 um, so that the bump rows
+fall at the same place on each (Section "Bump alignment"). Copies of
+``mvdr_engine_compact`` may abut in their slots, because it is signed off
+with the sparsest feed that any offset gives (Section "The compact block").
+All eight are placed in the same orientation.
 
 Each functional input pin (``in_*``, ``rst_n``) drives one port flop beside
 the pin, and each output leaves from a flop beside its pin toward the
@@ -251,14 +263,6 @@ at 1,081.344 MHz (run r34). A chip that feeds the block more
 sparsely, or through a grid of its own, must add its drop to the block's
 figure within the same 3%.
 
-These figures assume two full bump rows per rail on the block, centred at
-y = 22.0 and 72.0 um. With the chip's 16 um bumps in rows 50 um apart, a
-block 93.96 um high gets two full rows (bumps wholly on the block) only
-where the lower row's centre
-lies at most about 36 um above its south edge. Where that centre lies
-between about 36 and 58 um, one full row per rail feeds the block. The drop
-with that feed has not been analysed.
-
 The grid has M1/M2 rails, M5/M6 straps, M7 straps joined to the M8/M9 mesh,
 and a macro grid of M5 straps 0.54 um apart down to the memories' M4 bars.
 The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
@@ -267,6 +271,40 @@ The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
 draws 24.16 mW in the sustained workload at 983.04 MHz (run r33, an
 estimate, of which 19.28 mW in the memories) and 26.48 mW at 1,081.344 MHz
 (run r34).
+
+Bump alignment
+--------------
+
+The drop figures above assume two full bump rows per rail. The chip's bumps stand in rows 50 um
+apart, so the number of rows wholly on the 93.96 um block depends on where the grid falls on it.
+A 16 um bump is wholly on the block when its centre lies between 8 and 85.96 um from the south
+edge. Two rows fit when the lower row centre lies between 8 and 35.96 um, and the block gets
+one row when a row centre lies between 35.96 and 58 um.
+
+One row per rail does not meet the 3% limit. The worst place found is a row centre at 55.38 um,
+where ``VSS`` drops 6.48% at 983.04 MHz and 7.11% at 1,081.344 MHz (runs m3t and m3v,
+estimates), and ``VDD`` reaches 5.50% with the row at 37.48 um (run m3k). Two rows do not pass
+over their whole range either. With the lower row centre at 35.96 um ``VSS`` drops 3.19% and
+3.50% (runs m3q and m3n). The chip must therefore place the bumps over every copy as follows:
+
+* Two full rows per rail, with the lower row centre between 8 and 32.5 um from the block's south
+  edge and the upper one 50 um above it. At 1,081.344 MHz the drop stays at or under 1.95% on
+  ``VDD`` and 2.92% on ``VSS`` at 8, 15, 22, 29 and 32.5 um (runs m3m, m3o, m3b, m3p and m3r).
+  The signed-off place is 22 um.
+* The columns as in the table above, over the M9 straps at those x.
+
+Copies that abut at 93.96 um see the grid move 6.04 um from one copy to the next, so at most five
+neighbours fall inside that 24.5 um window and at least three of the eight fall outside it. The
+copies must therefore stand at a pitch that is a multiple of 50 um (100 um leaves 6.04 um between
+neighbours), with the grid at the same place on each.
+
+A single row centred at 46.98 um passes (2.40% and 2.63% on ``VSS``, runs m3d and m3g), but its
+margin to either side was not measured, so it is not offered as an alignment.
+
+The figures are those of the sign-off's IR check, in which each feed point passes current only
+northward along its M9 strap. Where the nearer M8 strap of a rail lies just south of a bump they
+are pessimistic, as the run record "One bump row per rail on revision D" (Section "Cause")
+describes.
 
 Spare cells
 ===========
@@ -471,15 +509,132 @@ With the bumps above, the static drop is 1.70% on VDD and 2.00% on VSS (run
 l1e, an estimate). The block draws 21.85 mW in the sustained workload (run
 l1e, an estimate, of which 17.82 mW in the memories).
 
+The compact block
+=================
+
+``mvdr_engine_compact`` is ``mvdr_engine`` laid out in the chip's slot for
+each engine, from the same design file and sources, at 983.04 MHz only. The
+chip sees the same ports, words, budgets and latencies. It differs in these
+points:
+
+* The outline is the slot, 138.888 x 86.4 um (1.61:1, 11,999.9
+  um\ :sup:`2`), with a core of 136.728 x 84.24 um inset by 1.08 um.
+* The 1,081.344 MHz grade is not offered for it.
+* The pins keep the edges, layer, groups and order of ``mvdr_engine`` on the
+  shorter edges (table below). The data and control pins keep their offsets
+  from ``clk``; the scan pins keep their order and close up toward the
+  groups. The pin step reads the places from
+  ``flow/mvdr_engine_compact_pins.tsv``, written once from the block's first
+  layout, and the layout check fails on any pin that moved.
+* The M8 and M9 supply straps are 2.0 um wide every 10.8 um per net (1.6 um
+  every 21.6 um in ``mvdr_engine``), with their centres, and so the bump
+  columns, at the x of ``mvdr_engine``.
+* It carries all eight macros, so the memory power for the drop is the same
+  14 mW a copy.
+
+.. list-table:: Pins of ``mvdr_engine_compact``, all on M4
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - y (um)
+   * - west
+     - ``clk``
+     - 43.21, at the middle of the edge
+   * - west
+     - ``in_data[23]`` down to ``in_data[0]``, ``in_type[0]``,
+       ``in_type[1]``, ``in_valid``, ``scan_en``, ``rst_n``
+     - 39.95 to 42.64
+   * - west
+     - ``in_data[24]`` up to ``in_data[47]``
+     - 49.16 to 51.37
+   * - west
+     - ``scan_in[15:0]``
+     - 5.10 to 81.61
+   * - east
+     - ``beam_*``, ``stat_*``, in the order of ``mvdr_engine``
+     - 30.92 to 34.76
+   * - east
+     - ``scan_out[15:0]``
+     - 2.99 to 81.13
+
+Feed
+----
+
+With the chip's 16 um bumps in rows 50 um apart, the 86.4 um slot holds two
+full rows (bumps wholly on the block) where the lower row's centre lies
+between 8 and 28.4 um from its south edge, and one full row where a row's
+centre lies between 28.4 and 58 um. The columns are those of
+``mvdr_engine``, without the VSS column at 134.68 um, whose bump would stand
+off the 138.888 um width. The sign-off assumes the sparsest feed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Strap x (um)
+     - y (um)
+   * - ``VDD``
+     - 29.88, 73.08, 116.28
+     - 23.98 to 34.78 (one row centred at 29.38)
+   * - ``VSS``
+     - 48.28, 91.48
+     - 23.98 to 34.78 (one row centred at 29.38)
+
+Each bump is taken as three points 5.4 um apart along the M9 strap under it.
+With that feed the static drop is 1.48% on ``VDD`` and 2.25% on ``VSS``
+(run r36, an estimate). Of the one-row offsets measured on the same layout,
+that row gives the largest drop on either rail. ``VDD`` is highest at
+32.58 um, 1.52%. Two rows give less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows, centres (um)
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - one, 29.38 (signed off)
+     - 1.48%
+     - 2.25%
+     - r36
+   * - one, 31.78
+     - 1.44%
+     - 1.77%
+     - q5
+   * - one, 32.58
+     - 1.52%
+     - 1.77%
+     - q1
+   * - one, 39.38
+     - 1.22%
+     - 1.83%
+     - q4
+   * - one, 57.9
+     - 1.28%
+     - 2.05%
+     - q2
+   * - two, 18.2 and 68.2
+     - 0.83%
+     - 1.49%
+     - q3
+
+A copy whose slot offset gives two rows draws less drop, so every offset
+that the eight slots take is covered by the one-row figure as far as the
+offsets measured go. Offsets between those measured were not run. The block
+draws 24.11 mW in the sustained workload (run r36, an estimate, of which
+19.28 mW in the memories).
+
 Hand-off views
 ==============
 
-Release 1.5 hands off two blocks, each laid out from sources revision C:
-revision D's layout of ``mvdr_engine`` and the layout of ``mvdr_engine_l1``.
-``make handoff`` builds the views of each into ``build/LEVEL/handoff/``, with
-LEVEL ``mvdr_engine`` or ``mvdr_engine_l1``. The views of the derivative
-carry the name ``mvdr_engine_l1`` in place of ``mvdr_engine`` in the files
-below. The abstract and the three timing models of each block are also
+Release 1.6 hands off three blocks, each laid out from sources revision C:
+revision D's layout of ``mvdr_engine``, the layout of ``mvdr_engine_l1`` and
+layout c2 of ``mvdr_engine_compact``. ``make handoff`` builds the views of
+each into ``build/LEVEL/handoff/``, with LEVEL ``mvdr_engine``,
+``mvdr_engine_l1`` or ``mvdr_engine_compact``. The views of the other two
+blocks carry their own names in place of ``mvdr_engine`` in the files below.
+Each timing model is written in a session that has loaded its corner alone. The abstract and the three timing models of each block are also
 committed in ``views/``, and every sign-off run checks that they equal the
 ones just built.
 
