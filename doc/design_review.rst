@@ -402,7 +402,8 @@ to the design, and the table gives the reason for each.
        specification in the heading of its target column, although every
        target there is the specification's.
      - The heading reads "Target (specification)".
-     - The README's spare-cell table.
+     - The spare-cell table, now in the integration notes (Section "Spare
+       cells"), whose heading still reads "Target (specification)".
    * - R28
      - moderate
      - The spare check's damaged copy always moves an input of
@@ -457,11 +458,12 @@ to the design, and the table gives the reason for each.
        would break them.
      - The derivative is the same design, one RTL and one specification, at
        the other lane count that the specification allows, and is signed
-       off as a product of its own. It has its own targets table. Only its
+       off as a product of its own. It has its own column of the targets
+       table. Only its
        plan sets its cells by unit beside those at L = 2, because the
        trial synthesis sizes its outline.
-     - The derivative's sign-off (run r24) and its targets table in the
-       README.
+     - The derivative's sign-off (run r24) and its column of the README's
+       targets table.
    * - R33
      - not taken
      - The derivative's locked planned size of 60,000 cells is not its
@@ -605,7 +607,8 @@ were folded into it before the work started.
        cases, releases 1.0 to 1.3 fail the lock check however the limits
        files are copied, and release 1.4 fails it until the grade's limits
        and the derivative's new outline goal are copied in.
-     - None in the design. The README says how each release is rebuilt:
+     - None in the design. The release history (``runs/releases.rst``) says
+       how each release is rebuilt:
        1.0 to 1.3 without the lock, 1.4 with
        ``signoff/mvdr_engine_1081.limits.toml`` and the present
        ``signoff/mvdr_engine_l1.limits.toml`` copied into its checkout.
@@ -613,3 +616,150 @@ were folded into it before the work started.
        checkout with the three limits files copied passes it, and release
        1.3's fails with 60 of 101 locked files missing or changed (the bench
        and the cases). Without a lock the check does not apply.
+
+Release 1.5 and the plan of release 1.6
+=======================================
+
+Release 1.6 adds ``mvdr_engine_compact``, the released design in the chip's
+138.888 x 86.4 um slot at 983.04 MHz. Findings M1 to M3 are open points of
+release 1.5, settled in this release. Findings R40 to R47 came from reading
+the plan of release 1.6 against the requirements and the locked limits, and
+were folded into it before the layout work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - minor
+     - ``mvdr_engine_l1``'s hold buffers rose from 1,202 to 1,386 when K1
+       moved its bank group, and the README gave a cause (fewer, slower
+       leaf buffers) that no report showed.
+     - None in the design. Counted by class and by unit, the rise is at the
+       memory inputs (144 to 276), because the rebuilt tree clocks the
+       memories' gates later against the flops that write them. The leaf
+       buffers are fewer (472 to 405), but their mean delay at FF is 19.8 ps
+       in both layouts. The README and the one-lane record now say so.
+     - Run m1a, ``runs/one_lane_hold.rst``.
+   * - M2
+     - minor
+     - The README had grown to about 21,000 characters, with release
+       paragraphs, a revision table and spare-cell tables ahead of its use
+       section.
+     - The README holds the design, one picture, the present release, one
+       targets table with a column per configuration, the open points and
+       the use. The history moved to ``runs/releases.rst``, the spare tables
+       to the integration notes and the revision table to the revision D
+       record.
+     - The README of release 1.6 (about 9,000 characters).
+   * - M3
+     - serious
+     - ``mvdr_engine``'s sign-off feeds each rail from two bump rows, but on
+       rows 50 um apart its 93.96 um slot gets one full row where a row's
+       centre lies between about 36 and 58 um from its south edge.
+     - None in the released layout and configurations. With one row per rail
+       revision D fails 3%: 6.48% on VSS at 983.04 MHz and 7.11% at
+       1,081.344 MHz with the row at 55.38 um, 5.01% and 5.50% on VDD at
+       37.48 um. Two rows pass only with the lower row's centre between 8
+       and 32.5 um (3.19% and 3.50% at 35.96 um). The integration notes
+       state that alignment and a copy pitch of a multiple of 50 um. The
+       IR check's current files show each feed point passing current only
+       northward along its strap, so the one-row figures may be pessimistic;
+       we did not look further.
+     - Analyses m3a to m3v, ``runs/bump_rows.rst``.
+   * - R40
+     - serious
+     - The shared settings were set after the level's file was read
+       (``PLACE_DENSITY`` and the halos in the settings up to placement, the
+       margins, tree and spare settings in the back-end settings), so a
+       level's own value was silently overwritten. The compact block needs a
+       placement density above the shared 0.62.
+     - The level's file is read last. The flow's scripts read the settings
+       that make resolves (``make settings``) in place of parsing the files
+       as text, where the last line read won.
+     - The settings of ``mvdr_engine`` and ``mvdr_engine_l1``, compared
+       variable by variable before and after the change, are equal, and
+       their routed DEFs in the release run equal those of r32 and l1d.
+   * - R41
+     - serious
+     - Keeping ``mvdr_engine``'s 15 um strip and SRAM place in the slot takes
+       the whole 11.6 um of lost width out of the region east of the SRAM
+       group, where the cells would fill 0.823 of the rows while the strip
+       and the rows beside the SRAM group held 0.21.
+     - The floorplan script sizes the strip and the covariance share from
+       their cells at the slot's density (strip 8.856 um) and reports the
+       density of each region. The floorplan check holds the planned density
+       east of the SRAM group to the 0.76 that the first placement routed.
+     - Layouts c1 and c2 (0.756 planned, 0.668 placed), the floorplan
+       check with its damaged plan, ``runs/compact.rst``.
+   * - R42
+     - serious
+     - With the chip's rows 50 um apart, an 86.4 um slot gets two full bump
+       rows at some offsets and one at others, and the eight slots take
+       different offsets. A sign-off with two rows would not cover every
+       slot.
+     - The compact block is signed off with one full row per rail at the
+       worst offset measured, bumps wholly on the block (the VSS column at
+       134.68 um is off it). Its M8 and M9 straps stand every 10.8 um at
+       2.0 um, because with ``mvdr_engine``'s straps the drop with one row
+       reached 5.9%.
+     - Sign-off r36 with the row at 29.38 um, analyses q1 to q3 and trials
+       t1 to t8, ``runs/compact.rst``.
+   * - R43
+     - moderate
+     - The floorplan check held every level to ``mvdr_engine``'s
+       utilization bands (0.535 to 0.545 at the start, at most 0.62
+       placed), which the compact block's 0.637 cannot meet.
+     - Each level's outline and bands stand in the check, taken from that
+       level; the specification gives the compact block's.
+     - The floorplan and layout checks on all three levels, and a damaged
+       plan above the level's starting band, which fails.
+   * - R44
+     - moderate
+     - If the compact block missed a bar in the slot after three attempts,
+       ``make release`` as written would fail on it and so leave the other
+       three configurations without a release run.
+     - The plan's fallback, a release run with the compact block judged
+       without the release bars, was not needed: the compact block passed
+       every bar (run r36) and is judged with them.
+     - The release run of release 1.6. The fallback itself was not built
+       or run.
+   * - R45
+     - minor
+     - A fourth configuration would add a fourth targets table and picture
+       to the README.
+     - One targets table with a column per configuration, and the picture
+       of ``mvdr_engine`` only. The compact block's pictures are in its
+       record.
+     - The README of release 1.6.
+   * - R46
+     - minor
+     - A pin table written from the compact block's own first placement
+       had three scan outputs in another order than ``mvdr_engine``'s.
+     - The table keeps ``mvdr_engine``'s sides, order and groups: the data
+       and control pins at their offsets from ``clk``, the scan pins closed
+       up to the shorter edge in their order.
+     - The pin check on layout c2, 127 of 127 pins, and its damaged copies.
+   * - R47
+     - minor
+     - CI ran no flow of the compact block, and the latency check across
+       engines would have needed a second bench run of the same sources.
+     - CI places the compact block with its floorplan check, the
+       equivalence proof and the early sign-off, checks its lock, and gives
+       the latency check ``mvdr_engine``'s function report for it, since the
+       two share their design file.
+     - The CI run of release 1.6.
+   * - R48
+     - minor
+     - Beside the new lock, which adds the compact block's limits, release
+       1.5 fails the lock check.
+     - None in the design. The release history says which limits files each
+       older release needs copied in.
+     - The lock check tried by hand: release 1.5's checkout fails it with
+       one locked file missing and passes it with
+       ``signoff/mvdr_engine_compact.limits.toml`` copied in.
