@@ -461,6 +461,76 @@ commits and hand-off layouts, and how each is rebuilt beside the present lock ar
      - 0
      - as l1d
      - `one lane <one_lane.rst>`_
+   * - m1a
+     - b473c65, layouts r21 and l1d
+     - hold-buffer analysis
+     - not judged
+     - not judged
+     - +9.8 and +6.8 (flow's timer, FF)
+     - as r21 and l1d
+     - as r21 and l1d
+     - as r21 and l1d
+     - `one-lane hold buffers <one_lane_hold.rst>`_
+   * - m3a to m3v
+     - b473c65, r32's layout
+     - IR analyses, one and two bump rows
+     - as r33 and r34
+     - as r33 and r34
+     - as r33 and r34
+     - as r32
+     - as r33
+     - as r32
+     - `bump rows <bump_rows.rst>`_
+   * - c1
+     - 9996791's settings with the shared M8 and M9 grid
+     - routed layout, mvdr_engine_compact
+     - +27.1 (sign-off's slack check)
+     - 0
+     - +9.3
+     - 3 edges over the adjusted capacity, free tracks
+     - 0
+     - 5,967.7
+     - `compact <compact.rst>`_
+   * - t1 to t8
+     - c1's layout with other M8 and M9 grids
+     - IR trials, one bump row
+     - as c1
+     - as c1
+     - as c1
+     - as c1
+     - as c1
+     - as c1
+     - `compact <compact.rst>`_
+   * - c2
+     - 9996791
+     - routed layout, mvdr_engine_compact
+     - +26.2 (r36)
+     - 0
+     - +8.2 (r36)
+     - 1 edge over the adjusted capacity, free tracks
+     - 0
+     - 5,963.0
+     - `compact <compact.rst>`_
+   * - r36
+     - 577f74e, c2's layout
+     - sign-off, PASS, recorded
+     - +26.2
+     - 0
+     - +8.2
+     - as c2
+     - 0
+     - as c2
+     - `compact <compact.rst>`_
+   * - q1 to q5
+     - 577f74e, c2's layout
+     - IR analyses, other bump offsets
+     - as r36
+     - as r36
+     - as r36
+     - as c2
+     - as r36
+     - as c2
+     - `compact <compact.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words
