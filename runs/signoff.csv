@@ -33,6 +33,23 @@ mvdr_engine_1081,setup_slack_ns,0.028416
 mvdr_engine_1081,synth_cells,31000
 mvdr_engine_1081,timed_endpoints,30240
 mvdr_engine_1081,wire_length_um,266364
+mvdr_engine_compact,beam_latency_spread_cycles,0
+mvdr_engine_compact,bench_beam_interval_cycles,8
+mvdr_engine_compact,bench_beam_latency_cycles,14
+mvdr_engine_compact,bench_beam_latency_min_cycles,14
+mvdr_engine_compact,bench_weight_latency_cycles,343
+mvdr_engine_compact,cell_area_um2,5963.02
+mvdr_engine_compact,core_area_um2,11518
+mvdr_engine_compact,die_area_um2,11999.9
+mvdr_engine_compact,excepted_endpoints,0
+mvdr_engine_compact,exceptions,2
+mvdr_engine_compact,hold_slack_ns,0.008226
+mvdr_engine_compact,period_ns,1.01725
+mvdr_engine_compact,power_mw,24.1112
+mvdr_engine_compact,setup_slack_ns,0.026232
+mvdr_engine_compact,synth_cells,30674
+mvdr_engine_compact,timed_endpoints,30216
+mvdr_engine_compact,wire_length_um,255221
 mvdr_engine_l1,beam_latency_spread_cycles,0
 mvdr_engine_l1,bench_beam_interval_cycles,8
 mvdr_engine_l1,bench_beam_latency_cycles,14
