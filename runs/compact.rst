@@ -38,7 +38,25 @@ Settings and the reports behind them
 ------------------------------------
 
 Every setting of the block that differs from ``mvdr_engine`` stands in
-``flow/mvdr_engine_compact.mk``.
+``flow/mvdr_engine_compact.mk``. ``make settings`` prints a level's settings
+as the flow sees them, and between the two levels it shows these
+differences and no others (``mvdr_engine`` first)::
+
+    CORE_AREA = 1.08 1.08 149.418 92.88          CORE_AREA = 1.08 1.08 137.808 85.32
+    DIE_AREA = 0 0 150.498 93.96                 DIE_AREA = 0 0 138.888 86.4
+                                                 FUNCTION_LEVEL = mvdr_engine
+    PDN_TOP_PITCH = 21.6                         PDN_TOP_PITCH = 10.8
+    PDN_TOP_SPACING = 1.6                        PDN_TOP_SPACING = 1.2
+    PDN_TOP_WIDTH = 1.6                          PDN_TOP_WIDTH = 2.0
+    PIN_TABLE = flow/mvdr_engine_pins.tsv        PIN_TABLE = flow/mvdr_engine_compact_pins.tsv
+    PLACE_DENSITY = 0.62                         PLACE_DENSITY = 0.70
+    SIGNOFF_CONFIGURATIONS = mvdr_engine:983 mvdr_engine_1081:1081
+                                                 SIGNOFF_CONFIGURATIONS = mvdr_engine_compact:983
+    SPEED_GRADE = 1081                           SPEED_GRADE = 983
+                                                 UNIT_SHARES = derived
+
+The settings of ``mvdr_engine`` and ``mvdr_engine_l1`` are the same before
+and after the level's file was made to be read last, variable by variable.
 
 - Placement density 0.70. The cells fill 0.633 of the rows, above the shared
   0.62. Global placement of c1 ended at an overflow of 0.0985 with 3.49% of
@@ -69,6 +87,55 @@ The congestion map of c2's legalized placement east of the SRAM group
 (``runs/compact_congestion.png``, the routing demand that the placement's
 nets estimate) shows the warmest band along the solver's north rows, where
 the router's edges were.
+
+Placed timing at SS by unit (run u1): each global placement timed at
+983.04 MHz with ideal clocks and the placement's wire estimates, worst
+endpoint slack of each unit in ps and the endpoints under 20 ps. Revision D
+was closed at 1,081.344 MHz, so it keeps the 92.5 ps between the periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Revision D (r32)
+     - c1
+     - c2
+   * - ``u_covariance``
+     - +127.7, 0
+     - +4.2, 1
+     - +4.4, 1
+   * - ``u_solver.u_lane``
+     - +139.8, 0
+     - +9.0, 1
+     - +9.0, 1
+   * - ``u_solver.u_recip``
+     - +126.9, 0
+     - +26.2, 0
+     - +26.2, 0
+   * - ``u_beamformer``
+     - +138.1, 0
+     - +40.7, 0
+     - +40.4, 0
+   * - ``u_solver`` (control)
+     - +141.3, 0
+     - +48.8, 0
+     - +48.8, 0
+   * - ``u_transform``
+     - +196.7, 0
+     - +108.2, 0
+     - +108.3, 0
+   * - ``u_solver.u_regfile``
+     - +205.4, 0
+     - +131.2, 0
+     - +131.3, 0
+   * - strip units, output flops, ports
+     - +242.0 or more, 0
+     - +120.9 or more, 0
+     - +121.0 or more, 0
+
+The register file's read-mux trees, which we expected to fight at the higher
+density, keep +131 ps at placement. The covariance lanes and the update
+lane carry the least margin.
 
 The register file's flops sit with their centroid 30.6 um (Manhattan) from
 the update lane's, against 41.1 um in revision D. The register file's worst
@@ -312,8 +379,8 @@ What went unchecked
   its region, and only the density east of the SRAM group is measured on
   the placement.
 - The register file's distance to the update lane is between the centroids
-  of their flops, from a short analysis on the routed DEFs that is not kept
-  in the repository.
+  of their flops, from a short analysis on the routed DEFs. That analysis
+  and run u1's timing script are not kept in the repository.
 - c1 had no whole sign-off. Its slack check passed (+27.1 ps setup,
   +9.3 ps hold) and its drop with one row failed with the shared grid (t1,
   t2), so c2 changed the grid alone. No second outline or floorplan attempt
