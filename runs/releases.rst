@@ -204,7 +204,7 @@ Older releases beside the present lock
 --------------------------------------
 
 Each release is rebuilt by ``make release`` on its own commit. The lock beside the present project
-holds the testbench and cases of release 1.4, which release 1.5 kept, and the limits of every
+holds the testbench and cases of release 1.4, which releases 1.5 and 1.6 kept, and the limits of every
 configuration locked so far: ``mvdr_engine``, ``mvdr_engine_l1`` (with the one-lane outline
 goal), ``mvdr_engine_1081`` and ``mvdr_engine_compact``. The lock check needs every locked file in
 the checkout, equal to the lock, so a release that predates a locked file fails that check,
@@ -216,6 +216,8 @@ needs these files copied into its checkout:
 
    * - Release
      - Beside the present lock
+   * - 1.6
+     - nothing
    * - 1.5
      - ``signoff/mvdr_engine_compact.limits.toml``
    * - 1.4
@@ -227,6 +229,8 @@ needs these files copied into its checkout:
 
 The lock check was tried by hand beside the lock of release 1.5. Release 1.4's checkout with the
 grade's limits and the present one-lane limits copied in passed it, and release 1.3's failed with
-60 of 101 locked files missing or changed (the bench and the cases). The compact block's limits
-were locked after that. The check has not yet been run on a checkout of release 1.4 or 1.5 with
-that file copied in. A rebuild without the lock is not affected.
+60 of 101 locked files missing or changed (the bench and the cases). Beside the present lock
+(``signoff run signoff/mvdr_engine.toml --only lock``), release 1.5's checkout failed with 1 of
+102 locked files missing (the compact block's limits) and passed once that file was copied in,
+and release 1.4's checkout passed with the three files of its row copied in. Release 1.6 needs
+nothing copied. A rebuild without the lock is not affected.

@@ -71,7 +71,7 @@ integration notes (hand-off views, spare cells) are in `doc/`.
 - One element 20 dB weaker at low noise can leave an indefinite matrix, so the solve is rejected and `stat_solve_fail` pulses. The weak-element bench runs use 100 LSB of noise per part.
 - Mutant 24 (a register-file bit that the lane never reads) and mutant 91 of `mvdr_engine_l1` (the covariance unit's last-entry term at 0) are unproved. The equivalence checker gives no answer (runs m1, k2a), and the open tools prove them only from the end of the reset (runs m2, k2b, `runs/mutant_proof.rst`).
 - The SRAM views are abstract and typical only, so the memories' timing at SS and FF, the power and the IR drop are estimates. One SPEF serves every corner.
-- `mvdr_engine` meets the 3% drop only with two full bump rows per rail whose lower row's centre lies 8 to 32.5 um from its south edge. One row reached 6.48% on VSS at 983.04 MHz and 7.11% at 1,081.344 MHz (runs m3t, m3v, `runs/bump_rows.rst`), and the integration notes give the alignment the chip must keep. `mvdr_engine_l1` was not measured with one row. `mvdr_engine_compact` is signed off with one row (r36).
+- `mvdr_engine` meets the 3% drop only with two full bump rows per rail whose lower row's centre lies 8 to 32.5 um from its south edge. One row reached 6.48% on VSS at 983.04 MHz and 7.11% at 1,081.344 MHz (runs m3t, m3v, `runs/bump_rows.rst`), and the integration notes give the alignment the chip must keep. In those runs the IR check passed each feed point's current only to the M8 strap north of it, so the one-row figures are pessimistic where the nearer strap lies south; how far was not measured. `mvdr_engine_l1` was not measured with one row. `mvdr_engine_compact` is signed off with one row (r36).
 - Base B moved 64 pins (57 west, 7 east) by up to 4.7 um from release 1.2's places, and pin tables have held them there since.
 - `mvdr_engine_l1` has 1,386 hold buffers against release 1.4's 1,202. The rebuilt tree clocks the memories' gates later against their writers, so the memory inputs took 132 more (run m1a, `runs/one_lane_hold.rst`). Revision D's 1,483 meet the target that revision C missed.
 - At 1,081.344 MHz setup is +28.4 ps (r34), closed at +19.9 ps by the flow's estimate, which returns to LVT only cells whose paths keep 20 ps. The smallest clock margins are the skew at SS, 35.6 against 46.2 ps there, and the clock-pin slew, 56.0 against 60 ps (r32).
