@@ -531,6 +531,16 @@ commits and hand-off layouts, and how each is rebuilt beside the present lock ar
      - as r36
      - as c2
      - `compact <compact.rst>`_
+   * - r37
+     - 5bebdbf (release 1.6)
+     - release, PASS for all four configurations
+     - +104.8, +28.4, +30.3 and +26.2
+     - 0
+     - +9.7, +9.7, +9.0 and +8.2
+     - as r32, l1d and c2
+     - 0
+     - as r32, l1d and c2
+     - `release 1.6 <release.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

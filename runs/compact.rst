@@ -332,7 +332,7 @@ Before and after
      - 5.0%
    * - Wire length
      - 266,364 um (r33)
-     - 255,220 um (r36)
+     - 255,221 um (r36)
    * - Global route: first routes, edges over the adjusted capacity at the end
      - 10,031 tracks on 3,639 edges, 2 (r32)
      - first run c1: 9,190 on 3,825, 3; last run c2: 9,253 on 3,665, 1

@@ -355,3 +355,130 @@ flow of ``mvdr_engine`` through global placement at the faster grade.
 Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The memories'
 timing at SS and FF, the power and the drop rest on typical-only abstract views and are
 estimates.
+
+Release 1.6 (r37)
+=================
+
+Release 1.6 is commit 5bebdbf. It adds ``mvdr_engine_compact``, the design of ``mvdr_engine`` laid
+out in the chip's 138.888 x 86.4 um slot (layout c2, recorded sign-off r36,
+`compact <compact.rst>`_), and keeps release 1.5's layouts of ``mvdr_engine`` and
+``mvdr_engine_l1``.
+
+Run r37 was ``make release`` from a fresh clone of commit 5bebdbf with an empty build folder.
+The three blocks went from synthesis to GDS two at a time at eight threads each, and then each
+block got its views with the own checks, the model comparison across grades, the sign-off run of
+every configuration with ``--release`` and the layout check. The whole run took 96 minutes, the
+sign-offs at four jobs one after the other. From the four reports::
+
+    signoff/mvdr_engine.toml, 983.04 MHz
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 465 s
+    PASS  mutants      2 of 2 items passed, 1301 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_1081.toml, 1,081.344 MHz
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 554 s
+    PASS  mutants      2 of 2 items passed, 1328 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_1081: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_l1.toml, 983.04 MHz
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 393 s
+    PASS  mutants      2 of 2 items passed, 1158 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_compact.toml, 983.04 MHz, one bump row per rail
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 493 s
+    PASS  mutants      2 of 2 items passed, 1250 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every recorded figure of the four reports equals the one in ``runs/signoff.csv`` (the record
+check). The routed DEFs of ``mvdr_engine`` and ``mvdr_engine_l1`` are byte for byte those that
+``make final`` builds from a fresh clone of release 1.5's commit 92415e7, whose release run r35
+had found them equal to r32's and l1d's; the routed DEF of ``mvdr_engine_compact`` is byte for
+byte the one that commit 577f74e builds, which r36 signed off. The earlier runs' build folders
+were gone, so these two builds stood in for them. Their SHA-256 digests, for later comparisons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed DEF (``build/LEVEL/flow/results/6_final.def``)
+     - SHA-256
+   * - ``mvdr_engine``, revision D (r32)
+     - 1f3565b27ed4505f34d7dbcb5c582c6e823e26d1d1238616ba2c6c907c989223
+   * - ``mvdr_engine_l1``, layout l1d
+     - 966922db75a905612f834340029f1cbb054330a5bb90b9b98ba84440cdb5453f
+   * - ``mvdr_engine_compact``, layout c2
+     - fe00424b17100a18466a18c8519aad451c8e4a6a085f0fd9f77e09f510ab4cba
+
+The views were renamed after each block, and the rename failed on each damaged view as it should.
+The timing models written at each grade agreed with those of the layout's grade at every corner,
+each comparison after its damaged model failed. The own checks passed on all three blocks, each
+after its damaged copy failed: the spare check, the scan shift through all sixteen chains (1,024
+shift cycles in ``mvdr_engine``, 982 in ``mvdr_engine_l1`` and 1,022 in
+``mvdr_engine_compact``), the reset checks, the broadside weights, and the register-file report
+(1,648 of 1,648 flops gated in the compact block) and the clock figures. The floorplan check
+passed on the legalized and routed layouts of every block, with the pin check (127 of 127 pins at
+the places of each block's table). For the compact block it read a starting utilization of
+0.637, 0.662 placed and 0.683 routed, and a density east of the SRAM group of 0.756 planned
+(at most 0.76; its self-test caught a plan at 0.770), 0.677 placed and 0.705 routed. All four
+configurations give a beam latency of 14 cycles with no spread, and the check of that failed
+first on its damaged report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mvdr_engine at 983.04 MHz
+     - mvdr_engine at 1,081.344 MHz
+     - mvdr_engine_l1
+     - mvdr_engine_compact
+   * - Setup slack, func, SS
+     - +104.8 ps
+     - +28.4 ps
+     - +30.3 ps
+     - +26.2 ps
+   * - Hold slack, FF
+     - +9.7 ps
+     - +9.7 ps
+     - +9.0 ps
+     - +8.2 ps
+   * - Power in the workload run (estimate)
+     - 24.16 mW
+     - 26.48 mW
+     - 21.85 mW
+     - 24.11 mW
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.28%, 1.82%
+     - 1.40%, 2.00%
+     - 1.70%, 2.00%
+     - 1.48%, 2.25% (one bump row per rail)
+   * - Die area, standard-cell area
+     - 14,141, 5,991.5 um\ :sup:`2`
+     - the same layout
+     - 13,404, 5,577.4 um\ :sup:`2`
+     - 12,000, 5,963.0 um\ :sup:`2`
+   * - Cells after synthesis, wire
+     - 31,000, 266,364 um
+     - the same layout
+     - 28,293, 252,382 um
+     - 30,674, 255,221 um
+   * - Weight latency, beam latency
+     - 343, 14 cycles
+     - 343, 14 cycles
+     - 361, 14 cycles
+     - 343, 14 cycles
+
+Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The memories'
+timing at SS and FF, the power and the drop rest on typical-only abstract views and are
+estimates.

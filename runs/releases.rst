@@ -14,6 +14,11 @@ each release run, with the lines of its reports, is in `the release records <rel
      - Hand-off
      - Sign-off of the layouts
      - Release run
+   * - 1.6
+     - 5bebdbf
+     - ``mvdr_engine_compact`` layout c2 in the chip's slot, and release 1.5's hand-off
+     - r36 (c2), PASS with 29 passed; r33, r34 and l1e as in release 1.5
+     - r37, PASS for all four configurations with 30 passed each, 96 minutes
    * - 1.5
      - 92415e7
      - ``mvdr_engine`` revision D (r32), signed off at 983.04 and 1,081.344 MHz, and
@@ -45,6 +50,20 @@ each release run, with the lines of its reports, is in `the release records <rel
      - the first layout at the frozen outline
      - r5, PASS
      - r6, PASS, 34 minutes
+
+Release 1.6
+-----------
+
+Release 1.6 adds ``mvdr_engine_compact``: the sources, defines and bench of ``mvdr_engine`` (two
+lanes, eight macros), laid out in the chip's 138.888 x 86.4 um slot for each engine and signed off
+at 983.04 MHz with one bump row per rail (layout c2, run r36, setup +26.2 ps, IR drop 1.48% and
+2.25%). The 1,081.344 MHz grade is not offered for it. The shared settings now yield to a level's
+own, the floorplan derives the input strip and each unit's share from the unit areas at the
+level's density, and the floorplan check takes each level's outline and utilization bands. The
+layouts of ``mvdr_engine`` and ``mvdr_engine_l1`` did not move: r37 built their routed DEFs byte
+for byte equal to release 1.5's. The records are `compact <compact.rst>`_ (floorplan, region
+densities, settings, before-and-after table against revision D), `bump rows <bump_rows.rst>`_
+(revision D with one bump row) and `one lane's hold buffers <one_lane_hold.rst>`_.
 
 Release 1.5
 -----------
@@ -190,6 +209,12 @@ release record gives none, the run is named.
      - 32,783 (826), 5,577 um\ :sup:`2`
      - 21.85 mW
      - 2.00%
+   * - 1.6, ``mvdr_engine_compact`` layout c2 (r37)
+     - +26.2 ps
+     - +8.2 ps
+     - 35,229 (736), 5,963 um\ :sup:`2`
+     - 24.11 mW
+     - 2.25% with one bump row
 
 Each step between revisions has its own before-and-after table:
 
@@ -199,6 +224,8 @@ Each step between revisions has its own before-and-after table:
   Section "Before and after".
 - ``mvdr_engine_l1`` in release 1.4 (r21, r24), after finding K1 (l1a, l1b) and with its pins at
   release 1.4's places (l1d, l1e): `one lane <one_lane.rst>`_.
+- ``mvdr_engine_compact`` (c1, c2) against revision D: `compact <compact.rst>`_, Section
+  "Before and after".
 
 Older releases beside the present lock
 --------------------------------------

@@ -21,15 +21,16 @@ We sign off these configurations of one set of sources:
 
 ## Release
 
-**Release 1.6** adds `mvdr_engine_compact`, laid out in the slot (layout c2) and signed off with
-one bump row per rail (run r36, SIGNOFF PASS, 29 passed, `runs/compact.rst`). `mvdr_engine` and
-`mvdr_engine_l1` keep release 1.5's layouts.
+**Release 1.6** is commit 5bebdbf. It adds `mvdr_engine_compact`, laid out in the slot (layout c2)
+and signed off with one bump row per rail (run r36, SIGNOFF PASS, 29 passed, `runs/compact.rst`).
+`mvdr_engine` and `mvdr_engine_l1` keep release 1.5's layouts. `make release` from a fresh clone
+of 5bebdbf gave **SIGNOFF PASS** with the release bars for all four configurations (run r37, 30
+passed each, 96 minutes), with every own check and layout check, the routed layouts byte for byte
+those of release 1.5 and of c2, and a beam latency of 14 cycles in each.
 
-**Release 1.5** is commit 92415e7. `make release` from a fresh clone of it gave **SIGNOFF PASS**
-with the release bars for `mvdr_engine`, `mvdr_engine_1081` and `mvdr_engine_l1` (run r35, 30
-passed each), with every own check and layout check. Its hand-off is revision D of `mvdr_engine`,
-closed at 1,081.344 MHz and signed off at both grades (runs r33 and r34), and layout l1d of
-`mvdr_engine_l1` (sign-off l1e). Neither `signoff/pending` nor `tb/pending` lists anything.
+The hand-off of `mvdr_engine` is revision D (release 1.5, commit 92415e7), closed at 1,081.344
+MHz and signed off at both grades (runs r33 and r34), and that of `mvdr_engine_l1` is layout l1d
+(sign-off l1e). Neither `signoff/pending` nor `tb/pending` lists anything.
 
 Earlier releases, their hand-off layouts and how each is rebuilt beside the present lock are in
 `runs/releases.rst`. The run table is `runs/README.rst`.
@@ -57,7 +58,7 @@ read (r32, l1d, c2). Setup and hold count 30 and 8 ps of uncertainty and 5% OCV.
 | Hold buffers | revision C's 1,780 | 1,483 (r32) | the same layout | 1,386, 1,202 in release 1.4 (l1d) | 1,431 (c2) |
 | Workload power (estimate) | 10% above revision C's 24.18 mW at 983.04 MHz | 24.16 mW (r33) | 26.48 mW (r34) | 21.85 mW (l1e) | 24.11 mW (r36) |
 
-Every limit is a maximum except for the slacks. The latency check of r35
+Every limit is a maximum except for the slacks. The latency check of r37
 finds the same beam latency in every configuration. Each block's bench has twelve runs, with
 100% of lines, 97.8% of branches and 29 of 30 mutants caught (20 of 20 in control logic in
 `mvdr_engine`, 19 of 20 in `mvdr_engine_l1`). The reference model's 65 tests pass (`model/`), 39
