@@ -479,6 +479,13 @@ first on its damaged report.
      - 361, 14 cycles
      - 343, 14 cycles
 
+The continuous integration script passed from a fresh clone of 034ceac (release 1.6 with this
+record) with an empty HOME in 510 s (8.5 minutes). Besides what it ran for release 1.5, it runs
+the lock check of ``mvdr_engine_compact``, the flow of the compact block through global placement
+with its floorplan check, the early sign-off of that placed design, and the latency check with the
+compact block's entry read from the function run of ``mvdr_engine``, whose sources and bench it
+shares.
+
 Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The memories'
 timing at SS and FF, the power and the drop rest on typical-only abstract views and are
 estimates.

@@ -230,10 +230,10 @@ Each step between revisions has its own before-and-after table:
 Older releases beside the present lock
 --------------------------------------
 
-Each release is rebuilt by ``make release`` on its own commit. The lock beside the present project
-holds the testbench and cases of release 1.4, which releases 1.5 and 1.6 kept, and the limits of every
-configuration locked so far: ``mvdr_engine``, ``mvdr_engine_l1`` (with the one-lane outline
-goal), ``mvdr_engine_1081`` and ``mvdr_engine_compact``. The lock check needs every locked file in
+Each release is rebuilt by ``make release`` on its own commit. The lock beside the present
+project holds the testbench and cases of release 1.4, which releases 1.5 and 1.6 kept, and the
+limits of every configuration locked so far: ``mvdr_engine``, ``mvdr_engine_l1`` (with the
+one-lane outline goal), ``mvdr_engine_1081`` and ``mvdr_engine_compact``. The lock check needs every locked file in
 the checkout, equal to the lock, so a release that predates a locked file fails that check,
 although nothing in the release changed (design review, findings R31 and R39). Each release then
 needs these files copied into its checkout:
