@@ -736,6 +736,50 @@ gap-report:
 	@echo "gap report of $(GAP_LAYOUT) at grade $(GAP_GRADE)"
 	$(call gap_report,$(GAP_OUT)/paths.tsv,$(GAP_OUT)/gap.txt)
 
+# PLACED TIMING BY UNIT
+# Every endpoint of the global placement at SS with an ideal clock and the placement's wire
+# estimates, and each unit's worst slack and endpoints under 20 ps. Every level is timed at the
+# compact block's grade, so that the levels compare. Inputs that carry one signal are timed as
+# switching together, as in the run record, which leaves revision D's units up to 4 ps below the
+# sign-off timer's view. The damaged copy is the endpoint table without the update lane's rows.
+UNIT_TIMING_GRADE ?= 983
+UNIT_TIMING_DEF ?= $(RESULTS)/3_3_place_gp.def
+UNIT_TIMING_NETLIST ?= $(RESULTS)/3_3_place_gp.v
+UNIT_TIMING_OUT = $(BUILD)/unit_timing
+unit_timing = python3 flow/unit_timing.py --endpoints $(1) --netlist $(UNIT_TIMING_NETLIST) \
+  --lef $(CELL_LEF) $(MACRO_LEF) --out $(2)
+
+.PHONY: unit-timing
+unit-timing:
+	rm -rf $(UNIT_TIMING_OUT) && mkdir -p $(UNIT_TIMING_OUT)
+	LAYOUT_LEF="$(CHECK_LEF)" LAYOUT_DEF=$(UNIT_TIMING_DEF) TIMING_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
+	  TIMING_SDC=constraints/func.sdc SPEED_GRADE=$(UNIT_TIMING_GRADE) UNIT_ENDPOINTS=$(UNIT_TIMING_OUT)/endpoints.tsv \
+	  $(call timing_script,flow/unit_timing.tcl,$(UNIT_TIMING_OUT)/timing.log) || { tail -5 $(UNIT_TIMING_OUT)/timing.log; exit 1; }
+	grep -v "^u_solver\.u_lane\." $(UNIT_TIMING_OUT)/endpoints.tsv > $(UNIT_TIMING_OUT)/damaged.tsv
+	@echo "unit timing of an endpoint table without the update lane, which must fail"
+	@! $(call unit_timing,$(UNIT_TIMING_OUT)/damaged.tsv,$(UNIT_TIMING_OUT)/damaged.txt) > $(UNIT_TIMING_OUT)/damaged.log
+	grep "^UNIT FAIL" $(UNIT_TIMING_OUT)/damaged.log
+	@echo "unit timing of $(UNIT_TIMING_DEF) at grade $(UNIT_TIMING_GRADE)"
+	$(call unit_timing,$(UNIT_TIMING_OUT)/endpoints.tsv,$(UNIT_TIMING_OUT)/units.txt)
+
+# REGISTER FILE TO UPDATE LANE
+# Manhattan distance between the centroids of the register file's flops and the update lane's flops.
+# The damaged copy is the layout without the update lane's components.
+REGFILE_DISTANCE_DEF ?= $(RESULTS)/6_final.def
+REGFILE_DISTANCE_OUT = $(BUILD)/regfile_distance
+regfile_distance = python3 flow/regfile_distance.py --def $(1) --lef $(CELL_LEF) $(MACRO_LEF) --out $(2)
+
+.PHONY: regfile-distance
+regfile-distance:
+	rm -rf $(REGFILE_DISTANCE_OUT) && mkdir -p $(REGFILE_DISTANCE_OUT)
+	grep -v "^ *- u_solver\.u_lane\." $(REGFILE_DISTANCE_DEF) > $(REGFILE_DISTANCE_OUT)/damaged.def
+	@echo "register file to update lane in a layout without the update lane, which must fail"
+	@! $(call regfile_distance,$(REGFILE_DISTANCE_OUT)/damaged.def,$(REGFILE_DISTANCE_OUT)/damaged.txt) \
+	  > $(REGFILE_DISTANCE_OUT)/damaged.log
+	grep "^REGFILE DISTANCE FAIL" $(REGFILE_DISTANCE_OUT)/damaged.log
+	@echo "register file to update lane in $(REGFILE_DISTANCE_DEF)"
+	$(call regfile_distance,$(REGFILE_DISTANCE_DEF),$(REGFILE_DISTANCE_OUT)/distance.txt)
+
 # SPARE-CELL ECO
 # The proof of a netlist mapped onto the spare cells against a patched synthesis, for the next
 # change in metal alone (flow/eco_spares.py and flow/eco_spares.tcl).

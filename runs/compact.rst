@@ -92,6 +92,9 @@ Placed timing at SS by unit (run u1): each global placement timed at
 983.04 MHz with ideal clocks and the placement's wire estimates, worst
 endpoint slack of each unit in ps and the endpoints under 20 ps. Revision D
 was closed at 1,081.344 MHz, so it keeps the 92.5 ps between the periods.
+``make unit-timing`` makes this table (run u2 of release 1.7 gave the r32 and
+c2 columns again to the last digit). c1's placement is no longer built by
+any commit, so its column was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +141,10 @@ density, keep +131 ps at placement. The covariance lanes and the update
 lane carry the least margin.
 
 The register file's flops sit with their centroid 30.6 um (Manhattan) from
-the update lane's, against 41.1 um in revision D. The register file's worst
+the update lane's, against 41.1 um in revision D. ``make regfile-distance``
+takes each flop at its cell's centre and gives 30.65 and 41.12 um on the
+routed DEFs (run u2). The 30.6 um came from the cells' placement corners
+(30.647 um). The register file's worst
 read after routing keeps +173.4 ps at 983.04 MHz (revision D: +167.0 ps).
 
 Pins
@@ -379,8 +385,7 @@ What went unchecked
   its region, and only the density east of the SRAM group is measured on
   the placement.
 - The register file's distance to the update lane is between the centroids
-  of their flops, from a short analysis on the routed DEFs. That analysis
-  and run u1's timing script are not kept in the repository.
+  of their flops, not a measure of the wires between them.
 - c1 had no whole sign-off. Its slack check passed (+27.1 ps setup,
   +9.3 ps hold) and its drop with one row failed with the shared grid (t1,
   t2), so c2 changed the grid alone. No second outline or floorplan attempt
