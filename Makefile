@@ -780,6 +780,15 @@ regfile-distance:
 	@echo "register file to update lane in $(REGFILE_DISTANCE_DEF)"
 	$(call regfile_distance,$(REGFILE_DISTANCE_DEF),$(REGFILE_DISTANCE_OUT)/distance.txt)
 
+# BUMP-ROW SCRIPT STOPS
+# Each stop of flow/bump_rows.py and flow/bump_sweep.py must fire on its own damaged copy of a
+# routed layout. No analysis is run, so the sweep's reports are made up.
+BUMP_DEF ?= build/mvdr_engine/flow/results/6_final.def
+
+.PHONY: check-bump-rows
+check-bump-rows:
+	python3 tests/bump_rows/check_stops.py $(BUMP_DEF) --out build/bump_rows_check
+
 # SPARE-CELL ECO
 # The proof of a netlist mapped onto the spare cells against a patched synthesis, for the next
 # change in metal alone (flow/eco_spares.py and flow/eco_spares.tcl).

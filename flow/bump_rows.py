@@ -14,7 +14,6 @@ COLUMN_PITCH = 43.2     # um between one rail's columns, as on mvdr_engine
 POINT_STEP = 5.4        # um between the three feed points of a bump along its strap
 LAYER = "M9"
 MESH_LAYER = "M8"        # horizontal straps that take the current from the bump straps
-FEED = 1.6               # um, side of the square that the IR check makes of a feed point
 GRID = 0.1              # um, the ends of the one-row range are moved inward to it
 TOLERANCE = 1e-6
 
@@ -119,32 +118,110 @@ def one_row_range(height):
     return low, high
 
 
-def candidates(height, rails, bottom):
+def feed_side(columns):
+    # The IR check makes each feed point a square as wide as the strap under it.
+    return {name: max(strap["width"] for strap in straps) for name, straps in columns.items()}
+
+
+def feed_points(row, bottom):
+    return [bottom + row + step for step in (-POINT_STEP, 0.0, POINT_STEP)]
+
+
+def far_reach(row, rail, bottom):
+    return min(abs(point - y) for point in feed_points(row, bottom) for y in rail["mesh"])
+
+
+def north_reach(row, rail, bottom, side):
+    # The IR check passes a feed point's current only to the strap north of it, so the worst row is
+    # the one whose points lie furthest below the next M8 strap of the rail. A strap counts as under
+    # a feed square unless the two stand at least GRID apart.
+    reach = [max(0.0, y - point) for point in feed_points(row, bottom) for y, width in rail["mesh"].items()
+             if y - point > -(width + side) / 2 - GRID + TOLERANCE]
+    return min(reach) if reach else 0.0
+
+
+def clearance(row, rail, bottom, side):
+    # Gap between each feed square and the nearest M8 strap of the rail south of it, at its worst.
+    gaps = []
+    for point in feed_points(row, bottom):
+        below = [point - side / 2 - (y + width / 2) for y, width in rail["mesh"].items() if y <= point]
+        if below:
+            gaps.append(min(below))
+    return min(gaps) if gaps else float("inf")
+
+
+def mesh_pitch(rail):
+    levels = list(rail["mesh"])
+    steps = sorted({round(upper - lower, 6) for lower, upper in zip(levels, levels[1:])})
+    if not steps:
+        fail(f"a rail has fewer than two {MESH_LAYER} straps")
+    return steps[0]
+
+
+def rows_between(low, high):
+    first = math.ceil(low / 0.01 - TOLERANCE)
+    last = math.floor(high / 0.01 + TOLERANCE)
+    return [round(index * 0.01, 3) for index in range(first, last + 1)]
+
+
+def first_maximum(rows, measure):
+    values = [measure(row) for row in rows]
+    best = max(values)
+    return next(row for row, value in zip(rows, values) if value >= best - 1e-6)
+
+
+def candidates(height, rails, bottom, columns, span=None):
     low, high = one_row_range(height)
     lowest = math.floor(low / GRID + TOLERANCE) * GRID + GRID
     highest = math.ceil(high / GRID - TOLERANCE) * GRID - GRID
     named = {"low": round(lowest, 3), "middle": round((low + high) / 2, 3), "high": round(highest, 3)}
 
-    # Between two M8 straps of its rail a bump's current runs along the M9 strap first, so the row
-    # whose feed points lie furthest from those straps is a candidate of its own.
-    steps = int(round((highest - lowest) / 0.01))
-    rows = [round(lowest + index * 0.01, 3) for index in range(steps + 1)]
+    # Between two M8 straps of its rail a bump's current runs along the M9 strap first, so in every
+    # strap period the row whose feed points lie furthest from those straps (far) and the row whose
+    # points lie furthest below the next one north (north) are candidates of their own. Each is the
+    # first maximum of its period.
+    start, stop = span if span else (lowest, highest)
+    sides = feed_side(columns)
     for name, rail in rails.items():
         if not rail["mesh"]:
             continue
-        points = lambda row: [bottom + row + step for step in (-POINT_STEP, 0.0, POINT_STEP)]
-        named[f"far-{name}"] = max(rows, key=lambda row: min(abs(point - y) for point in points(row) for y in rail["mesh"]))
-
-        # The IR check passes a feed point's current only to the strap north of it, so its worst
-        # row is the one whose points lie furthest below the next M8 strap of the rail. A strap
-        # counts as under a feed square unless the two stand at least GRID apart.
-        def north(row):
-            reach = [max(0.0, y - point) for point in points(row) for y, width in rail["mesh"].items()
-                     if y - point > -(width + FEED) / 2 - GRID]
-            return min(reach) if reach else 0.0
-
-        named[f"north-{name}"] = max(rows, key=north)
+        pitch = mesh_pitch(rail)
+        periods = max(1, math.ceil((stop - start) / pitch - TOLERANCE))
+        for index in range(periods):
+            rows = rows_between(start + index * pitch, min(stop, start + (index + 1) * pitch - 0.01))
+            if not rows:
+                continue
+            suffix = f"-{index + 1}" if span else ""
+            named[f"far-{name}{suffix}"] = first_maximum(rows, lambda row: far_reach(row, rail, bottom))
+            named[f"north-{name}{suffix}"] = first_maximum(rows, lambda row: north_reach(row, rail, bottom, sides[name]))
+            if not span:
+                break
     return named
+
+
+def sweep_rows(step, height, rails, bottom, columns):
+    # A static drop only falls as bumps are added, so one row centred anywhere from the lowest to
+    # the highest place of a full bump in one period bounds every offset, two rows included.
+    start, stop = BUMP / 2, BUMP / 2 + ROW_PITCH
+    if stop > height - BUMP / 2 + TOLERANCE:
+        fail(f"a row centred at {stop:g} um puts its bumps off the die {height:g} um high")
+    if not step > 0:
+        fail(f"the sweep step must be positive, not {step:g}")
+    samples = {}
+    count = math.floor((stop - start) / step + TOLERANCE)
+    for index in range(count + 1):
+        samples[round(start + index * step, 3)] = "grid"
+    if abs(start + count * step - stop) > TOLERANCE:
+        samples[round(stop, 3)] = "grid"
+    named = candidates(height, rails, bottom, columns, span=(start, stop))
+    for key, row in named.items():
+        if not key.startswith(("far-", "north-")):
+            continue
+        for shift, label in ((-GRID, "-0.1"), (0.0, ""), (GRID, "+0.1")):
+            place = round(row + shift, 3)
+            if start - TOLERANCE <= place <= stop + TOLERANCE:
+                samples.setdefault(place, key + label)
+    return dict(sorted(samples.items())), named
 
 
 # COLUMNS
@@ -207,6 +284,8 @@ def configured_columns(config, rails):
         if name not in sources:
             fail(f"{config} has no power.sources.{name}")
         xs = sorted({round(point[1], 6) for point in sources[name] if point[0] == LAYER})
+        if not xs:
+            fail(f"{config} has no {LAYER} feed point of {name}")
         columns[name] = []
         for x in xs:
             strap = next((strap for strap in rail["straps"] if abs(strap["x"] - x) <= strap["width"] / 2), None)
@@ -233,13 +312,13 @@ def sources(columns, rows, outline):
     return feed
 
 
-def resolve_rows(requested, height, rails, bottom):
+def resolve_rows(requested, height, rails, bottom, columns, single=False):
     rows = []
     for item in requested:
         try:
             rows.append(float(item))
         except ValueError:
-            named = candidates(height, rails, bottom)
+            named = candidates(height, rails, bottom, columns)
             if item not in named:
                 fail(f"row {item!r} is neither a centre in um nor one of {', '.join(named)}")
             rows.append(named[item])
@@ -251,6 +330,10 @@ def resolve_rows(requested, height, rails, bottom):
         steps = (upper - lower) / ROW_PITCH
         if steps < 1 - TOLERANCE or abs(steps - round(steps)) > TOLERANCE:
             fail(f"rows at {lower:g} and {upper:g} um are not on one {ROW_PITCH:g} um grid")
+    if single:
+        if len(rows) != 1:
+            fail(f"--single takes one row, not {len(rows)}")
+        return rows
     grid = full_rows(rows[0] % ROW_PITCH, height)
     if len(grid) != len(rows):
         fail(f"the grid through {rows[0]:g} um has full rows at {', '.join(f'{row:g}' for row in grid)} um, not only those asked for")
@@ -284,7 +367,7 @@ def analysis(base, files_dir, feed, command):
 
     lines += ["", "[files]"]
     for key, path in config.get("files", {}).items():
-        moved = Path(files_dir) / Path(path).name
+        moved = Path(files_dir) / Path(path).name if files_dir else Path(path)
         if not moved.exists():
             fail(f"{moved} is missing; copy the layout's {Path(path).name} there first")
         lines.append(f"{key} = {value(str(moved))}")
@@ -328,14 +411,39 @@ def report(outline, rails, columns, label):
     print()
     low, high = one_row_range(height)
     print(f"one full row: centre in ({low:.2f}, {high:.2f})")
-    named = candidates(height, rails, bottom)
+    named = candidates(height, rails, bottom, columns)
     print("one-row candidates: " + ", ".join(f"{key} {row:g}" for key, row in named.items()))
+    sides = feed_side(columns)
     for name, rail in rails.items():
-        print(f"{MESH_LAYER} straps of {name} at y " + ", ".join(f"{y - bottom:g}" for y in rail["mesh"]))
+        print(f"{MESH_LAYER} straps of {name} at y " + ", ".join(f"{y - bottom:g}" for y in rail["mesh"])
+              + f"; feed squares {sides[name]:g} um")
     print()
     print(f"columns ({label}):")
     for name, straps in columns.items():
         print(f"  {name:<6} " + ", ".join(f"{strap['x']:g}" for strap in straps))
+
+
+def sweep_report(samples, named, rails, bottom, columns, step):
+    sides = feed_side(columns)
+    print(f"one row from {BUMP / 2:g} to {BUMP / 2 + ROW_PITCH:g} um every {step:g} um, and each rail's far and north rows of every {MESH_LAYER} period, 0.1 um either side")
+    print()
+    print(f"{'candidate':<14} {'row (um)':>9}  {'reach (um)':>10}  {'clearance (um)':>14}")
+    for key, row in named.items():
+        if not key.startswith(("far-", "north-")):
+            continue
+        kind, name = key.split("-")[:2]
+        if kind == "far":
+            reach = far_reach(row, rails[name], bottom)
+            gap = ""
+        else:
+            reach = north_reach(row, rails[name], bottom, sides[name])
+            gap = clearance(row, rails[name], bottom, sides[name])
+            if gap < GRID - TOLERANCE:
+                fail(f"the feed square of {key} at {row:g} um overlaps the {MESH_LAYER} strap south of it ({gap:.3f} um)")
+            gap = f"{gap:.3f}"
+        print(f"{key:<14} {row:>9.2f}  {reach:>10.2f}  {gap:>14}")
+    print()
+    print(f"{len(samples)} samples")
 
 
 def main():
@@ -347,6 +455,10 @@ def main():
     parser.add_argument("--base", metavar="CONFIG", help="configuration whose limits, modes and macros the analysis keeps")
     parser.add_argument("--files", metavar="DIR", help="folder that holds the analysed layout's files")
     parser.add_argument("--write", metavar="TOML", help="write the analysis configuration here")
+    parser.add_argument("--single", action="store_true", help="feed one row even where the chip's grid gives the die two, as a bound")
+    parser.add_argument("--sweep", type=float, metavar="STEP", help="list the one-row samples of the sweep, and with --write-dir write an analysis for each")
+    parser.add_argument("--write-dir", metavar="DIR", help="folder for the sweep's analyses and its list of samples, samples.tsv")
+    parser.add_argument("--prefix", metavar="NAME", help="name of the sweep's analyses, NAME_ROW.toml")
     arguments = parser.parse_args()
 
     outline, rails = read_def(arguments.def_path)
@@ -366,11 +478,33 @@ def main():
         columns = sparsest_columns(rails, outline)
         label = f"sparsest, at least {COLUMN_PITCH:g} um apart, bumps wholly on the die"
 
+    if arguments.sweep is not None:
+        samples, named = sweep_rows(arguments.sweep, height, rails, outline[1], columns)
+        sweep_report(samples, named, rails, outline[1], columns, arguments.sweep)
+        if not arguments.write_dir:
+            for row, kind in samples.items():
+                print(f"{row:.2f}\t{kind}")
+            return
+        if not arguments.base or not arguments.prefix:
+            fail("--write-dir needs --base and --prefix")
+        folder = Path(arguments.write_dir)
+        folder.mkdir(parents=True, exist_ok=True)
+        lines = ["name\trow_um\tkind"]
+        for row, kind in samples.items():
+            name = f"{arguments.prefix}_{row:.2f}"
+            feed = sources(columns, [row], outline)
+            command = "flow/bump_rows.py " + " ".join(sys.argv[1:])
+            (folder / f"{name}.toml").write_text(analysis(arguments.base, arguments.files, feed, command))
+            lines.append(f"{name}\t{row:.2f}\t{kind}")
+        (folder / "samples.tsv").write_text("\n".join(lines) + "\n")
+        print(f"{folder}: {len(samples)} analyses")
+        return
+
     if not arguments.rows:
         report(outline, rails, columns, label)
         return
 
-    rows = resolve_rows(arguments.rows, height, rails, outline[1])
+    rows = resolve_rows(arguments.rows, height, rails, outline[1], columns, arguments.single)
     feed = sources(columns, rows, outline)
     if not arguments.write:
         print("[power]")
@@ -378,8 +512,8 @@ def main():
             print(f"sources.{name} = {value(points)}")
         return
 
-    if not arguments.base or not arguments.files:
-        fail("--write needs --base and --files")
+    if not arguments.base:
+        fail("--write needs --base")
     command = "flow/bump_rows.py " + " ".join(sys.argv[1:])
     Path(arguments.write).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.write).write_text(analysis(arguments.base, arguments.files, feed, command))
