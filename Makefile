@@ -47,8 +47,39 @@ configuration_name = $(firstword $(subst :, ,$(1)))
 configuration_grade = $(word 2,$(subst :, ,$(1)))
 CONFIGURATION_NAMES = $(foreach configuration,$(CONFIGURATIONS),$(call configuration_name,$(configuration)))
 GRADES = $(foreach configuration,$(CONFIGURATIONS),$(call configuration_grade,$(configuration)))
-ALL_CONFIGURATION_NAMES = $(foreach level,$(LEVELS),$(foreach configuration,\
-  $(call level_setting,SIGNOFF_CONFIGURATIONS,$(level)),$(call configuration_name,$(configuration))))
+ALL_CONFIGURATION_NAMES = $(foreach level,$(LEVELS),$(foreach configuration,$(call level_setting,SIGNOFF_CONFIGURATIONS,$(level)) \
+  $(call level_setting,GRID_CONFIGURATIONS,$(level)),$(call configuration_name,$(configuration))))
+
+# LAYOUT REVISIONS
+# The routed layout of a level is the flow's, or with REVISION=grid its power-grid revision, which has
+# configurations of its own. Views, own checks, layout checks and sign-off read the revision's results
+# into a build folder of its own, and the reports of placement and scan stay the flow's.
+REVISION ?=
+GRID_REVISION := $(call level_setting,GRID_REVISION)
+ifeq ($(REVISION),grid)
+  CONFIGURATIONS := $(call level_setting,GRID_CONFIGURATIONS)
+  ifeq ($(strip $(CONFIGURATIONS)),)
+    $(error flow/$(LEVEL).mk names no power-grid revision)
+  endif
+  LAYOUT_BUILD = $(BUILD)/grid
+  LAYOUT_RESULTS = $(CURDIR)/$(BUILD)/grid/results
+  HOLD_REPORTS = $(BUILD)/grid/reports
+  LAYOUT_TARGET = grid
+else ifeq ($(REVISION),)
+  LAYOUT_BUILD = $(BUILD)
+  LAYOUT_RESULTS = $(RESULTS)
+  HOLD_REPORTS = $(REPORTS)
+  LAYOUT_TARGET = final
+else
+  $(error REVISION is grid or empty)
+endif
+LAYOUT_REPORTS = $(LAYOUT_BUILD)/reports
+
+# The committed views in views/ are those of the level's hand-off revision, and those of another
+# revision stand in a folder named after it.
+LAYOUT_REVISION = $(if $(REVISION),$(GRID_REVISION),$(call level_setting,LAYOUT_REVISION))
+HANDOFF_REVISION := $(call level_setting,HANDOFF_REVISION)
+COMMITTED_VIEW_DIR = $(if $(filter-out $(HANDOFF_REVISION),$(LAYOUT_REVISION)),views/$(LAYOUT_REVISION),views)
 
 # SOURCES
 DESIGN_FILE := $(call level_setting,DESIGN_FILE)
@@ -180,10 +211,10 @@ check-floorplan: $(RESULTS)/3_3_place_gp.def $(EFFECTIVE_SETTINGS)
 	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,--selftest)
 	$(call check_floorplan,$<,$(REPORTS)/scan_chains_trial.tsv,)
 
-check-layout: $(RESULTS)/6_final.def $(EFFECTIVE_SETTINGS)
+check-layout: $(LAYOUT_RESULTS)/6_final.def $(EFFECTIVE_SETTINGS)
 	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains_placed.tsv,--legal --selftest)
 	$(call check_floorplan,$(RESULTS)/3_5_place_dp.def,$(REPORTS)/scan_chains_placed.tsv,--legal)
-	$(call check_floorplan,$(RESULTS)/6_final.def,$(REPORTS)/scan_chains.tsv,--legal)
+	$(call check_floorplan,$(LAYOUT_RESULTS)/6_final.def,$(REPORTS)/scan_chains.tsv,--legal)
 
 equivalence: $(RESULTS)/3_3_place_gp.def
 	$(call equivalence,$(FLOW_BUILD)/equivalence,$(addprefix $(CURDIR)/,$(SOURCES)),$(RESULTS)/3_3_place_gp.v,$(FLOW_BUILD)/synth_stages)
@@ -278,6 +309,64 @@ $(REPORTS)/6_final_spares.png: $(RESULTS)/6_final.def flow/picture.tcl
 
 final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.png $(REPORTS)/3_5_congestion.png
 
+# POWER-GRID REVISION
+# A metal-only revision of the routed layout, for a level whose settings name one: the M8 and M9
+# straps and the V7 and V8 cuts are built again at the level's GRID_TOP_* widths and pitch, and
+# nothing on M1 to M7 or V1 to V6 changes. It starts only from the routed DEF whose SHA-256 the level
+# gives (runs/release.rst), and writes its own results, so that the frozen check compares the two.
+GRID_BUILD = $(BUILD)/grid
+GRID_RESULTS = $(CURDIR)/$(GRID_BUILD)/results
+GRID_SETTINGS = $(foreach setting,GRID_REVISION GRID_START_DIGEST GRID_TOP_WIDTH GRID_TOP_SPACING GRID_TOP_PITCH,\
+  $(setting)=$(call level_setting,$(setting)))
+
+$(STAMPS)/grid.sha: $(STAMPS)/final.sha FORCE
+	$(call content_stamp,$(STAMPS)/final.sha flow/grid.tcl,$(PNR_SETTINGS) $(GRID_SETTINGS))
+
+$(GRID_RESULTS)/6_final.def: $(STAMPS)/grid.sha $(RESULTS)/6_final.def | $(EFFECTIVE_SETTINGS)
+	@test -n "$(GRID_REVISION)" || { echo "flow/$(LEVEL).mk names no power-grid revision"; exit 1; }
+	@echo "$(call level_setting,GRID_START_DIGEST)  $(RESULTS)/6_final.def" | sha256sum --check --quiet || \
+	  { echo "the routed DEF is not the start that revision $(GRID_REVISION) names"; exit 1; }
+	rm -rf $(GRID_BUILD)/results $(GRID_BUILD)/logs $(GRID_BUILD)/objects && mkdir -p $(GRID_RESULTS) $(GRID_BUILD)/logs
+	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(GRID_RESULTS)/
+	LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" GRID_START=$(RESULTS)/6_final.def GRID_RESULTS=$(GRID_RESULTS) \
+	  GRID_TOP_WIDTH=$(call level_setting,GRID_TOP_WIDTH) GRID_TOP_SPACING=$(call level_setting,GRID_TOP_SPACING) \
+	  GRID_TOP_PITCH=$(call level_setting,GRID_TOP_PITCH) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+	  $(call layout_script,flow/grid.tcl,$(GRID_BUILD)/logs/grid.log)
+	grep "^removed:" $(GRID_BUILD)/logs/grid.log
+
+$(GRID_RESULTS)/6_final.gds: $(GRID_RESULTS)/6_final.def
+	rm -f $@
+	$(ORFS_BACKEND) RESULTS_DIR=$(GRID_RESULTS) LOG_DIR=$(CURDIR)/$(GRID_BUILD)/logs OBJECTS_DIR=$(CURDIR)/$(GRID_BUILD)/objects do-gds
+	test -f $@
+
+$(GRID_BUILD)/grid.png: $(GRID_RESULTS)/6_final.def flow/grid_picture.tcl
+	cd $(GRID_BUILD) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(CURDIR)/$@ LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
+	  openroad -no_init -exit $(CURDIR)/flow/grid_picture.tcl > logs/grid_picture.log 2>&1 || { tail -20 logs/grid_picture.log; exit 1; }
+
+.PHONY: grid
+grid: $(GRID_RESULTS)/6_final.gds $(GRID_BUILD)/grid.png
+
+# BUMP-ROW SWEEP
+# The drop of the routed layout with one bump row per rail at every sampled offset, one analysis a
+# sample, each written by flow/bump_rows.py from the configuration it analyses (NAME:STEP in the
+# level's BUMP_SWEEP, or GRID_BUMP_SWEEP for the power-grid revision) with the columns of the
+# configuration named by BUMP_COLUMNS. The analyses run side by side, and a run that has a report is
+# kept. drops.tsv holds the table.
+SWEEP_SETTING := $(call level_setting,$(if $(REVISION),GRID_BUMP_SWEEP,BUMP_SWEEP))
+SWEEP_CONFIGURATION = $(call configuration_name,$(SWEEP_SETTING))
+SWEEP_STEP = $(call configuration_grade,$(SWEEP_SETTING))
+SWEEP_PREFIX = $(shell echo $(LAYOUT_REVISION) | tr A-Z a-z)s
+SWEEP_DIR = build/$(SWEEP_CONFIGURATION)/sweep
+SWEEP_JOBS ?= 11
+
+.PHONY: bump-sweep
+bump-sweep: $(LAYOUT_RESULTS)/6_final.gds
+	@test -n "$(SWEEP_SETTING)" || { echo "flow/$(LEVEL).mk names no bump-row sweep for this revision"; exit 1; }
+	python3 flow/bump_rows.py $(LAYOUT_RESULTS)/6_final.def --columns-from $(call level_setting,BUMP_COLUMNS) \
+	  --sweep $(SWEEP_STEP) --base signoff/$(SWEEP_CONFIGURATION).toml --write-dir $(SWEEP_DIR) --prefix $(SWEEP_PREFIX)
+	python3 flow/bump_sweep.py --samples $(SWEEP_DIR)/samples.tsv --out $(SWEEP_DIR)/runs --run --jobs $(SWEEP_JOBS) \
+	  --table $(SWEEP_DIR)/drops.tsv
+
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session that has loaded that corner alone, from the
 # functional constraints without the input drivers, which the block's user supplies, and without the
@@ -290,13 +379,13 @@ final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.p
 # macro, Liberty library and cell, netlist module, SPEF and SDC design), so that one library can hold
 # both blocks. The copy fails where a view lacks the name at one of its places or holds it anywhere
 # else.
-HANDOFF = $(BUILD)/handoff
+HANDOFF = $(LAYOUT_BUILD)/handoff
 DESIGN_VIEWS = $(HANDOFF)/design
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_VIEWS = $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib $(HANDOFF)/$(LEVEL)_$(corner).spef) \
   $(foreach name,$(CONFIGURATION_NAMES),$(HANDOFF)/$(name)_func.sdc) $(HANDOFF)/$(LEVEL)_shift.sdc
-VIEW_SETTINGS = VIEW_DIR=$(DESIGN_VIEWS) RESULTS_DIR=$(RESULTS) DESIGN_NAME=$(DESIGN)
+VIEW_SETTINGS = VIEW_DIR=$(DESIGN_VIEWS) RESULTS_DIR=$(LAYOUT_RESULTS) DESIGN_NAME=$(DESIGN)
 DESIGN_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_VIEWS)/$(DESIGN)_$(corner).lib)
 DESIGN_SDC = $(foreach grade,$(GRADES),$(DESIGN_VIEWS)/$(grade)/$(DESIGN)_func.sdc) $(DESIGN_VIEWS)/$(DESIGN)_shift.sdc
 
@@ -304,22 +393,22 @@ DESIGN_SDC = $(foreach grade,$(GRADES),$(DESIGN_VIEWS)/$(grade)/$(DESIGN)_func.s
 rename_block = python3 flow/rename_block.py --kind $(1) --old $(DESIGN) --new $(LEVEL) $(2) $(3)
 
 # VIEWS UNDER THE DESIGN NAME
-$(DESIGN_LIBERTY): $(DESIGN_VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.def flow/timing_model.tcl constraints/func.sdc
+$(DESIGN_LIBERTY): $(DESIGN_VIEWS)/$(DESIGN)_%.lib: $(LAYOUT_RESULTS)/6_final.def flow/timing_model.tcl constraints/func.sdc
 	mkdir -p $(HANDOFF)/logs $(DESIGN_VIEWS)/logs
 	$(VIEW_SETTINGS) VIEW_CORNER=$* VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_SDC=$(CURDIR)/constraints/func.sdc \
 	  $(call layout_script,flow/timing_model.tcl,$(HANDOFF)/logs/model_$*.log)
 
-$(DESIGN_VIEWS)/%/$(DESIGN)_func.sdc: $(RESULTS)/6_final.def flow/mode_constraints.tcl constraints/func.sdc
+$(DESIGN_VIEWS)/%/$(DESIGN)_func.sdc: $(LAYOUT_RESULTS)/6_final.def flow/mode_constraints.tcl constraints/func.sdc
 	mkdir -p $(HANDOFF)/logs $(@D)
 	$(VIEW_SETTINGS) VIEW_DIR=$(@D) SPEED_GRADE=$* VIEW_MODE=func VIEW_LIBERTY="$(VIEW_LIBERTY_SS)" \
 	  VIEW_SDC=$(CURDIR)/constraints/func.sdc $(call layout_script,flow/mode_constraints.tcl,$(HANDOFF)/logs/constraints_func_$*.log)
 
-$(DESIGN_VIEWS)/$(DESIGN)_shift.sdc: $(RESULTS)/6_final.def flow/mode_constraints.tcl constraints/shift.sdc
+$(DESIGN_VIEWS)/$(DESIGN)_shift.sdc: $(LAYOUT_RESULTS)/6_final.def flow/mode_constraints.tcl constraints/shift.sdc
 	mkdir -p $(HANDOFF)/logs $(DESIGN_VIEWS)
 	$(VIEW_SETTINGS) VIEW_MODE=shift VIEW_LIBERTY="$(VIEW_LIBERTY_SS)" VIEW_SDC=$(CURDIR)/constraints/shift.sdc \
 	  $(call layout_script,flow/mode_constraints.tcl,$(HANDOFF)/logs/constraints_shift.log)
 
-$(DESIGN_VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.def flow/abstract.tcl
+$(DESIGN_VIEWS)/$(DESIGN).lef: $(LAYOUT_RESULTS)/6_final.def flow/abstract.tcl
 	mkdir -p $(HANDOFF)/logs $(DESIGN_VIEWS)
 	$(VIEW_SETTINGS) $(call layout_script,flow/abstract.tcl,$(HANDOFF)/logs/abstract.log)
 
@@ -341,17 +430,17 @@ $(foreach configuration,$(CONFIGURATIONS),$(eval $(call configuration_constraint
 $(HANDOFF)/$(LEVEL).lef: $(DESIGN_VIEWS)/$(DESIGN).lef flow/rename_block.py
 	$(call rename_block,lef,$<,$@)
 
-$(HANDOFF)/$(LEVEL)_%.spef: $(RESULTS)/6_final.def flow/rename_block.py
+$(HANDOFF)/$(LEVEL)_%.spef: $(LAYOUT_RESULTS)/6_final.def flow/rename_block.py
 	mkdir -p $(HANDOFF)
-	$(call rename_block,spef,$(RESULTS)/6_final.spef,$@)
+	$(call rename_block,spef,$(LAYOUT_RESULTS)/6_final.spef,$@)
 
-$(HANDOFF)/$(LEVEL).gds: $(RESULTS)/6_final.gds flow/rename_block.py
+$(HANDOFF)/$(LEVEL).gds: $(LAYOUT_RESULTS)/6_final.gds flow/rename_block.py
 	mkdir -p $(HANDOFF)
 	$(call rename_block,gds,$<,$@)
 
-$(HANDOFF)/$(LEVEL).v: $(RESULTS)/6_final.def flow/rename_block.py
+$(HANDOFF)/$(LEVEL).v: $(LAYOUT_RESULTS)/6_final.def flow/rename_block.py
 	mkdir -p $(HANDOFF)
-	$(call rename_block,verilog,$(RESULTS)/6_final.v,$@)
+	$(call rename_block,verilog,$(LAYOUT_RESULTS)/6_final.v,$@)
 
 views: $(HANDOFF_VIEWS)
 
@@ -361,8 +450,8 @@ views: $(HANDOFF_VIEWS)
 # renames to the one-lane level, so that it tests the renaming path at either level.
 RENAME_CHECK = $(HANDOFF)/rename_check
 RENAME_CHECK_LEVEL = $(firstword $(filter-out $(DESIGN),$(LEVELS)))
-RENAME_SOURCES = gds:$(RESULTS)/6_final.gds verilog:$(RESULTS)/6_final.v lef:$(DESIGN_VIEWS)/$(DESIGN).lef \
-  lib:$(firstword $(DESIGN_LIBERTY)) sdc:$(firstword $(DESIGN_SDC)) spef:$(RESULTS)/6_final.spef
+RENAME_SOURCES = gds:$(LAYOUT_RESULTS)/6_final.gds verilog:$(LAYOUT_RESULTS)/6_final.v lef:$(DESIGN_VIEWS)/$(DESIGN).lef \
+  lib:$(firstword $(DESIGN_LIBERTY)) sdc:$(firstword $(DESIGN_SDC)) spef:$(LAYOUT_RESULTS)/6_final.spef
 
 .PHONY: check-rename
 check-rename: $(DESIGN_VIEWS)/$(DESIGN).lef $(DESIGN_LIBERTY) $(DESIGN_SDC)
@@ -385,8 +474,8 @@ check-rename: $(DESIGN_VIEWS)/$(DESIGN).lef $(DESIGN_LIBERTY) $(DESIGN_SDC)
 # target reads but never builds.
 # The tolerance of 1 ps lies above the 0.8 ps that interpolation alone gives where one model's table
 # lacks the other's slew breakpoint at 20 ps, and well below the damaged copy's 10 ps.
-MODEL_CHECK = $(BUILD)/model_check
-MODEL_RESULTS ?= $(RESULTS)
+MODEL_CHECK = $(LAYOUT_BUILD)/model_check
+MODEL_RESULTS ?= $(LAYOUT_RESULTS)
 MODEL_GRADES = $(GRADES) $(filter-out $(GRADES),$(SPEED_GRADE))
 MODEL_FILES = $(foreach grade,$(MODEL_GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(MODEL_CHECK)/$(grade)/$(DESIGN)_$(corner).lib))
@@ -430,7 +519,7 @@ handoff:
 .PHONY: level-handoff
 level-handoff: views check-rename check-models
 	$(MAKE) own-checks $(ROUTED_LAYOUT)
-	$(foreach configuration,$(CONFIGURATIONS),$(call rename_block,regfile,$(BUILD)/reports/$(call \
+	$(foreach configuration,$(CONFIGURATIONS),$(call rename_block,regfile,$(CHECK_REPORTS)/$(call \
 	  configuration_grade,$(configuration))/regfile.txt,$(HANDOFF)/$(call configuration_name,$(configuration))_regfile_report.txt) &&) true
 	$(call rename_block,chains,$(REPORTS)/scan_chains.tsv,$(HANDOFF)/$(LEVEL)_scan_chains.tsv)
 
@@ -440,7 +529,8 @@ COMMITTED_VIEWS = $(HANDOFF)/$(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(
 
 .PHONY: update-views
 update-views: $(COMMITTED_VIEWS)
-	cp $^ views/
+	mkdir -p $(COMMITTED_VIEW_DIR)
+	cp $^ $(COMMITTED_VIEW_DIR)/
 
 # SIGN-OFF
 # The project's own checks run after the sign-off run, whatever its verdict, where the makefile has
@@ -448,30 +538,32 @@ update-views: $(COMMITTED_VIEWS)
 # of its own, so that make -n only prints it. The views are built first, because the run compares
 # the committed ones with them. The two blocks are signed off in turn, each with the configuration
 # of every grade, own checks and layout check. A configuration's runs go to build/NAME/.
-ROUTED_LAYOUT = NETLIST=$(RESULTS)/6_final.v DEF=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+ROUTED_LAYOUT = NETLIST=$(LAYOUT_RESULTS)/6_final.v DEF=$(LAYOUT_RESULTS)/6_final.def SPEF=$(LAYOUT_RESULTS)/6_final.spef \
   SCAN_CHAINS=$(REPORTS)/scan_chains.tsv
 
 .PHONY: level-signoff level-release level-build
 signoff:
 	rm -f build/signoff.failed
-	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-signoff || touch build/signoff.failed;)
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-signoff || touch build/signoff.failed;\
+	  $(if $(call level_setting,GRID_REVISION,$(level)),$(MAKE) LEVEL=$(level) REVISION=grid level-signoff || touch build/signoff.failed;))
 	$(MAKE) check-latency LATENCY_RUN=signoff || touch build/signoff.failed
 	@! test -f build/signoff.failed
 
-level-signoff: final views $(REPORTS)/hold_buffers.tsv
-	rm -f $(BUILD)/signoff.failed
-	$(foreach name,$(CONFIGURATION_NAMES),signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS) --out build/$(name)/signoff || touch $(BUILD)/signoff.failed;)
-	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(BUILD)/signoff.failed
-	$(MAKE) check-layout || touch $(BUILD)/signoff.failed
-	@! test -f $(BUILD)/signoff.failed
+level-signoff: $(LAYOUT_TARGET) views $(HOLD_REPORTS)/hold_buffers.tsv
+	rm -f $(LAYOUT_BUILD)/signoff.failed
+	$(foreach name,$(CONFIGURATION_NAMES),signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS) --out build/$(name)/signoff || touch $(LAYOUT_BUILD)/signoff.failed;)
+	$(MAKE) own-checks $(ROUTED_LAYOUT) || touch $(LAYOUT_BUILD)/signoff.failed
+	$(MAKE) check-layout || touch $(LAYOUT_BUILD)/signoff.failed
+	@! test -f $(LAYOUT_BUILD)/signoff.failed
 
 # Hold buffers of the routed netlist by the kind of endpoint that their strings end at.
 .PHONY: hold-buffers
-hold-buffers: $(REPORTS)/hold_buffers.tsv
+hold-buffers: $(HOLD_REPORTS)/hold_buffers.tsv
 
-$(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
-	python3 flow/hold_buffers.py --netlist $(RESULTS)/6_final.v --lef $(CELL_LEF) $(MACRO_LEF) --out $@ \
-	  --units $(REPORTS)/hold_buffers_units.tsv
+$(HOLD_REPORTS)/hold_buffers.tsv: $(LAYOUT_RESULTS)/6_final.def flow/hold_buffers.py
+	mkdir -p $(@D)
+	python3 flow/hold_buffers.py --netlist $(LAYOUT_RESULTS)/6_final.v --lef $(CELL_LEF) $(MACRO_LEF) --out $@ \
+	  --units $(HOLD_REPORTS)/hold_buffers_units.tsv
 
 # RELEASE
 # From empty build folders: both blocks' flows to GDS side by side, then for each block the views
@@ -481,19 +573,21 @@ $(REPORTS)/hold_buffers.tsv: $(RESULTS)/6_final.def flow/hold_buffers.py
 release:
 	rm -rf $(addprefix build/,$(ALL_CONFIGURATION_NAMES)) build/release.failed
 	$(MAKE) -j 2 $(addprefix level-build-,$(LEVELS))
-	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-release || touch build/release.failed;)
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-release || touch build/release.failed;\
+	  $(if $(call level_setting,GRID_REVISION,$(level)),$(MAKE) LEVEL=$(level) REVISION=grid level-release || touch build/release.failed;))
 	$(MAKE) check-latency LATENCY_RUN=release || touch build/release.failed
 	@! test -f build/release.failed
 
 level-build-%:
 	$(MAKE) LEVEL=$* final hold-buffers
+	$(if $(call level_setting,GRID_REVISION,$*),$(MAKE) LEVEL=$* REVISION=grid grid hold-buffers)
 
 level-release:
-	rm -f $(BUILD)/release.failed
-	$(MAKE) level-handoff || touch $(BUILD)/release.failed
-	$(foreach name,$(CONFIGURATION_NAMES),signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS) --release --out build/$(name)/release || touch $(BUILD)/release.failed;)
-	$(MAKE) check-layout || touch $(BUILD)/release.failed
-	@! test -f $(BUILD)/release.failed
+	rm -f $(LAYOUT_BUILD)/release.failed
+	$(MAKE) level-handoff || touch $(LAYOUT_BUILD)/release.failed
+	$(foreach name,$(CONFIGURATION_NAMES),signoff run signoff/$(name).toml -j $(SIGNOFF_THREADS) --release --out build/$(name)/release || touch $(LAYOUT_BUILD)/release.failed;)
+	$(MAKE) check-layout || touch $(LAYOUT_BUILD)/release.failed
+	@! test -f $(LAYOUT_BUILD)/release.failed
 
 # LATENCY ACROSS ENGINES
 # A beam sample must leave every engine of the panel the same number of cycles after its input, at
@@ -528,8 +622,8 @@ NETLIST ?= $(RESULTS)/3_3_place_gp.v
 DEF ?= $(RESULTS)/3_3_place_gp.def
 SPEF ?=
 SCAN_CHAINS ?= $(REPORTS)/scan_chains_trial.tsv
-CHECKS = $(BUILD)/own_checks
-CHECK_REPORTS = $(BUILD)/reports
+CHECKS = $(LAYOUT_BUILD)/own_checks
+CHECK_REPORTS = $(LAYOUT_REPORTS)
 CHECK_THREADS ?= 4
 CHECK_SYNTH ?= $(RESULTS)/1_synth.v
 CHECK_LEF = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
@@ -783,7 +877,7 @@ regfile-distance:
 # BUMP-ROW SCRIPT STOPS
 # Each stop of flow/bump_rows.py and flow/bump_sweep.py must fire on its own damaged copy of a
 # routed layout. No analysis is run, so the sweep's reports are made up.
-BUMP_DEF ?= build/mvdr_engine/flow/results/6_final.def
+BUMP_DEF ?= build/mvdr_engine/grid/results/6_final.def
 
 .PHONY: check-bump-rows
 check-bump-rows:

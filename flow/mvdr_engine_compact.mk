@@ -40,6 +40,12 @@ export PDN_TOP_PITCH = 10.8
 export SPEED_GRADE = 983
 SIGNOFF_CONFIGURATIONS = mvdr_engine_compact:983
 
+# BUMP-ROW SWEEP
+# One row per rail sampled every 4 um, on the columns of the signed-off feed.
+BUMP_SWEEP = mvdr_engine_compact:4
+BUMP_COLUMNS = signoff/mvdr_engine_compact.toml
+LAYOUT_REVISION = c2
+
 # CONTINUOUS INTEGRATION
 # The design file, sources and bench are mvdr_engine's, so CI takes that block's function run.
 FUNCTION_LEVEL = mvdr_engine

@@ -19,3 +19,22 @@ export PIN_TABLE = $(FLOW_DIR)/mvdr_engine_l1_pins.tsv
 # SPEED GRADE
 export SPEED_GRADE = 983
 SIGNOFF_CONFIGURATIONS = mvdr_engine_l1:983
+
+# POWER-GRID REVISION
+# Layout l1g: layout l1d with M8 and M9 straps 2.0 um wide every 10.8 um per net, as in
+# mvdr_engine_compact, so that one bump row per rail meets the drop at any offset.
+GRID_REVISION = l1g
+GRID_START_DIGEST = 966922db75a905612f834340029f1cbb054330a5bb90b9b98ba84440cdb5453f
+GRID_TOP_WIDTH = 2.0
+GRID_TOP_SPACING = 1.2
+GRID_TOP_PITCH = 10.8
+GRID_CONFIGURATIONS = mvdr_engine_l1_grid:983
+
+# BUMP-ROW SWEEP
+# One row per rail sampled at the configuration's grade every STEP um, on revision D's columns.
+GRID_BUMP_SWEEP = mvdr_engine_l1_grid:4
+BUMP_COLUMNS = signoff/mvdr_engine_l1.toml
+
+# REVISIONS
+LAYOUT_REVISION = l1d
+HANDOFF_REVISION = l1d

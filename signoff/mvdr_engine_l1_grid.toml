@@ -1,0 +1,81 @@
+include = "signoff/mvdr_engine_l1.limits.toml"
+design = "designs/mvdr_engine_l1.json"
+
+[files]
+synth = "build/mvdr_engine_l1/flow/results/1_synth.v"
+def = "build/mvdr_engine_l1/grid/results/6_final.def"
+gds = "build/mvdr_engine_l1/grid/results/6_final.gds"
+
+# FEED
+[power]
+sources.VDD = []
+sources.VSS = []
+
+# Revision l1g is layout l1d's routed layout with its M8 and M9 straps and V7 and V8 cuts built
+# again, so everything on M1 to M6 and V1 to V6 and every cell stays as it was. M7 cannot be held
+# while V7 changes, because a via counts on both of its metals, so the goals hold its signal wiring:
+# no cell added, removed, resized or moved, and only the two supplies rewired.
+[frozen]
+start = "build/mvdr_engine_l1/flow/results/6_final.def"
+keep = ["ports", "netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5", "V6"]
+reason = "a metal-only revision of the power grid above M7"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "983" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
+
+[[rebuilt]]
+committed = "views/l1g/mvdr_engine_l1.lef"
+built = "build/mvdr_engine_l1/grid/handoff/mvdr_engine_l1.lef"
+
+[[rebuilt]]
+committed = "views/l1g/mvdr_engine_l1_SS.lib"
+built = "build/mvdr_engine_l1/grid/handoff/mvdr_engine_l1_SS.lib"
+
+[[rebuilt]]
+committed = "views/l1g/mvdr_engine_l1_TT.lib"
+built = "build/mvdr_engine_l1/grid/handoff/mvdr_engine_l1_TT.lib"
+
+[[rebuilt]]
+committed = "views/l1g/mvdr_engine_l1_FF.lib"
+built = "build/mvdr_engine_l1/grid/handoff/mvdr_engine_l1_FF.lib"
