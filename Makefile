@@ -311,13 +311,14 @@ final: $(RESULTS)/6_final.gds $(REPORTS)/6_final.png $(REPORTS)/6_final_spares.p
 
 # POWER-GRID REVISION
 # A metal-only revision of the routed layout, for a level whose settings name one: the M8 and M9
-# straps and the V7 and V8 cuts are built again at the level's GRID_TOP_* widths and pitch, and
-# nothing on M1 to M7 or V1 to V6 changes. It starts only from the routed DEF whose SHA-256 the level
-# gives (runs/release.rst), and writes its own results, so that the frozen check compares the two.
+# straps and the V7 and V8 cuts are built again at the widths, spacings and pitch of the level's
+# GRID_* settings, and nothing on M1 to M7 or V1 to V6 changes. It starts from the routed database,
+# only where the routed DEF has the SHA-256 that the level gives (runs/release.rst), and writes its
+# own results, so that the frozen check compares the two.
 GRID_BUILD = $(BUILD)/grid
 GRID_RESULTS = $(CURDIR)/$(GRID_BUILD)/results
-GRID_SETTINGS = $(foreach setting,GRID_REVISION GRID_START_DIGEST GRID_TOP_WIDTH GRID_TOP_SPACING GRID_TOP_PITCH,\
-  $(setting)=$(call level_setting,$(setting)))
+GRID_LAYER_SETTINGS = GRID_M8_WIDTH GRID_M8_SPACING GRID_M9_WIDTH GRID_M9_SPACING GRID_TOP_PITCH
+GRID_SETTINGS = $(foreach setting,GRID_REVISION GRID_START_DIGEST $(GRID_LAYER_SETTINGS),$(setting)=$(call level_setting,$(setting)))
 
 $(STAMPS)/grid.sha: $(STAMPS)/final.sha FORCE
 	$(call content_stamp,$(STAMPS)/final.sha flow/grid.tcl,$(PNR_SETTINGS) $(GRID_SETTINGS))
@@ -328,9 +329,8 @@ $(GRID_RESULTS)/6_final.def: $(STAMPS)/grid.sha $(RESULTS)/6_final.def | $(EFFEC
 	  { echo "the routed DEF is not the start that revision $(GRID_REVISION) names"; exit 1; }
 	rm -rf $(GRID_BUILD)/results $(GRID_BUILD)/logs $(GRID_BUILD)/objects && mkdir -p $(GRID_RESULTS) $(GRID_BUILD)/logs
 	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(GRID_RESULTS)/
-	LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" GRID_START=$(RESULTS)/6_final.def GRID_RESULTS=$(GRID_RESULTS) \
-	  GRID_TOP_WIDTH=$(call level_setting,GRID_TOP_WIDTH) GRID_TOP_SPACING=$(call level_setting,GRID_TOP_SPACING) \
-	  GRID_TOP_PITCH=$(call level_setting,GRID_TOP_PITCH) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
+	GRID_START=$(RESULTS)/6_final.odb GRID_RESULTS=$(GRID_RESULTS) $(foreach setting,$(GRID_LAYER_SETTINGS),\
+	  $(setting)=$(call level_setting,$(setting))) RCX_RULES=$(ASAP7)/rcx_patterns.rules \
 	  $(call layout_script,flow/grid.tcl,$(GRID_BUILD)/logs/grid.log)
 	grep "^removed:" $(GRID_BUILD)/logs/grid.log
 
@@ -343,15 +343,26 @@ $(GRID_BUILD)/grid.png: $(GRID_RESULTS)/6_final.def flow/grid_picture.tcl
 	cd $(GRID_BUILD) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(CURDIR)/$@ LAYOUT_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
 	  openroad -no_init -exit $(CURDIR)/flow/grid_picture.tcl > logs/grid_picture.log 2>&1 || { tail -20 logs/grid_picture.log; exit 1; }
 
+# The straps above M6 of the start and of the revision, with widths, pitch, coverage and cuts. The
+# damaged copy has no M9 wire.
+$(GRID_BUILD)/grid_report.txt: $(GRID_RESULTS)/6_final.def flow/grid_report.py
+	sed '/ M9 [0-9]/d' $< > $(GRID_BUILD)/damaged.def
+	@echo "grid report of a layout without M9 straps, which must fail"
+	@! python3 flow/grid_report.py $(GRID_BUILD)/damaged.def > $(GRID_BUILD)/damaged.log 2>&1
+	grep "^GRID REPORT FAIL: .* no strap on M9" $(GRID_BUILD)/damaged.log
+	rm $(GRID_BUILD)/damaged.def
+	python3 flow/grid_report.py $(RESULTS)/6_final.def $< > $@
+
 .PHONY: grid
-grid: $(GRID_RESULTS)/6_final.gds $(GRID_BUILD)/grid.png
+grid: $(GRID_RESULTS)/6_final.gds $(GRID_BUILD)/grid.png $(GRID_BUILD)/grid_report.txt
 
 # BUMP-ROW SWEEP
 # The drop of the routed layout with one bump row per rail at every sampled offset, one analysis a
 # sample, each written by flow/bump_rows.py from the configuration it analyses (NAME:STEP in the
 # level's BUMP_SWEEP, or GRID_BUMP_SWEEP for the power-grid revision) with the columns of the
-# configuration named by BUMP_COLUMNS. The analyses run side by side, and a run that has a report is
-# kept. drops.tsv holds the table.
+# configuration named by BUMP_COLUMNS. The analyses read a copy of the layout, so that a build can go
+# on beside them. They run side by side, and a run that has a report is kept. drops.tsv holds the
+# table.
 SWEEP_SETTING := $(call level_setting,$(if $(REVISION),GRID_BUMP_SWEEP,BUMP_SWEEP))
 SWEEP_CONFIGURATION = $(call configuration_name,$(SWEEP_SETTING))
 SWEEP_STEP = $(call configuration_grade,$(SWEEP_SETTING))
@@ -362,8 +373,11 @@ SWEEP_JOBS ?= 11
 .PHONY: bump-sweep
 bump-sweep: $(LAYOUT_RESULTS)/6_final.gds
 	@test -n "$(SWEEP_SETTING)" || { echo "flow/$(LEVEL).mk names no bump-row sweep for this revision"; exit 1; }
+	mkdir -p $(SWEEP_DIR)/layout
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.gds $(RESULTS)/1_synth.v $(SWEEP_DIR)/layout/
 	python3 flow/bump_rows.py $(LAYOUT_RESULTS)/6_final.def --columns-from $(call level_setting,BUMP_COLUMNS) \
-	  --sweep $(SWEEP_STEP) --base signoff/$(SWEEP_CONFIGURATION).toml --write-dir $(SWEEP_DIR) --prefix $(SWEEP_PREFIX)
+	  --sweep $(SWEEP_STEP) --base signoff/$(SWEEP_CONFIGURATION).toml --files $(SWEEP_DIR)/layout \
+	  --write-dir $(SWEEP_DIR) --prefix $(SWEEP_PREFIX)
 	python3 flow/bump_sweep.py --samples $(SWEEP_DIR)/samples.tsv --out $(SWEEP_DIR)/runs --run --jobs $(SWEEP_JOBS) \
 	  --table $(SWEEP_DIR)/drops.tsv
 
@@ -890,7 +904,8 @@ include tools/eco.mk
 
 # CONTINUOUS INTEGRATION
 # For each block: the model's own tests at its lane count, the function checks of sign-off and the
-# lock check of its other configurations, then the flow through global placement with its floorplan
+# lock check of its other configurations (its power-grid revision's too, which has no layout before
+# routing), then the flow through global placement with its floorplan
 # check, the equivalence proof and the early sign-off of the placed design in every configuration.
 # A block whose FUNCTION_LEVEL shares its design file with another takes that block's function run
 # and has only its lock checked here. The blocks run side by side.
@@ -902,6 +917,7 @@ level-test-%:
 	$(MAKE) LEVEL=$* level-test
 
 FUNCTION_LEVEL := $(call level_setting,FUNCTION_LEVEL)
+GRID_CONFIGURATION_NAMES = $(foreach configuration,$(call level_setting,GRID_CONFIGURATIONS),$(call configuration_name,$(configuration)))
 
 .PHONY: level-test
 level-test:
@@ -913,7 +929,8 @@ else
 	  { echo "$(LEVEL) and $(FUNCTION_LEVEL) have different design files"; exit 1; }
 	signoff run signoff/$(LEVEL).toml --only lock --out $(BUILD)/signoff-lock
 endif
-	$(foreach name,$(filter-out $(LEVEL),$(CONFIGURATION_NAMES)),signoff run signoff/$(name).toml --only lock --out build/$(name)/signoff-lock &&) true
+	$(foreach name,$(filter-out $(LEVEL),$(CONFIGURATION_NAMES) $(GRID_CONFIGURATION_NAMES)),signoff run signoff/$(name).toml \
+	  --only lock --out build/$(name)/signoff-lock &&) true
 	$(MAKE) place picture
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence

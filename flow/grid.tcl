@@ -1,7 +1,7 @@
-foreach lef $::env(LAYOUT_LEF) {
-  read_lef $lef
-}
-read_def $::env(GRID_START)
+# START
+# The routed database, not its DEF: the DEF read back gives the same shapes but extracts to other
+# resistances (a clock leaf of revision D at 59.4 ps of slew in place of 56.0).
+read_db $::env(GRID_START)
 set block [ord::get_db_block]
 
 # OLD STRAPS
@@ -58,10 +58,10 @@ define_pdn_grid -name routed -existing
 add_pdn_connect -grid routed -layers {M7 M8}
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
-add_pdn_stripe -grid top -layer M8 -width $::env(GRID_TOP_WIDTH) -spacing $::env(GRID_TOP_SPACING) \
-  -pitch $::env(GRID_TOP_PITCH) -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width $::env(GRID_TOP_WIDTH) -spacing $::env(GRID_TOP_SPACING) \
-  -pitch $::env(GRID_TOP_PITCH) -offset 4.0
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid top -layer $layer -width $::env(GRID_${layer}_WIDTH) -spacing $::env(GRID_${layer}_SPACING) \
+    -pitch $::env(GRID_TOP_PITCH) -offset 4.0
+}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen

@@ -25,8 +25,10 @@ SIGNOFF_CONFIGURATIONS = mvdr_engine_l1:983
 # mvdr_engine_compact, so that one bump row per rail meets the drop at any offset.
 GRID_REVISION = l1g
 GRID_START_DIGEST = 966922db75a905612f834340029f1cbb054330a5bb90b9b98ba84440cdb5453f
-GRID_TOP_WIDTH = 2.0
-GRID_TOP_SPACING = 1.2
+GRID_M8_WIDTH = 2.0
+GRID_M8_SPACING = 1.2
+GRID_M9_WIDTH = 2.0
+GRID_M9_SPACING = 1.2
 GRID_TOP_PITCH = 10.8
 GRID_CONFIGURATIONS = mvdr_engine_l1_grid:983
 
