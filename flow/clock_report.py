@@ -62,17 +62,17 @@ def judge(corner, rows, faults):
     checks = []
     slowest = None
     period = rows.pop("period_ps", None)
-    skew_bound = round(SKEW_SHARE * period, 1) if period else 0.0
+    skew_bound = SKEW_SHARE * period if period else 0.0
     if period:
-        lines[1:1] = ["", f"period {period:.2f} ps, skew bound {skew_bound:.1f} ps"]
+        lines[1:1] = ["", f"period {period:.2f} ps, skew bound {skew_bound:.2f} ps"]
     else:
         faults.append(f"{corner}: no period, so no skew bound")
 
     def hold(figure, value, bound, where=""):
         verdict = "pass" if value <= bound else "FAIL"
-        checks.append(f"{figure:<44}{value:>8.1f}{bound:>10.1f}  {verdict}  {where}".rstrip())
+        checks.append(f"{figure:<44}{value:>8.2f}{bound:>10.2f}  {verdict}  {where}".rstrip())
         if verdict == "FAIL":
-            faults.append(f"{corner}: {figure} {value:.1f} ps, at most {bound:.1f} ps {where}".rstrip())
+            faults.append(f"{corner}: {figure} {value:.2f} ps, at most {bound:.2f} ps {where}".rstrip())
 
     for name, label in LABELS.items():
         row = rows.get(name)

@@ -78,7 +78,7 @@ dict for {class pins} $classes {
   lassign [lindex $early 0] earliest earliest_pin
   lassign [lindex $late end] latest latest_pin
   lassign [lindex $slew end] slowest slowest_pin
-  puts $table [join [list $class [llength $pins] $unclocked [format %.1f $earliest] [format %.1f $latest] \
-    [format %.1f $slowest] $earliest_pin $latest_pin $slowest_pin] "\t"]
+  puts $table [join [list $class [llength $pins] $unclocked [format %.2f $earliest] [format %.2f $latest] \
+    [format %.2f $slowest] $earliest_pin $latest_pin $slowest_pin] "\t"]
 }
 close $table
