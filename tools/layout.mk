@@ -26,5 +26,6 @@ VIEW_LIBERTY_TT = $(TYPICAL_LIBERTY) $(MACRO_LIBERTY)
 VIEW_LIBERTY_FF = $(FAST_LIBERTY) $(MACRO_LIBERTY)
 
 # SIGN-OFF
-# Memory rather than cores bounds a whole run, since every job holds its own copy of the layout.
-SIGNOFF_THREADS = 4
+# Memory rather than cores bounds a whole run, since every job holds its own copy of the layout. A
+# whole run of mvdr_engine at four jobs held about 10 GB, so six leave room for analyses beside it.
+SIGNOFF_THREADS = 6
