@@ -13,5 +13,5 @@ set options {-display_option {Nets/Signal false} -display_option {Nets/Clock fal
 foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
   lappend options -display_option "Layers/$layer false"
 }
-save_image -area $area -resolution 0.08 {*}$options $::env(LAYOUT_PNG)
+save_image -area $area -resolution 0.16 {*}$options $::env(LAYOUT_PNG)
 exit

@@ -6,16 +6,17 @@ synth = "build/mvdr_engine_compact/flow/results/1_synth.v"
 def = "build/mvdr_engine_compact/flow/results/6_final.def"
 gds = "build/mvdr_engine_compact/flow/results/6_final.gds"
 
+# FEED
 # The slot is fed by the chip's bump grid as mvdr_engine is (16 um bumps, the rails' columns
-# interleaved, rows 50 um apart), counting only bumps wholly on the block. The 86.4 um slot holds one
-# full row where the row's centre lies between 28.4 and 58 um from its south edge, and the VSS column
-# at 134.68 um lies off its 138.888 um width. Of the offsets measured, the row centred at 29.38 um,
-# where the VSS feed points lie furthest from the rail's M8 straps near the low end of that range,
-# gave the largest drop. Each bump lands on the M9 pin strap under it, taken as three points 5.4 um
-# apart along that strap.
+# interleaved, rows 50 um apart), counting only bumps wholly on the block, and the VSS column at
+# 134.68 um lies off its 138.888 um width. Each bump lands on the M9 pin strap under it, taken as
+# three points 5.4 um apart along that strap. One row at each centre from 8 to 58 um bounds every
+# offset, two rows included, except where it misses the limit below the one-row range (28.4 to 58 um):
+# there the real two rows were run instead. Of the feeds measured (run c2s), one row centred at 8 um
+# gave the largest drop within the limit.
 [power]
-sources.VDD = [["M9", 29.88, 23.98], ["M9", 29.88, 29.38], ["M9", 29.88, 34.78], ["M9", 73.08, 23.98], ["M9", 73.08, 29.38], ["M9", 73.08, 34.78], ["M9", 116.28, 23.98], ["M9", 116.28, 29.38], ["M9", 116.28, 34.78]]
-sources.VSS = [["M9", 48.28, 23.98], ["M9", 48.28, 29.38], ["M9", 48.28, 34.78], ["M9", 91.48, 23.98], ["M9", 91.48, 29.38], ["M9", 91.48, 34.78]]
+sources.VDD = [["M9", 29.88, 2.6], ["M9", 29.88, 8.0], ["M9", 29.88, 13.4], ["M9", 73.08, 2.6], ["M9", 73.08, 8.0], ["M9", 73.08, 13.4], ["M9", 116.28, 2.6], ["M9", 116.28, 8.0], ["M9", 116.28, 13.4]]
+sources.VSS = [["M9", 48.28, 2.6], ["M9", 48.28, 8.0], ["M9", 48.28, 13.4], ["M9", 91.48, 2.6], ["M9", 91.48, 8.0], ["M9", 91.48, 13.4]]
 
 [[mode]]
 name = "func"

@@ -7,9 +7,14 @@ def = "build/mvdr_engine_l1/grid/results/6_final.def"
 gds = "build/mvdr_engine_l1/grid/results/6_final.gds"
 
 # FEED
+# One full row of 16 um bumps per rail on the columns of layout l1d (VDD 29.88, 73.08 and 116.28 um,
+# VSS 48.28, 91.48 and 134.68 um), each bump taken as three points 5.4 um apart along the M9 strap
+# under it. One row at each centre from 8 to 58 um bounds every offset of the chip's rows, two rows
+# included. Of the rows swept (run l1gs), the one centred at 13.18 um, where the VSS points lie
+# furthest from that rail's M8 straps, gave the largest drop.
 [power]
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [["M9", 29.88, 7.78], ["M9", 29.88, 13.18], ["M9", 29.88, 18.58], ["M9", 73.08, 7.78], ["M9", 73.08, 13.18], ["M9", 73.08, 18.58], ["M9", 116.28, 7.78], ["M9", 116.28, 13.18], ["M9", 116.28, 18.58]]
+sources.VSS = [["M9", 48.28, 7.78], ["M9", 48.28, 13.18], ["M9", 48.28, 18.58], ["M9", 91.48, 7.78], ["M9", 91.48, 13.18], ["M9", 91.48, 18.58], ["M9", 134.68, 7.78], ["M9", 134.68, 13.18], ["M9", 134.68, 18.58]]
 
 # Revision l1g is layout l1d's routed layout with its M8 and M9 straps and V7 and V8 cuts built
 # again, so everything on M1 to M6 and V1 to V6 and every cell stays as it was. M7 cannot be held
@@ -65,17 +70,17 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
 
 [[rebuilt]]
-committed = "views/l1g/mvdr_engine_l1.lef"
+committed = "views/mvdr_engine_l1.lef"
 built = "build/mvdr_engine_l1/grid/handoff/mvdr_engine_l1.lef"
 
 [[rebuilt]]
-committed = "views/l1g/mvdr_engine_l1_SS.lib"
+committed = "views/mvdr_engine_l1_SS.lib"
 built = "build/mvdr_engine_l1/grid/handoff/mvdr_engine_l1_SS.lib"
 
 [[rebuilt]]
-committed = "views/l1g/mvdr_engine_l1_TT.lib"
+committed = "views/mvdr_engine_l1_TT.lib"
 built = "build/mvdr_engine_l1/grid/handoff/mvdr_engine_l1_TT.lib"
 
 [[rebuilt]]
-committed = "views/l1g/mvdr_engine_l1_FF.lib"
+committed = "views/mvdr_engine_l1_FF.lib"
 built = "build/mvdr_engine_l1/grid/handoff/mvdr_engine_l1_FF.lib"

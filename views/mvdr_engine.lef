@@ -1031,13 +1031,20 @@ MACRO mvdr_engine
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  137.08 1.071 138.68 92.889 ;
-        RECT  115.48 1.071 117.08 92.889 ;
-        RECT  93.88 1.071 95.48 92.889 ;
-        RECT  72.28 1.071 73.88 92.889 ;
-        RECT  50.68 1.071 52.28 92.889 ;
-        RECT  29.08 1.071 30.68 92.889 ;
-        RECT  7.48 1.071 9.08 92.889 ;
+        RECT  147.68 1.08 149.68 92.88 ;
+        RECT  136.88 1.08 138.88 92.88 ;
+        RECT  126.08 1.08 128.08 92.88 ;
+        RECT  115.28 1.08 117.28 92.88 ;
+        RECT  104.48 1.08 106.48 92.88 ;
+        RECT  93.68 1.08 95.68 92.88 ;
+        RECT  82.88 1.08 84.88 92.88 ;
+        RECT  72.08 1.08 74.08 92.88 ;
+        RECT  61.28 1.08 63.28 92.88 ;
+        RECT  50.48 1.08 52.48 92.88 ;
+        RECT  39.68 1.08 41.68 92.88 ;
+        RECT  28.88 1.08 30.88 92.88 ;
+        RECT  18.08 1.08 20.08 92.88 ;
+        RECT  7.28 1.08 9.28 92.88 ;
     END
   END VDD
   PIN VSS
@@ -1045,13 +1052,20 @@ MACRO mvdr_engine
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  133.88 1.071 135.48 92.889 ;
-        RECT  112.28 1.071 113.88 92.889 ;
-        RECT  90.68 1.071 92.28 92.889 ;
-        RECT  69.08 1.071 70.68 92.889 ;
-        RECT  47.48 1.071 49.08 92.889 ;
-        RECT  25.88 1.071 27.48 92.889 ;
-        RECT  4.28 1.071 5.88 92.889 ;
+        RECT  144.48 1.08 146.48 92.88 ;
+        RECT  133.68 1.08 135.68 92.88 ;
+        RECT  122.88 1.08 124.88 92.88 ;
+        RECT  112.08 1.08 114.08 92.88 ;
+        RECT  101.28 1.08 103.28 92.88 ;
+        RECT  90.48 1.08 92.48 92.88 ;
+        RECT  79.68 1.08 81.68 92.88 ;
+        RECT  68.88 1.08 70.88 92.88 ;
+        RECT  58.08 1.08 60.08 92.88 ;
+        RECT  47.28 1.08 49.28 92.88 ;
+        RECT  36.48 1.08 38.48 92.88 ;
+        RECT  25.68 1.08 27.68 92.88 ;
+        RECT  14.88 1.08 16.88 92.88 ;
+        RECT  4.08 1.08 6.08 92.88 ;
     END
   END VSS
   OBS

@@ -1031,13 +1031,19 @@ MACRO mvdr_engine_l1
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  137.08 1.071 138.68 90.459 ;
-        RECT  115.48 1.071 117.08 90.459 ;
-        RECT  93.88 1.071 95.48 90.459 ;
-        RECT  72.28 1.071 73.88 90.459 ;
-        RECT  50.68 1.071 52.28 90.459 ;
-        RECT  29.08 1.071 30.68 90.459 ;
-        RECT  7.48 1.071 9.08 90.459 ;
+        RECT  136.88 1.08 138.88 90.45 ;
+        RECT  126.08 1.08 128.08 90.45 ;
+        RECT  115.28 1.08 117.28 90.45 ;
+        RECT  104.48 1.08 106.48 90.45 ;
+        RECT  93.68 1.08 95.68 90.45 ;
+        RECT  82.88 1.08 84.88 90.45 ;
+        RECT  72.08 1.08 74.08 90.45 ;
+        RECT  61.28 1.08 63.28 90.45 ;
+        RECT  50.48 1.08 52.48 90.45 ;
+        RECT  39.68 1.08 41.68 90.45 ;
+        RECT  28.88 1.08 30.88 90.45 ;
+        RECT  18.08 1.08 20.08 90.45 ;
+        RECT  7.28 1.08 9.28 90.45 ;
     END
   END VDD
   PIN VSS
@@ -1045,13 +1051,19 @@ MACRO mvdr_engine_l1
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  133.88 1.071 135.48 90.459 ;
-        RECT  112.28 1.071 113.88 90.459 ;
-        RECT  90.68 1.071 92.28 90.459 ;
-        RECT  69.08 1.071 70.68 90.459 ;
-        RECT  47.48 1.071 49.08 90.459 ;
-        RECT  25.88 1.071 27.48 90.459 ;
-        RECT  4.28 1.071 5.88 90.459 ;
+        RECT  133.68 1.08 135.68 90.45 ;
+        RECT  122.88 1.08 124.88 90.45 ;
+        RECT  112.08 1.08 114.08 90.45 ;
+        RECT  101.28 1.08 103.28 90.45 ;
+        RECT  90.48 1.08 92.48 90.45 ;
+        RECT  79.68 1.08 81.68 90.45 ;
+        RECT  68.88 1.08 70.88 90.45 ;
+        RECT  58.08 1.08 60.08 90.45 ;
+        RECT  47.28 1.08 49.28 90.45 ;
+        RECT  36.48 1.08 38.48 90.45 ;
+        RECT  25.68 1.08 27.68 90.45 ;
+        RECT  14.88 1.08 16.88 90.45 ;
+        RECT  4.08 1.08 6.08 90.45 ;
     END
   END VSS
   OBS
