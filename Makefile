@@ -528,7 +528,8 @@ check-models: $(MODEL_FILES)
 # The register-file report of each configuration comes from the own checks on the routed layout at
 # its grade. The chains' order goes with the views, for the chip's scan patterns.
 handoff:
-	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-handoff &&) true
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) level-handoff && \
+	  $(if $(call level_setting,GRID_REVISION,$(level)),$(MAKE) LEVEL=$(level) REVISION=grid level-handoff &&)) true
 
 .PHONY: level-handoff
 level-handoff: views check-rename check-models
