@@ -541,6 +541,66 @@ commits and hand-off layouts, and how each is rebuilt beside the present lock ar
      - 0
      - as r32, l1d and c2
      - `release 1.6 <release.rst>`_
+   * - g1
+     - cc239ca to 628aeaf
+     - grid stage on r32 and l1d (D1, l1g), views, own checks, layout checks, early frozen check
+     - as r32 and l1d
+     - 0
+     - as r32 and l1d
+     - as r32 and l1d
+     - 0
+     - as r32 and l1d
+     - `grid revisions <grid_revision.rst>`_
+   * - g2
+     - cc239ca, D1
+     - sign-off of ``mvdr_engine_1081_grid`` without the function group, feed at 13.18 um
+     - +28.4
+     - 0
+     - +9.7
+     - as r32
+     - 0
+     - as r32
+     - `grid revisions <grid_revision.rst>`_
+   * - g3 to g5
+     - 628aeaf, D1 and l1g
+     - recorded sign-offs of the three grid configurations, the groups that give the recorded figures
+     - +104.8, +28.4 and +30.3
+     - 0
+     - +9.7, +9.7 and +9.0
+     - as r32 and l1d
+     - 0
+     - as r32 and l1d
+     - `grid revisions <grid_revision.rst>`_
+   * - d1s, l1gs, c2s
+     - D1, l1g and c2
+     - IR analyses, one bump row per rail from 8 to 58 um, and two rows at 13.18 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `grid revisions <grid_revision.rst>`_
+   * - u2
+     - 4679784, r32 and c2
+     - placed timing by unit and register-file distance
+     - as in the compact record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as r32 and c2
+     - `compact <compact.rst>`_
+   * - r38
+     - 08c95ce (release 1.7)
+     - release, PASS for all seven configurations
+     - +104.8 and +28.4 on revision D and on D1, +30.3 on l1d and l1g, +26.2 on c2
+     - 0
+     - +9.7 (D and D1), +9.0 (l1d and l1g) and +8.2 (c2)
+     - as r32, D1, l1d, l1g and c2
+     - 0
+     - as r32, l1d and c2
+     - `release 1.7 <release.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

@@ -489,3 +489,144 @@ shares.
 Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The memories'
 timing at SS and FF, the power and the drop rest on typical-only abstract views and are
 estimates.
+
+Release 1.7 (r38)
+=================
+
+Release 1.7 is commit 08c95ce. It adds the power-grid revisions D1 of ``mvdr_engine`` and l1g of
+``mvdr_engine_l1``, each signed off by configurations of its own with one bump row per rail at the
+worst offset measured, and makes them the hand-off (`grid revisions <grid_revision.rst>`_).
+Revision D and l1d keep their configurations, and ``mvdr_engine_compact`` keeps layout c2 with a
+new feed.
+
+Run r38 was ``make release`` from a fresh clone of commit 08c95ce with an empty build folder. The
+three blocks went from synthesis to GDS two at a time at eight threads each, the grid stage built
+D1 and l1g on the routed databases, and then each layout got its views with the own checks, the
+model comparison across grades, the sign-off run of every configuration with ``--release`` and the
+layout check. The sign-offs ran at six jobs one after the other, beside the sweeps' analyses.
+The whole run took 126 minutes. From the seven reports::
+
+    signoff/mvdr_engine.toml, revision D, 983.04 MHz, two bump rows
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 414 s
+    PASS  drc          3 of 3 items passed, 857 s
+    PASS  mutants      2 of 2 items passed, 975 s
+    PASS  ir           2 of 2 items passed, 1003 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_1081.toml, revision D, 1,081.344 MHz, two bump rows
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 577 s
+    PASS  drc          3 of 3 items passed, 920 s
+    PASS  ir           2 of 2 items passed, 926 s
+    PASS  mutants      2 of 2 items passed, 1010 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_1081: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_grid.toml, D1, 983.04 MHz, one bump row at 13.18 um
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       20 of 20 items passed, 156 s
+    PASS  slack        36 of 36 items passed, 252 s
+    PASS  ir           2 of 2 items passed, 798 s
+    PASS  drc          3 of 3 items passed, 927 s
+    PASS  mutants      2 of 2 items passed, 994 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_grid: 31 passed; not applicable: antenna, levels, faults
+
+    signoff/mvdr_engine_1081_grid.toml, D1, 1,081.344 MHz, one bump row at 13.18 um
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       20 of 20 items passed, 176 s
+    PASS  slack        36 of 36 items passed, 320 s
+    PASS  ir           2 of 2 items passed, 810 s
+    PASS  drc          3 of 3 items passed, 912 s
+    PASS  mutants      2 of 2 items passed, 966 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_1081_grid: 31 passed; not applicable: antenna, levels, faults
+
+    signoff/mvdr_engine_l1.toml, l1d, 983.04 MHz, two bump rows
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 367 s
+    PASS  drc          3 of 3 items passed, 794 s
+    PASS  ir           2 of 2 items passed, 831 s
+    PASS  mutants      2 of 2 items passed, 899 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_l1_grid.toml, l1g, 983.04 MHz, one bump row at 13.18 um
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       20 of 20 items passed, 170 s
+    PASS  slack        36 of 36 items passed, 245 s
+    PASS  ir           2 of 2 items passed, 717 s
+    PASS  drc          3 of 3 items passed, 747 s
+    PASS  mutants      2 of 2 items passed, 824 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1_grid: 31 passed; not applicable: antenna, levels, faults
+
+    signoff/mvdr_engine_compact.toml, c2, 983.04 MHz, one bump row at 8 um
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 246 s
+    PASS  ir           2 of 2 items passed, 503 s
+    PASS  drc          3 of 3 items passed, 548 s
+    PASS  mutants      2 of 2 items passed, 629 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+All five routed DEFs have the digests recorded in ``runs/release.rst``
+(revision D 1f3565b2..., l1d 966922db..., c2 fe00424b...) and in the grid record (D1
+96cbdc7f..., l1g 9e85a7b4...), each grid stage after its digest check. Every figure of the seven
+reports lies within the record check's bound of the recorded one. The frozen check held M1 to M6 and V1 to V6,
+the netlist, placement, clock tree, base layers, pins and outline of D1 and l1g, with 0 cells
+added, removed, resized or moved and 2 nets rerouted, ``VDD`` and ``VSS``. The views were
+renamed after each block, and the rename failed on each damaged view as it should. The timing
+models written at each grade agreed with those of the layout's grade at every corner. The own
+checks passed on all five layouts, each after its damaged copy failed: the spare check, the scan
+shift through all sixteen chains, the reset checks, the broadside weights, the register-file
+report and the clock figures at each grade. The floorplan check passed on the legalized and
+routed layouts of all five, with the pin check (127 of 127 pins each). All seven configurations
+give a beam latency of 14 cycles, and the check of that failed first on its damaged report.
+
+.. list-table:: Figures of r38 (the side-by-side table of every figure is ``runs/grid_signoffs.rst``)
+   :header-rows: 1
+
+   * - Figure
+     - D1, 983.04 MHz
+     - D1, 1,081.344 MHz
+     - l1g
+     - c2
+   * - Setup slack, func, SS
+     - +104.8 ps
+     - +28.4 ps
+     - +30.3 ps
+     - +26.2 ps
+   * - Hold slack, FF
+     - +9.7 ps
+     - +9.7 ps
+     - +9.0 ps
+     - +8.2 ps
+   * - Power in the workload run (estimate)
+     - 24.17 mW
+     - 26.49 mW
+     - 21.85 mW
+     - 24.11 mW
+   * - Static IR drop, VDD and VSS, one bump row (estimate)
+     - 1.82%, 2.61%
+     - 2.00%, 2.87%
+     - 1.82%, 2.87%
+     - 2.30%, 2.92%
+
+Revision D and l1d gave the figures of release 1.6 (1.28% and 1.82%, 1.40% and 2.00%, 1.70% and
+2.00% with two rows). The continuous integration script passed from a fresh clone of 0c5e450, the release with the
+hand-off target's fix, with an empty HOME in 345 s (5.7 minutes); on 628aeaf, beside the sweeps,
+it had passed in 17 minutes.
+
+Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The sweeps of
+l1g and the compact block were not finished (``runs/grid_revision.rst``). The memories' timing at
+SS and FF, the power and the drop rest on typical-only abstract views and are estimates.

@@ -14,6 +14,13 @@ each release run, with the lines of its reports, is in `the release records <rel
      - Hand-off
      - Sign-off of the layouts
      - Release run
+   * - 1.7
+     - 08c95ce
+     - ``mvdr_engine`` revision D1 and ``mvdr_engine_l1`` layout l1g, their release 1.6 layouts with
+       denser M8 and M9 supply straps, and layout c2 of ``mvdr_engine_compact``
+     - g2 to g5 and the sweeps d1s, l1gs and c2s; revision D and l1d as in release 1.5
+     - r38, PASS for all seven configurations (31 passed for each grid configuration, 30 for the
+       others), 126 minutes
    * - 1.6
      - 5bebdbf
      - ``mvdr_engine_compact`` layout c2 in the chip's slot, and release 1.5's hand-off
@@ -50,6 +57,19 @@ each release run, with the lines of its reports, is in `the release records <rel
      - the first layout at the frozen outline
      - r5, PASS
      - r6, PASS, 34 minutes
+
+Release 1.7
+-----------
+
+Release 1.7 gives ``mvdr_engine`` and ``mvdr_engine_l1`` a metal-only revision of their power grid
+above M7 (D1 and l1g), built by a scripted stage on the routed database of release 1.6's layouts,
+so that one bump row per rail meets the 3% drop at any offset of the chip's rows. Each revision
+has configurations of its own (``mvdr_engine_grid``, ``mvdr_engine_1081_grid``,
+``mvdr_engine_l1_grid``) with a [frozen] table, and becomes the hand-off. Revision D and l1d stay
+signed off by their own configurations. The compact block keeps layout c2 and takes a new feed,
+one row at 8 um, the worst that its sweep found within the limit. The views of the hand-off are in
+``views/``, those of revision D and l1d in ``views/D/`` and ``views/l1d/``. The record is
+`grid revisions <grid_revision.rst>`_.
 
 Release 1.6
 -----------
@@ -231,7 +251,7 @@ Older releases beside the present lock
 --------------------------------------
 
 Each release is rebuilt by ``make release`` on its own commit. The lock beside the present
-project holds the testbench and cases of release 1.4, which releases 1.5 and 1.6 kept, and the
+project holds the testbench and cases of release 1.4, which releases 1.5 to 1.7 kept, and the
 limits of every configuration locked so far: ``mvdr_engine``, ``mvdr_engine_l1`` (with the
 one-lane outline goal), ``mvdr_engine_1081`` and ``mvdr_engine_compact``. The lock check needs every locked file in
 the checkout, equal to the lock, so a release that predates a locked file fails that check,
@@ -243,7 +263,7 @@ needs these files copied into its checkout:
 
    * - Release
      - Beside the present lock
-   * - 1.6
+   * - 1.7, 1.6
      - nothing
    * - 1.5
      - ``signoff/mvdr_engine_compact.limits.toml``
@@ -260,4 +280,5 @@ grade's limits and the present one-lane limits copied in passed it, and release 
 (``signoff run signoff/mvdr_engine.toml --only lock``), release 1.5's checkout failed with 1 of
 102 locked files missing (the compact block's limits) and passed once that file was copied in,
 and release 1.4's checkout passed with the three files of its row copied in. Release 1.6 needs
-nothing copied. A rebuild without the lock is not affected.
+nothing copied: its checkout passed ``signoff lock`` beside the lock of release 1.7, which adds no
+file. A rebuild without the lock is not affected.
