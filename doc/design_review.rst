@@ -763,3 +763,135 @@ were folded into it before the layout work started.
      - The lock check tried by hand: release 1.5's checkout fails it with
        one locked file missing and passes it with
        ``signoff/mvdr_engine_compact.limits.toml`` copied in.
+
+Plan of release 1.7
+===================
+
+Release 1.7 gives ``mvdr_engine`` and ``mvdr_engine_l1`` a metal-only
+revision of their power grid above M7 (D1 and l1g), so that one bump row per
+rail meets the 3% drop at any offset of the chip's rows. The plan was read
+for faults before the work started, against the requirements, the bump-row
+and compact run records, the sign-off configurations, the grid script and
+settings, the bump-row script and the kit's rules for M7 to M9. Findings R49
+to R56 were folded into the plan. R57 and R58 came up while the work was
+done. Each has a run or a test that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Severity
+     - Fault
+     - Change
+     - Covered by
+   * - R49
+     - serious
+     - The frozen check counts a via on both layers it touches, so holding
+       M7 fails as soon as the V7 arrays under the new M8 straps change, and
+       an exception names nets, not layers.
+     - The layers held are M1 to M6 and V1 to V6. M7's signal wiring is
+       held by goals: no cell added, removed, resized or moved, and no net
+       rerouted but the two supplies.
+     - The frozen check on D1 as soon as the stage had built it (run g1),
+       and in every sign-off of the grid configurations: 20 of 20 items, 0
+       cells added, removed, resized or moved, 2 nets rerouted (``VDD`` and
+       ``VSS``), ``runs/grid_revision.rst``.
+   * - R50
+     - serious
+     - The grid repeats every 10.8 um but the load does not, and the drop
+       jumps where a feed point's square clears a strap. The bump-row script
+       returned the far and north rows of the lowest strap period only, and
+       sized the feed square at the old 1.6 um strap width, so its north rows
+       on 2.0 um straps still overlapped the strap.
+     - The script lists each rail's far and north rows in every period of
+       its M8 straps, takes the square from the M9 strap width in the DEF,
+       and prints each north row's clearance. The sweep runs one row per rail
+       from 8 to 58 um (2 um apart for ``mvdr_engine`` at 1,081.344 MHz,
+       4 um for the others) with every candidate 0.1 um either side, and the
+       compact block's feed is chosen again the same way.
+     - Sweeps d1s, l1gs and c2s, the clearance of every north row, and
+       ``make check-bump-rows``. The compact block's feed moved from one row
+       at 29.38 um to one row at 8 um.
+   * - R51
+     - serious
+     - With the released configurations judging the new layouts, one drop
+       above 3% would fail ``make release`` and leave revision D's two-row
+       sign-off judged by nothing. The plan also took 2.0 um as the widest
+       strap of M9, which the technology LEF gives for M8 only.
+     - Revision D and l1d keep their configurations and stay signed off. A
+       grid revision becomes the hand-off only if its passing window is
+       wider than revision D's and its timing and DRC pass, and further grids
+       (M9 wider under a setting of its own, then both pitches down to about
+       6.4 um) follow a miss. M8 and M9 widths are separate settings.
+     - D1 passed at all 86 offsets sampled at 1,081.344 MHz and D1 and l1g
+       passed their sign-offs, so they became the hand-off, and revision D and
+       l1d were judged by their own configurations in the release run r38. No
+       further grid was needed, so that path was not run.
+   * - R52
+     - serious
+     - An ECO has its own configurations with the same limits, a [frozen]
+       table and its own goals. Reusing the three configurations would have
+       rewritten their recorded rows and dropped revision D's sign-off.
+     - ``mvdr_engine_grid``, ``mvdr_engine_1081_grid`` and
+       ``mvdr_engine_l1_grid``, each with its level's locked limits, the
+       sweep's worst feed, [frozen] and goals. CI checks their lock.
+     - ``signoff validate`` on each, the release run r38.
+   * - R53
+     - serious
+     - On 10.8 um M9 straps the script's column choice moved both rails'
+       columns 10.8 um west of revision D's, which puts the west strip's worst
+       cell 21.8 um from its VSS column instead of 32.6 um, a kinder feed
+       than the chip's.
+     - Every analysis and sign-off feed takes its columns from the released
+       configuration (VDD 29.88, 73.08 and 116.28 um, VSS 48.28, 91.48 and
+       134.68 um where they fit), and the integration notes state them.
+     - The feed points of every analysis (``--columns-from``), the sweep
+       tables.
+   * - R54
+     - minor
+     - Written over the flow's results, the revision would lose its start
+       and digest; written elsewhere, views and own checks would still read
+       revision D.
+     - The stage checks the start DEF's SHA-256 against the digest recorded
+       for r32 or l1d and writes ``build/LEVEL/grid/``. Views, GDS, own
+       checks, layout checks and sign-off read it with ``REVISION=grid``, and
+       only the two levels' own settings turn it on.
+     - The stage's digest check on r32's and l1d's DEFs (runs g1 and r38),
+       the compact DEF equal to c2's in r38, ``[rebuilt]`` passing on the
+       grid revisions' views.
+   * - R55
+     - minor
+     - Two rows were sampled at the ends and the middle of their range only,
+       and revision D went from 2.85% to 3.50% within it.
+     - One row from 8 to 58 um bounds every two-row feed, because added bumps
+       only lower a static drop. Where a row below the one-row range misses,
+       the real two-row feed there is run.
+     - The sweep tables. The compact block's one row at 13.08 and 13.18 um
+       missed (3.14%), and its two rows there gave 1.37% (run c2s).
+   * - R56
+     - minor
+     - The integration notes' clock insertion table and grid description
+       are revision D's, and the denser M8 loads M7's clock wires.
+     - The clock figures are measured again on D1 and l1g and the notes give
+       the grid revisions' straps, columns and offsets.
+     - The clock figures of the own checks on D1 and l1g (run g1), now in
+       the integration notes with the grid and the feed.
+   * - R57
+     - moderate
+     - Found while the plan was carried out: our clock check rounded each
+       slew and skew to 0.1 ps before it compared it with its bound, and
+       rounded the skew bound too (50.86 ps became 50.9 ps), so a slew of
+       60.01 ps passed as 60.0.
+     - The check compares unrounded values and prints two decimals.
+     - The clock figures of D1, l1g and the release run r38; the damaged
+       SPEF still fails.
+   * - R58
+     - moderate
+     - Found while the plan was carried out: a grid stage that reads the
+       routed DEF gives the same DEF, but the parasitics extracted from a DEF
+       read back carry other resistances than the flow's, so the clock
+       figures of D1 seemed 4 ps worse (60.01 ps of slew) than the grid
+       explains (56.65 ps).
+     - The stage reads the routed database. Rebuilding revision D's own
+       grid with it gives the flow's figures (56.02 ps).
+     - Run g1, ``runs/grid_revision.rst``.
