@@ -628,5 +628,6 @@ hand-off target's fix, with an empty HOME in 345 s (5.7 minutes); on 628aeaf, be
 it had passed in 17 minutes.
 
 Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The sweeps of
-l1g and the compact block were not finished (``runs/grid_revision.rst``). The memories' timing at
+l1g and the compact block finished after the release run (``runs/grid_revision.rst``), and found
+no feed worse than the signed ones. The memories' timing at
 SS and FF, the power and the drop rest on typical-only abstract views and are estimates.
