@@ -28,11 +28,13 @@ block" gives where it differs, the pins and the feed that its sign-off
 assumed. Its figures come from its layout (run c2) and its recorded sign-off
 (run r36).
 
-Figures of ``mvdr_engine`` are those of revision D, from its layout (run
-r32) and its recorded sign-offs (run r33 at 983.04 MHz, run r34 at
-1,081.344 MHz) in ``runs/``. Figures of
-``mvdr_engine_l1`` come from its layout (run l1d) and its recorded sign-off
-(run l1e).
+From release 1.7 the hand-off of ``mvdr_engine`` is revision D1 and that of
+``mvdr_engine_l1`` is layout l1g: the layouts of release 1.6 with denser M8
+and M9 supply straps, so that one bump row per rail meets the drop at any
+offset of the chip's rows (Section "Power and IR drop"). Their figures come
+from their layouts (run g1), their recorded sign-offs (g3 and g4 for D1 at
+983.04 and 1,081.344 MHz, g5 for l1g) and the release run r38 in ``runs/``.
+Revision D and l1d, whose figures were given here before, stay signed off.
 
 Outline and pins
 ================
@@ -87,7 +89,7 @@ south edge).
    * - over the block
      - ``VDD``, ``VSS``
      - M9
-     - straps 1.6 um wide over the full height, 21.6 um apart per net
+     - straps 2.0 um wide over the full height, 10.8 um apart per net
 
 Each pin is 0.084 x 0.024 um, on a pitch of 0.096 um within a group. From
 revision C every pin stands at base B's place. The pin step reads a pin
@@ -107,12 +109,14 @@ each input pin sits at the same height in all copies and the channelizer's
 broadcast reaches all eight along one vertical trunk. The eight copies of a
 panel are all ``mvdr_engine``, all ``mvdr_engine_l1`` or all
 ``mvdr_engine_compact``. No signal pin is on the north or south edge, so the
-copies could abut as far as the signals go. Copies of ``mvdr_engine`` must
-instead stand at a pitch that is a multiple of 50 um, so that the bump rows
-fall at the same place on each (Section "Bump alignment"). Copies of
-``mvdr_engine_compact`` may abut in their slots, because it is signed off
-with the sparsest feed that any offset gives (Section "The compact block").
-All eight are placed in the same orientation.
+copies could abut as far as the signals go. Copies of revision D1 may abut,
+since one bump row per rail at any offset of the chip's rows meets the drop
+(Section "Bump offset"), and so may copies of ``mvdr_engine_l1`` (l1g) and
+``mvdr_engine_compact``, whose feeds met it at every offset sampled
+(Sections "The one-lane derivative" and "The compact block"). Copies of
+revision D, which needs two rows at a fixed alignment, would have to stand at
+a pitch that is a multiple of 50 um. All eight are placed in the same
+orientation.
 
 Each functional input pin (``in_*``, ``rst_n``) drives one port flop beside
 the pin, and each output leaves from a flop beside its pin toward the
@@ -126,8 +130,10 @@ Clock
 buffers, routed on M4 and above. The memories' clock pins hang on that tree next to
 their registers. The chip's tree balances against the block's insertion delay,
 the arrival at the block's sinks from its ``clk`` pin, measured on revision
-D's routed layout with extracted wires (without derates, run r32). The tree
-is the same at both grades.
+D1's routed layout with extracted wires (without derates, run g1). The tree
+is the same at both grades. The denser M8 straps over the clock wires on M7
+make its arrivals at SS 0.8 to 1.5 ps later than in revision D, and the worst slew rose from
+56.0 to 56.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -136,26 +142,26 @@ is the same at both grades.
      - SS (ps)
      - FF (ps)
    * - plain flops (408, the 116 spare flops among them)
-     - 203.0 to 234.3
-     - 119.1 to 138.2
+     - 204.5 to 235.6
+     - 119.9 to 139.0
    * - gated flops (5,231)
-     - 199.2 to 234.8
-     - 115.4 to 140.1
+     - 200.1 to 235.9
+     - 115.9 to 140.9
    * - register-file flops (1,648)
-     - 209.8 to 231.3
-     - 123.2 to 136.4
+     - 210.6 to 232.2
+     - 123.7 to 136.9
    * - transform SRAM clock pins (4)
-     - 207.2 to 222.0
-     - 119.2 to 128.3
+     - 208.0 to 222.9
+     - 119.6 to 128.8
    * - bank clock pins (8)
-     - 200.3 to 222.7
-     - 116.3 to 128.0
+     - 201.4 to 223.6
+     - 117.0 to 128.6
    * - skew over all flops
-     - 35.6
-     - 24.7
+     - 35.8
+     - 25.0
    * - worst slew at a clock pin
-     - 56.0
-     - 38.7
+     - 56.7
+     - 39.1
 
 The Liberty models carry this delay in their arcs. The input and output
 budgets below are taken at each copy's ``clk`` pin and count from the mean
@@ -239,72 +245,83 @@ Power and IR drop
 Static IR drop is limited to 3% per rail, and that limit is shared with the
 chip, since the drops of the levels add. The block's supply pins are its M9
 straps, and in a flip-chip die the bumps land on them directly, so no grid of
-the chip lies between the bumps and the block. The drop figure assumes these
-feed points, each bump of 16 um taken as three points 5.4 um apart along the
-M9 strap under it:
+the chip lies between the bumps and the block.
+
+From release 1.7 the hand-off of ``mvdr_engine`` is revision D1 and that of
+``mvdr_engine_l1`` is layout l1g. Each is its release 1.6 layout (revision D,
+l1d) with the supply straps above M7 built again, the cells and every signal
+and clock wire unchanged. The grid has M1/M2 rails, M5/M6 straps, M7 straps
+0.544 um wide every 5.4 um per net, and M8 and M9 straps 2.0 um wide every
+10.8 um per net, with a macro grid of M5 straps 0.54 um apart down to the
+memories' M4 bars. The M8 straps run west to east with ``VSS`` centred at
+5.08 + 10.8k um and ``VDD`` at 8.28 + 10.8k um from the south edge. The M9
+straps, the pins, run south to north at the same values of x.
+
+The chip's 16 um bumps stand in rows 50 um apart, three columns a rail with
+the two rails' columns interleaved, and every copy takes its own offset
+against the rows. The sign-off feeds each rail from one full row at the
+offset where the drop was largest (Section "Bump offset"), on these columns,
+each bump taken as three points 5.4 um apart along the M9 strap under it:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Strap x (um)
+     - Column x (um)
      - y (um)
    * - ``VDD``
      - 29.88, 73.08, 116.28
-     - 16.6 to 27.4 and 66.6 to 77.4
+     - 7.78 to 18.58 (one row centred at 13.18)
    * - ``VSS``
      - 48.28, 91.48, 134.68
-     - 16.6 to 27.4 and 66.6 to 77.4
+     - 7.78 to 18.58 (one row centred at 13.18)
 
-That is three bump columns a rail with the two rails' columns interleaved,
-two bump rows, on a grid of about 45 x 50 um. With them the drop is 1.28%
-on VDD and 1.82% on VSS at 983.04 MHz (run r33, an estimate), and 1.40% and 2.00%
-at 1,081.344 MHz (run r34). A chip that feeds the block more
-sparsely, or through a grid of its own, must add its drop to the block's
-figure within the same 3%.
+With that feed the drop is 1.82% on ``VDD`` and 2.61% on ``VSS`` at
+983.04 MHz (run r38, an estimate) and 2.00% and 2.87% at 1,081.344 MHz (runs
+d1s and r38). A chip that feeds the block more sparsely, or through a grid
+of its own, must add its drop to the block's figure within the same 3%.
 
-The grid has M1/M2 rails, M5/M6 straps, M7 straps joined to the M8/M9 mesh,
-and a macro grid of M5 straps 0.54 um apart down to the memories' M4 bars.
 The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
 32x46 macro (14 mW a copy) at 983.04 MHz, and 2.2 and 1.65 mW (15.4 mW) at
 1,081.344 MHz, added by sign-off to what their Liberty views give. The block
-draws 24.16 mW in the sustained workload at 983.04 MHz (run r33, an
-estimate, of which 19.28 mW in the memories) and 26.48 mW at 1,081.344 MHz
-(run r34).
+draws 24.17 mW in the sustained workload at 983.04 MHz (run g3, an
+estimate, of which the memories drew 19.28 mW in run r33) and 26.49 mW at
+1,081.344 MHz (run g2).
 
-Bump alignment
---------------
+Bump offset
+-----------
 
-The drop figures above assume two full bump rows per rail. The chip's bumps stand in rows 50 um
-apart, so the number of rows wholly on the 93.96 um block depends on where the grid falls on it.
-A 16 um bump is wholly on the block when its centre lies between 8 and 85.96 um from the south
-edge. Two rows fit when the lower row centre lies between 8 and 35.96 um, and the block gets
-one row when a row centre lies between 35.96 and 58 um.
+A 16 um bump is wholly on the 93.96 um block when its centre lies between 8
+and 85.96 um from the south edge. Two full rows fit when the lower row's
+centre lies between 8 and 35.96 um, and one row when a row's centre lies
+between 35.96 and 58 um. A static drop only falls as bumps are added, so one
+row at each centre from 8 to 58 um bounds every offset, two rows included.
+The sweep ran one row per rail at every 2 um of that range at
+1,081.344 MHz, with each rail's rows furthest from its M8 straps and furthest
+below the next one north in every 10.8 um period, each also 0.1 um either
+side (86 rows, run d1s). Every row stayed within 3%. The largest drop was
+2.87% on ``VSS`` with the row centred at 13.18 um, and 2.40% on ``VDD`` at
+8 um. Within the one-row range the largest was 2.56% on ``VSS`` at 56.38 um.
+Two rows at 13.18 and 63.18 um give 0.86% and 1.33%.
 
-One row per rail does not meet the 3% limit. The worst place found is a row centre at 55.38 um,
-where ``VSS`` drops 6.48% at 983.04 MHz and 7.11% at 1,081.344 MHz (runs m3t and m3v,
-estimates), and ``VDD`` reaches 5.50% with the row at 37.48 um (run m3k). Two rows do not pass
-over their whole range either. With the lower row centre at 35.96 um ``VSS`` drops 3.19% and
-3.50% (runs m3q and m3n). The chip must therefore place the bumps over every copy as follows:
+The chip may therefore place its bump rows at any offset over copies of D1,
+and copies may abut (93.96 um apart, each taking its own offset). At
+983.04 MHz only the signed row was run. The drop there is taken to lie below
+that at 1,081.344 MHz at every offset, because a static drop follows the load
+currents, which are lower at the slower grade. Offsets between the samples
+were not run.
 
-* Two full rows per rail, with the lower row centre between 8 and 32.5 um from the block's south
-  edge and the upper one 50 um above it. At 1,081.344 MHz the drop stays at or under 1.95% on
-  ``VDD`` and 2.92% on ``VSS`` at 8, 15, 22, 29 and 32.5 um (runs m3m, m3o, m3b, m3p and m3r).
-  The signed-off place is 22 um.
-* The columns as in the table above, over the M9 straps at those x.
+The figures are those of the sign-off's IR check, in which each feed point
+passes the current along its M9 strap only northward. Where a rail's nearer
+M8 strap lies just south of a bump they are pessimistic, as the run record
+"Power-grid revisions D1 and l1g" describes.
 
-Copies that abut at 93.96 um see the grid move 6.04 um from one copy to the next, so at most five
-neighbours fall inside that 24.5 um window and at least three of the eight fall outside it. The
-copies must therefore stand at a pitch that is a multiple of 50 um (100 um leaves 6.04 um between
-neighbours), with the grid at the same place on each.
-
-A single row centred at 46.98 um passes (2.40% and 2.63% on ``VSS``, runs m3d and m3g), but its
-margin to either side was not measured, so it is not offered as an alignment.
-
-The figures are those of the sign-off's IR check, in which each feed point passes current only
-northward along its M9 strap. Where the nearer M8 strap of a rail lies just south of a bump they
-are pessimistic, as the run record "One bump row per rail on revision D" (Section "Cause")
-describes.
+Revision D, which stays signed off, has release 1.6's straps (M8 and M9
+1.6 um wide every 21.6 um per net) and meets the limit only with two full
+rows per rail, the lower row's centre 8 to 32.5 um from the south edge
+(runs m3m to m3r, ``runs/bump_rows.rst``). Its figures are 1.28% and 1.82%
+at 983.04 MHz and 1.40% and 2.00% at 1,081.344 MHz with the rows at 22 and
+72 um (runs r33 and r34).
 
 Spare cells
 ===========
@@ -432,12 +449,12 @@ differs in these points:
   once from release 1.4's abstract (``flow/mvdr_engine_l1_pins.tsv``), and
   the layout check fails on any pin that moved, so routing made for release
   1.4 stays valid.
-* Its bumps sit on the same M9 strap columns as those of ``mvdr_engine``, in
-  two rows 50 um apart about the middle of its shorter edge. The feed points
-  are at y = 15.4, 20.8 and 26.2 um and at y = 65.4, 70.8 and 76.2 um. At its
-  height of 91.53 um it gets two full rows only where the lower row's centre
-  lies at most about 33.5 um above its south edge, and the drop with one row
-  has not been analysed either.
+* Its hand-off is layout l1g, layout l1d with the M8 and M9 straps of D1
+  (2.0 um every 10.8 um per net). Its bumps sit on the same columns as those
+  of ``mvdr_engine``. At its height of 91.53 um it gets two full rows only
+  where the lower row's centre lies at most 33.53 um above its south edge,
+  and one row elsewhere. The sign-off feeds one row per rail centred at
+  13.18 um (y = 7.78, 13.18 and 18.58 um), the worst of the offsets sampled.
 * It carries all eight macros, so the memory power for the drop is the same
   14 mW a copy.
 
@@ -471,7 +488,7 @@ The M9 supply straps stand at the same x as those of ``mvdr_engine`` and run
 over the shorter core.
 
 Its clock tree was measured on its routed layout in the same way (without
-derates, run l1d):
+derates, run g1 on l1g):
 
 .. list-table::
    :header-rows: 1
@@ -480,34 +497,40 @@ derates, run l1d):
      - SS (ps)
      - FF (ps)
    * - plain flops (406, the 114 spare flops among them)
-     - 195.9 to 225.7
-     - 116.4 to 134.6
+     - 197.0 to 226.5
+     - 117.1 to 135.4
    * - gated flops (4,899)
-     - 198.0 to 237.4
-     - 113.5 to 139.5
+     - 198.8 to 238.4
+     - 113.9 to 140.0
    * - register-file flops (1,648)
-     - 206.5 to 233.4
-     - 117.6 to 134.0
+     - 207.5 to 234.2
+     - 118.1 to 134.4
    * - transform SRAM clock pins (4)
-     - 199.4 to 222.7
-     - 114.4 to 127.7
+     - 200.4 to 223.3
+     - 115.0 to 128.4
    * - bank clock pins (8)
-     - 203.5 to 222.8
-     - 115.3 to 126.8
+     - 204.4 to 223.3
+     - 115.7 to 127.0
    * - skew over all flops
-     - 41.5
-     - 26.0
+     - 41.4
+     - 26.1
    * - worst slew at a clock pin
-     - 49.3
-     - 35.9
+     - 49.4
+     - 36.1
 
 Scan has sixteen chains of 434 or 435 flops, the 114 spare flops among them,
 ordered and numbered as in ``mvdr_engine`` (run l1d). ``make handoff`` writes
 their order to ``mvdr_engine_l1_scan_chains.tsv``.
 
-With the bumps above, the static drop is 1.70% on VDD and 2.00% on VSS (run
-l1e, an estimate). The block draws 21.85 mW in the sustained workload (run
-l1e, an estimate, of which 17.82 mW in the memories).
+With that feed the static drop is 1.82% on VDD and 2.87% on VSS (run r38, an
+estimate). Of the
+74 one-row offsets sampled from 8 to 58 um (run l1gs) none exceeds 3%, the
+largest being 2.87% on VSS at 13.18 um, so the chip may place its rows at any
+offset over copies of l1g. Two rows at 13.18 and 63.18 um give 0.86% and
+1.44%. Layout l1d, which stays signed off with two rows at 20.8 and 70.8 um,
+drops 1.70% and 2.00% (run l1e). The block draws 21.85 mW in the sustained
+workload (run g5, an estimate, of which the memories drew 17.82 mW in run
+l1e).
 
 The compact block
 =================
@@ -526,9 +549,9 @@ points:
   groups. The pin step reads the places from
   ``flow/mvdr_engine_compact_pins.tsv``, written once from the block's first
   layout, and the layout check fails on any pin that moved.
-* The M8 and M9 supply straps are 2.0 um wide every 10.8 um per net (1.6 um
-  every 21.6 um in ``mvdr_engine``), with their centres, and so the bump
-  columns, at the x of ``mvdr_engine``.
+* The M8 and M9 supply straps are 2.0 um wide every 10.8 um per net, as in
+  revision D1 and l1g, with their centres, and so the bump columns, at the x
+  of ``mvdr_engine``.
 * It carries all eight macros, so the memory power for the drop is the same
   14 mW a copy.
 
@@ -566,7 +589,7 @@ full rows (bumps wholly on the block) where the lower row's centre lies
 between 8 and 28.4 um from its south edge, and one full row where a row's
 centre lies between 28.4 and 58 um. The columns are those of
 ``mvdr_engine``, without the VSS column at 134.68 um, whose bump would stand
-off the 138.888 um width. The sign-off assumes the sparsest feed:
+off the 138.888 um width. The sign-off assumes this feed:
 
 .. list-table::
    :header-rows: 1
@@ -576,67 +599,46 @@ off the 138.888 um width. The sign-off assumes the sparsest feed:
      - y (um)
    * - ``VDD``
      - 29.88, 73.08, 116.28
-     - 23.98 to 34.78 (one row centred at 29.38)
+     - 2.6 to 13.4 (one row centred at 8)
    * - ``VSS``
      - 48.28, 91.48
-     - 23.98 to 34.78 (one row centred at 29.38)
+     - 2.6 to 13.4 (one row centred at 8)
 
 Each bump is taken as three points 5.4 um apart along the M9 strap under it.
-With that feed the static drop is 1.48% on ``VDD`` and 2.25% on ``VSS``
-(run r36, an estimate). Of the one-row offsets measured on the same layout,
-that row gives the largest drop on either rail. ``VDD`` is highest at
-32.58 um, 1.52%. Two rows give less:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rows, centres (um)
-     - ``VDD``
-     - ``VSS``
-     - Run
-   * - one, 29.38 (signed off)
-     - 1.48%
-     - 2.25%
-     - r36
-   * - one, 31.78
-     - 1.44%
-     - 1.77%
-     - q5
-   * - one, 32.58
-     - 1.52%
-     - 1.77%
-     - q1
-   * - one, 39.38
-     - 1.22%
-     - 1.83%
-     - q4
-   * - one, 57.9
-     - 1.28%
-     - 2.05%
-     - q2
-   * - two, 18.2 and 68.2
-     - 0.83%
-     - 1.49%
-     - q3
-
-A copy whose slot offset gives two rows draws less drop, so every offset
-that the eight slots take is covered by the one-row figure as far as the
-offsets measured go. Offsets between those measured were not run. The block
-draws 24.11 mW in the sustained workload (run r36, an estimate, of which
-19.28 mW in the memories).
+One row at each centre from 8 to 58 um bounds every offset, two rows
+included, and of the 74 offsets sampled (run c2s) one row at 8 um gives
+the largest drop within the limit, 2.30% on ``VDD`` and 2.92% on ``VSS``
+(run r38, an estimate). One row
+at 12.68, 13.08 and 13.18 um misses the limit (3.05%, 3.14% and 3.12% on
+``VSS``), but
+there the chip gives two rows, which drop 0.85% on ``VDD`` and 1.37% on
+``VSS``. Within the one-row
+range the largest drop sampled is 2.78% on ``VSS`` at 56.28 um. Release 1.6
+signed off one
+row at 29.38 um (1.48% and 2.25%, run r36), which the sweep shows was not
+the worst offset. The block draws 24.11 mW in the sustained workload (run
+r36, an estimate, of which 19.28 mW in the memories).
 
 Hand-off views
 ==============
 
-Release 1.6 hands off three blocks, each laid out from sources revision C:
-revision D's layout of ``mvdr_engine``, the layout of ``mvdr_engine_l1`` and
-layout c2 of ``mvdr_engine_compact``. ``make handoff`` builds the views of
-each into ``build/LEVEL/handoff/``, with LEVEL ``mvdr_engine``,
-``mvdr_engine_l1`` or ``mvdr_engine_compact``. The views of the other two
-blocks carry their own names in place of ``mvdr_engine`` in the files below.
-Each timing model is written in a session that has loaded its corner alone. The abstract and the three timing models of each block are also
-committed in ``views/``, and every sign-off run checks that they equal the
-ones just built.
+Release 1.7 hands off three blocks, each laid out from sources revision C:
+revision D1 of ``mvdr_engine``, layout l1g of ``mvdr_engine_l1`` and layout
+c2 of ``mvdr_engine_compact``. ``make handoff`` builds the views of D1 and l1g
+into ``build/LEVEL/grid/handoff/`` and those of c2 into
+``build/mvdr_engine_compact/handoff/``, and the views of revision D and l1d,
+which stay signed off, into ``build/LEVEL/handoff/``. D1's views differ from
+revision D's in the supply pins of the abstract, which follow the M9 straps,
+and slightly in the timing models, since the denser M8 adds capacitance to
+the wires under it (a port's first load index moves from 6.732 to 6.737 fF). The views of the other two blocks carry their own names in
+place of ``mvdr_engine`` in the files below, and the constraints and
+register-file reports of D1 and l1g the names of their configurations
+(``mvdr_engine_grid``, ``mvdr_engine_1081_grid``, ``mvdr_engine_l1_grid``).
+Each timing model is written in a session that has loaded its corner alone.
+The abstract and the three timing models of each hand-off are also committed
+in ``views/``, those of revision D and l1d in ``views/D/`` and
+``views/l1d/``, and every sign-off run checks that they equal the ones just
+built.
 
 Base B's pins kept release 1.2's edges and order, but the pin placer moved
 64 of them (57 west, 7 east) up to 4.7 um along their edges. From revision C
