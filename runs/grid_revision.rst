@@ -221,7 +221,7 @@ at 8 um for the compact block (its one row at 12.68 to 13.18 um misses, and
 the real two rows there give 1.37% on VSS, run c2s). The compact block's
 signed feed moves from one row at 29.38 um (2.25%, r36) to one row at 8 um
 (2.92% on VSS, c2s). The feeds were fixed before the release run r38, when
-all of D1's samples but the nine highest rows, 15 of l1g's and 14 of the
+all of D1's samples but the nine highest rows, 15 of l1g's and fewer than 15 of the
 compact block's had run (the ends and the lowest period first). The rest ran
 beside and after r38 and found no feed within the limit worse than the
 signed ones.
