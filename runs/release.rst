@@ -624,8 +624,9 @@ give a beam latency of 14 cycles, and the check of that failed first on its dama
 
 Revision D and l1d gave the figures of release 1.6 (1.28% and 1.82%, 1.40% and 2.00%, 1.70% and
 2.00% with two rows). The continuous integration script passed from a fresh clone of 0c5e450, the release with the
-hand-off target's fix, with an empty HOME in 345 s (5.7 minutes); on 628aeaf, beside the sweeps,
-it had passed in 17 minutes.
+hand-off target's fix, with an empty HOME in 345 s (5.7 minutes), and from a fresh clone of
+b8879b9, whose later commits change records only, in 351 s. On 628aeaf, beside the sweeps, it had
+passed in 17 minutes.
 
 Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The sweeps of
 l1g and the compact block finished after the release run (``runs/grid_revision.rst``), and found
