@@ -180,14 +180,15 @@ module mvdr_beamformer (
   end
 
   // PARTIAL PRODUCTS
-  // The snapshot operand is split into a signed upper six bits and an unsigned lower seven.
-  logic signed [20:0] ii_high;
+  // The snapshot operand is split into a signed upper six bits and an unsigned lower seven. An
+  // upper product reaches (-32,768) x (-32) = 2^20, so it takes 22 bits, and a lower one 23.
+  logic signed [21:0] ii_high;
   logic signed [22:0] ii_low;
-  logic signed [20:0] qq_high;
+  logic signed [21:0] qq_high;
   logic signed [22:0] qq_low;
-  logic signed [20:0] iq_high;
+  logic signed [21:0] iq_high;
   logic signed [22:0] iq_low;
-  logic signed [20:0] qi_high;
+  logic signed [21:0] qi_high;
   logic signed [22:0] qi_low;
   logic               p_valid;
   logic [2:0]         p_element;

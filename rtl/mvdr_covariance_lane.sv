@@ -26,7 +26,8 @@ module mvdr_covariance_lane (
 
   // PARTIAL PRODUCTS
   // The column operand is split into a signed upper six bits and an unsigned lower seven, so
-  // each stage holds about half a multiplier.
+  // each stage holds about half a multiplier. An upper product reaches (-4,096) x (-32) = 2^17, so
+  // it takes 19 bits, and a lower one 21.
   logic signed [18:0] ii_high;
   logic signed [20:0] ii_low;
   logic signed [18:0] qq_high;
