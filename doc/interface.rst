@@ -68,7 +68,8 @@ Ports
      - 1
      - east
      - 0
-     - with ``beam_valid``, the first beam sample (n = 0) of a block
+     - with ``beam_valid``, the first beam sample (n = 0) of a block, 0
+       whenever ``beam_valid`` is 0
    * - ``beam_i``, ``beam_q``
      - out
      - 18, 18
@@ -208,6 +209,8 @@ A framing error has these effects:
   slot 0 of frame 0.
 * A configuration word in a sample slot (case a) or in slot 0 of frame 0
   (case d) is not applied.
+* Untagged configuration words after the offending slot are applied, as in
+  any unsynchronised cycle.
 
 While unsynchronised nothing is a framing error, so a run of bad slots gives
 one pulse. The engine resynchronises on the next block-start word.

@@ -510,10 +510,16 @@ Accuracy
 
 The table gives the SINR loss of the model's weights against double-precision
 weights solved from the same covariance sums, from ``model/study.py``, for
-one window each. The interferer sits on the first sidelobe (sin θ = 0.375)
-with the look direction at broadside, 12 LSB noise per part and no loading
-unless stated. A negative loss means the fixed-point weights happened to do
-better on that window.
+one window each, and the spread figures below take 100 windows. Each element
+sees a wanted signal from broadside, complex Gaussian at 0 dB SNR (none in the
+noise-alone row), an interferer of constant modulus and random phase, and
+complex Gaussian noise of σ LSB per part. SNR and INR compare a source's
+power with an element's noise power 2σ\ :sup:`2`, and the samples are
+rounded and clipped to 12 bits. The interferer sits on the first sidelobe
+(sin θ = 0.375) with the look direction at broadside, σ is 12 LSB and there
+is no loading unless stated. The weak-element row has the interferer at
+20 dB INR, σ = 100 LSB and the wanted signal at -10 dB SNR. A negative loss
+means the fixed-point weights happened to do better on that window.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +550,13 @@ Two limits of the formats matter in use:
   the median and 6.83 dB at worst. The noise floor of a diagonal is σ\ :sup:`2`/2 in covariance-sum
   units for element noise of σ LSB per part. Loading of at least twice that
   floor should be configured wherever the INR can pass 30 dB. With it the
-  worst of the same 100 windows is 0.17 dB.
+  worst of the same 100 windows is 0.17 dB. Without loading, windows with
+  less than about 7 LSB of noise per part can be rejected (most at 4 LSB),
+  so loading of at least twice the noise floor should be configured there as
+  well. Of 200 windows of noise alone the study rejects 187 at 4 LSB, 18 at
+  5 LSB, 1 at 6 LSB and none at 7 LSB, and of 297 with a wanted signal of up
+  to 10 dB SNR and an interferer of up to 20 dB INR it rejects 11 at 6 LSB
+  and none at 7 LSB. With that loading it rejects none of them.
 * **Weight range.** The distortionless weights scale as 1/\|a\|. With unit
   steering they pass 1.0 when an interferer comes within about 2 degrees of
   the look direction (design review, finding R11), so the weights are held in
@@ -566,7 +578,7 @@ in each sample slot, a block-start word in slot 0 of frame 0 and nothing but
 configuration or empty slots in slots 4 to 7.
 
 Any departure is a framing error. It pulses ``stat_frame_err``, drops the rest
-of the block, discards the window in progress and returns the framer to the
+of the block's samples, discards the window in progress and returns the framer to the
 unsynchronised state. A misplaced block-start word starts a new block at once.
 The cases and their outcomes at the pins are listed in the interface
 specification, Section "Framing".

@@ -7,6 +7,7 @@ import numpy
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import params
 import scenarios
+from scenarios import floor_loading
 from engine import covariance_update
 from schedule import entry
 from solver import solve
@@ -157,6 +158,27 @@ def spread_table():
     return rows
 
 
+def rejection_table():
+    """Counts the unloaded windows that the solve rejects, and the same windows loaded at twice
+    the noise floor, by noise level: noise alone over 200 windows, and over 297 windows a wanted
+    signal of none, 0 or 10 dB SNR with a sidelobe interferer of none, 10 or 20 dB INR."""
+    mixes = [dict(snr_db=snr, inr_db=inr) for snr in (None, 0.0, 10.0) for inr in (None, 10.0, 20.0)]
+    rows = []
+    for label, scenes, seeds in (("noise alone", [dict(snr_db=None, inr_db=None)], range(1000, 1200)),
+                                 ("signal and interferer", mixes, range(2000, 2033))):
+        for noise in (4.0, 5.0, 6.0, 7.0):
+            loading = floor_loading(noise)
+            windows = rejected = rejected_loaded = 0
+            for scene in scenes:
+                for seed in seeds:
+                    entries = Case(seed, noise=noise, **scene).entries()
+                    windows += 1
+                    rejected += model_weights(entries)[1]
+                    rejected_loaded += model_weights(entries, loading)[1]
+            rows.append((f"{label}, {noise:.0f} LSB noise", windows, rejected, loading, rejected_loaded))
+    return rows
+
+
 def cases():
     inr = {value: Case(scenarios.INR_SEED + value, inr_db=float(value)) for value in scenarios.INR_SWEEP}
     weak = Case(scenarios.WEAK_SEED, **scenarios.WEAK_ELEMENT)
@@ -199,6 +221,13 @@ def main():
     for label, windows, double, model, worst, rejected, clipped, largest in rows:
         print(f"{label.ljust(width)}  {windows:7d}  {double:9.2f}  {model:8.2f}  {worst:8.2f}  {rejected:8d}"
               f"  {clipped:9d}  {largest:12.2f}")
+
+    rows = rejection_table()
+    width = max(len(row[0]) for row in rows)
+    print()
+    print(f"{'case'.ljust(width)}  windows  rejected unloaded  loading  rejected loaded")
+    for label, windows, rejected, loading, rejected_loaded in rows:
+        print(f"{label.ljust(width)}  {windows:7d}  {rejected:17d}  {loading:7d}  {rejected_loaded:15d}")
 
 
 if __name__ == "__main__":
