@@ -47,13 +47,14 @@ def designed(lanes, snapshots, between=None, blocks=None):
     for index, values in enumerate(snapshots):
         for element, value in values.items():
             y[index * stride, element] = value
+    return numpy.concatenate([transformed(y[b * params.HALF_FRAMES:(b + 1) * params.HALF_FRAMES])
+                              for b in range(blocks)])
+
+
+def transformed(y):
+    """One block of element samples whose transformed samples are y (128 x 8)."""
     half = numpy.floor(y.real / 2) + 1j * numpy.floor(y.imag / 2)
-    x = numpy.zeros((blocks * params.BLOCK_FRAMES, 8), dtype=complex)
-    for b in range(blocks):
-        part = slice(b * params.HALF_FRAMES, (b + 1) * params.HALF_FRAMES)
-        x[b * params.BLOCK_FRAMES:b * params.BLOCK_FRAMES + params.HALF_FRAMES] = half[part]
-        x[b * params.BLOCK_FRAMES + params.HALF_FRAMES:(b + 1) * params.BLOCK_FRAMES] = half[part] - y[part]
-    return x
+    return numpy.concatenate([half, half - y])
 
 
 def quantize(x):
@@ -220,6 +221,10 @@ REJECTED_FIRST_SEED = 330
 TAGS = (0x1, 0x2, 0x4, 0x8, 0xF)   # bits 36 to 39 alone, then all four
 MIXED_TAGS = (0x3, 0x5, 0xA, 0xC)  # two bits each
 TAGGED_SEED = 340
+RAIL_STEERING = [-0.25, -0.25j] + [0] * 6
+RAIL_LOADING = 1 << 20
+RAIL_PARTS = ((0, 1), (0, 1j), (1, 1j), (1, 1))    # products wI yI, wI yQ, wQ yQ, wQ yI
+RAIL_VALUES = (-4095, -3969, -3968, 4095)
 
 
 def workload(lanes):
@@ -557,6 +562,13 @@ def freeze(lanes):
     return stream
 
 
+def rail_snapshots():
+    """Transformed samples of elements 0 and 1 for the beams after the weights of -2.0."""
+    snapshots = [{element: value * unit} for element, unit in RAIL_PARTS for value in RAIL_VALUES]
+    snapshots.append({0: -4095 - 4095j, 1: -4095 - 4095j})
+    return snapshots
+
+
 def full_scale(lanes):
     stream = Stream()
     stream.reset()
@@ -571,6 +583,26 @@ def full_scale(lanes):
     block = numpy.concatenate([low, high])
     start = stream.block(block)
     del stream.cycles[stream.at(start, 136, 0):]
+    stream.idle(16)
+
+    # WEIGHT PARTS OF -2.0
+    # Frame 128 + n repeats frame n, so the window's matrix is the loading alone and the
+    # weights are a / |a|^2, exactly -32,768 in the I part of element 0 and the Q part of
+    # element 1. In the block after it one sample part at a time takes -4,095 and -3,969, whose
+    # upper six bits are -32, then -3,968 and 4,095, so that each of the four products meets
+    # the largest upper partial product, (-32,768) x (-32), alone.
+    stream.reset()
+    stream.idle(4)
+    for word in vector_words(RAIL_STEERING) + [config_word(params.ADDRESS_LOADING, RAIL_LOADING)]:
+        stream.put(word)
+    stream.idle(2)
+    stream.blocks(numpy.concatenate([numpy.concatenate([low, low])] * params.window_blocks(lanes)))
+    y = numpy.zeros((params.HALF_FRAMES, 8), dtype=complex)
+    for n, values in enumerate(rail_snapshots()):
+        for element, value in values.items():
+            y[n, element] = value
+    start = stream.block(transformed(y))
+    del stream.cycles[stream.at(start, params.HALF_FRAMES + len(rail_snapshots()), 0):]
     return stream
 
 

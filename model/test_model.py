@@ -73,6 +73,56 @@ def test_full_scale_run(lanes):
     assert record.weights == [(2048, 0)] * 8
 
 
+# Beams of the full-scale run's last block at shift 14, worked by hand from
+# beam_i = -2 (y0I + y1Q) and beam_q = 2 (y1I - y0Q)
+RAIL_BEAMS = [(8190, 0), (7938, 0), (7936, 0), (-8190, 0),
+              (0, 8190), (0, 7938), (0, 7936), (0, -8190),
+              (8190, 0), (7938, 0), (7936, 0), (-8190, 0),
+              (0, -8190), (0, -7938), (0, -7936), (0, 8190),
+              (16380, 0)]
+RAIL_PRODUCTS = {"ii": (0, 0), "iq": (0, 1), "qq": (1, 1), "qi": (1, 0)}   # weight part, sample part
+
+
+def wrapped_beam(weights, snapshot, shift, product):
+    """The beam sample with each upper partial product of the given kind that meets
+    (-32,768) x (-32) taken as -2^20, as a register of 21 bits holds it."""
+    weight_part, sample_part = RAIL_PRODUCTS[product]
+    re = 0
+    im = 0
+    for weight, sample in zip(weights, snapshot):
+        re += weight[0] * sample[0] + weight[1] * sample[1]
+        im += weight[0] * sample[1] - weight[1] * sample[0]
+        if weight[weight_part] == -32768 and sample[sample_part] >> 7 == -32:
+            if product in ("ii", "qq"):
+                re -= 1 << 28
+            else:
+                im += (1 << 28) if product == "qi" else -(1 << 28)
+    return sat(rsr(re, shift), params.BEAM_BITS), sat(rsr(im, shift), params.BEAM_BITS)
+
+
+def test_full_scale_weights_of_minus_two(lanes):
+    stream = scenarios.full_scale(lanes)
+    engine, rows, _ = gen_cases.simulate(stream, lanes)
+    record = engine.events.solves[-1]
+    assert len(engine.events.solves) == 2 and not (record.rejected or record.frozen or record.aborted)
+    assert record.weights == [(-32768, 0), (0, -32768)] + [(0, 0)] * 6, record.weights
+    beams = [beam for beam in engine.events.beams if beam[0] > record.report]
+    assert [rows[out][5:7] for _, out, _ in beams] == RAIL_BEAMS
+    assert all(engine.beam_shifts[word3] == params.SHIFT_RESET for word3, _, _ in beams)
+
+    # each product alone meets -32 at -4,095 and -3,969 and changes a beam part, and never at -3,968
+    shown = {product: [] for product in RAIL_PRODUCTS}
+    for word3, out, _ in beams:
+        elements = zip(frame_elements(stream.cycles, word3 - params.HALF_FRAMES * params.FRAME_SLOTS),
+                       frame_elements(stream.cycles, word3))
+        snapshot = [(a[0] - b[0], a[1] - b[1]) for a, b in elements]
+        assert beam(record.weights, snapshot, params.SHIFT_RESET) == rows[out][5:7]
+        for product in RAIL_PRODUCTS:
+            if wrapped_beam(record.weights, snapshot, params.SHIFT_RESET, product) != rows[out][5:7]:
+                shown[product] += [part for pair in snapshot for part in pair if part <= -3968]
+    assert all(sorted(set(values)) == [-4095, -3969] for values in shown.values()), shown
+
+
 # SCHEDULE
 def test_schedule_dependencies(lanes):
     for lane_depth, recip_latency in ((6, 12), (8, 12), (8, 14), (3, 5), (1, 1)):
