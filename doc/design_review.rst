@@ -88,8 +88,8 @@ Plan review
        beam.
      - Drop 9 bits. The largest part is then 65,504, and 64 of them sum to
        4,192,256, which fits 23 bits.
-     - Bench runs ``full_scale`` (largest values, exact) and ``low_noise``
-       (6 LSB noise, no zero diagonal).
+     - Bench runs ``full_scale`` (a window of full-scale samples, largest
+       sums exact) and ``low_noise`` (6 LSB noise, no zero diagonal).
    * - R7
      - moderate
      - The output shift was copied at the block-start word, about 9 cycles
@@ -161,6 +161,15 @@ Found while writing the specification
        the ``near_look`` bench run, whose weights reach 1.41. At 1.0 degree
        and no loading the weights still saturate in some windows, which the
        loading rule of R10 avoids.
+
+       The second window of the ``full_scale`` run gives weight parts of
+       exactly -2.0, the most negative in Q2.14, in the I part of element 0
+       and the Q part of element 1. In the block after it the sample parts
+       that meet them take -4,095, -3,969, -3,968 and 4,095 one at a time.
+       The first two have -32 in their upper six bits, where the
+       beamformer's split multiplier forms its largest upper product. Each
+       of the four products of these weights shows in a beam sample that is
+       not saturated at shift 14.
 
 Second reading of the plan
 ==========================

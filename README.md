@@ -79,7 +79,7 @@ uncertainty and 5% OCV.
 Every limit is a maximum except for the slacks. The latency check of r38
 finds the same beam latency in every configuration. Each block's bench has twelve runs, with
 100% of lines, 97.8% of branches and 29 of 30 mutants caught (20 of 20 in control logic in
-`mvdr_engine`, 19 of 20 in `mvdr_engine_l1`). The reference model's 65 tests pass (`model/`), 39
+`mvdr_engine`, 19 of 20 in `mvdr_engine_l1`). The reference model's 67 tests pass (`model/`), 40
 at each lane count. The RTL is frozen at 32c97fb. The specification, interface, design review and
 integration notes (hand-off views, spare cells) are in `doc/`.
 
