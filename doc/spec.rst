@@ -671,7 +671,9 @@ The RTL was frozen at the commit that adds the memories' clock gates (run r3).
 A later change to the RTL needs a reason from a report, a review or a failing
 test. Sources revision C froze it again at commit 32c97fb, with the tag rule
 of Section "Configuration" and the lane count taken from the block's design
-file.
+file. Sources revision E froze it at commit 93a7634, whose beamformer holds
+each upper partial product in 22 bits, which a weight part of -2.0 against a
+sample part of -3,969 or below needs (the full-scale bench run).
 The aspect is 1.6:1 with the long side west to east, rounded up to whole rows
 (0.27 um) and sites (0.054 um).
 

@@ -22,11 +22,11 @@ export SPEED_GRADE = 1081
 SIGNOFF_CONFIGURATIONS = mvdr_engine:983 mvdr_engine_1081:1081
 
 # POWER-GRID REVISION
-# Revision D1: revision D's routed layout with M8 and M9 straps 2.0 um wide every 10.8 um per net, as
+# Revision E1: revision E's routed layout with M8 and M9 straps 2.0 um wide every 10.8 um per net, as
 # in mvdr_engine_compact, so that one bump row per rail meets the drop at any offset. The start is
-# revision D's routed DEF (run r32).
-GRID_REVISION = D1
-GRID_START_DIGEST = 1f3565b27ed4505f34d7dbcb5c582c6e823e26d1d1238616ba2c6c907c989223
+# revision E's routed DEF.
+GRID_REVISION = E1
+GRID_START_DIGEST = e29d4528306abd5758e5efafe41696cdde82b4d9441dc717c01f18ffeaa32ef4
 GRID_M8_WIDTH = 2.0
 GRID_M8_SPACING = 1.2
 GRID_M9_WIDTH = 2.0
@@ -35,10 +35,11 @@ GRID_TOP_PITCH = 10.8
 GRID_CONFIGURATIONS = mvdr_engine_grid:983 mvdr_engine_1081_grid:1081
 
 # BUMP-ROW SWEEP
-# One row per rail sampled at the configuration's grade every STEP um, on revision D's columns.
+# One row per rail sampled at the configuration's grade every STEP um, on the columns of the
+# configuration with two rows.
 GRID_BUMP_SWEEP = mvdr_engine_1081_grid:2
 BUMP_COLUMNS = signoff/mvdr_engine_1081.toml
 
 # REVISIONS
-LAYOUT_REVISION = D
-HANDOFF_REVISION = D1
+LAYOUT_REVISION = E
+HANDOFF_REVISION = E1

@@ -44,7 +44,10 @@ SIGNOFF_CONFIGURATIONS = mvdr_engine_compact:983
 # One row per rail sampled every 4 um, on the columns of the signed-off feed.
 BUMP_SWEEP = mvdr_engine_compact:4
 BUMP_COLUMNS = signoff/mvdr_engine_compact.toml
-LAYOUT_REVISION = c2
+
+# REVISIONS
+LAYOUT_REVISION = c3
+HANDOFF_REVISION = c3
 
 # CONTINUOUS INTEGRATION
 # The design file, sources and bench are mvdr_engine's, so CI takes that block's function run.

@@ -21,10 +21,10 @@ export SPEED_GRADE = 983
 SIGNOFF_CONFIGURATIONS = mvdr_engine_l1:983
 
 # POWER-GRID REVISION
-# Layout l1g: layout l1d with M8 and M9 straps 2.0 um wide every 10.8 um per net, as in
+# Layout l1f1: layout l1f with M8 and M9 straps 2.0 um wide every 10.8 um per net, as in
 # mvdr_engine_compact, so that one bump row per rail meets the drop at any offset.
-GRID_REVISION = l1g
-GRID_START_DIGEST = 966922db75a905612f834340029f1cbb054330a5bb90b9b98ba84440cdb5453f
+GRID_REVISION = l1f1
+GRID_START_DIGEST = 2eaa9dcf00ef821eb7070ac1e7bb930b382dc6df113c1df89b108fd31ccb5241
 GRID_M8_WIDTH = 2.0
 GRID_M8_SPACING = 1.2
 GRID_M9_WIDTH = 2.0
@@ -33,10 +33,11 @@ GRID_TOP_PITCH = 10.8
 GRID_CONFIGURATIONS = mvdr_engine_l1_grid:983
 
 # BUMP-ROW SWEEP
-# One row per rail sampled at the configuration's grade every STEP um, on revision D's columns.
+# One row per rail sampled at the configuration's grade every STEP um, on the columns of the
+# configuration with two rows.
 GRID_BUMP_SWEEP = mvdr_engine_l1_grid:4
 BUMP_COLUMNS = signoff/mvdr_engine_l1.toml
 
 # REVISIONS
-LAYOUT_REVISION = l1d
-HANDOFF_REVISION = l1g
+LAYOUT_REVISION = l1f
+HANDOFF_REVISION = l1f1

@@ -37,17 +37,17 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
 
 [[rebuilt]]
-committed = "views/D/mvdr_engine.lef"
+committed = "views/E/mvdr_engine.lef"
 built = "build/mvdr_engine/handoff/mvdr_engine.lef"
 
 [[rebuilt]]
-committed = "views/D/mvdr_engine_SS.lib"
+committed = "views/E/mvdr_engine_SS.lib"
 built = "build/mvdr_engine/handoff/mvdr_engine_SS.lib"
 
 [[rebuilt]]
-committed = "views/D/mvdr_engine_TT.lib"
+committed = "views/E/mvdr_engine_TT.lib"
 built = "build/mvdr_engine/handoff/mvdr_engine_TT.lib"
 
 [[rebuilt]]
-committed = "views/D/mvdr_engine_FF.lib"
+committed = "views/E/mvdr_engine_FF.lib"
 built = "build/mvdr_engine/handoff/mvdr_engine_FF.lib"

@@ -38,17 +38,17 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
 
 [[rebuilt]]
-committed = "views/l1d/mvdr_engine_l1.lef"
+committed = "views/l1f/mvdr_engine_l1.lef"
 built = "build/mvdr_engine_l1/handoff/mvdr_engine_l1.lef"
 
 [[rebuilt]]
-committed = "views/l1d/mvdr_engine_l1_SS.lib"
+committed = "views/l1f/mvdr_engine_l1_SS.lib"
 built = "build/mvdr_engine_l1/handoff/mvdr_engine_l1_SS.lib"
 
 [[rebuilt]]
-committed = "views/l1d/mvdr_engine_l1_TT.lib"
+committed = "views/l1f/mvdr_engine_l1_TT.lib"
 built = "build/mvdr_engine_l1/handoff/mvdr_engine_l1_TT.lib"
 
 [[rebuilt]]
-committed = "views/l1d/mvdr_engine_l1_FF.lib"
+committed = "views/l1f/mvdr_engine_l1_FF.lib"
 built = "build/mvdr_engine_l1/handoff/mvdr_engine_l1_FF.lib"

@@ -7,16 +7,16 @@ def = "build/mvdr_engine_l1/grid/results/6_final.def"
 gds = "build/mvdr_engine_l1/grid/results/6_final.gds"
 
 # FEED
-# One full row of 16 um bumps per rail on the columns of layout l1d (VDD 29.88, 73.08 and 116.28 um,
+# One full row of 16 um bumps per rail on the columns of layout l1f (VDD 29.88, 73.08 and 116.28 um,
 # VSS 48.28, 91.48 and 134.68 um), each bump taken as three points 5.4 um apart along the M9 strap
 # under it. One row at each centre from 8 to 58 um bounds every offset of the chip's rows, two rows
-# included. Of the rows swept (run l1gs), the one centred at 13.18 um, where the VSS points lie
-# furthest from that rail's M8 straps, gave the largest drop.
+# included. The row centred at 13.18 um, where the VSS points lie furthest from that rail's M8
+# straps, gave the largest drop in the sweep of the same straps on layout l1g (run l1gs).
 [power]
 sources.VDD = [["M9", 29.88, 7.78], ["M9", 29.88, 13.18], ["M9", 29.88, 18.58], ["M9", 73.08, 7.78], ["M9", 73.08, 13.18], ["M9", 73.08, 18.58], ["M9", 116.28, 7.78], ["M9", 116.28, 13.18], ["M9", 116.28, 18.58]]
 sources.VSS = [["M9", 48.28, 7.78], ["M9", 48.28, 13.18], ["M9", 48.28, 18.58], ["M9", 91.48, 7.78], ["M9", 91.48, 13.18], ["M9", 91.48, 18.58], ["M9", 134.68, 7.78], ["M9", 134.68, 13.18], ["M9", 134.68, 18.58]]
 
-# Revision l1g is layout l1d's routed layout with its M8 and M9 straps and V7 and V8 cuts built
+# Layout l1f1 is layout l1f's routed layout with its M8 and M9 straps and V7 and V8 cuts built
 # again, so everything on M1 to M6 and V1 to V6 and every cell stays as it was. M7 cannot be held
 # while V7 changes, because a via counts on both of its metals, so the goals hold its signal wiring:
 # no cell added, removed, resized or moved, and only the two supplies rewired.
