@@ -10,12 +10,13 @@ gds = "build/mvdr_engine/grid/results/6_final.gds"
 # One full row of 16 um bumps per rail on the columns of revision E (VDD 29.88, 73.08 and 116.28 um,
 # VSS 48.28, 91.48 and 134.68 um), each bump taken as three points 5.4 um apart along the M9 strap
 # under it. A static drop only falls as bumps are added, so one row at each centre from 8 to 58 um
-# bounds every offset of the chip's rows, two rows included. The row centred at 13.18 um, where the
-# VSS points lie furthest from that rail's M8 straps, gave the largest drop in the sweep of the same
-# straps on revision D1 at 1,081.344 MHz (run d1s).
+# bounds every offset of the chip's rows, two rows included, except where it misses the limit below
+# the one-row range (35.96 to 58 um): there the real two rows were run instead (run e1s). One row
+# centred at 13.28 um, next to the offsets where one row misses, gave the largest drop within the
+# limit of the rows run before this feed was fixed.
 [power]
-sources.VDD = [["M9", 29.88, 7.78], ["M9", 29.88, 13.18], ["M9", 29.88, 18.58], ["M9", 73.08, 7.78], ["M9", 73.08, 13.18], ["M9", 73.08, 18.58], ["M9", 116.28, 7.78], ["M9", 116.28, 13.18], ["M9", 116.28, 18.58]]
-sources.VSS = [["M9", 48.28, 7.78], ["M9", 48.28, 13.18], ["M9", 48.28, 18.58], ["M9", 91.48, 7.78], ["M9", 91.48, 13.18], ["M9", 91.48, 18.58], ["M9", 134.68, 7.78], ["M9", 134.68, 13.18], ["M9", 134.68, 18.58]]
+sources.VDD = [["M9", 29.88, 7.88], ["M9", 29.88, 13.28], ["M9", 29.88, 18.68], ["M9", 73.08, 7.88], ["M9", 73.08, 13.28], ["M9", 73.08, 18.68], ["M9", 116.28, 7.88], ["M9", 116.28, 13.28], ["M9", 116.28, 18.68]]
+sources.VSS = [["M9", 48.28, 7.88], ["M9", 48.28, 13.28], ["M9", 48.28, 18.68], ["M9", 91.48, 7.88], ["M9", 91.48, 13.28], ["M9", 91.48, 18.68], ["M9", 134.68, 7.88], ["M9", 134.68, 13.28], ["M9", 134.68, 18.68]]
 
 # Revision E1 is revision E's routed layout with its M8 and M9 straps and V7 and V8 cuts built
 # again, so everything on M1 to M6 and V1 to V6 and every cell stays as it was. M7 cannot be held
