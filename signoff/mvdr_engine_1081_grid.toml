@@ -11,9 +11,9 @@ gds = "build/mvdr_engine/grid/results/6_final.gds"
 # VSS 48.28, 91.48 and 134.68 um), each bump taken as three points 5.4 um apart along the M9 strap
 # under it. A static drop only falls as bumps are added, so one row at each centre from 8 to 58 um
 # bounds every offset of the chip's rows, two rows included, except where it misses the limit below
-# the one-row range (35.96 to 58 um): there the real two rows were run instead (run e1s). One row
-# centred at 13.28 um, next to the offsets where one row misses, gave the largest drop within the
-# limit of the rows run before this feed was fixed.
+# the one-row range (35.96 to 58 um): there the real two rows were run instead. One row centred at
+# 13.28 um gave the largest drop within the limit of the rows run before this feed was fixed (sweep
+# e1s).
 [power]
 sources.VDD = [["M9", 29.88, 7.88], ["M9", 29.88, 13.28], ["M9", 29.88, 18.68], ["M9", 73.08, 7.88], ["M9", 73.08, 13.28], ["M9", 73.08, 18.68], ["M9", 116.28, 7.88], ["M9", 116.28, 13.28], ["M9", 116.28, 18.68]]
 sources.VSS = [["M9", 48.28, 7.88], ["M9", 48.28, 13.28], ["M9", 48.28, 18.68], ["M9", 91.48, 7.88], ["M9", 91.48, 13.28], ["M9", 91.48, 18.68], ["M9", 134.68, 7.88], ["M9", 134.68, 13.28], ["M9", 134.68, 18.68]]

@@ -12,11 +12,11 @@ gds = "build/mvdr_engine_compact/flow/results/6_final.gds"
 # 134.68 um lies off its 138.888 um width. Each bump lands on the M9 pin strap under it, taken as
 # three points 5.4 um apart along that strap. One row at each centre from 8 to 58 um bounds every
 # offset, two rows included, except where it misses the limit below the one-row range (28.4 to 58 um):
-# there the real two rows were run instead. Of the feeds measured (run c2s), one row centred at 8 um
-# gave the largest drop within the limit.
+# there the real two rows were run instead. One row centred at 13.08 um gave the largest drop within
+# the limit of the rows run before this feed was fixed (sweep c3s).
 [power]
-sources.VDD = [["M9", 29.88, 2.6], ["M9", 29.88, 8.0], ["M9", 29.88, 13.4], ["M9", 73.08, 2.6], ["M9", 73.08, 8.0], ["M9", 73.08, 13.4], ["M9", 116.28, 2.6], ["M9", 116.28, 8.0], ["M9", 116.28, 13.4]]
-sources.VSS = [["M9", 48.28, 2.6], ["M9", 48.28, 8.0], ["M9", 48.28, 13.4], ["M9", 91.48, 2.6], ["M9", 91.48, 8.0], ["M9", 91.48, 13.4]]
+sources.VDD = [["M9", 29.88, 7.68], ["M9", 29.88, 13.08], ["M9", 29.88, 18.48], ["M9", 73.08, 7.68], ["M9", 73.08, 13.08], ["M9", 73.08, 18.48], ["M9", 116.28, 7.68], ["M9", 116.28, 13.08], ["M9", 116.28, 18.48]]
+sources.VSS = [["M9", 48.28, 7.68], ["M9", 48.28, 13.08], ["M9", 48.28, 18.48], ["M9", 91.48, 7.68], ["M9", 91.48, 13.08], ["M9", 91.48, 18.48]]
 
 [[mode]]
 name = "func"

@@ -11,7 +11,7 @@ gds = "build/mvdr_engine_l1/grid/results/6_final.gds"
 # VSS 48.28, 91.48 and 134.68 um), each bump taken as three points 5.4 um apart along the M9 strap
 # under it. One row at each centre from 8 to 58 um bounds every offset of the chip's rows, two rows
 # included. The row centred at 13.18 um, where the VSS points lie furthest from that rail's M8
-# straps, gave the largest drop in the sweep of the same straps on layout l1g (run l1gs).
+# straps, gave the largest drop of the rows run before this feed was fixed (sweep l1f1s).
 [power]
 sources.VDD = [["M9", 29.88, 7.78], ["M9", 29.88, 13.18], ["M9", 29.88, 18.58], ["M9", 73.08, 7.78], ["M9", 73.08, 13.18], ["M9", 73.08, 18.58], ["M9", 116.28, 7.78], ["M9", 116.28, 13.18], ["M9", 116.28, 18.58]]
 sources.VSS = [["M9", 48.28, 7.78], ["M9", 48.28, 13.18], ["M9", 48.28, 18.58], ["M9", 91.48, 7.78], ["M9", 91.48, 13.18], ["M9", 91.48, 18.58], ["M9", 134.68, 7.78], ["M9", 134.68, 13.18], ["M9", 134.68, 18.58]]
