@@ -934,7 +934,10 @@ Clock tree
 The tree is built from the ``clk`` pin at the west edge centre. Each memory
 clock pin sits behind the clock gate in its wrapper, and that gate is a sink
 of the register tree, so the memories are clocked with the registers around
-them. We hold the routed tree to the bounds below at SS and at FF, with
+them. Synthesis maps each gate at the smallest size. Where the routed tree
+leaves a memory less than 3 ps ahead of the latest flop at SS, the ECO stage
+gives its gate the size that clocks it earliest. We hold the routed tree to
+the bounds below at SS and at FF, with
 extracted parasitics. An arrival is taken at the rising edge of a clock pin
 from the ``clk`` port, without the 5% derates, as sign-off takes it midway
 between early and late. Skew is the latest less the earliest arrival in a
@@ -1450,8 +1453,8 @@ The placer does not hold a unit to its region, so the solver spreads into the
 covariance share and the rows beside the SRAM group. On the first global
 placement (run c1) the cells east of the SRAM group fill 0.668 of its rows.
 The floorplan check holds the planned density east of the SRAM group to at
-most 0.76, the value at which run c1 placed and routed globally with no edge
-short of tracks. ``mvdr_engine`` and ``mvdr_engine_l1`` are held to at most
+most 0.762, the largest value at which a layout of the slot placed and routed
+globally with no edge short of tracks (0.756 in run c1, 0.762 in layout c3). ``mvdr_engine`` and ``mvdr_engine_l1`` are held to at most
 0.70 there (0.647 planned in ``mvdr_engine``).
 
 The macro sites, lower-left corner in um from the die's origin:
@@ -1504,7 +1507,7 @@ The floorplan check takes each level's outline and bands from that level.
      - 138.888 x 86.4
      - 0.632 to 0.642
      - 0.60 to 0.72
-     - at most 0.76
+     - at most 0.762
 
 The placement density is 0.70, above the 0.633 that the cells fill over the
 rows. The shared setting of 0.62 lies below it.

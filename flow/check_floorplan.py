@@ -26,7 +26,7 @@ LEVELS = {
     "mvdr_engine": {"outline": (150.498, 93.96), "start": (0.535, 0.545), "placed": (0.50, 0.62), "east": 0.70},
     "mvdr_engine_l1": {"outline": (146.448, 91.53), "start": (0.535, 0.545), "placed": (0.50, 0.62), "east": 0.70},
     "mvdr_engine_compact": {"outline": (138.888, 86.4), "start": (0.632, 0.642), "placed": (0.60, 0.72),
-                            "east": 0.76},
+                            "east": 0.762},
 }
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -300,7 +300,7 @@ def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table, b
 
     def reached(term):
         """Terminals that a signal from term reaches unchanged, through the buffers and inverter pairs
-        that placement's repairs put in."""
+        that the repairs put in, clock inverters among them."""
         found, pending = set(), [(term, 0)]
         while pending:
             start, inverted = pending.pop()
@@ -309,8 +309,8 @@ def check(design, plan, chains, settings, sizes, macro_pins, legal, pin_table, b
                     continue
                 found.add((inst, pin, inverted))
                 master = design["components"].get(inst, {}).get("master", "")
-                if pin == "A" and master.startswith(("BUF", "INV")):
-                    pending.append(((inst, "Y"), inverted ^ master.startswith("INV")))
+                if pin == "A" and master.startswith(("BUF", "INV", "CKINV")):
+                    pending.append(((inst, "Y"), inverted ^ master.startswith(("INV", "CKINV"))))
         return {(inst, pin) for inst, pin, inverted in found if not inverted}
 
     for chain, flops in chains.items():

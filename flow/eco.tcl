@@ -79,21 +79,86 @@ proc cell_states {block} {
   return $states
 }
 
-# REPAIR
+# REPAIR MARGIN
 # Sign-off's uncertainties are in the constraints, so the repair aims at zero slack. ECO_HOLD_MARGIN
 # (ps) is there only to force the repair path in a test run.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 if {$hold_margin != 0} {
   puts "eco: hold margin $hold_margin ps, set by ECO_HOLD_MARGIN"
 }
-# The repair runs only where something fails. On a clean layout the repair would still pad hold
-# paths that it judges too narrow for coupling, which no limit of the specification asks for.
-set failing 0
-foreach key {setup_endpoints hold_endpoints slew capacitance fanout} {
-  incr failing [dict get $before $key]
-}
 remove_fillers
 set original [cell_states $block]
+
+# MEMORY CLOCK GATES
+# Every memory clock pin must arrive within the flops' window, because a memory clocked after the
+# latest flop adds its lag to the hold that its inputs must cover. Each memory is clocked through a
+# gate of its own, which synthesis maps at the smallest size, and the tree can leave a memory a few
+# ps behind the latest flop at SS. Where a memory is less than the margin ahead of the latest flop,
+# its gate takes the size that clocks it earliest. The arrivals are the slow corner's.
+set memory_margin 3.0
+set memory_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        dict lappend memory_gates [[$driver getInst] getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+      if {![string match BUF* $master]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+
+proc latest_arrival {pins} {
+  set latest {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_pins $pin
+  }
+}
+set latest_flop [latest_arrival $flop_pins]
+set gates_resized 0
+dict for {gate pins} $memory_gates {
+  set memory_pins [get_pins $pins]
+  set lag [expr {[latest_arrival $memory_pins] - $latest_flop}]
+  if {$lag <= -$memory_margin} continue
+  set cell [get_cells $gate]
+  set best [get_property $cell ref_name]
+  set best_lag $lag
+  foreach master {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L} {
+    replace_cell $cell $master
+    set trial [expr {[latest_arrival $memory_pins] - $latest_flop}]
+    if {$trial < $best_lag} {
+      set best $master
+      set best_lag $trial
+    }
+  }
+  replace_cell $cell $best
+  puts [format "eco: %s clocks %s %.2f ps after the latest flop; as %s, %.2f ps" $gate [join $pins] $lag $best $best_lag]
+  incr gates_resized [expr {$best_lag < $lag}]
+}
+puts "eco: $gates_resized memory clock gates resized"
+
+# REPAIR
+# The repair runs only where something fails. On a clean layout the repair would still pad hold
+# paths that it judges too narrow for coupling, which no limit of the specification asks for.
+set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] +
+  [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 if {$failing || $hold_margin != 0} {
   global_route -start_incremental
   repair_design
@@ -130,6 +195,7 @@ puts [format "eco: repair added %d cells (%d buffers), resized %d, removed %d, a
 
 set summary [open $reports/5_4_eco.txt w]
 puts $summary "hold_margin_ps $hold_margin"
+puts $summary "memory_gates_resized $gates_resized"
 puts $summary [format "cells_added %d\nbuffers_added %d\ncells_resized %d\ncells_removed %d\ncells_moved_or_reconnected %d" \
   [llength $added] $buffers [llength $resized] [llength $removed] [llength $altered]]
 dict for {key value} $before {

@@ -26,7 +26,7 @@ SIGNOFF_CONFIGURATIONS = mvdr_engine:983 mvdr_engine_1081:1081
 # in mvdr_engine_compact, so that one bump row per rail meets the drop at any offset. The start is
 # revision E's routed DEF.
 GRID_REVISION = E1
-GRID_START_DIGEST = e29d4528306abd5758e5efafe41696cdde82b4d9441dc717c01f18ffeaa32ef4
+GRID_START_DIGEST = 8266e6ccb180a12a6440e3d82a83cc520b6bb2c489a483ad0e2ea874c7085b5d
 GRID_M8_WIDTH = 2.0
 GRID_M8_SPACING = 1.2
 GRID_M9_WIDTH = 2.0
