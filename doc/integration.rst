@@ -25,16 +25,21 @@ From release 1.6 ``mvdr_engine_compact`` is the design of ``mvdr_engine`` in
 the chip's 138.888 x 86.4 um slot for each engine, at 983.04 MHz only, with
 the same ports, clocks, modes, budgets and pin edges. Section "The compact
 block" gives where it differs, the pins and the feed that its sign-off
-assumed. Its figures come from its layout (run c2) and its recorded sign-off
-(run r36).
+assumes.
 
-From release 1.7 the hand-off of ``mvdr_engine`` is revision D1 and that of
-``mvdr_engine_l1`` is layout l1g: the layouts of release 1.6 with denser M8
-and M9 supply straps, so that one bump row per rail meets the drop at any
-offset of the chip's rows (Section "Power and IR drop"). Their figures come
-from their layouts (run g1), their recorded sign-offs (g3 and g4 for D1 at
-983.04 and 1,081.344 MHz, g5 for l1g) and the release run r38 in ``runs/``.
-Revision D and l1d, whose figures were given here before, stay signed off.
+From release 1.7 the hand-off layouts of ``mvdr_engine`` and
+``mvdr_engine_l1`` carry denser M8 and M9 supply straps, built by a grid
+stage on the routed layout, so that one bump row per rail can feed them
+(Section "Power and IR drop").
+
+From release 1.8 every block is laid out again from sources revision E, in
+which the beamformer's upper partial products are one bit wider and a
+weight part of -2.0 is exact. The hand-off is revision E1 of
+``mvdr_engine``, layout l1f1 of ``mvdr_engine_l1`` and layout c3 of
+``mvdr_engine_compact``. E1 and l1f1 are revision E and layout l1f with the
+straps of release 1.7. Their figures come from their layouts (run r42) and
+the release run r43. Revision E and l1f stay signed off with the two-row
+feed of release 1.6.
 
 Outline and pins
 ================
@@ -109,14 +114,13 @@ each input pin sits at the same height in all copies and the channelizer's
 broadcast reaches all eight along one vertical trunk. The eight copies of a
 panel are all ``mvdr_engine``, all ``mvdr_engine_l1`` or all
 ``mvdr_engine_compact``. No signal pin is on the north or south edge, so the
-copies could abut as far as the signals go. Copies of revision D1 may abut,
-since one bump row per rail at any offset of the chip's rows meets the drop
-(Section "Bump offset"), and so may copies of ``mvdr_engine_l1`` (l1g) and
-``mvdr_engine_compact``, whose feeds met it at every offset sampled
-(Sections "The one-lane derivative" and "The compact block"). Copies of
-revision D, which needs two rows at a fixed alignment, would have to stand at
-a pitch that is a multiple of 50 um. All eight are placed in the same
-orientation.
+copies could abut as far as the signals go. Copies of E1, l1f1 or the
+compact block may abut where the chip's rows meet the drop at every offset
+over them, which the sweeps of one-row feeds found for all three (Sections
+"Bump offset", "The one-lane derivative" and "The compact block"). Revision E
+and l1f are signed off only with two rows at one alignment, so their copies
+would have to stand at a pitch that is a multiple of 50 um. All eight are
+placed in the same orientation.
 
 Each functional input pin (``in_*``, ``rst_n``) drives one port flop beside
 the pin, and each output leaves from a flop beside its pin toward the
@@ -126,14 +130,20 @@ Clock
 =====
 
 ``clk`` is the only clock, 983.04 MHz or 1,081.344 MHz in functional use and
-100 MHz in scan shift. It enters at the middle of the west edge and feeds one tree of BUFx12
-buffers, routed on M4 and above. The memories' clock pins hang on that tree next to
-their registers. The chip's tree balances against the block's insertion delay,
-the arrival at the block's sinks from its ``clk`` pin, measured on revision
-D1's routed layout with extracted wires (without derates, run g1). The tree
-is the same at both grades. The denser M8 straps over the clock wires on M7
-make its arrivals at SS 0.8 to 1.5 ps later than in revision D, and the worst slew rose from
-56.0 to 56.7 ps.
+100 MHz in scan shift. It enters at the middle of the west edge and feeds one
+tree of BUFx12 buffers, routed on M4 and above. The memories' clock pins hang
+on that tree next to their registers, each behind a clock gate of its own.
+Where the routed tree leaves a memory less than 3 ps ahead of the latest flop
+at SS, the ECO stage gives that gate the size that clocks the memory earliest
+(the specification, Section "Clock tree"). On revision E it resized six gates
+to ICGx2, and on l1f and c3 none (run r42).
+
+The chip's tree balances against the block's insertion delay, the arrival at
+the block's sinks from its ``clk`` pin, measured on revision E1's routed
+layout with extracted wires (without derates, run r42). The tree is the same
+at both grades. The denser M8 straps over the clock wires on M7 make the
+earliest and latest arrivals of every group at SS 1.1 to 1.7 ps later than in
+revision E, and the worst slew at a clock pin rose from 55.1 to 55.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -142,26 +152,26 @@ make its arrivals at SS 0.8 to 1.5 ps later than in revision D, and the worst sl
      - SS (ps)
      - FF (ps)
    * - plain flops (408, the 116 spare flops among them)
-     - 204.5 to 235.6
-     - 119.9 to 139.0
-   * - gated flops (5,231)
-     - 200.1 to 235.9
-     - 115.9 to 140.9
+     - 207.2 to 239.2
+     - 119.8 to 138.8
+   * - gated flops (5,235)
+     - 206.1 to 239.8
+     - 117.0 to 141.6
    * - register-file flops (1,648)
-     - 210.6 to 232.2
-     - 123.7 to 136.9
+     - 215.1 to 238.5
+     - 122.3 to 138.1
    * - transform SRAM clock pins (4)
-     - 208.0 to 222.9
-     - 119.6 to 128.8
+     - 224.5 to 237.1
+     - 128.3 to 135.8
    * - bank clock pins (8)
-     - 201.4 to 223.6
-     - 117.0 to 128.6
+     - 225.0 to 239.0
+     - 127.9 to 137.8
    * - skew over all flops
-     - 35.8
-     - 25.0
+     - 33.7
+     - 24.6
    * - worst slew at a clock pin
-     - 56.7
-     - 39.1
+     - 55.3
+     - 41.4
 
 The Liberty models carry this delay in their arcs. The input and output
 budgets below are taken at each copy's ``clk`` pin and count from the mean
@@ -184,7 +194,7 @@ windows in the same cycle.
 Scan
 ====
 
-The block has full scan in sixteen chains, in revision D (run r32) of 455
+The block has full scan in sixteen chains, in revision E (run r42) of 455
 or 456 flops, the 116 spare flops among them. Chain c runs
 from ``scan_in[c]`` on the west edge to ``scan_out[c]`` on the east edge,
 and every chain has the same length within one flop. The chains follow the
@@ -233,11 +243,11 @@ Latency is identical in all eight engines. A beam sample leaves 14 cycles
 after the last input word of its second-half snapshot in both blocks. New
 weights are reported 343 cycles after a window closes in ``mvdr_engine`` and
 361 cycles after it in ``mvdr_engine_l1``, whose single lane ends the window's
-last update 18 cycles later. The testbench measured these in the sign-off
-runs r33, r34 and l1e. Both come from fixed schedules that depend
-neither on data nor on placement. Eight copies fed the same stream
-from the same reset therefore emit their beam samples and status pulses in
-the same cycles.
+last update 18 cycles later. The testbench measured these in every
+configuration of the release run r43. Both come from fixed schedules that
+depend neither on data nor on placement. Eight copies fed the same stream from
+the same reset therefore emit their beam samples and status pulses in the same
+cycles.
 
 Power and IR drop
 =================
@@ -247,21 +257,22 @@ chip, since the drops of the levels add. The block's supply pins are its M9
 straps, and in a flip-chip die the bumps land on them directly, so no grid of
 the chip lies between the bumps and the block.
 
-From release 1.7 the hand-off of ``mvdr_engine`` is revision D1 and that of
-``mvdr_engine_l1`` is layout l1g. Each is its release 1.6 layout (revision D,
-l1d) with the supply straps above M7 built again, the cells and every signal
-and clock wire unchanged. The grid has M1/M2 rails, M5/M6 straps, M7 straps
-0.544 um wide every 5.4 um per net, and M8 and M9 straps 2.0 um wide every
-10.8 um per net, with a macro grid of M5 straps 0.54 um apart down to the
-memories' M4 bars. The M8 straps run west to east with ``VSS`` centred at
-5.08 + 10.8k um and ``VDD`` at 8.28 + 10.8k um from the south edge. The M9
-straps, the pins, run south to north at the same values of x.
+The hand-off of ``mvdr_engine`` is revision E1 and that of ``mvdr_engine_l1``
+is layout l1f1. Each is its routed layout (revision E, l1f) with the supply
+straps above M7 built again by the grid stage, the cells and every signal and
+clock wire unchanged. The grid has M1/M2 rails, M5/M6 straps, M7 straps 0.544
+um wide every 5.4 um per net, and M8 and M9 straps 2.0 um wide every 10.8 um
+per net, with a macro grid of M5 straps 0.54 um apart down to the memories' M4
+bars. The M8 straps run west to east with ``VSS`` centred at 5.08 + 10.8k um
+and ``VDD`` at 8.28 + 10.8k um from the south edge. The M9 straps, the pins,
+run south to north at the same values of x.
 
 The chip's 16 um bumps stand in rows 50 um apart, three columns a rail with
 the two rails' columns interleaved, and every copy takes its own offset
-against the rows. The sign-off feeds each rail from one full row at the
-offset where the drop was largest (Section "Bump offset"), on these columns,
-each bump taken as three points 5.4 um apart along the M9 strap under it:
+against the rows. The sign-off feeds each rail from one full row centred at
+13.28 um, the worst row within the limit that the sweep had found when the
+feed was fixed (Section "Bump offset"). The bumps stand on these columns,
+each taken as three points 5.4 um apart along the M9 strap under it:
 
 .. list-table::
    :header-rows: 1
@@ -271,22 +282,22 @@ each bump taken as three points 5.4 um apart along the M9 strap under it:
      - y (um)
    * - ``VDD``
      - 29.88, 73.08, 116.28
-     - 7.78 to 18.58 (one row centred at 13.18)
+     - 7.88 to 18.68 (one row centred at 13.28)
    * - ``VSS``
      - 48.28, 91.48, 134.68
-     - 7.78 to 18.58 (one row centred at 13.18)
+     - 7.88 to 18.68 (one row centred at 13.28)
 
-With that feed the drop is 1.82% on ``VDD`` and 2.61% on ``VSS`` at
-983.04 MHz (run r38, an estimate) and 2.00% and 2.87% at 1,081.344 MHz (runs
-d1s and r38). A chip that feeds the block more sparsely, or through a grid
-of its own, must add its drop to the block's figure within the same 3%.
+With that feed the drop is 1.98% on ``VDD`` and 2.65% on ``VSS`` at 983.04
+MHz, and 2.17% and 2.91% at 1,081.344 MHz (run r43, an estimate). A chip that
+feeds the block more sparsely, or through a grid of its own, must add its drop
+to the block's figure within the same 3%.
 
 The memory power used for the drop is 2.0 mW per 128x64 macro and 1.5 mW per
 32x46 macro (14 mW a copy) at 983.04 MHz, and 2.2 and 1.65 mW (15.4 mW) at
 1,081.344 MHz, added by sign-off to what their Liberty views give. The block
-draws 24.17 mW in the sustained workload at 983.04 MHz (run g3, an
-estimate, of which the memories drew 19.28 mW in run r33) and 26.49 mW at
-1,081.344 MHz (run g2).
+draws 24.47 mW in the sustained workload at 983.04 MHz (run r43, an
+estimate, of which the memories drew 19.28 mW) and 26.82 mW at
+1,081.344 MHz (run r43).
 
 Bump offset
 -----------
@@ -295,17 +306,19 @@ A 16 um bump is wholly on the 93.96 um block when its centre lies between 8
 and 85.96 um from the south edge. Two full rows fit when the lower row's
 centre lies between 8 and 35.96 um, and one row when a row's centre lies
 between 35.96 and 58 um. A static drop only falls as bumps are added, so one
-row at each centre from 8 to 58 um bounds every offset, two rows included.
-The sweep ran one row per rail at every 2 um of that range at
-1,081.344 MHz, with each rail's rows furthest from its M8 straps and furthest
-below the next one north in every 10.8 um period, each also 0.1 um either
-side (86 rows, run d1s). Every row stayed within 3%. The largest drop was
-2.87% on ``VSS`` with the row centred at 13.18 um, and 2.40% on ``VDD`` at
-8 um. Within the one-row range the largest was 2.56% on ``VSS`` at 56.38 um.
-Two rows at 13.18 and 63.18 um give 0.86% and 1.33%.
+row at each centre from 8 to 58 um bounds every offset, two rows included. The
+sweep runs one row per rail at every 2 um of that range at 1,081.344 MHz, with
+each rail's rows furthest from its M8 straps and furthest below the next one
+north in every 10.8 um period, each also 0.1 um either side (run e1s). Of the
+86 rows run, the row misses 3% when centred at 8.00, 13.08 and 13.18 um
+(3.02%, 3.07% and 3.12% on ``VSS``). These all lie below the one-row range,
+where the chip gives two rows, and the real two rows there drop at most 0.92%
+on ``VDD`` and 1.48% on ``VSS``. The largest drop within the limit is
+2.91% on ``VSS`` at 13.28 um, and within the one-row range 2.70% on ``VSS`` at
+56.38 um.
 
-The chip may therefore place its bump rows at any offset over copies of D1,
-and copies may abut (93.96 um apart, each taking its own offset). At
+The chip may therefore place its bump rows at any offset over copies of
+E1, and copies may abut (93.96 um apart, each taking its own offset). At
 983.04 MHz only the signed row was run. The drop there is taken to lie below
 that at 1,081.344 MHz at every offset, because a static drop follows the load
 currents, which are lower at the slower grade. Offsets between the samples
@@ -316,12 +329,13 @@ passes the current along its M9 strap only northward. Where a rail's nearer
 M8 strap lies just south of a bump they are pessimistic, as the run record
 "Power-grid revisions D1 and l1g" describes.
 
-Revision D, which stays signed off, has release 1.6's straps (M8 and M9
-1.6 um wide every 21.6 um per net) and meets the limit only with two full
-rows per rail, the lower row's centre 8 to 32.5 um from the south edge
-(runs m3m to m3r, ``runs/bump_rows.rst``). Its figures are 1.28% and 1.82%
-at 983.04 MHz and 1.40% and 2.00% at 1,081.344 MHz with the rows at 22 and
-72 um (runs r33 and r34).
+Revision E, which stays signed off, has release 1.6's straps (M8 and M9 1.6 um
+wide every 21.6 um per net) and is signed off with two full rows per rail at
+22 and 72 um. Its drop is 1.28% on ``VDD`` and 1.93% on ``VSS`` at 983.04 MHz
+and 1.41% and 2.12% at 1,081.344 MHz (run r43). No other feed was run on E. On
+revision D, with the same straps, two rows met the limit only with the lower
+row's centre 8 to 32.5 um from the south edge (runs m3m to m3r,
+``runs/bump_rows.rst``).
 
 Spare cells
 ===========
@@ -346,23 +360,23 @@ splice for nets that the router disturbs outside the plan was never needed
 and is not written.
 
 The own check counts the spares apart from the design's own cells, on
-revision D's layout (run r32) and on layout l1d:
+revision E and on layout l1f1, whose cells are those of l1f (run r42):
 
 .. list-table::
    :header-rows: 1
 
    * - Target (specification)
      - Limit
-     - ``mvdr_engine`` (r32)
-     - ``mvdr_engine_l1`` (l1d)
+     - ``mvdr_engine`` (E)
+     - ``mvdr_engine_l1`` (l1f)
    * - Largest distance from a row site to a grid cluster
      - at most 20 um (Manhattan)
-     - 16.52 um
-     - 16.77 um
+     - 16.74 um
+     - 16.50 um
    * - Spare area, share of the design's own standard-cell area
      - about 1 to 2%
-     - 105.65 um\ :sup:`2`, 1.79% of 5,885.8 um\ :sup:`2`
-     - 103.50 um\ :sup:`2`, 1.89% of 5,473.9 um\ :sup:`2`
+     - 105.65 um\ :sup:`2`, 1.77% of 5,974.3 um\ :sup:`2`
+     - 103.50 um\ :sup:`2`, 1.90% of 5,453.8 um\ :sup:`2`
    * - Spares unused (inputs on ties, outputs free, flops' D on a tie)
      - all
      - 844 of 844
@@ -449,12 +463,13 @@ differs in these points:
   once from release 1.4's abstract (``flow/mvdr_engine_l1_pins.tsv``), and
   the layout check fails on any pin that moved, so routing made for release
   1.4 stays valid.
-* Its hand-off is layout l1g, layout l1d with the M8 and M9 straps of D1
+* Its hand-off is layout l1f1, layout l1f with the M8 and M9 straps of E1
   (2.0 um every 10.8 um per net). Its bumps sit on the same columns as those
   of ``mvdr_engine``. At its height of 91.53 um it gets two full rows only
   where the lower row's centre lies at most 33.53 um above its south edge,
   and one row elsewhere. The sign-off feeds one row per rail centred at
-  13.18 um (y = 7.78, 13.18 and 18.58 um), the worst of the offsets sampled.
+  13.18 um (y = 7.78, 13.18 and 18.58 um), the largest drop among the rows
+  that the sweep had run when the feed was fixed (run l1f1s).
 * It carries all eight macros, so the memory power for the drop is the same
   14 mW a copy.
 
@@ -488,7 +503,7 @@ The M9 supply straps stand at the same x as those of ``mvdr_engine`` and run
 over the shorter core.
 
 Its clock tree was measured on its routed layout in the same way (without
-derates, run g1 on l1g):
+derates, run r42 on l1f1):
 
 .. list-table::
    :header-rows: 1
@@ -497,40 +512,37 @@ derates, run g1 on l1g):
      - SS (ps)
      - FF (ps)
    * - plain flops (406, the 114 spare flops among them)
-     - 197.0 to 226.5
-     - 117.1 to 135.4
-   * - gated flops (4,899)
-     - 198.8 to 238.4
-     - 113.9 to 140.0
+     - 204.5 to 231.2
+     - 116.9 to 136.7
+   * - gated flops (4,903)
+     - 200.7 to 235.2
+     - 115.4 to 139.0
    * - register-file flops (1,648)
-     - 207.5 to 234.2
-     - 118.1 to 134.4
+     - 207.5 to 232.4
+     - 120.5 to 135.6
    * - transform SRAM clock pins (4)
-     - 200.4 to 223.3
-     - 115.0 to 128.4
+     - 206.1 to 225.1
+     - 117.7 to 129.1
    * - bank clock pins (8)
-     - 204.4 to 223.3
-     - 115.7 to 127.0
+     - 205.9 to 226.9
+     - 116.9 to 129.5
    * - skew over all flops
-     - 41.4
-     - 26.1
+     - 34.6
+     - 23.5
    * - worst slew at a clock pin
-     - 49.4
-     - 36.1
+     - 52.1
+     - 37.0
 
 Scan has sixteen chains of 434 or 435 flops, the 114 spare flops among them,
-ordered and numbered as in ``mvdr_engine`` (run l1d). ``make handoff`` writes
-their order to ``mvdr_engine_l1_scan_chains.tsv``.
+ordered and numbered as in ``mvdr_engine`` (run r42 on l1f). ``make handoff``
+writes their order to ``mvdr_engine_l1_scan_chains.tsv``.
 
-With that feed the static drop is 1.82% on VDD and 2.87% on VSS (run r38, an
-estimate). Of the
-74 one-row offsets sampled from 8 to 58 um (run l1gs) none exceeds 3%, the
-largest being 2.87% on VSS at 13.18 um, so the chip may place its rows at any
-offset over copies of l1g. Two rows at 13.18 and 63.18 um give 0.86% and
-1.44%. Layout l1d, which stays signed off with two rows at 20.8 and 70.8 um,
-drops 1.70% and 2.00% (run l1e). The block draws 21.85 mW in the sustained
-workload (run g5, an estimate, of which the memories drew 17.82 mW in run
-l1e).
+With that feed the static drop is 1.86% on VDD and 2.68% on VSS (run r43, an
+estimate). Of 74 one-row offsets sampled from 8 to 58 um (run l1f1s), none
+exceeds 3%, and the largest drop is 2.68% on VSS at 13.18 um.
+Layout l1f, which stays signed off with two rows at 20.8 and 70.8 um, drops
+1.74% and 1.81% (run r43). The block draws 21.80 mW in the sustained workload
+(run r43, an estimate, of which the memories drew 17.82 mW).
 
 The compact block
 =================
@@ -549,8 +561,9 @@ points:
   groups. The pin step reads the places from
   ``flow/mvdr_engine_compact_pins.tsv``, written once from the block's first
   layout, and the layout check fails on any pin that moved.
+* Its hand-off is layout c3.
 * The M8 and M9 supply straps are 2.0 um wide every 10.8 um per net, as in
-  revision D1 and l1g, with their centres, and so the bump columns, at the x
+  revision E1 and l1f1, with their centres, and so the bump columns, at the x
   of ``mvdr_engine``.
 * It carries all eight macros, so the memory power for the drop is the same
   14 mW a copy.
@@ -599,45 +612,39 @@ off the 138.888 um width. The sign-off assumes this feed:
      - y (um)
    * - ``VDD``
      - 29.88, 73.08, 116.28
-     - 2.6 to 13.4 (one row centred at 8)
+     - 7.68 to 18.48 (one row centred at 13.08)
    * - ``VSS``
      - 48.28, 91.48
-     - 2.6 to 13.4 (one row centred at 8)
+     - 7.68 to 18.48 (one row centred at 13.08)
 
 Each bump is taken as three points 5.4 um apart along the M9 strap under it.
-One row at each centre from 8 to 58 um bounds every offset, two rows
-included, and of the 74 offsets sampled (run c2s) one row at 8 um gives
-the largest drop within the limit, 2.30% on ``VDD`` and 2.92% on ``VSS``
-(run r38, an estimate). One row
-at 12.68, 13.08 and 13.18 um misses the limit (3.05%, 3.14% and 3.12% on
-``VSS``), but
-there the chip gives two rows, which drop 0.85% on ``VDD`` and 1.37% on
-``VSS``. Within the one-row
-range the largest drop sampled is 2.78% on ``VSS`` at 56.28 um. Release 1.6
-signed off one
-row at 29.38 um (1.48% and 2.25%, run r36), which the sweep shows was not
-the worst offset. The block draws 24.11 mW in the sustained workload (run
-r36, an estimate, of which 19.28 mW in the memories).
+One row at each centre from 8 to 58 um bounds every offset, two rows included.
+The row at 13.08 um gave the largest drop within the limit among the rows that
+the sweep had run when the feed was fixed (run c3s). With it the drop is 1.87%
+on ``VDD`` and 2.94% on ``VSS`` (run r43, an estimate). Of 74 offsets
+sampled, none misses the limit, and the largest drop is that of the signed
+row. The block draws 24.14 mW in the sustained workload (run r43, an
+estimate, of which 19.28 mW in the memories).
 
 Hand-off views
 ==============
 
-Release 1.7 hands off three blocks, each laid out from sources revision C:
-revision D1 of ``mvdr_engine``, layout l1g of ``mvdr_engine_l1`` and layout
-c2 of ``mvdr_engine_compact``. ``make handoff`` builds the views of D1 and l1g
-into ``build/LEVEL/grid/handoff/`` and those of c2 into
-``build/mvdr_engine_compact/handoff/``, and the views of revision D and l1d,
-which stay signed off, into ``build/LEVEL/handoff/``. D1's views differ from
-revision D's in the supply pins of the abstract, which follow the M9 straps,
+Release 1.8 hands off three blocks, each laid out from sources revision E:
+revision E1 of ``mvdr_engine``, layout l1f1 of ``mvdr_engine_l1`` and layout
+c3 of ``mvdr_engine_compact``. ``make handoff`` builds the views of E1 and l1f1
+into ``build/LEVEL/grid/handoff/`` and those of c3 into
+``build/mvdr_engine_compact/handoff/``, and the views of revision E and l1f,
+which stay signed off, into ``build/LEVEL/handoff/``. E1's views differ from
+revision E's in the supply pins of the abstract, which follow the M9 straps,
 and slightly in the timing models, since the denser M8 adds capacitance to
-the wires under it (a port's first load index moves from 6.732 to 6.737 fF). The views of the other two blocks carry their own names in
+the wires under it (the models' first load index moves from 5.201 to
+5.232 fF). The views of the other two blocks carry their own names in
 place of ``mvdr_engine`` in the files below, and the constraints and
-register-file reports of D1 and l1g the names of their configurations
+register-file reports of E1 and l1f1 the names of their configurations
 (``mvdr_engine_grid``, ``mvdr_engine_1081_grid``, ``mvdr_engine_l1_grid``).
-Each timing model is written in a session that has loaded its corner alone.
 The abstract and the three timing models of each hand-off are also committed
-in ``views/``, those of revision D and l1d in ``views/D/`` and
-``views/l1d/``, and every sign-off run checks that they equal the ones just
+in ``views/``, those of revision E and l1f in ``views/E/`` and
+``views/l1f/``, and every sign-off run checks that they equal the ones just
 built.
 
 Base B's pins kept release 1.2's edges and order, but the pin placer moved
@@ -681,7 +688,7 @@ A copy of ``mvdr_engine`` is timed at one grade, with the SDC of that grade.
 Every other view serves both grades. The timing models hold the block's
 delays, setup and hold arcs, which do not depend on the period: written from
 each grade's constraints, the models of every corner agree within 0.0001 ps
-(``make check-models``, on run r32's layout). The one-lane block has one
+(``make check-models``, run r42 on E and E1). The one-lane block has one
 grade, so its views carry one functional SDC.
 
 Each timing model is written in a session that has loaded its corner alone,
@@ -705,6 +712,16 @@ holds them as empty cells, and every figure that rests on their views
 
 Status
 ======
+
+Release 1.8 brings sources revision E (commit 93a7634). In the layouts of
+release 1.7 a weight part of -2.0 against a sample part of -3,969 or below
+gave a wrong beam sample, which the full-scale bench run now catches at both
+lane counts (``runs/revision_e.rst``). Every block is laid out again from
+revision E with the scripts and settings of release 1.7, and the ECO stage
+now sizes the memories' clock gates (Section "Clock"). Revision E and E1
+have 1,765 hold buffers, and l1f and l1f1 have 1,513 (run r43). In the
+release run r43 the sign-off gave SIGNOFF PASS with the release bars in all
+seven configurations.
 
 Release 1.5 adds the 1,081.344 MHz grade of ``mvdr_engine``. Revision D is
 the sources of revision C laid out again with the constraints of the faster
