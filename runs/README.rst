@@ -601,6 +601,66 @@ commits and hand-off layouts, and how each is rebuilt beside the present lock ar
      - 0
      - as r32, l1d and c2
      - `release 1.7 <release.rst>`_
+   * - r39
+     - 93a7634 to fddbd91
+     - routed layouts E, l1f and c3 from the mended RTL, grid stage (E1, l1f1), sign-off's slack and electrical groups
+     - +23.6 (E at 1,081.344 MHz), +28.0 (l1f), +28.2 (c3)
+     - 0
+     - +8.6, +8.8 and +9.5
+     - 0 edges short of tracks in each
+     - 0
+     - 6,079.9, 5,557.3 and 6,011.6
+     - `revision E <revision_e.rst>`_
+   * - r40
+     - f91ddf7, r39's layouts
+     - recorded sign-offs of all seven configurations, the groups that give the recorded figures
+     - +113.4 and +23.6 (E), +22.9 (E1 at 1,081.344 MHz), +28.0 and +28.2
+     - 0
+     - +8.6, +8.8 and +9.5
+     - as r39
+     - 0
+     - as r39
+     - `revision E <revision_e.rst>`_
+   * - r41
+     - f91ddf7 (a release candidate)
+     - release, stopped after the own clock check failed on E
+     - as r40
+     - 0
+     - as r40
+     - as r39
+     - 0
+     - as r39
+     - `revision E <revision_e.rst>`_
+   * - r42
+     - aae3eb0 and 8fb006c
+     - E with the ECO stage's memory clock gates, grid stage (E1), views, own checks and layout checks of all five layouts
+     - +18.3 at the ECO stage, as r39
+     - 0
+     - +9.0 at the ECO stage
+     - as r39
+     - 0
+     - 6,080.0 (E), as r39
+     - `revision E <revision_e.rst>`_
+   * - r43
+     - 8fb006c (release 1.8)
+     - release, PASS for all seven configurations
+     - +112.7 and +23.6 on revision E, +112.2 and +22.9 on E1, +28.0 on l1f, +27.8 on l1f1, +28.2 on c3
+     - 0
+     - +8.6 (E and E1), +8.8 (l1f and l1f1) and +9.5 (c3)
+     - as r39 and r42
+     - 0
+     - as r42
+     - `release 1.8 <release.rst>`_
+   * - e1s, l1f1s, c3s
+     - E1 (r42), l1f1 and c3
+     - IR analyses, one bump row per rail from 8 to 58 um, and two rows where one misses
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `revision E <revision_e.rst>`_
 
 Run r4 rebuilt the layout from the floorplan on the same RTL and settings, and signed it off with
 the longer ``frame_err``, ``freeze`` and ``steer_tear`` bench runs (errors and configuration words

@@ -632,3 +632,147 @@ Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anythi
 l1g and the compact block finished after the release run (``runs/grid_revision.rst``), and found
 no feed worse than the signed ones. The memories' timing at
 SS and FF, the power and the drop rest on typical-only abstract views and are estimates.
+
+
+Release 1.8 (r43)
+=================
+
+Release 1.8 is commit 8fb006c. It mends the beamformer's upper partial products (sources
+revision E, commit 93a7634) and lays out every block again from that RTL: revision E of
+``mvdr_engine`` with its power-grid revision E1, layout l1f of ``mvdr_engine_l1`` with l1f1, and
+layout c3 of ``mvdr_engine_compact``. E1, l1f1 and c3 are the hand-off (`revision E
+<revision_e.rst>`_).
+
+Run r43 was ``make release`` from a fresh clone of commit 8fb006c with an empty build folder. The
+three blocks went from synthesis to GDS two at a time at eight threads each, the grid stage built
+E1 and l1f1 on the routed databases, and then each layout got its views with the own checks, the
+model comparison across grades, the sign-off run of every configuration with ``--release`` and the
+layout check. The sign-offs ran at six jobs one after the other, beside the sweeps' analyses.
+The whole run took 127 minutes. From the seven reports::
+
+    signoff/mvdr_engine.toml, revision E, 983.04 MHz, two bump rows
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 237 s
+    PASS  drc          3 of 3 items passed, 786 s
+    PASS  ir           2 of 2 items passed, 791 s
+    PASS  mutants      2 of 2 items passed, 865 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_1081.toml, revision E, 1,081.344 MHz, two bump rows
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 171 s
+    PASS  ir           2 of 2 items passed, 725 s
+    PASS  drc          3 of 3 items passed, 791 s
+    PASS  mutants      2 of 2 items passed, 865 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_1081: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_grid.toml, E1, 983.04 MHz, one bump row at 13.28 um
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       20 of 20 items passed, 158 s
+    PASS  slack        36 of 36 items passed, 350 s
+    PASS  drc          3 of 3 items passed, 803 s
+    PASS  ir           2 of 2 items passed, 876 s
+    PASS  mutants      2 of 2 items passed, 894 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_grid: 31 passed; not applicable: antenna, levels, faults
+
+    signoff/mvdr_engine_1081_grid.toml, E1, 1,081.344 MHz, one bump row at 13.28 um
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       20 of 20 items passed, 193 s
+    PASS  slack        36 of 36 items passed, 292 s
+    PASS  ir           2 of 2 items passed, 901 s
+    PASS  drc          3 of 3 items passed, 948 s
+    PASS  mutants      2 of 2 items passed, 1020 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_1081_grid: 31 passed; not applicable: antenna, levels, faults
+
+    signoff/mvdr_engine_l1.toml, l1f, 983.04 MHz, two bump rows
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 371 s
+    PASS  ir           2 of 2 items passed, 837 s
+    PASS  drc          3 of 3 items passed, 900 s
+    PASS  mutants      2 of 2 items passed, 979 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff/mvdr_engine_l1_grid.toml, l1f1, 983.04 MHz, one bump row at 13.18 um
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       20 of 20 items passed, 174 s
+    PASS  slack        36 of 36 items passed, 321 s
+    PASS  ir           2 of 2 items passed, 780 s
+    PASS  drc          3 of 3 items passed, 867 s
+    PASS  mutants      2 of 2 items passed, 956 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_l1_grid: 31 passed; not applicable: antenna, levels, faults
+
+    signoff/mvdr_engine_compact.toml, c3, 983.04 MHz, one bump row at 13.08 um
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 272 s
+    PASS  ir           2 of 2 items passed, 606 s
+    PASS  drc          3 of 3 items passed, 742 s
+    PASS  mutants      2 of 2 items passed, 820 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mvdr_engine_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The routed DEFs have the SHA-256 of the builds in r39 and r42: revision E 8266e6cc..., E1
+1dbc9d9e..., l1f 2eaa9dcf..., l1f1 8bdd5e19... and c3 3e8ea543..., each grid stage after its
+digest check. Every figure of the seven reports lies within the record check's bound of the
+recorded one (run r40, on E before its memory clock gates were resized). The frozen check held
+M1 to M6 and V1 to V6, the netlist, placement, clock tree, base layers, pins and outline of E1 and
+l1f1, with 0 cells added, removed, resized or moved and 2 nets rerouted, ``VDD`` and ``VSS``. The
+views were renamed after each block, and the rename failed on each damaged view as it should. The
+timing models written at each grade agreed with those of the layout's grade at every corner. The
+own checks passed on all five layouts, each after its damaged copy failed: the spare check, the
+scan shift through all sixteen chains, the reset checks, the broadside weights, the register-file
+report and the clock figures at each grade. The floorplan check passed on the legalized and routed
+layouts of all five, with the pin check (127 of 127 pins each). All seven configurations give a
+beam latency of 14 cycles, and the check of that failed first on its damaged report.
+
+.. list-table:: Figures of r43
+   :header-rows: 1
+
+   * - Figure
+     - E1, 983.04 MHz
+     - E1, 1,081.344 MHz
+     - l1f1
+     - c3
+   * - Setup slack, func, SS
+     - +112.2 ps
+     - +22.9 ps
+     - +27.8 ps
+     - +28.2 ps
+   * - Hold slack, FF
+     - +8.6 ps
+     - +8.6 ps
+     - +8.8 ps
+     - +9.5 ps
+   * - Power in the workload run (estimate)
+     - 24.47 mW
+     - 26.82 mW
+     - 21.80 mW
+     - 24.14 mW
+   * - Static IR drop, VDD and VSS, one bump row (estimate)
+     - 1.98%, 2.65%
+     - 2.17%, 2.91%
+     - 1.86%, 2.68%
+     - 1.87%, 2.94%
+
+Revision E and l1f with two rows at 22 and 72 um (20.8 and 70.8 um for l1f) gave 1.28% and 1.93%
+at 983.04 MHz and 1.41% and 2.12% at 1,081.344 MHz, and 1.74% and 1.81%. The setup slack of
+revision E is +112.7 ps at 983.04 MHz and +23.6 ps at 1,081.344 MHz, and that of l1f +28.0 ps.
+The continuous integration script passed from a fresh clone of 8fb006c with an empty HOME in
+654 s (10.9 minutes), beside the sweeps' analyses.
+
+Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The memories'
+timing at SS and FF, the power and the drop rest on typical-only abstract views and are
+estimates. A release run on commit f91ddf7 (r41) was stopped after the own clock check failed on
+revision E, before the ECO stage sized its memory clock gates.

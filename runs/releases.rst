@@ -14,6 +14,14 @@ each release run, with the lines of its reports, is in `the release records <rel
      - Hand-off
      - Sign-off of the layouts
      - Release run
+   * - 1.8
+     - 8fb006c
+     - ``mvdr_engine`` revision E1, ``mvdr_engine_l1`` layout l1f1 and ``mvdr_engine_compact``
+       layout c3, laid out again from sources revision E (the beamformer mended)
+     - r40 (recorded figures), r42 (own checks) and the sweeps e1s, l1f1s and c3s; revision E and
+       l1f with two bump rows
+     - r43, PASS for all seven configurations (31 passed for each grid configuration, 30 for the
+       others), 127 minutes
    * - 1.7
      - 08c95ce
      - ``mvdr_engine`` revision D1 and ``mvdr_engine_l1`` layout l1g, their release 1.6 layouts with
@@ -57,6 +65,20 @@ each release run, with the lines of its reports, is in `the release records <rel
      - the first layout at the frozen outline
      - r5, PASS
      - r6, PASS, 34 minutes
+
+Release 1.8
+-----------
+
+Release 1.8 mends the beamformer, whose upper partial products were 21 bits where a weight part
+of -2.0 against a sample part of -3,969 or below needs 22 (sources revision E, commit 93a7634).
+Every layout of release 1.7 carried the fault, so every block is laid out again from the mended
+RTL with release 1.7's scripts and settings: revision E of ``mvdr_engine`` with its power-grid
+revision E1, layout l1f of ``mvdr_engine_l1`` with l1f1, and layout c3 of ``mvdr_engine_compact``.
+The ECO stage now sizes a memory's own clock gate where the routed tree leaves the memory less
+than 3 ps ahead of the latest flop, which six gates of E needed. The hand-off is E1, l1f1 and c3,
+each signed off with one bump row per rail at the largest drop within the limit found before the
+release run. Revision E and l1f take the configurations of revision D and l1d. The record is
+`revision E <revision_e.rst>`_.
 
 Release 1.7
 -----------
@@ -251,7 +273,8 @@ Older releases beside the present lock
 --------------------------------------
 
 Each release is rebuilt by ``make release`` on its own commit. The lock beside the present
-project holds the testbench and cases of release 1.4, which releases 1.5 to 1.7 kept, and the
+project holds the testbench of release 1.4 and its cases but those of the full-scale run, which
+release 1.8 extends. Releases 1.5 to 1.8 kept them. It also holds the
 limits of every configuration locked so far: ``mvdr_engine``, ``mvdr_engine_l1`` (with the
 one-lane outline goal), ``mvdr_engine_1081`` and ``mvdr_engine_compact``. The lock check needs every locked file in
 the checkout, equal to the lock, so a release that predates a locked file fails that check,
@@ -263,7 +286,7 @@ needs these files copied into its checkout:
 
    * - Release
      - Beside the present lock
-   * - 1.7, 1.6
+   * - 1.8, 1.7, 1.6
      - nothing
    * - 1.5
      - ``signoff/mvdr_engine_compact.limits.toml``
@@ -281,4 +304,6 @@ grade's limits and the present one-lane limits copied in passed it, and release 
 102 locked files missing (the compact block's limits) and passed once that file was copied in,
 and release 1.4's checkout passed with the three files of its row copied in. Release 1.6 needs
 nothing copied: its checkout passed ``signoff lock`` beside the lock of release 1.7, which adds no
-file. A rebuild without the lock is not affected.
+file. Release 1.7's checkout passed ``signoff lock`` beside the present lock (0 of 94 locked files
+missing or changed), whose cases no longer hold the full-scale run. A rebuild without the lock is
+not affected.
