@@ -770,7 +770,8 @@ Revision E and l1f with two rows at 22 and 72 um (20.8 and 70.8 um for l1f) gave
 at 983.04 MHz and 1.41% and 2.12% at 1,081.344 MHz, and 1.74% and 1.81%. The setup slack of
 revision E is +112.7 ps at 983.04 MHz and +23.6 ps at 1,081.344 MHz, and that of l1f +28.0 ps.
 The continuous integration script passed from a fresh clone of 8fb006c with an empty HOME in
-654 s (10.9 minutes), beside the sweeps' analyses.
+654 s (10.9 minutes), beside the sweeps' analyses, and from a fresh clone of 2c9d2b2, whose later
+commits change documents and records only, in 348 s.
 
 Nothing is open, and neither ``signoff/pending`` nor ``tb/pending`` lists anything. The memories'
 timing at SS and FF, the power and the drop rest on typical-only abstract views and are
